@@ -1,6 +1,241 @@
 kvb plan
 ========
 
+kvb is the prefix-shared KV attention buffer of one attention unit of an LLM
+serving accelerator, which carries 32 of them. One kvb holds K and V for up to
+16 resident blocks of 16 tokens of one 128-dim head and computes attention for
+up to 8 branches (beam and speculative) of one request. Branches share a trie
+of blocks: a block is filled once and serves every branch in its descriptor's
+branch mask. The design is closed on ASAP7 at 900 MHz. The ports, formats,
+arithmetic and registers are specified in the interface document; this
+document gives the implementation.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - macros
+   * - top
+     - ``kvb_top``
+     - 1
+     - 16,000 of its own
+     - none (8 slices)
+   * - slice partition
+     - ``kvb_slice``
+     - ``u_slice_0`` to ``u_slice_7``
+     - 22,000 each
+     - 7 each, 56 in all
+
+Slice ``s`` owns dims ``16s`` to ``16s+15`` of the head. The top holds the
+ingress (``kvb_ingress``, west strip), the tree-mask table and arbiter
+(``kvb_mask_arbiter``), four score columns (``kvb_score_column``), the online
+softmax and pair sequencer (``kvb_softmax``, centre), the egress
+(``kvb_egress``, east strip) and the register block (``kvb_regs``, north strip,
+on ``reg_clk``).
+
+Data flow
+---------
+
+A fill beat enters the ingress and goes to one row of slices: even beats
+(dims 0 to 63) to the north row, odd beats (dims 64 to 127) to the south row,
+each as two 256-bit halves in consecutive cycles on the row's load chain. The
+load chain passes through every slice of the row with one register stage, and
+each slice takes its own 128 bits. A query beat ``j`` holds dims ``16j`` to
+``16j+15`` and goes on its row's query bus to slice ``j``.
+
+A descriptor enters the table. For every branch in its mask a block-branch
+pair waits in descriptor order. The arbiter grants one pair in a cycle; the
+pair is sent to all eight slices at once as a score command. Each slice
+multiplies its 16 query dims by the 16 K dims of each token and returns one
+FP32 partial a token. The four score columns add a north and a south slice,
+and the sums are chained toward the centre, where the softmax scales,
+masks the padding, takes the block max, updates the running max and sum and
+issues one BF16 probability a token with the rescale factor. The slices
+multiply each probability by the token's V dims into 16 block-local sums,
+rescale their accumulators and add the block in. At a branch's last block the
+slices multiply by the reciprocal of the running sum, round to BF16 and queue
+the result. The egress moves the eight slice results along the two result
+chains, one slice a cycle, and sends the 8 output beats east.
+
+Memories
+--------
+
+The withdrawn 64x256 held two tokens of one slice's K or V in a word, and four
+of them held a slice's 64 kbit of K and V. The slice now uses shapes of the
+current release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - organization
+   * - ``u_kbank_0``, ``u_kbank_1``
+     - ``fakeram_256x64``, single port
+     - K, 8 dims of one token a word, address slot x 16 + token; the two banks
+       side by side make the 128-bit token word
+   * - ``u_vbank_0``, ``u_vbank_1``
+     - ``fakeram_256x64``, single port
+     - V, as K
+   * - ``u_qbuf_0``, ``u_qbuf_1``
+     - ``fakeregfile_64x64``, 1R1W
+     - BF16 queries of 8 branches in two query sets
+   * - ``u_accbuf``
+     - ``fakeregfile_64x64``, 1R1W
+     - FP32 accumulators, 2 dims a word, address branch x 8 + dim/2
+
+The rebanked shape list is 32 ``fakeram_256x64`` and 24 ``fakeregfile_64x64``,
+56 macros. No netlist instantiates ``fakeram7_64x256``, and the flow's setup
+removes it from the macro list that the flow loads.
+
+Port schedule. A free-running phase bit, aligned by reset, gives every KV bank
+a read slot on even cycles and a write slot on odd cycles. Scores read one K
+word every two cycles and P x V one V word every two cycles. The fill delivers
+at most one word every two cycles to a slice, because each row receives every
+other beat. A two-entry write buffer for each bank absorbs the phase, so fill
+writes and score reads to one slice run together without stalling each other.
+The one exception is dual issue, which reads K every cycle; the top then holds
+K beats at the ingress (second review, R2-1).
+
+Dual issue. A pair whose scores start while P x V is idle, and while no K word
+is being written, uses both multipliers of every lane and scores one token a
+cycle. This keeps the latency bound and never changes the sustained rate,
+because in the sustained workload P x V is always busy.
+
+Throughput
+----------
+
+With ``LANES`` = 8, a token's 16 dims take 2 cycles, so a pair takes 32 cycles
+of Q x K and 32 of P x V, and the two overlap across consecutive pairs. A
+block fills in 64 cycles, so fill and compute balance at two pairs a block,
+which is the sustained workload's trie. ``LANES`` = 4 would spend 128 cycles on
+the multiplies of one pair and miss the 104-cycle latency bound. ``LANES`` = 16
+needs two tokens in a bank word (four ``fakeram7_128x64`` for each of K and V),
+which changes the memory plan, so the design is built for 8 lanes only.
+
+Latency
+-------
+
+The bound is 104 core cycles from the last input beat of a one-block,
+one-branch request at the west edge to its last output beat at the east edge.
+The table is the plan's budget for the worst order, the query last with the
+block resident; the measured figures are in the README with the runs that
+made them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (query last, block resident, 8 lanes)
+     - cycles
+   * - ingress register, query complete to the arbiter
+     - 2
+   * - grant and score command to the slices
+     - 3
+   * - K read
+     - 1
+   * - Q x K, dual issue, 16 tokens x 1
+     - 16
+   * - Q x K pipeline to the partial score
+     - 3
+   * - column add and centre sum
+     - 4
+   * - scale, block max and first probability
+     - 4
+   * - probability broadcast to the slices
+     - 2
+   * - P x V issue, 16 tokens x 2
+     - 32
+   * - P x V pipeline and end unit
+     - 7
+   * - result chain to the east strip
+     - 1
+   * - eight output beats
+     - 8
+   * - total
+     - 83
+
+The descriptor last adds its FIFO and table write (about 85). With the fill
+last, the pair is granted at K complete and its scores run under the V half
+(about 78). Without dual issue the query-last order would take about 99
+cycles.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (port ``clk``, 1.111 ns) clocks everything but ``kvb_regs``.
+``reg_clk`` (port ``reg_clk``, 2.222 ns) is ``clk`` divided by two outside the
+block, with its rising edges on every other rising edge of ``clk``, so every
+crossing between the two is timed as a synchronous single-cycle path and
+there is no synchronizer. The ``reg_clk`` tree's insertion delay is matched to
+``core_clk`` at ``kvb_regs`` to keep hold buffering on the crossing small.
+
+Both resets are synchronous and registered at entry. ``rst_n`` is pipelined
+into every slice with equal depth. Every ready output is low while the logic
+behind it is in reset, including the reset pipeline's depth after release.
+Every clock gate is forced on during its domain's reset, or gated flops would
+miss the synchronous reset (DR-7).
+
+Scan and clock gates
+--------------------
+
+Scan uses mux-D flops (``SDFH*``), which have no asynchronous reset, so no
+flop in the design has one. The flops are swapped after the floorplan and the
+chains are stitched by location after the first global placement. A slice has
+four chains on ``clk``. The top has four chains on ``clk``, each running
+through a quarter of the top's own flops and then through chain ``j`` of
+slices 0 to 7, and a fifth chain for the ``reg_clk`` flops of ``kvb_regs``.
+Shift runs at 100 MHz on ``clk`` and ``reg_clk``, and ``scan_en`` has a buffer
+tree. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the
+``kvb_clock_gate`` wrapper, with the test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The sizes below are the plan's estimates; the first synthesis corrects them
+in runs/, and the outline is frozen from the placed, scan-stitched slice.
+
+A slice core holds about 3,930 um2 of cells (with scan flops and hold buffers)
+and 3,511 um2 of macros, so 52% utilization needs about 14,300 um2. With every
+gap at 12 um the top is (4w + 60) by (2h + 36), and a 2:1 top needs slices
+3 um wider than high: 121 x 118 um slices give a 544 x 272 um top.
+
+* The north row holds slices 3, 2, 1, 0 from west to east, and the south row
+  slices 7, 6, 5, 4, mirrored (MX) so that every slice's inner edge faces the
+  middle channel.
+* Every gap between two slices, or between a slice and the die edge, is at
+  most 12 um. The west strip holds the ingress and the east strip the egress.
+  The score columns stand in the middle channel between their two slices, and
+  the arbiter and softmax in the central column gap. The north and south
+  strips carry each row's query bus, and the north strip holds the registers.
+* In a slice the four ``fakeram_256x64`` stand in two stacks of two (16.72 x
+  84 um) on the west and east sides, their pin edges facing the lanes in the
+  centre, with room for about five hold buffers on each macro input. The query
+  buffers sit near the outer edge and the accumulator buffer near the inner
+  edge.
+* Chain pins stand at the same height on the west and east edges of a slice,
+  so each hop is a straight wire across a channel. The inner edge has scores,
+  probabilities, commands, clock, reset and scan; the outer edge has the query
+  bus. At the top, ``kv_``, ``q_`` and ``desc_`` are on the west edge, ``out_``
+  on the east edge, and ``axil_``, clocks, resets and scan on the north edge.
+* Slices route signals on M1 to M6 and the top on M1 to M7; M8 and M9 carry
+  power only.
+
+Power grid
+----------
+
+A slice has rails, straps on M5 and M6 and its supply pins on M6. The top
+crosses them with M7 straps over each slice and has an M8 and M9 mesh for power
+alone, fed from a bump array on M9. The 3% static drop is shared as 2% in the
+top grid and 1% inside a slice, because the drops of the two levels add. SRAM
+power for the drop is 4 mW per 16 kbit: 4.0 mW for each ``fakeram_256x64``
+and 1.0 mW for each ``fakeregfile_64x64``.
+
 Slice partition ports
 ---------------------
 

@@ -1,0 +1,206 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again by a second reading of the plan. Each finding below is a concrete
+case that broke the plan as it stood, with the change made and the test or run
+that covers it. Test names are runs of the testbench (``+test=NAME``); model
+names are the protocol models described in the model-checking document.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A pair is granted while its slot is still filling and the fill pauses
+       for 60 cycles after beat 40. P x V then reads V tokens 4 to 15 before
+       they are written and uses the previous block's data.
+     - high
+     - Slots track K filling, K complete and a count of V tokens written.
+       Scores start at K complete, and the top sends P x V token ``t`` only
+       after V word ``t`` is written in every slice. Slice assertions check
+       every K and V read against its write.
+     - ``latency_fill_last`` (60-cycle pause after beat 40), slice
+       assertions, slot-protocol model
+   * - DR-2
+     - ``out_tready`` is held low for 100 cycles while results keep coming
+       every 32 cycles, so results pile up and beats are overwritten.
+     - high
+     - Output credits: a last-block pair is granted only with a free
+       result-queue entry, and the credit returns when the result leaves.
+     - ``backpressure`` with the bench's stream-stability assertion,
+       slot-protocol model
+   * - DR-3
+     - A core reset after beat 3 of a query shifts every later query by four
+       slices, and a cut fill block misplaces K and V.
+     - high
+     - After a core reset the ingress drops beats until one carries the
+       first-beat flag, so a cut transfer is lost whole (see also R2-3).
+     - ``core_reset``
+   * - DR-4
+     - The latency table left out query-complete, grant and pair-command
+       cycles and underpriced the softmax step, leaving about 3 cycles for
+       timing stages.
+     - high
+     - Grant path added, fill-last pairs granted at K complete, dual issue of
+       Q x K when P x V is idle.
+     - ``latency_query_last``, ``latency_desc_last``, ``latency_fill_last``
+   * - DR-5
+     - In the sustained workload the end-of-pair write-back of 16 dims
+       overlaps the next pair's first products, which corrupts the sums or
+       slows the rate to 40 cycles a pair.
+     - high
+     - Block-local sums move to a holding register at the pair boundary, and
+       the accumulators are read and rescaled while P x V runs.
+     - ``workload`` (``pair_cycles``, every result compared)
+   * - DR-6
+     - Request B's first block on branch 0 follows request A's last block by
+       32 cycles and rewrites m and l before A's reciprocal is formed.
+     - high
+     - m, l and the reciprocal travel with each pair, and a first-block pair
+       reads no earlier state.
+     - ``backtoback``, pair-pipeline model
+   * - DR-7
+     - At power-up with no traffic, clock-gate enables are low or unknown, the
+       gated flops never see the synchronous reset and ``out_tvalid`` stays
+       unknown.
+     - high
+     - Every clock gate is forced on while its domain's reset and reset
+       pipeline are asserted.
+     - four-state reset simulation, bench assertion on control outputs
+   * - DR-8
+     - Slots 9, 5 and 2 are reused out of index order across two requests,
+       and the table cannot tell which request a first or last bit belongs
+       to.
+     - high
+     - Each branch's pairs are ordered by descriptor order, not slot index.
+     - ``trie``, slot-protocol model
+   * - DR-9
+     - The slice was sized before scan flops and macro hold buffers and comes
+       out at 55% against 52%.
+     - high
+     - Core sized at about 14,300 um2, outline fixed from the placed,
+       scan-stitched slice.
+     - floorplan check on the placed slice
+   * - DR-10
+     - The end step needs about 8 FP32 adders and 8 multipliers that the
+       size estimate omitted, and with 2 shared units latency reaches 100 to
+       102 cycles.
+     - high
+     - Rescale runs during P x V, and an end unit of four dims a cycle does
+       the rest. Its cells count in the estimate that the first synthesis
+       corrects.
+     - first synthesis cell counts in runs/, latency runs
+   * - DR-11
+     - ``kvb_regs`` samples one-cycle core events on ``reg_clk``, so half of
+       them are missed and a command can act twice.
+     - medium
+     - Counters and sticky bits are kept on ``clk`` and read as held values.
+       Commands are levels.
+     - ``registers`` (events at both phases, counters against the bench's
+       own count)
+   * - DR-12
+     - A partial block of 5 tokens with zero padding sets m = 0, the valid
+       probabilities underflow and the output is NaN; NaN-coded padding gives
+       0 x NaN.
+     - medium
+     - Padding scores are minus infinity before the max, and padding products
+       are skipped.
+     - ``partial``
+   * - DR-13
+     - With square slices the top is 1.955:1, not 2:1.
+     - medium
+     - Slices about 3 um wider than high, the top outline taken from the
+       measured slice.
+     - floorplan check in CI
+   * - DR-14
+     - The middle channel's centre carries about 260 through-wires and the
+       softmax's own nets against about 285 free tracks.
+     - medium
+     - Softmax and arbiter in the central column gap, column sums chained
+       toward the centre, rescale and reciprocal in BF16.
+     - global-route congestion map of the first top placement (runs/)
+   * - DR-15
+     - A descriptor with an empty branch mask never gets a pair, so its slot
+       is never freed.
+     - low
+     - Such a descriptor is dropped with a sticky error and takes no slot.
+     - ``malformed``
+   * - DR-16
+     - The SRAM Liberty is typical only, so macro timing at SS and FF and the
+       hold-buffer allowance are estimates.
+     - low
+     - Figures that rest on it are marked as estimates, with a 10% derate on
+       the macros.
+     - constraints, sign-off timing
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A dual-issue pair reads the single-port K banks every cycle. A K fill
+       of another slot that starts one cycle later fills the two-entry write
+       buffer by its third word and loses the rest.
+     - high
+     - Dual issue is decided in the top. It is granted only while the fill's
+       K half is idle, and K beats are held at the ingress while the pair
+       reads K, so every slice stays at the same token.
+     - ``latency_query_last`` (C's fill starts one cycle after B's last
+       query beat), slice write-buffer assertion
+   * - R2-2
+     - A malformed non-resident descriptor is dropped, but its 64 fill beats
+       still come, so every later block lands in the next descriptor's slot.
+     - high
+     - The dropped descriptor keeps its place in the fill order, and its
+       beats are accepted and discarded.
+     - ``malformed``
+   * - R2-3
+     - After a reset between transfers, dropping beats through the next
+       ``tlast`` throws away the first complete block and query, so every
+       later fill is one block late.
+     - high
+     - A first-beat flag in ``kv_tuser`` and ``q_tuser``. After a core reset
+       beats are dropped only until one carries the flag.
+     - ``core_reset`` (reset between transfers, then a full request at once)
+   * - R2-4
+     - With one-block requests of two branches, every pair is a last-block
+       pair and holds a credit for about 97 cycles, so two credits give 48.5
+       cycles a pair.
+     - high
+     - Four result-queue entries in every slice and four credits.
+     - ``backpressure`` (``oneblock`` case, at most 32 cycles a pair)
+   * - R2-5
+     - A query for (set 0, branch 0) is loaded while request R1 still reads
+       that entry, and R1's remaining blocks are scored against the new
+       query.
+     - high
+     - Each (set, branch) entry is busy from its load until its last-block
+       pair has read it, and a query for a busy entry waits with
+       ``q_tready`` low.
+     - ``backtoback`` and ``workload`` (queries sent as early as accepted),
+       slot-protocol model
+   * - R2-6
+     - A toggle command repeats when ``reg_rst_n`` alone clears the toggle, or
+       when ``rst_n`` alone clears the core's history flop.
+     - medium
+     - A command is a level held for one ``reg_clk`` period and acts on its
+       rising edge. The core's edge-detect flop keeps sampling during core
+       reset, with commands disabled.
+     - ``reg_reset`` and ``core_reset`` (command before the reset acts once)
