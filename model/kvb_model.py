@@ -1,0 +1,286 @@
+# kvb reference model
+
+import math
+from collections import deque
+from dataclasses import dataclass
+from fractions import Fraction
+
+import numpy as np
+
+DIMS = 128
+SLICES = 8
+SLICE_DIMS = 16
+TOKENS = 16
+BRANCHES = 8
+SLOTS = 16
+BLOCK_BEATS = 64
+QUERY_BEATS = 8
+RESULT_BEATS = 8
+
+SCALE_BITS = 0x3DB504F3
+LOG2E_Q16 = 94548
+BF16_ONE = 0x3F80
+MIN_NORMAL = np.float32(2.0 ** -126)
+
+
+class ModelError(Exception):
+    pass
+
+
+# FP32 helpers
+
+def fp32(value):
+    return np.asarray(value, dtype=np.float32)
+
+
+def fp32_from_bits(bits):
+    return np.asarray(bits, dtype=np.uint32).view(np.float32)
+
+
+def fp32_bits(value):
+    return fp32(value).view(np.uint32)
+
+
+def flush(value):
+    """Replace a subnormal FP32 value by a zero of its sign."""
+    value = fp32(value)
+    with np.errstate(invalid="ignore"):
+        tiny = np.abs(value) < MIN_NORMAL
+    return np.where(tiny, np.copysign(np.float32(0.0), value), value).astype(np.float32)
+
+
+def fp32_add(a, b):
+    with np.errstate(all="ignore"):
+        return flush(fp32(a) + fp32(b))
+
+
+def fp32_sub(a, b):
+    with np.errstate(all="ignore"):
+        return flush(fp32(a) - fp32(b))
+
+
+def fp32_mul(a, b):
+    with np.errstate(all="ignore"):
+        return flush(fp32(a) * fp32(b))
+
+
+SCALE = fp32_from_bits(SCALE_BITS)
+
+
+# Input formats
+
+def _e4m3_value(code):
+    sign = -1.0 if code & 0x80 else 1.0
+    exponent = (code >> 3) & 0xF
+    mantissa = code & 0x7
+
+    if exponent == 0xF and mantissa == 0x7:
+        return math.nan
+    if exponent == 0:
+        return sign * mantissa / 8.0 * 2.0 ** -6
+    return sign * (1.0 + mantissa / 8.0) * 2.0 ** (exponent - 7)
+
+
+E4M3_TABLE = np.array([_e4m3_value(code) for code in range(256)], dtype=np.float32)
+
+
+def e4m3_to_fp32(codes):
+    return E4M3_TABLE[np.asarray(codes, dtype=np.uint8)]
+
+
+def bf16_to_fp32(bits):
+    """Widen BF16 to FP32. A subnormal BF16 counts as a zero of its sign."""
+    bits = np.asarray(bits, dtype=np.uint32) & 0xFFFF
+    subnormal = (bits & 0x7F80) == 0
+    bits = np.where(subnormal, bits & 0x8000, bits)
+    return fp32_from_bits(bits << 16)
+
+
+def fp32_to_bf16(value):
+    """Round FP32 to BF16, nearest even. A subnormal result becomes a zero of its sign."""
+    bits = fp32_bits(value).astype(np.uint64)
+    nan = np.isnan(fp32(value))
+    rounded = (bits + 0x7FFF + ((bits >> 16) & 1)) >> 16
+    rounded = np.where(nan, (bits >> 16) | 0x40, rounded) & 0xFFFF
+    subnormal = (rounded & 0x7F80) == 0
+    rounded = np.where(subnormal, rounded & 0x8000, rounded)
+    return rounded.astype(np.uint16)
+
+
+# Tables
+
+def exp_table():
+    """X[j] = min(127, round(128 * 2^(j/256)) - 128)."""
+    table = []
+    for j in range(256):
+        scaled = 128.0 * 2.0 ** (j / 256.0)
+        fraction = scaled - math.floor(scaled)
+
+        # Refuse a value that double precision could round the wrong way.
+        if abs(fraction - 0.5) < 1e-9:
+            raise ModelError(f"X[{j}] is too close to a tie")
+        table.append(min(127, int(math.floor(scaled + 0.5)) - 128))
+    return table
+
+
+def _bf16_nearest(value):
+    """BF16 bits nearest to a positive rational, ties to even."""
+    exponent = 0
+    while value >= 2:
+        value /= 2
+        exponent += 1
+    while value < 1:
+        value *= 2
+        exponent -= 1
+
+    scaled = value * 128
+    whole = math.floor(scaled)
+    rest = scaled - whole
+    if rest > Fraction(1, 2) or (rest == Fraction(1, 2) and whole % 2 == 1):
+        whole += 1
+    if whole == 256:
+        whole = 128
+        exponent += 1
+    return ((exponent + 127) << 7) | (whole - 128)
+
+
+def recip_table():
+    """Rt[j] = BF16 nearest to 1 / (1 + (j + 0.5) / 256)."""
+    return [_bf16_nearest(1 / (1 + Fraction(2 * j + 1, 512))) for j in range(256)]
+
+
+X_TABLE = exp_table()
+RT_TABLE = recip_table()
+X_ARRAY = np.array(X_TABLE, dtype=np.int64)
+
+
+# Softmax steps
+
+def exp_bf16(d):
+    """E(d) for FP32 d <= 0, as BF16 bits."""
+    d = np.asarray(d, dtype=np.float32).astype(np.float64)
+    with np.errstate(invalid="ignore"):
+        fixed = np.clip(np.trunc(d * 65536.0), -(2 ** 23), 0)
+    fixed = fixed.astype(np.int64)
+
+    product = (fixed * LOG2E_Q16) >> 16
+    n = product >> 16
+    f = product & 0xFFFF
+
+    exponent = n + 127
+    bits = (exponent << 7) | X_ARRAY[f >> 8]
+    bits = np.where(exponent < 1, 0, bits)
+    return bits.astype(np.uint16)
+
+
+def reciprocal_bf16(total):
+    """Reciprocal of an FP32 running sum of at least 1.0, as BF16 bits."""
+    bits = int(fp32_bits(total))
+    exponent = ((bits >> 23) & 0xFF) - 127
+    if exponent < 0 or bits & 0x80000000:
+        raise ModelError(f"running sum {float(fp32(total))} is below 1.0")
+    entry = RT_TABLE[(bits & 0x7FFFFF) >> 15]
+    return entry - (exponent << 7)
+
+
+def block_sum(probabilities):
+    """Exact sum of floor(p * 2^24) over BF16 probabilities, rounded to FP32, times 2^-24."""
+    total = 0
+    for p in np.atleast_1d(bf16_to_fp32(probabilities)):
+        total += math.floor(float(p) * 2.0 ** 24)
+    return fp32(np.float32(total) * np.float32(2.0 ** -24))
+
+
+def products(a, b):
+    return fp32_mul(a, b)
+
+
+def slice_partials(query, keys):
+    """P_s for every token and slice: a balanced tree over 16 dims in index order."""
+    level = products(query[np.newaxis, :], keys).reshape(TOKENS, SLICES, SLICE_DIMS)
+    while level.shape[-1] > 1:
+        level = fp32_add(level[..., 0::2], level[..., 1::2])
+    return level[..., 0]
+
+
+def combine_slices(partials):
+    """S = ((P3 + P7) + (P2 + P6)) + ((P1 + P5) + (P0 + P4))."""
+    p = [partials[..., s] for s in range(SLICES)]
+    upper = fp32_add(fp32_add(p[3], p[7]), fp32_add(p[2], p[6]))
+    lower = fp32_add(fp32_add(p[1], p[5]), fp32_add(p[0], p[4]))
+    return fp32_add(upper, lower)
+
+
+def scaled_scores(query, keys, count):
+    """x per token, -inf for padding. query and keys are FP32 arrays."""
+    x = fp32_mul(combine_slices(slice_partials(query, keys)), SCALE)
+    x[count:] = -np.inf
+    return x
+
+
+def block_max(x, count):
+    best = x[0]
+    for value in x[1:count]:
+        if value > best:
+            best = value
+    return fp32(best)
+
+
+def pv_sums(probabilities, values, count):
+    """b_i over the valid tokens, in token order, starting from -0."""
+    total = np.full(DIMS, -0.0, dtype=np.float32)
+    p = bf16_to_fp32(probabilities)
+    for token in range(count):
+        total = fp32_add(total, products(p[token], values[token]))
+    return total
+
+
+@dataclass
+class BranchState:
+    m: np.ndarray
+    l: np.ndarray
+    acc: np.ndarray
+
+
+def process_pair(state, query_bits, key_codes, value_codes, count, first, last):
+    """One block-branch pair. Returns the new state and, for a last block, the 128 BF16 outputs."""
+    if not 1 <= count <= TOKENS:
+        raise ModelError(f"token count {count} out of range")
+    if not first and state is None:
+        raise ModelError("pair without a first block")
+
+    query = bf16_to_fp32(query_bits)
+    keys = e4m3_to_fp32(key_codes)
+    values = e4m3_to_fp32(value_codes)
+
+    # Score and block max
+    x = scaled_scores(query, keys, count)
+    mb = block_max(x, count)
+
+    # Running max and rescale
+    if first:
+        m_new = mb
+        rescale = bf16_to_fp32(BF16_ONE)
+    else:
+        m_new = mb if mb > state.m else state.m
+        rescale = bf16_to_fp32(exp_bf16(fp32_sub(state.m, m_new)))
+
+    # Probabilities and sums
+    p = np.zeros(TOKENS, dtype=np.uint16)
+    p[:count] = exp_bf16(fp32_sub(x[:count], m_new))
+    l_blk = block_sum(p[:count])
+    b = pv_sums(p, values, count)
+
+    if first:
+        l_new = l_blk
+        acc = b
+    else:
+        l_new = fp32_add(fp32_mul(state.l, rescale), l_blk)
+        acc = fp32_add(fp32_mul(state.acc, rescale), b)
+
+    new_state = BranchState(fp32(m_new), fp32(l_new), acc)
+    if not last:
+        return new_state, None
+
+    r = bf16_to_fp32(reciprocal_bf16(l_new))
+    return new_state, fp32_to_bf16(fp32_mul(acc, r))

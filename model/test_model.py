@@ -1,0 +1,310 @@
+#!/usr/bin/env python3
+# kvb model tests
+
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import kvb_model as kvb
+
+
+def bits32(value):
+    return int(kvb.fp32_bits(value))
+
+
+def expect_equal(name, got, want):
+    if got != want:
+        raise AssertionError(f"{name}: got {got!r}, expected {want!r}")
+
+
+def expect_hex(name, got, want):
+    if int(got) != want:
+        raise AssertionError(f"{name}: got 0x{int(got):X}, expected 0x{want:X}")
+
+
+def expect_close(name, got, want, tolerance):
+    error = np.max(np.abs(np.asarray(got, dtype=np.float64) - np.asarray(want, dtype=np.float64)))
+    if not error <= tolerance:
+        raise AssertionError(f"{name}: error {error:.3g} above {tolerance:.3g}")
+
+
+# Number formats
+
+def test_e4m3_decode():
+    expect_equal("0x38", float(kvb.e4m3_to_fp32(0x38)), 1.0)
+    expect_equal("0x7E", float(kvb.e4m3_to_fp32(0x7E)), 448.0)
+    expect_equal("0x01", float(kvb.e4m3_to_fp32(0x01)), 2.0 ** -9)
+    expect_equal("0x08", float(kvb.e4m3_to_fp32(0x08)), 2.0 ** -6)
+    expect_equal("0xC4", float(kvb.e4m3_to_fp32(0xC4)), -3.0)
+    expect_hex("0x80", bits32(kvb.e4m3_to_fp32(0x80)), 0x80000000)
+    assert math.isnan(kvb.e4m3_to_fp32(0x7F))
+    assert math.isnan(kvb.e4m3_to_fp32(0xFF))
+
+
+def test_bf16_decode():
+    expect_equal("0x3F80", float(kvb.bf16_to_fp32(0x3F80)), 1.0)
+    expect_equal("0xC040", float(kvb.bf16_to_fp32(0xC040)), -3.0)
+    expect_hex("subnormal", bits32(kvb.bf16_to_fp32(0x0041)), 0x00000000)
+    expect_hex("negative subnormal", bits32(kvb.bf16_to_fp32(0x8041)), 0x80000000)
+
+
+def test_fp32_rounding():
+    one = np.float32(1.0)
+    expect_hex("tie to even down", bits32(kvb.fp32_add(one, 2.0 ** -24)), 0x3F800000)
+    expect_hex("tie to even up", bits32(kvb.fp32_add(1.0 + 2.0 ** -23, 2.0 ** -24)), 0x3F800002)
+    expect_hex("above tie", bits32(kvb.fp32_add(one, 2.0 ** -24 + 2.0 ** -40)), 0x3F800001)
+    expect_hex("-0 + +0", bits32(kvb.fp32_add(-0.0, 0.0)), 0x00000000)
+    expect_hex("-0 + -0", bits32(kvb.fp32_add(-0.0, -0.0)), 0x80000000)
+
+
+def test_subnormal_flush():
+    expect_hex("positive", bits32(kvb.fp32_mul(2.0 ** -100, 2.0 ** -30)), 0x00000000)
+    expect_hex("negative", bits32(kvb.fp32_mul(-(2.0 ** -100), 2.0 ** -30)), 0x80000000)
+    expect_hex("min normal", bits32(kvb.fp32_mul(2.0 ** -100, 2.0 ** -26)), 0x00800000)
+    expect_hex("difference", bits32(kvb.fp32_sub(1.5 * 2.0 ** -126, 2.0 ** -126 * 1.25)), 0x00000000)
+
+    # Smallest BF16 normal times smallest E4M3 subnormal lies below FP32 normals
+    q = kvb.bf16_to_fp32(0x0080)
+    k = kvb.e4m3_to_fp32(0x01)
+    expect_hex("product", bits32(kvb.fp32_mul(q, k)), 0x00000000)
+
+
+def test_bf16_rounding():
+    expect_hex("tie down", kvb.fp32_to_bf16(kvb.fp32_from_bits(0x3F808000)), 0x3F80)
+    expect_hex("tie up", kvb.fp32_to_bf16(kvb.fp32_from_bits(0x3F818000)), 0x3F82)
+    expect_hex("above tie", kvb.fp32_to_bf16(kvb.fp32_from_bits(0x3F808001)), 0x3F81)
+    expect_hex("carry", kvb.fp32_to_bf16(kvb.fp32_from_bits(0x3FFFFFFF)), 0x4000)
+    expect_hex("negative", kvb.fp32_to_bf16(kvb.fp32_from_bits(0xBF80C000)), 0xBF81)
+
+
+# Tables
+
+def test_exp_table():
+    x = kvb.X_TABLE
+    expect_equal("X[0]", x[0], 0)
+    expect_equal("X[128]", x[128], 53)
+    expect_equal("X[142]", x[142], 60)
+    expect_equal("X[255]", x[255], 127)
+    assert all(a <= b for a, b in zip(x, x[1:])), "X is not monotonic"
+
+
+def test_recip_table():
+    rt = kvb.RT_TABLE
+    expect_hex("Rt[0]", rt[0], 0x3F80)
+    expect_hex("Rt[128]", rt[128], 0x3F2A)
+    expect_hex("Rt[255]", rt[255], 0x3F00)
+    assert all(a >= b for a, b in zip(rt, rt[1:])), "Rt is not monotonic"
+
+
+# Exponential
+
+def test_exp_zero():
+    expect_hex("E(+0)", kvb.exp_bf16(0.0), 0x3F80)
+    expect_hex("E(-0)", kvb.exp_bf16(-0.0), 0x3F80)
+
+
+def test_exp_minus_inf():
+    expect_hex("E(-inf)", kvb.exp_bf16(-np.inf), 0x0000)
+    expect_hex("E(-128)", kvb.exp_bf16(-128.0), 0x0000)
+    expect_hex("E(-1000)", kvb.exp_bf16(-1000.0), 0x0000)
+
+
+def test_exp_values():
+    # D = -65536, Y = -94548, n = -2, f = 36524, X[142] = 60
+    expect_hex("E(-1)", kvb.exp_bf16(-1.0), 0x3EBC)
+
+    # D = -45426, Y = -65536, n = -1, f = 0, X[0] = 0
+    expect_hex("E(-ln 2)", kvb.exp_bf16(-0.693147), 0x3F00)
+
+    # D = -1, Y = -2, n = -1, f = 65534, X[255] = 127
+    expect_hex("E(-2^-16)", kvb.exp_bf16(-(2.0 ** -16)), 0x3F7F)
+
+    # A step below 2^-16 truncates to D = 0
+    expect_hex("E(-2^-17)", kvb.exp_bf16(-(2.0 ** -17)), 0x3F80)
+
+    d = np.linspace(-80, 0, 2001, dtype=np.float32)
+    got = kvb.bf16_to_fp32(kvb.exp_bf16(d)).astype(np.float64)
+    relative = np.abs(got - np.exp(d.astype(np.float64))) / np.exp(d.astype(np.float64))
+    assert np.max(relative) < 2.0 ** -7, f"E(d) relative error {np.max(relative):.3g}"
+
+
+# Reciprocal and block sum
+
+def test_reciprocal():
+    expect_hex("1/1", kvb.reciprocal_bf16(np.float32(1.0)), 0x3F80)
+    expect_hex("1/2", kvb.reciprocal_bf16(np.float32(2.0)), 0x3F00)
+    expect_hex("1/3", kvb.reciprocal_bf16(np.float32(3.0)), 0x3EAA)
+    expect_hex("1/16", kvb.reciprocal_bf16(np.float32(16.0)), 0x3D80)
+
+    try:
+        kvb.reciprocal_bf16(np.float32(0.5))
+    except kvb.ModelError:
+        pass
+    else:
+        raise AssertionError("a sum below 1.0 was accepted")
+
+
+def test_block_sum():
+    expect_equal("1 + 0.5", float(kvb.block_sum([0x3F80, 0x3F00])), 1.5)
+
+    # 2^-25 contributes floor(0.5) = 0
+    expect_equal("tiny term", float(kvb.block_sum([0x3F80, 0x3300])), 1.0)
+
+    # 2^24 + 1 is a tie in FP32 and rounds to even
+    expect_equal("rounded", float(kvb.block_sum([0x3F80, 0x3380])), 1.0)
+    expect_equal("rounded up", float(kvb.block_sum([0x3F80, 0x3380, 0x3400])), 1.0 + 2.0 ** -22)
+
+
+def test_score_order():
+    # A large product in dim 0 swamps a small one in dim 1 of the same slice tree
+    query = np.zeros(kvb.DIMS, dtype=np.float32)
+    keys = np.zeros((kvb.TOKENS, kvb.DIMS), dtype=np.float32)
+    query[0] = 2.0 ** 24
+    query[1] = 1.0
+    query[16] = -(2.0 ** 24)
+    keys[:, 0] = 1.0
+    keys[:, 1] = 1.0
+    keys[:, 16] = 1.0
+
+    # Slice 0 rounds 2^24 + 1 to 2^24 before slice 1 cancels it
+    partials = kvb.slice_partials(query, keys)
+    expect_equal("P0", float(partials[0, 0]), 2.0 ** 24)
+    expect_equal("S", float(kvb.combine_slices(partials)[0]), 0.0)
+
+
+# Pairs
+
+def random_block(rng):
+    return encode_e4m3(rng.standard_normal((kvb.TOKENS, kvb.DIMS))), encode_e4m3(rng.standard_normal((kvb.TOKENS, kvb.DIMS)))
+
+
+def encode_e4m3(values):
+    table = kvb.E4M3_TABLE.astype(np.float64)
+    finite = np.array([code for code in range(256) if not math.isnan(table[code])])
+    distance = np.abs(np.asarray(values)[..., np.newaxis] - table[finite])
+    return finite[np.argmin(distance, axis=-1)].astype(np.uint8)
+
+
+def random_query(rng):
+    return kvb.fp32_to_bf16(rng.standard_normal(kvb.DIMS).astype(np.float32))
+
+
+def test_one_token_block():
+    rng = np.random.RandomState(11)
+    query = random_query(rng)
+    keys, values = random_block(rng)
+
+    _, out = kvb.process_pair(None, query, keys, values, 1, True, True)
+    want = kvb.fp32_to_bf16(kvb.e4m3_to_fp32(values[0]))
+    assert np.array_equal(out, want), "one-token output differs from V"
+
+
+def softmax_reference(query_bits, blocks):
+    query = kvb.bf16_to_fp32(query_bits).astype(np.float64)
+    keys = np.concatenate([kvb.e4m3_to_fp32(k[:n]) for k, _, n in blocks]).astype(np.float64)
+    values = np.concatenate([kvb.e4m3_to_fp32(v[:n]) for _, v, n in blocks]).astype(np.float64)
+    scores = keys @ query / math.sqrt(kvb.DIMS)
+    weights = np.exp(scores - scores.max())
+    return weights @ values / weights.sum()
+
+
+def bf16_tolerance(want):
+    # Allow two BF16 steps at the largest output
+    return np.max(np.abs(want)) * 2.0 ** -7
+
+
+def test_two_block_softmax():
+    rng = np.random.RandomState(12)
+    query = random_query(rng)
+    first_keys, first_values = random_block(rng)
+    second_keys, second_values = random_block(rng)
+
+    state, out = kvb.process_pair(None, query, first_keys, first_values, 16, True, False)
+    assert out is None
+    state, out = kvb.process_pair(state, query, second_keys, second_values, 11, False, True)
+
+    want = softmax_reference(query, [(first_keys, first_values, 16), (second_keys, second_values, 11)])
+    expect_close("two-block softmax", kvb.bf16_to_fp32(out), want, bf16_tolerance(want))
+
+
+def test_rescale_on_new_max():
+    # The second block holds the larger scores, so the first block is rescaled
+    rng = np.random.RandomState(13)
+    query = random_query(rng)
+    first_keys, first_values = random_block(rng)
+    second_keys = encode_e4m3(np.outer(np.ones(kvb.TOKENS), kvb.bf16_to_fp32(query)) * 1.5)
+    _, second_values = random_block(rng)
+
+    state, _ = kvb.process_pair(None, query, first_keys, first_values, 16, True, False)
+    first_max = float(state.m)
+    state, out = kvb.process_pair(state, query, second_keys, second_values, 16, False, True)
+    assert float(state.m) > first_max, "second block did not raise the max"
+
+    want = softmax_reference(query, [(first_keys, first_values, 16), (second_keys, second_values, 16)])
+    expect_close("rescaled softmax", kvb.bf16_to_fp32(out), want, bf16_tolerance(want))
+
+
+def test_padding_ignored():
+    rng = np.random.RandomState(14)
+    query = random_query(rng)
+    keys, values = random_block(rng)
+    keys[5:] = 0x7F
+    values[5:] = 0x7F
+
+    _, out = kvb.process_pair(None, query, keys, values, 5, True, True)
+    want = softmax_reference(query, [(keys, values, 5)])
+    assert not np.any(np.isnan(kvb.bf16_to_fp32(out))), "padding NaN reached the output"
+    expect_close("padded block", kvb.bf16_to_fp32(out), want, bf16_tolerance(want))
+
+
+def test_wrong_value_fails():
+    try:
+        expect_hex("E(0) against a wrong value", kvb.exp_bf16(0.0), 0x3F81)
+    except AssertionError:
+        return
+    raise AssertionError("a wrong expected value passed")
+
+
+TESTS = [
+    test_e4m3_decode,
+    test_bf16_decode,
+    test_fp32_rounding,
+    test_subnormal_flush,
+    test_bf16_rounding,
+    test_exp_table,
+    test_recip_table,
+    test_exp_zero,
+    test_exp_minus_inf,
+    test_exp_values,
+    test_reciprocal,
+    test_block_sum,
+    test_score_order,
+    test_one_token_block,
+    test_two_block_softmax,
+    test_rescale_on_new_max,
+    test_padding_ignored,
+    test_wrong_value_fails,
+]
+
+
+def main():
+    failed = 0
+    for test in TESTS:
+        try:
+            test()
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {test.__name__}: {error}")
+        else:
+            print(f"pass {test.__name__}")
+
+    print(f"{len(TESTS) - failed} of {len(TESTS)} tests passed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
