@@ -284,3 +284,186 @@ def process_pair(state, query_bits, key_codes, value_codes, count, first, last):
 
     r = bf16_to_fp32(reciprocal_bf16(l_new))
     return new_state, fp32_to_bf16(fp32_mul(acc, r))
+
+
+# Stream formats
+
+@dataclass
+class Descriptor:
+    slot: int
+    branch_mask: int
+    first_mask: int
+    last_mask: int
+    count: int
+    resident: bool
+    query_set: int
+    tag: int
+
+    @classmethod
+    def decode(cls, word):
+        return cls(
+            slot=word & 0xF,
+            branch_mask=(word >> 4) & 0xFF,
+            first_mask=(word >> 12) & 0xFF,
+            last_mask=(word >> 20) & 0xFF,
+            count=(word >> 28) & 0x1F,
+            resident=bool((word >> 33) & 1),
+            query_set=(word >> 34) & 1,
+            tag=(word >> 48) & 0xFFFF,
+        )
+
+    def encode(self):
+        return (
+            self.slot
+            | self.branch_mask << 4
+            | self.first_mask << 12
+            | self.last_mask << 20
+            | self.count << 28
+            | int(self.resident) << 33
+            | self.query_set << 34
+            | self.tag << 48
+        )
+
+    def errors(self):
+        found = []
+        if self.branch_mask == 0:
+            found.append("DESC_EMPTY")
+        if (self.first_mask | self.last_mask) & ~self.branch_mask & 0xFF:
+            found.append("DESC_MASK")
+        if not 1 <= self.count <= TOKENS:
+            found.append("DESC_COUNT")
+        return found
+
+    def branches(self):
+        return [branch for branch in range(BRANCHES) if self.branch_mask >> branch & 1]
+
+
+def pack(values, width):
+    word = 0
+    for index, value in enumerate(values):
+        word |= int(value) << (width * index)
+    return word
+
+
+def unpack(word, width, count):
+    mask = (1 << width) - 1
+    return [(word >> (width * index)) & mask for index in range(count)]
+
+
+def block_to_fill(key_codes, value_codes):
+    """64 fill beats of one block from K and V codes [token, dim]."""
+    beats = []
+    for codes in (key_codes, value_codes):
+        for token in range(TOKENS):
+            beats.append(pack(codes[token, :64], 8))
+            beats.append(pack(codes[token, 64:], 8))
+    return beats
+
+
+def fill_to_block(beats):
+    codes = np.array([unpack(beat, 8, 64) for beat in beats], dtype=np.uint8)
+    keys = codes[:32].reshape(TOKENS, DIMS)
+    values = codes[32:].reshape(TOKENS, DIMS)
+    return keys, values
+
+
+def query_to_beats(query_bits, branch, query_set):
+    """8 query beats, each with q_tuser in bits [263:256]."""
+    beats = []
+    for beat in range(QUERY_BEATS):
+        user = branch | query_set << 3 | int(beat == 0) << 4
+        data = pack(query_bits[16 * beat:16 * beat + 16], 16)
+        beats.append(user << 256 | data)
+    return beats
+
+
+def beats_to_dims(beats):
+    return np.array([value for beat in beats for value in unpack(beat, 16, 16)], dtype=np.uint16)
+
+
+@dataclass
+class Result:
+    branch: int
+    tag: int
+    beats: list
+
+    def user(self):
+        return self.tag << 3 | self.branch
+
+
+# Functional model
+
+def run_case(descriptors, fill_beats, query_beats):
+    """Results of one stream set, in the order of their last-block descriptors.
+
+    descriptors are 64-bit words, fill_beats 512-bit words and query_beats
+    264-bit words with q_tuser in bits [263:256]. Each (set, branch) entry
+    hands out its queries in load order, one per request.
+    """
+    # Load the query entries
+    if len(query_beats) % QUERY_BEATS:
+        raise ModelError(f"{len(query_beats)} query beats is not a whole number of queries")
+    entries = {}
+    for start in range(0, len(query_beats), QUERY_BEATS):
+        beats = query_beats[start:start + QUERY_BEATS]
+        user = beats[0] >> 256
+        key = ((user >> 3) & 1, user & 0x7)
+        data = [beat & ((1 << 256) - 1) for beat in beats]
+        entries.setdefault(key, deque()).append(beats_to_dims(data))
+
+    # Cut the fill into blocks
+    if len(fill_beats) % BLOCK_BEATS:
+        raise ModelError(f"{len(fill_beats)} fill beats is not a whole number of blocks")
+    blocks = deque(
+        fill_to_block(fill_beats[start:start + BLOCK_BEATS])
+        for start in range(0, len(fill_beats), BLOCK_BEATS)
+    )
+
+    slots = [None] * SLOTS
+    states = {}
+    results = []
+
+    for index, word in enumerate(descriptors):
+        descriptor = Descriptor.decode(word)
+
+        # Drop a malformed descriptor, and its fill with it
+        if descriptor.errors():
+            if not descriptor.resident:
+                if not blocks:
+                    raise ModelError(f"descriptor {index} has no fill block")
+                blocks.popleft()
+            continue
+
+        # Bind the slot contents
+        if not descriptor.resident:
+            if not blocks:
+                raise ModelError(f"descriptor {index} has no fill block")
+            slots[descriptor.slot] = blocks.popleft()
+        elif slots[descriptor.slot] is None:
+            raise ModelError(f"descriptor {index} names slot {descriptor.slot} as resident before any fill")
+        keys, values = slots[descriptor.slot]
+
+        # Run one pair per branch
+        for branch in descriptor.branches():
+            first = bool(descriptor.first_mask >> branch & 1)
+            last = bool(descriptor.last_mask >> branch & 1)
+            entry = entries.get((descriptor.query_set, branch))
+            if not entry:
+                raise ModelError(f"descriptor {index} branch {branch} has no query in set {descriptor.query_set}")
+            if not first and branch not in states:
+                raise ModelError(f"descriptor {index} branch {branch} continues no request")
+
+            state, out = process_pair(
+                states.get(branch), entry[0], keys, values, descriptor.count, first, last
+            )
+            if last:
+                entry.popleft()
+                states.pop(branch, None)
+                beats = [pack(out[16 * beat:16 * beat + 16], 16) for beat in range(RESULT_BEATS)]
+                results.append(Result(branch, descriptor.tag, beats))
+            else:
+                states[branch] = state
+
+    if blocks:
+        raise ModelError(f"{len(blocks)} fill blocks left without a descriptor")
+    return results

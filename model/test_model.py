@@ -261,6 +261,90 @@ def test_padding_ignored():
     expect_close("padded block", kvb.bf16_to_fp32(out), want, bf16_tolerance(want))
 
 
+# Streams
+
+def descriptor(slot, branches, first, last, count=16, resident=False, query_set=0, tag=0):
+    return kvb.Descriptor(slot, branches, first, last, count, resident, query_set, tag).encode()
+
+
+def test_descriptor_fields():
+    word = descriptor(9, 0xA5, 0x05, 0xA0, 13, True, 1, 0xBEEF)
+    expect_hex("word", word, 0xBEEF_0006_DA00_5A59)
+    decoded = kvb.Descriptor.decode(word)
+    expect_equal("fields", decoded, kvb.Descriptor(9, 0xA5, 0x05, 0xA0, 13, True, 1, 0xBEEF))
+    expect_equal("well formed", decoded.errors(), [])
+    expect_equal("empty", kvb.Descriptor.decode(descriptor(0, 0, 0, 0)).errors(), ["DESC_EMPTY"])
+    expect_equal("mask", kvb.Descriptor.decode(descriptor(0, 0x01, 0x01, 0x03)).errors(), ["DESC_MASK"])
+    expect_equal("count 0", kvb.Descriptor.decode(descriptor(0, 0x01, 0x01, 0x01, 0)).errors(), ["DESC_COUNT"])
+    expect_equal("count 17", kvb.Descriptor.decode(descriptor(0, 0x01, 0x01, 0x01, 17)).errors(), ["DESC_COUNT"])
+
+
+def test_fill_layout():
+    keys = np.arange(kvb.TOKENS * kvb.DIMS, dtype=np.uint32).reshape(kvb.TOKENS, kvb.DIMS) % 251
+    values = (keys + 3) % 251
+    beats = kvb.block_to_fill(keys, values)
+    expect_equal("beats", len(beats), 64)
+
+    # Beat 3 holds K of token 1, dims 64 to 127, dim 64 in byte 0
+    expect_equal("beat 3 byte 0", beats[3] & 0xFF, int(keys[1, 64]))
+    expect_equal("beat 34 byte 5", (beats[34] >> 40) & 0xFF, int(values[1, 5]))
+    back_keys, back_values = kvb.fill_to_block(beats)
+    assert np.array_equal(back_keys, keys) and np.array_equal(back_values, values)
+
+
+def test_query_layout():
+    dims = np.arange(kvb.DIMS, dtype=np.uint16) + 0x3F00
+    beats = kvb.query_to_beats(dims, 6, 1)
+    expect_hex("beat 0 user", beats[0] >> 256, 0x1E)
+    expect_hex("beat 1 user", beats[1] >> 256, 0x0E)
+    expect_hex("beat 2 dim 33", (beats[2] >> 16) & 0xFFFF, 0x3F21)
+
+
+def test_run_case_streams():
+    rng = np.random.RandomState(21)
+    block_a = random_block(rng)
+    block_b = random_block(rng)
+    garbage = random_block(rng)
+    query_0 = random_query(rng)
+    query_1 = random_query(rng)
+    query_0_next = random_query(rng)
+
+    # Request 1 on branches 0 and 1, a dropped block, then request 2 on branch 0
+    descriptors = [
+        descriptor(0, 0x03, 0x03, 0x02, 16, tag=0x11),
+        descriptor(1, 0x00, 0x00, 0x00, 16, tag=0x99),
+        descriptor(1, 0x01, 0x00, 0x01, 7, tag=0x12),
+        descriptor(0, 0x01, 0x01, 0x01, 16, resident=True, query_set=1, tag=0x21),
+        descriptor(2, 0x01, 0x01, 0x01, 3, tag=0x31),
+    ]
+    fill = kvb.block_to_fill(*block_a) + kvb.block_to_fill(*garbage) + kvb.block_to_fill(*block_b)
+    fill += kvb.block_to_fill(*block_b)
+    queries = kvb.query_to_beats(query_0, 0, 0) + kvb.query_to_beats(query_0, 1, 0)
+    queries += kvb.query_to_beats(query_1, 0, 1) + kvb.query_to_beats(query_0_next, 0, 0)
+
+    results = kvb.run_case(descriptors, fill, queries)
+    expect_equal("order", [(r.branch, r.tag) for r in results], [(1, 0x11), (0, 0x12), (0, 0x21), (0, 0x31)])
+
+    # Compare with pairs run directly
+    _, branch_1 = kvb.process_pair(None, query_0, *block_a, 16, True, True)
+    state, _ = kvb.process_pair(None, query_0, *block_a, 16, True, False)
+    _, branch_0 = kvb.process_pair(state, query_0, *block_b, 7, False, True)
+    _, resident = kvb.process_pair(None, query_1, *block_a, 16, True, True)
+    _, next_query = kvb.process_pair(None, query_0_next, *block_b, 3, True, True)
+    for result, want in zip(results, [branch_1, branch_0, resident, next_query]):
+        assert np.array_equal(kvb.beats_to_dims(result.beats), want), f"result tag 0x{result.tag:X} differs"
+
+
+def test_run_case_missing_fill():
+    rng = np.random.RandomState(22)
+    queries = kvb.query_to_beats(random_query(rng), 0, 0)
+    try:
+        kvb.run_case([descriptor(0, 0x01, 0x01, 0x01)], [], queries)
+    except kvb.ModelError:
+        return
+    raise AssertionError("a descriptor without fill was accepted")
+
+
 def test_wrong_value_fails():
     try:
         expect_hex("E(0) against a wrong value", kvb.exp_bf16(0.0), 0x3F81)
@@ -287,6 +371,11 @@ TESTS = [
     test_two_block_softmax,
     test_rescale_on_new_max,
     test_padding_ignored,
+    test_descriptor_fields,
+    test_fill_layout,
+    test_query_layout,
+    test_run_case_streams,
+    test_run_case_missing_fill,
     test_wrong_value_fails,
 ]
 
