@@ -1,0 +1,139 @@
+# kvb build
+#
+# Every stage gets BLOCK (kvb_slice or kvb_top), BUILD_DIR (build/$(BLOCK), relative) and THREADS.
+# $(eval $(call content_stamp,NAME,FILES,SETTINGS)) keeps $(BUILD_DIR)/stamps/NAME.sha, the sha256
+# of the files' contents and of the settings, rewritten only when it changes. A stage that depends on
+# the stamp is redone when its inputs change in content, never for a newer date alone.
+# Slice views for the top: $(SLICE_LEF), $(SLICE_GDS), $(SLICE_LIB_SS), $(SLICE_LIB_TT), $(SLICE_LIB_FF).
+
+BLOCK ?= kvb_slice
+BUILD_DIR := build/$(BLOCK)
+THREADS ?= 8
+export BLOCK BUILD_DIR THREADS
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+LEVELS := kvb_slice kvb_top
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+FORCE:
+.PHONY: FORCE
+
+define content_stamp
+$(BUILD_DIR)/stamps/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum /dev/null $(2); printf '%s\n' '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp: $(BLOCK) $(1) inputs changed"; fi
+endef
+
+# RTL per level
+# Packages are read ahead of the modules of their folder.
+rtl_files = $(filter %_pkg.sv,$(sort $(wildcard $(1)/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
+
+RTL_COMMON := $(call rtl_files,rtl/common)
+RTL_SLICE := $(call rtl_files,rtl/slice)
+RTL_TOP := $(call rtl_files,rtl/top)
+
+SLICE_DIR := build/kvb_slice
+SLICE_LEF := $(SLICE_DIR)/kvb_slice.lef
+SLICE_GDS := $(SLICE_DIR)/kvb_slice.gds
+SLICE_LIB_SS := $(SLICE_DIR)/kvb_slice_ss.lib
+SLICE_LIB_TT := $(SLICE_DIR)/kvb_slice_tt.lib
+SLICE_LIB_FF := $(SLICE_DIR)/kvb_slice_ff.lib
+export SLICE_LEF SLICE_GDS SLICE_LIB_SS SLICE_LIB_TT SLICE_LIB_FF
+
+ifeq ($(BLOCK),kvb_slice)
+SYNTH_RTL := $(RTL_COMMON) $(RTL_SLICE)
+SYNTH_RESETS := rst_n
+CLOCK_PORTS := clk
+else ifeq ($(BLOCK),kvb_top)
+SYNTH_RESETS := rst_n reg_rst_n
+CLOCK_PORTS := clk reg_clk
+# Take the slice as a timed cell once its layout has written one, else as its RTL ports.
+ifneq ($(wildcard $(SLICE_LIB_SS)),)
+SYNTH_RTL := $(RTL_COMMON) $(RTL_TOP)
+SYNTH_BLOCK_LIBS := $(SLICE_LIB_SS)
+else
+SYNTH_RTL := $(RTL_COMMON) $(RTL_TOP) rtl/slice/kvb_slice.sv
+SYNTH_BLACKBOXES := kvb_slice
+endif
+else
+$(error BLOCK must be one of $(LEVELS))
+endif
+
+# Synthesis constraints
+# Until the block's functional SDC exists, a clock-only SDC under build/ stands in.
+FUNC_SDC := constraints/$(BLOCK).func.sdc
+ifneq ($(wildcard $(FUNC_SDC)),)
+SYNTH_SDC := $(FUNC_SDC)
+else
+SYNTH_SDC := $(BUILD_DIR)/synth_min.sdc
+endif
+
+$(BUILD_DIR)/synth_min.sdc:
+	@mkdir -p $(@D)
+	@echo "synth: no $(FUNC_SDC) yet, writing $@"
+	@{ echo "# Clock-only stand-in for $(FUNC_SDC), written by make"; \
+	   echo "create_clock -name core_clk -period 1111 [get_ports clk]"; \
+	   if [ "$(BLOCK)" = kvb_top ]; then echo "create_clock -name reg_clk -period 2222 [get_ports reg_clk]"; fi; \
+	   echo "set_clock_uncertainty -setup 33 [all_clocks]"; } > $@
+
+include flow/setup.mk
+-include flow/flow.mk
+include tools/tools.mk
+-include formal/model.mk
+
+.PHONY: synth bench release-check early ci signoff signoff-lock clean-block
+
+synth: $(BUILD_DIR)/synth.v
+
+bench:
+	bash tb/run.sh
+
+# Released macros only
+release-check:
+	$(PYTHON) scripts/check_release.py build
+
+# Early sign-off on every level
+# The slice is judged on its placed DEF, the top on its synthesized netlist.
+SLICE_PLACED_DEF ?= build/kvb_slice/3_place.def
+
+early:
+	$(MAKE) BLOCK=kvb_slice $(SLICE_PLACED_DEF)
+	$(MAKE) BLOCK=kvb_top synth
+	$(SIGNOFF) run signoff/kvb_slice.toml --early $(SLICE_PLACED_DEF)
+	$(SIGNOFF) run signoff/kvb_top.toml --early build/kvb_top/synth.v
+
+# CI sequence
+ci:
+	@echo "ci: [1/8] sign-off lock, design and bench at both levels"
+	$(SIGNOFF) run signoff/kvb_top.toml --only lock,design,bench --out build/signoff/ci_kvb_top
+	$(SIGNOFF) run signoff/kvb_slice.toml --only lock,design,bench --out build/signoff/ci_kvb_slice
+	@echo "ci: [2/8] mutants at the top"
+	$(SIGNOFF) run signoff/kvb_top.toml --only mutants --out build/signoff/ci_mutants
+	@echo "ci: [3/8] slice flow through global placement"
+	$(MAKE) BLOCK=kvb_slice $(SLICE_PLACED_DEF)
+	@echo "ci: [4/8] equivalence of the placed slice"
+	$(MAKE) BLOCK=kvb_slice eqcheck
+	@echo "ci: [5/8] early sign-off at both levels"
+	$(MAKE) early
+	@echo "ci: [6/8] released macros"
+	$(MAKE) release-check
+	@echo "ci: [7/8] floorplan and scan targets"
+	$(PYTHON) scripts/check_floorplan.py
+	@echo "ci: [8/8] done"
+
+# Full sign-off, outside CI
+signoff:
+	@echo "signoff: every level to GDS, then the full runs"
+	$(MAKE) BLOCK=kvb_slice gds
+	$(SIGNOFF) run signoff/kvb_slice.toml
+	$(MAKE) BLOCK=kvb_top gds
+	$(SIGNOFF) run signoff/kvb_top.toml
+	$(MAKE) release-check
+	$(PYTHON) scripts/check_floorplan.py
+
+clean-block:
+	rm -rf $(BUILD_DIR)
