@@ -1,0 +1,47 @@
+# kvb_top sign-off
+
+include = "signoff/kvb_top.limits.toml"
+design = "design.json"
+
+# reg_clk is clk divided by two outside the block, so its edges keep a fixed phase to core_clk.
+related_clocks = [["core_clk", "reg_clk"]]
+
+[files]
+synth = "build/kvb_top/synth.v"
+def = "build/kvb_top/6_final.def"
+gds = "build/kvb_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kvb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvb_top.shift.sdc"]
+
+# Memories inside the slices
+# The kit's register file model has the wrong ports, so both memories simulate with the project's own models.
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# Hardened slice, placed eight times
+[[macro]]
+name = "kvb_slice"
+lef = "build/kvb_slice/kvb_slice.lef"
+gds = "build/kvb_slice/kvb_slice.gds"
+lib = { slow = "build/kvb_slice/kvb_slice_ss.lib", typical = "build/kvb_slice/kvb_slice_tt.lib", fast = "build/kvb_slice/kvb_slice_ff.lib" }
+
+# SRAM power at 4 mW per 16 kbit of active array
+[power]
+macro_mw = { fakeram_256x64 = 4.0, fakeregfile_64x64 = 1.0 }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
