@@ -13,6 +13,8 @@ export BLOCK BUILD_DIR THREADS
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 LEVELS := kvb_slice kvb_top
 
 .DEFAULT_GOAL := synth
@@ -103,35 +105,43 @@ SLICE_PLACED_DEF ?= build/kvb_slice/3_place.def
 early:
 	$(MAKE) BLOCK=kvb_slice $(SLICE_PLACED_DEF)
 	$(MAKE) BLOCK=kvb_top synth
-	$(SIGNOFF) run signoff/kvb_slice.toml --early $(SLICE_PLACED_DEF)
-	$(SIGNOFF) run signoff/kvb_top.toml --early build/kvb_top/synth.v
+	$(SIGNOFF_RUN) signoff/kvb_slice.toml --early $(SLICE_PLACED_DEF)
+	$(SIGNOFF_RUN) signoff/kvb_top.toml --early build/kvb_top/synth.v
 
 # CI sequence
+# Each step stops the run on its first failure. Partial sign-off runs write to folders of their own.
+
 ci:
-	@echo "ci: [1/8] sign-off lock, design and bench at both levels"
-	$(SIGNOFF) run signoff/kvb_top.toml --only lock,design,bench --out build/signoff/ci_kvb_top
-	$(SIGNOFF) run signoff/kvb_slice.toml --only lock,design,bench --out build/signoff/ci_kvb_slice
-	@echo "ci: [2/8] mutants at the top"
-	$(SIGNOFF) run signoff/kvb_top.toml --only mutants --out build/signoff/ci_mutants
-	@echo "ci: [3/8] slice flow through global placement"
+	@echo "ci: [1/7] sign-off lock, design and bench at both levels"
+	$(SIGNOFF_RUN) signoff/kvb_top.toml --only lock,design,bench --out build/signoff/ci_kvb_top
+	$(SIGNOFF_RUN) signoff/kvb_slice.toml --only lock,design,bench --out build/signoff/ci_kvb_slice
+	@echo "ci: PASS sign-off lock, design and bench"
+	@echo "ci: [2/7] mutants at the top"
+	$(SIGNOFF_RUN) signoff/kvb_top.toml --only mutants --out build/signoff/ci_kvb_top_mutants
+	@echo "ci: PASS mutants"
+	@echo "ci: [3/7] slice flow through global placement"
 	$(MAKE) BLOCK=kvb_slice $(SLICE_PLACED_DEF)
-	@echo "ci: [4/8] equivalence of the placed slice"
+	@echo "ci: PASS slice placement"
+	@echo "ci: [4/7] equivalence of the placed slice with its RTL"
 	$(MAKE) BLOCK=kvb_slice eqcheck
-	@echo "ci: [5/8] early sign-off at both levels"
+	@echo "ci: PASS equivalence"
+	@echo "ci: [5/7] early sign-off at both levels"
 	$(MAKE) early
-	@echo "ci: [6/8] released macros"
+	@echo "ci: PASS early sign-off"
+	@echo "ci: [6/7] released macros"
 	$(MAKE) release-check
-	@echo "ci: [7/8] floorplan and scan targets"
+	@echo "ci: PASS release check"
+	@echo "ci: [7/7] floorplan and scan targets"
 	$(PYTHON) scripts/check_floorplan.py
-	@echo "ci: [8/8] done"
+	@echo "ci: PASS floorplan check"
 
 # Full sign-off, outside CI
 signoff:
 	@echo "signoff: every level to GDS, then the full runs"
 	$(MAKE) BLOCK=kvb_slice gds
-	$(SIGNOFF) run signoff/kvb_slice.toml
+	$(SIGNOFF_RUN) signoff/kvb_slice.toml
 	$(MAKE) BLOCK=kvb_top gds
-	$(SIGNOFF) run signoff/kvb_top.toml
+	$(SIGNOFF_RUN) signoff/kvb_top.toml
 	$(MAKE) release-check
 	$(PYTHON) scripts/check_floorplan.py
 
