@@ -345,6 +345,25 @@ def test_run_case_missing_fill():
     raise AssertionError("a descriptor without fill was accepted")
 
 
+# Case generator
+
+def test_deadlock_check():
+    import gen_cases
+
+    def describe(slot, branches, resident=False):
+        return kvb.Descriptor(slot, branches, branches, branches, 16, resident, 0, 0)
+
+    # Slot 0 passes from branch 1 to branch 0, and branch 1's query is loaded last
+    descriptors = [describe(0, 0x02), describe(0, 0x01)]
+    gen_cases.check_deadlock(descriptors, [(0, 1), (0, 0)])
+    try:
+        gen_cases.check_deadlock(descriptors + [describe(1, 0x01)], [(0, 0), (0, 0), (0, 1)])
+    except gen_cases.GenerationError as error:
+        assert "deadlock" in str(error), str(error)
+    else:
+        raise AssertionError("a deadlocked case passed")
+
+
 def test_wrong_value_fails():
     try:
         expect_hex("E(0) against a wrong value", kvb.exp_bf16(0.0), 0x3F81)
@@ -376,6 +395,7 @@ TESTS = [
     test_query_layout,
     test_run_case_streams,
     test_run_case_missing_fill,
+    test_deadlock_check,
     test_wrong_value_fails,
 ]
 
