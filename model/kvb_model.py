@@ -191,13 +191,9 @@ def block_sum(probabilities):
     return fp32(np.float32(total) * np.float32(2.0 ** -24))
 
 
-def products(a, b):
-    return fp32_mul(a, b)
-
-
 def slice_partials(query, keys):
     """P_s for every token and slice: a balanced tree over 16 dims in index order."""
-    level = products(query[np.newaxis, :], keys).reshape(TOKENS, SLICES, SLICE_DIMS)
+    level = fp32_mul(query[np.newaxis, :], keys).reshape(TOKENS, SLICES, SLICE_DIMS)
     while level.shape[-1] > 1:
         level = fp32_add(level[..., 0::2], level[..., 1::2])
     return level[..., 0]
@@ -231,7 +227,7 @@ def pv_sums(probabilities, values, count):
     total = np.full(DIMS, -0.0, dtype=np.float32)
     p = bf16_to_fp32(probabilities)
     for token in range(count):
-        total = fp32_add(total, products(p[token], values[token]))
+        total = fp32_add(total, fp32_mul(p[token], values[token]))
     return total
 
 

@@ -4,6 +4,7 @@
 import math
 import os
 import sys
+from fractions import Fraction
 
 import numpy as np
 
@@ -59,6 +60,46 @@ def test_fp32_rounding():
     expect_hex("above tie", bits32(kvb.fp32_add(one, 2.0 ** -24 + 2.0 ** -40)), 0x3F800001)
     expect_hex("-0 + +0", bits32(kvb.fp32_add(-0.0, 0.0)), 0x00000000)
     expect_hex("-0 + -0", bits32(kvb.fp32_add(-0.0, -0.0)), 0x80000000)
+
+
+def exact_fp32(value):
+    """FP32 bits of an exact rational, nearest even, with the subnormal flush."""
+    if value == 0:
+        return 0
+    sign = 0x80000000 if value < 0 else 0
+    magnitude = abs(value)
+    exponent = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
+    while magnitude >= Fraction(2) ** (exponent + 1):
+        exponent += 1
+    while magnitude < Fraction(2) ** exponent:
+        exponent -= 1
+
+    # Round on the grid of the result's binade, or the subnormal grid below it
+    step = Fraction(2) ** (max(exponent, -126) - 23)
+    units = magnitude / step
+    whole = math.floor(units)
+    if units - whole > Fraction(1, 2) or (units - whole == Fraction(1, 2) and whole % 2):
+        whole += 1
+    rounded = whole * step
+    if rounded < Fraction(2) ** -126:
+        return sign
+    return sign | bits32(np.float32(rounded))
+
+
+def test_fp32_against_exact():
+    rng = np.random.RandomState(5)
+    mantissas = rng.randint(0, 1 << 23, size=(3000, 2))
+    exponents = rng.randint(-8, 9, size=(3000, 2)) + np.where(rng.rand(3000, 1) < 0.2, -118, 0)
+    signs = rng.randint(0, 2, size=(3000, 2))
+    operands = ((signs << 31) | ((exponents + 127) << 23) | mantissas).astype(np.uint32)
+
+    for a_bits, b_bits in operands:
+        a = kvb.fp32_from_bits(a_bits)
+        b = kvb.fp32_from_bits(b_bits)
+        a_exact = Fraction(float(a))
+        b_exact = Fraction(float(b))
+        expect_hex(f"{a_bits:08X} + {b_bits:08X}", bits32(kvb.fp32_add(a, b)), exact_fp32(a_exact + b_exact))
+        expect_hex(f"{a_bits:08X} * {b_bits:08X}", bits32(kvb.fp32_mul(a, b)), exact_fp32(a_exact * b_exact))
 
 
 def test_subnormal_flush():
@@ -376,6 +417,7 @@ TESTS = [
     test_e4m3_decode,
     test_bf16_decode,
     test_fp32_rounding,
+    test_fp32_against_exact,
     test_subnormal_flush,
     test_bf16_rounding,
     test_exp_table,
