@@ -224,7 +224,8 @@ fill stream is written into it. A resident descriptor makes the slot filled at
 once and keeps its data, which you must have filled under an earlier
 descriptor of the same slot.
 
-A malformed descriptor is accepted, takes no slot and produces no pair: an
+A malformed descriptor is accepted at once, without waiting for the slot it
+names, takes no slot and produces no pair: an
 empty branch mask (``DESC_EMPTY``), a first or last mask with a branch outside
 the branch mask (``DESC_MASK``), or a token count of 0 or above 16
 (``DESC_COUNT``). If it is non-resident, its fill still comes on the stream:
@@ -269,6 +270,12 @@ credit.
 Query sets
 ~~~~~~~~~~
 
+A pair uses the oldest query loaded into the entry named by its descriptor's
+query set and its branch. All descriptors of one request on a branch, from its
+first block to its last, must name the same set. A pair that is not at a
+first block, on a branch that has no request open, gives an unspecified
+output.
+
 Each branch has two query entries, set 0 and set 1, so that the next request's
 query can load while the current request runs. An entry is in use from the
 acceptance of its first beat until the branch's last-block pair in that set has
@@ -289,8 +296,8 @@ Arithmetic
 
 Every result is defined bit for bit by the steps below, and the reference model
 (``model/kvb_model.py``) computes them the same way. Unless stated, an FP32
-operation is an IEEE 754 binary32 addition or multiplication with round to
-nearest even, after which a subnormal result is replaced by a zero of its sign.
+operation is an IEEE 754 binary32 addition, subtraction (the addition of the
+negated operand) or multiplication with round to nearest even, after which a subnormal result is replaced by a zero of its sign.
 Inputs that hold a NaN or an infinity in a valid position, or whose scores or
 sums leave the FP32 range, give unspecified outputs.
 
@@ -328,14 +335,15 @@ the query and key of dim ``16s+i``.
 #. Running sum: ``l_new = l_blk`` for a first block, else
    ``l_new = (l_old x a) + l_blk`` (two FP32 operations, ``a`` widened to FP32).
 #. P x V: for each slice dim ``i``, ``b_i`` starts at ``-0`` and adds
-   ``p_t x v_(t,i)`` (exact, as in step 1) for ``t = 0`` up to the count, in
-   token order. Padding tokens add nothing, whatever their V bytes hold.
+   ``p_t x v_(t,i)`` (exact, as in step 1) for ``t`` from 0 to the count
+   minus one, in token order. Padding tokens add nothing, whatever their V bytes hold.
 #. Accumulator: ``acc_i = b_i`` for a first block, else
    ``acc_i = (acc_i x a) + b_i``.
 #. Reciprocal at the last block: with ``l_new = 1.f x 2^e`` (``l_new`` is at
    least 1), ``r`` is the BF16 ``Rt[f >> 15]`` with its exponent field reduced
    by ``e``, where ``Rt[j]`` is the BF16 nearest (ties to even) to
-   ``1 / (1 + (j + 0.5) / 256)``.
+   ``1 / (1 + (j + 0.5) / 256)``. Note that ``Rt[0]`` rounds up to 1.0, so
+   the table's exponent field is not the same for every entry.
 #. Output: ``o_i = bf16(acc_i x r)``, an FP32 multiplication followed by FP32
    to BF16 rounding to nearest even; a subnormal BF16 result becomes a zero of
    its sign.
