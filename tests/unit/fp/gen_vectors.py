@@ -112,10 +112,7 @@ def ref_add(a, b):
     value_b = fp32_value(b)
     if not (is_nan(value_a) or is_nan(value_b) or isinstance(value_a, float) or isinstance(value_b, float)):
         exact = value_a + value_b
-        both_negative = bool(a >> 31 & b >> 31)
-        check = to_fp32(exact, negative_zero=both_negative)
-        if exact != 0:
-            check = to_fp32(exact, negative_zero=exact < 0)
+        check = to_fp32(exact, negative_zero=bool(a >> 31 & b >> 31))
         assert check == result, (hex(a), hex(b), hex(check), hex(result))
     return result
 
