@@ -1,0 +1,1334 @@
+// kvb top-level testbench
+`timescale 1ns/1ps
+
+module kvb_tb;
+
+  localparam int DESC_MAX = 2048;
+  localparam int FILL_MAX = 16384;
+  localparam int QUERY_MAX = 4096;
+  localparam int RESULT_MAX = 512;
+  localparam int BRANCHES = 8;
+  localparam int BLOCK_BEATS = 64;
+  localparam int QUERY_BEATS = 8;
+  localparam int RESULT_BEATS = 8;
+
+  // A reset may take two edges to reach the ports (registered at entry).
+  // After release every ready stays low for eight clk cycles.
+  localparam int RESET_ENTRY = 2;
+  localparam int CORE_READY_HOLD = 8;
+  localparam int REG_READY_HOLD = 4;
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_COMMAND = 8'h04;
+  localparam logic [7:0] ADDR_STATUS = 8'h08;
+  localparam logic [7:0] ADDR_ERRORS = 8'h0C;
+  localparam logic [7:0] ADDR_PAIRS = 8'h10;
+  localparam logic [7:0] ADDR_BLOCKS = 8'h14;
+  localparam logic [7:0] ADDR_RESULTS = 8'h18;
+  localparam logic [7:0] ADDR_SCRATCH = 8'h1C;
+
+  localparam logic [31:0] ID_VALUE = 32'h4B56_0108;
+  localparam logic [31:0] KV_FRAME = 32'h08;
+  localparam logic [31:0] Q_FRAME = 32'h10;
+
+  // clocks
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  real period_ns = 1.111;
+  longint cycle = 0;
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+
+    // Toggle reg_clk just before each clk rise, so that it rises on every other clk edge.
+    forever begin
+      #((period_ps - high_ps) / 1000.0);
+      reg_clk = ~reg_clk;
+      clk = 1'b1;
+      #(high_ps / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // resets and the design
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  logic kv_tvalid;
+  logic kv_tready;
+  logic [511:0] kv_tdata;
+  logic kv_tlast;
+  logic kv_tuser;
+  logic q_tvalid;
+  logic q_tready;
+  logic [255:0] q_tdata;
+  logic q_tlast;
+  logic [4:0] q_tuser;
+  logic desc_tvalid;
+  logic desc_tready;
+  logic [63:0] desc_tdata;
+  logic out_tvalid;
+  logic out_tready;
+  logic [255:0] out_tdata;
+  logic out_tlast;
+  logic [18:0] out_tuser;
+  logic axil_awvalid = 1'b0;
+  logic axil_awready;
+  logic [7:0] axil_awaddr = 8'h00;
+  logic axil_wvalid = 1'b0;
+  logic axil_wready;
+  logic [31:0] axil_wdata = 32'h0;
+  logic [3:0] axil_wstrb = 4'h0;
+  logic axil_bvalid;
+  logic axil_bready = 1'b0;
+  logic [1:0] axil_bresp;
+  logic axil_arvalid = 1'b0;
+  logic axil_arready;
+  logic [7:0] axil_araddr = 8'h00;
+  logic axil_rvalid;
+  logic axil_rready = 1'b0;
+  logic [31:0] axil_rdata;
+  logic [1:0] axil_rresp;
+  logic [4:0] scan_out;
+
+  kvb_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .kv_tvalid(kv_tvalid),
+    .kv_tready(kv_tready),
+    .kv_tdata(kv_tdata),
+    .kv_tlast(kv_tlast),
+    .kv_tuser(kv_tuser),
+    .q_tvalid(q_tvalid),
+    .q_tready(q_tready),
+    .q_tdata(q_tdata),
+    .q_tlast(q_tlast),
+    .q_tuser(q_tuser),
+    .desc_tvalid(desc_tvalid),
+    .desc_tready(desc_tready),
+    .desc_tdata(desc_tdata),
+    .out_tvalid(out_tvalid),
+    .out_tready(out_tready),
+    .out_tdata(out_tdata),
+    .out_tlast(out_tlast),
+    .out_tuser(out_tuser),
+    .axil_awvalid(axil_awvalid),
+    .axil_awready(axil_awready),
+    .axil_awaddr(axil_awaddr),
+    .axil_wvalid(axil_wvalid),
+    .axil_wready(axil_wready),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
+    .axil_bvalid(axil_bvalid),
+    .axil_bready(axil_bready),
+    .axil_bresp(axil_bresp),
+    .axil_arvalid(axil_arvalid),
+    .axil_arready(axil_arready),
+    .axil_araddr(axil_araddr),
+    .axil_rvalid(axil_rvalid),
+    .axil_rready(axil_rready),
+    .axil_rdata(axil_rdata),
+    .axil_rresp(axil_rresp),
+    .scan_en(1'b0),
+    .scan_in(5'b00000),
+    .scan_out(scan_out)
+  );
+
+  // verdict
+  string test_name = "workload";
+  longint run_limit = 300000;
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
+    $fatal(1, "%s", reason);
+  endtask
+
+  always @(posedge clk)
+    if (cycle > run_limit)
+      fail($sformatf("watchdog, the run did not end within %0d cycles", run_limit));
+
+  // random numbers, the same in every simulator
+  int unsigned seed = 1;
+
+  function automatic int unsigned shuffle(input int unsigned state);
+    int unsigned value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  // stream memories
+  logic [63:0] desc_mem [DESC_MAX];
+  logic [511:0] fill_mem [FILL_MAX];
+  logic fill_first [FILL_MAX];
+  logic fill_last [FILL_MAX];
+  logic [263:0] query_mem [QUERY_MAX];
+  logic query_last [QUERY_MAX];
+  logic [279:0] result_mem [RESULT_MAX * RESULT_BEATS];
+  logic [31:0] case_counts [4];
+
+  int desc_total = 0;
+  int fill_total = 0;
+  int query_total = 0;
+  int result_total = 0;
+
+  initial begin
+    for (int i = 0; i < FILL_MAX; i++) begin
+      fill_first[i] = 1'b0;
+      fill_last[i] = 1'b0;
+    end
+    for (int i = 0; i < QUERY_MAX; i++)
+      query_last[i] = 1'b0;
+  end
+
+  // sources
+  logic mute = 1'b1;
+  bit random_holds = 1'b0;
+  logic desc_hold = 1'b0;
+  logic kv_hold = 1'b0;
+  logic q_hold = 1'b0;
+  int desc_next = 0;
+  int desc_limit = 0;
+  int kv_next = 0;
+  int kv_limit = 0;
+  int q_next = 0;
+  int q_limit = 0;
+  longint desc_seen [DESC_MAX];
+  bit desc_on_rise [DESC_MAX];
+  longint kv_seen [FILL_MAX];
+  longint q_seen [QUERY_MAX];
+  int blocks_sent = 0;
+  int pairs_sent = 0;
+
+  assign desc_tvalid = !mute && !desc_hold && desc_next < desc_limit;
+  assign desc_tdata = desc_mem[desc_next];
+  assign kv_tvalid = !mute && !kv_hold && kv_next < kv_limit;
+  assign kv_tdata = fill_mem[kv_next];
+  assign kv_tuser = fill_first[kv_next];
+  assign kv_tlast = fill_last[kv_next];
+  assign q_tvalid = !mute && !q_hold && q_next < q_limit;
+  assign q_tdata = query_mem[q_next][255:0];
+  assign q_tuser = query_mem[q_next][260:256];
+  assign q_tlast = query_last[q_next];
+
+  always @(posedge clk) begin
+    if (desc_tvalid && desc_tready === 1'b1) begin
+      desc_seen[desc_next] <= cycle;
+      desc_on_rise[desc_next] <= reg_clk;
+      desc_next <= desc_next + 1;
+      blocks_sent <= blocks_sent + 1;
+      pairs_sent <= pairs_sent + pairs_of(desc_mem[desc_next]);
+    end
+    if (kv_tvalid && kv_tready === 1'b1) begin
+      kv_seen[kv_next] <= cycle;
+      kv_next <= kv_next + 1;
+    end
+    if (q_tvalid && q_tready === 1'b1) begin
+      q_seen[q_next] <= cycle;
+      q_next <= q_next + 1;
+    end
+  end
+
+  // Hold each stream in about one cycle of eight when random holds are on.
+  int unsigned hold_state = 32'h1234_5678;
+
+  always @(posedge clk) begin
+    hold_state <= shuffle(hold_state);
+    desc_hold <= random_holds && hold_state[2:0] == 3'd0;
+    kv_hold <= random_holds && hold_state[6:4] == 3'd0;
+    q_hold <= random_holds && hold_state[10:8] == 3'd0;
+  end
+
+  // descriptor fields
+  function automatic logic [2:0] faults_of(input logic [63:0] descriptor);
+    logic [7:0] branches;
+    logic [7:0] ends;
+    logic [4:0] count;
+    branches = descriptor[11:4];
+    ends = descriptor[19:12] | descriptor[27:20];
+    count = descriptor[32:28];
+    faults_of[0] = branches == 8'h00;
+    faults_of[1] = (ends & ~branches) != 8'h00;
+    faults_of[2] = count == 5'd0 || count > 5'd16;
+  endfunction
+
+  function automatic int pairs_of(input logic [63:0] descriptor);
+    if (faults_of(descriptor) != 3'b000)
+      return 0;
+    return $countones(descriptor[11:4]);
+  endfunction
+
+  // expected results, matched per branch
+  int expect_list [BRANCHES][RESULT_MAX];
+  int expect_head [BRANCHES];
+  int expect_tail [BRANCHES];
+
+  initial begin
+    for (int b = 0; b < BRANCHES; b++) begin
+      expect_head[b] = 0;
+      expect_tail[b] = 0;
+    end
+  end
+
+  task automatic expect_results(input int first, input int count);
+    for (int r = first; r < first + count; r++) begin
+      int branch;
+      branch = int'(result_mem[r * RESULT_BEATS][258:256]);
+      if (expect_tail[branch] >= RESULT_MAX)
+        fail("too many expected results");
+      expect_list[branch][expect_tail[branch]] = r;
+      expect_tail[branch] = expect_tail[branch] + 1;
+    end
+  endtask
+
+  function automatic int results_pending();
+    int pending;
+    pending = 0;
+    for (int b = 0; b < BRANCHES; b++)
+      pending += expect_tail[b] - expect_head[b];
+    return pending;
+  endfunction
+
+  // case files
+  int case_descs;
+  int case_beats;
+  int case_queries;
+  int case_results;
+  int case_pairs;
+  int case_desc_base;
+  int case_fill_base;
+  int case_query_base;
+  int case_result_base;
+
+  task automatic load_case(input string name);
+    string folder;
+    int resident_free;
+    folder = {"tests/cases/", name, "/"};
+
+    // Read the counts first, so that a missing case stops the run.
+    for (int i = 0; i < 4; i++)
+      case_counts[i] = 32'hFFFF_FFFF;
+    $readmemh({folder, "counts.hex"}, case_counts);
+    for (int i = 0; i < 4; i++)
+      if (case_counts[i] === 32'hFFFF_FFFF || $isunknown(case_counts[i]))
+        fail({"case ", name, " has no readable counts.hex"});
+    case_descs = int'(case_counts[0]);
+    case_beats = int'(case_counts[1]);
+    case_queries = int'(case_counts[2]);
+    case_results = int'(case_counts[3]) / RESULT_BEATS;
+    if (case_beats % BLOCK_BEATS != 0 || case_queries % QUERY_BEATS != 0 || case_counts[3] % RESULT_BEATS != 0)
+      fail({"case ", name, ": counts are not whole blocks, queries and results"});
+    if (desc_total + case_descs > DESC_MAX || fill_total + case_beats > FILL_MAX
+        || query_total + case_queries > QUERY_MAX || result_total + case_results > RESULT_MAX)
+      fail({"case ", name, " does not fit the bench memories"});
+
+    // Load each stream behind what is already there.
+    case_desc_base = desc_total;
+    case_fill_base = fill_total;
+    case_query_base = query_total;
+    case_result_base = result_total;
+    if (case_descs > 0)
+      $readmemh({folder, "desc.hex"}, desc_mem, desc_total);
+    if (case_beats > 0)
+      $readmemh({folder, "fill.hex"}, fill_mem, fill_total);
+    if (case_queries > 0)
+      $readmemh({folder, "query.hex"}, query_mem, query_total);
+    if (case_results > 0)
+      $readmemh({folder, "expect.hex"}, result_mem, result_total * RESULT_BEATS);
+
+    // Check the case against its own counts.
+    resident_free = 0;
+    case_pairs = 0;
+    for (int i = desc_total; i < desc_total + case_descs; i++) begin
+      if ($isunknown(desc_mem[i]))
+        fail({"case ", name, ": desc.hex is shorter than its count"});
+      if (!desc_mem[i][33])
+        resident_free += BLOCK_BEATS;
+      case_pairs += pairs_of(desc_mem[i]);
+    end
+    if (resident_free != case_beats)
+      fail({"case ", name, ": fill beats do not match the non-resident descriptors"});
+    for (int i = fill_total; i < fill_total + case_beats; i++) begin
+      fill_first[i] = (i - fill_total) % BLOCK_BEATS == 0;
+      fill_last[i] = (i - fill_total) % BLOCK_BEATS == BLOCK_BEATS - 1;
+    end
+    if (case_beats > 0 && $isunknown(fill_mem[fill_total + case_beats - 1]))
+      fail({"case ", name, ": fill.hex is shorter than its count"});
+    for (int i = query_total; i < query_total + case_queries; i++) begin
+      query_last[i] = (i - query_total) % QUERY_BEATS == QUERY_BEATS - 1;
+      if ($isunknown(query_mem[i]))
+        fail({"case ", name, ": query.hex is shorter than its count"});
+    end
+    for (int i = result_total * RESULT_BEATS; i < (result_total + case_results) * RESULT_BEATS; i++)
+      if ($isunknown(result_mem[i]))
+        fail({"case ", name, ": expect.hex is shorter than its count"});
+
+    desc_total += case_descs;
+    fill_total += case_beats;
+    query_total += case_queries;
+    result_total += case_results;
+    $display("case %s: %0d descriptors, %0d fill beats, %0d query beats, %0d results, %0d pairs",
+             name, case_descs, case_beats, case_queries, case_results, case_pairs);
+  endtask
+
+  // Copy entries inside the stream memories to build a sequence.
+  task automatic copy_descs(input int from, input int to, input int count);
+    for (int i = 0; i < count; i++)
+      desc_mem[to + i] = desc_mem[from + i];
+  endtask
+
+  task automatic copy_fill(input int from, input int to, input int count);
+    for (int i = 0; i < count; i++) begin
+      fill_mem[to + i] = fill_mem[from + i];
+      fill_first[to + i] = fill_first[from + i];
+      fill_last[to + i] = fill_last[from + i];
+    end
+  endtask
+
+  task automatic copy_queries(input int from, input int to, input int count);
+    for (int i = 0; i < count; i++) begin
+      query_mem[to + i] = query_mem[from + i];
+      query_last[to + i] = query_last[from + i];
+    end
+  endtask
+
+  // result checker
+  logic out_ready_q = 1'b1;
+  int ready_mode = 0;
+  int out_beat = 0;
+  int out_index = 0;
+  logic [18:0] out_user_q = '0;
+  int results_seen = 0;
+  longint result_end [RESULT_MAX * 4];
+  int unsigned ready_state = 32'h9E37_79B9;
+
+  assign out_tready = out_ready_q;
+
+  // Drive out_tready: 0 high, 1 low, 2 random.
+  always @(posedge clk) begin
+    ready_state <= shuffle(ready_state);
+    case (ready_mode)
+      0: out_ready_q <= 1'b1;
+      1: out_ready_q <= 1'b0;
+      default: out_ready_q <= ready_state[3];
+    endcase
+  end
+
+  function automatic string first_difference(input logic [255:0] got, input logic [255:0] want);
+    for (int d = 0; d < 16; d++)
+      if (got[16 * d +: 16] !== want[16 * d +: 16])
+        return $sformatf("dim %0d is %h, expected %h", d, got[16 * d +: 16], want[16 * d +: 16]);
+    return "no difference";
+  endfunction
+
+  always @(posedge clk) begin : result_check
+    int branch;
+    int index;
+    logic [279:0] want;
+    if (!rst_n) begin
+      out_beat <= 0;
+    end else if (out_tvalid === 1'b1 && out_tready) begin
+      if ($isunknown(out_tuser))
+        fail("out_tuser is unknown on a transfer");
+      branch = int'(out_tuser[2:0]);
+      if (out_beat == 0) begin
+        if (expect_head[branch] >= expect_tail[branch])
+          fail($sformatf("unexpected result on branch %0d with tag %h", branch, out_tuser[18:3]));
+        index = expect_list[branch][expect_head[branch]];
+        expect_head[branch] <= expect_head[branch] + 1;
+        out_index <= index;
+        out_user_q <= out_tuser;
+      end else begin
+        index = out_index;
+        if (out_tuser !== out_user_q)
+          fail($sformatf("out_tuser changed from %h to %h inside a result", out_user_q, out_tuser));
+      end
+      want = result_mem[index * RESULT_BEATS + out_beat];
+      if (out_tuser !== want[274:256])
+        fail($sformatf("result %0d of branch %0d: out_tuser %h, expected %h (tag %h)",
+                       expect_head[branch] - (out_beat == 0 ? 0 : 1), branch, out_tuser, want[274:256], want[274:259]));
+      if (out_tdata !== want[255:0])
+        fail($sformatf("result of branch %0d, tag %h, beat %0d: %s; got %h expected %h",
+                       branch, want[274:259], out_beat, first_difference(out_tdata, want[255:0]), out_tdata, want[255:0]));
+      if (out_tlast !== (out_beat == RESULT_BEATS - 1))
+        fail($sformatf("out_tlast is %b on beat %0d of a result", out_tlast, out_beat));
+      if (out_beat == RESULT_BEATS - 1) begin
+        result_end[results_seen] <= cycle;
+        results_seen <= results_seen + 1;
+        out_beat <= 0;
+      end else begin
+        out_beat <= out_beat + 1;
+      end
+    end
+  end
+
+  // egress stability while stalled
+  logic out_stalled = 1'b0;
+  logic [275:0] out_word_q = '0;
+
+  always @(posedge clk) begin
+    if (rst_n && out_stalled) begin
+      if (out_tvalid !== 1'b1)
+        fail("out_tvalid fell before its transfer");
+      if ({out_tdata, out_tlast, out_tuser} !== out_word_q)
+        fail("out_tdata, out_tlast or out_tuser changed while out_tready was low");
+    end
+    out_stalled <= rst_n && out_tvalid === 1'b1 && out_tready !== 1'b1;
+    out_word_q <= {out_tdata, out_tlast, out_tuser};
+  end
+
+  // core reset rules
+  int core_low = 0;
+  int core_high = 0;
+  bit core_started = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_low <= core_low + 1;
+      core_high <= 0;
+      if (core_low >= RESET_ENTRY) begin
+        core_started <= 1'b1;
+        if (kv_tready !== 1'b0 || q_tready !== 1'b0 || desc_tready !== 1'b0)
+          fail($sformatf("a ready is not low during the core reset (kv %b, q %b, desc %b)", kv_tready, q_tready, desc_tready));
+        if (out_tvalid !== 1'b0)
+          fail($sformatf("out_tvalid is %b during the core reset", out_tvalid));
+      end
+    end else begin
+      core_low <= 0;
+      if (core_high < 1000000)
+        core_high <= core_high + 1;
+      if (core_started && core_high < CORE_READY_HOLD
+          && (kv_tready === 1'b1 || q_tready === 1'b1 || desc_tready === 1'b1))
+        fail($sformatf("a ready is high %0d cycles after the core reset ended", core_high + 1));
+    end
+    if (core_started && rst_n && $isunknown({kv_tready, q_tready, desc_tready, out_tvalid, out_tlast}))
+      fail($sformatf("unknown core control output (kv_tready %b, q_tready %b, desc_tready %b, out_tvalid %b, out_tlast %b)",
+                     kv_tready, q_tready, desc_tready, out_tvalid, out_tlast));
+  end
+
+  // register port reset rules
+  int reg_low = 0;
+  int reg_high = 0;
+  bit reg_started = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_low <= reg_low + 1;
+      reg_high <= 0;
+      if (reg_low >= RESET_ENTRY) begin
+        reg_started <= 1'b1;
+        if ({axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid} !== 5'b00000)
+          fail($sformatf("an AXI4-Lite ready or valid is not low during the register reset (aw %b w %b ar %b b %b r %b)",
+                         axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
+      end
+    end else begin
+      reg_low <= 0;
+      if (reg_high < 1000000)
+        reg_high <= reg_high + 1;
+      if (reg_started && reg_high < REG_READY_HOLD
+          && (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1))
+        fail($sformatf("an AXI4-Lite ready is high %0d clk cycles after the register reset ended", 2 * (reg_high + 1)));
+    end
+    if (reg_started && reg_rst_n && $isunknown({axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid}))
+      fail($sformatf("unknown AXI4-Lite control output (aw %b w %b ar %b b %b r %b)",
+                     axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
+  end
+
+  // AXI4-Lite response rules
+  int reads_open = 0;
+  int writes_open = 0;
+  logic read_stalled = 1'b0;
+  logic write_stalled = 1'b0;
+  logic [33:0] read_word_q = '0;
+  logic [1:0] write_word_q = '0;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reads_open <= 0;
+      writes_open <= 0;
+      read_stalled <= 1'b0;
+      write_stalled <= 1'b0;
+    end else begin
+      if (read_stalled && (axil_rvalid !== 1'b1 || {axil_rdata, axil_rresp} !== read_word_q))
+        fail("the read response changed or fell before axil_rready");
+      if (write_stalled && (axil_bvalid !== 1'b1 || axil_bresp !== write_word_q))
+        fail("the write response changed or fell before axil_bready");
+      if (axil_rvalid === 1'b1 && reads_open == 0)
+        fail("axil_rvalid with no read outstanding");
+      if (axil_bvalid === 1'b1 && writes_open == 0)
+        fail("axil_bvalid with no write outstanding");
+      if (axil_rvalid === 1'b1 && axil_rresp !== 2'b00)
+        fail($sformatf("read response %b, not OKAY", axil_rresp));
+      if (axil_bvalid === 1'b1 && axil_bresp !== 2'b00)
+        fail($sformatf("write response %b, not OKAY", axil_bresp));
+      reads_open <= reads_open + (axil_arvalid && axil_arready === 1'b1 ? 1 : 0)
+                    - (axil_rvalid === 1'b1 && axil_rready ? 1 : 0);
+      writes_open <= writes_open + (axil_awvalid && axil_awready === 1'b1 ? 1 : 0)
+                     - (axil_bvalid === 1'b1 && axil_bready ? 1 : 0);
+      read_stalled <= axil_rvalid === 1'b1 && !axil_rready;
+      write_stalled <= axil_bvalid === 1'b1 && !axil_bready;
+      read_word_q <= {axil_rdata, axil_rresp};
+      write_word_q <= axil_bresp;
+    end
+  end
+
+  // AXI4-Lite master
+  bit axil_slow = 1'b0;
+  longint read_cycle = 0;
+
+  task automatic reg_edge();
+    @(posedge reg_clk);
+  endtask
+
+  // Both accesses start at the current reg_clk edge.
+  task automatic reg_write_here(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                input bit cut);
+    bit address_done;
+    bit data_done;
+    int waited;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    axil_awvalid <= 1'b1;
+    axil_awaddr <= address;
+    axil_wvalid <= 1'b1;
+    axil_wdata <= data;
+    axil_wstrb <= strobe;
+    axil_bready <= !axil_slow;
+    forever begin
+      @(posedge reg_clk);
+      if (address_done && data_done && axil_bvalid === 1'b1 && axil_bready) begin
+        axil_bready <= 1'b0;
+        break;
+      end
+      if (address_done && data_done && axil_bvalid === 1'b1)
+        axil_bready <= 1'b1;
+      if (!address_done && axil_awready === 1'b1) begin
+        address_done = 1'b1;
+        axil_awvalid <= 1'b0;
+      end
+      if (!data_done && axil_wready === 1'b1) begin
+        data_done = 1'b1;
+        axil_wvalid <= 1'b0;
+      end
+
+      // Cut the access with a register reset once both channels are taken.
+      if (cut && address_done && data_done) begin
+        reg_rst_n <= 1'b0;
+        axil_bready <= 1'b0;
+        break;
+      end
+      waited++;
+      if (waited > 64)
+        fail($sformatf("AXI4-Lite write to 0x%02h got no response", address));
+    end
+  endtask
+
+  task automatic reg_read_here(input logic [7:0] address, output logic [31:0] data, input bit cut);
+    bit address_done;
+    int waited;
+    address_done = 1'b0;
+    waited = 0;
+    data = 'x;
+    axil_arvalid <= 1'b1;
+    axil_araddr <= address;
+    axil_rready <= !axil_slow;
+    forever begin
+      @(posedge reg_clk);
+      if (address_done && axil_rvalid === 1'b1 && axil_rready) begin
+        data = axil_rdata;
+        axil_rready <= 1'b0;
+        break;
+      end
+      if (address_done && axil_rvalid === 1'b1)
+        axil_rready <= 1'b1;
+      if (!address_done && axil_arready === 1'b1) begin
+        address_done = 1'b1;
+        read_cycle = cycle;
+        axil_arvalid <= 1'b0;
+
+        // Cut the access with a register reset before its response.
+        if (cut) begin
+          reg_rst_n <= 1'b0;
+          axil_rready <= 1'b0;
+          break;
+        end
+      end
+      waited++;
+      if (waited > 64)
+        fail($sformatf("AXI4-Lite read of 0x%02h got no response", address));
+    end
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    reg_edge();
+    reg_write_here(address, data, strobe, 1'b0);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    reg_edge();
+    reg_read_here(address, data, 1'b0);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] want, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("%s: 0x%02h reads %h, expected %h under mask %h", what, address, data, want, mask));
+  endtask
+
+  task automatic expect_counters(input int blocks, input int pairs, input int results, input string what);
+    reg_expect(ADDR_BLOCKS, blocks, 32'hFFFF_FFFF, {what, ", BLOCKS"});
+    reg_expect(ADDR_PAIRS, pairs, 32'hFFFF_FFFF, {what, ", PAIRS"});
+    reg_expect(ADDR_RESULTS, results, 32'hFFFF_FFFF, {what, ", RESULTS"});
+  endtask
+
+  // sequencing
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic send_to(input int descs, input int beats, input int queries);
+    @(posedge clk);
+    desc_limit <= descs;
+    kv_limit <= beats;
+    q_limit <= queries;
+  endtask
+
+  task automatic send_all();
+    send_to(desc_total, fill_total, query_total);
+  endtask
+
+  function automatic string progress();
+    return $sformatf("descriptors %0d of %0d, fill beats %0d of %0d, query beats %0d of %0d, results %0d, %0d still expected; ready desc %b kv %b q %b, out_tvalid %b",
+                     desc_next, desc_limit, kv_next, kv_limit, q_next, q_limit, results_seen, results_pending(),
+                     desc_tready, kv_tready, q_tready, out_tvalid);
+  endfunction
+
+  task automatic wait_results(input int count, input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (results_seen < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout)
+        fail($sformatf("%s: time-out waiting for result %0d; %s", what, count, progress()));
+    end
+  endtask
+
+  // Wait until every stream has been taken and every expected result has left.
+  task automatic wait_done(input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (desc_next < desc_limit || kv_next < kv_limit || q_next < q_limit || results_pending() > 0 || out_beat != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout)
+        fail($sformatf("%s: time-out; %s", what, progress()));
+    end
+    wait_cycles(64);
+    $display("%s: done at cycle %0d, %0d results checked", what, cycle, results_seen);
+  endtask
+
+  // Wait until a stream (0 descriptors, 1 fill, 2 queries) has sent up to value.
+  function automatic int sent(input int stream);
+    return stream == 0 ? desc_next : stream == 1 ? kv_next : q_next;
+  endfunction
+
+  task automatic wait_index(input int stream, input int value, input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (sent(stream) < value) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout)
+        fail($sformatf("%s: time-out; %s", what, progress()));
+    end
+  endtask
+
+  // resets
+  task automatic core_reset_now();
+    rst_n <= 1'b0;
+    mute <= 1'b1;
+  endtask
+
+  task automatic core_release_now();
+    rst_n <= 1'b1;
+    mute <= 1'b0;
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(posedge clk);
+    core_reset_now();
+    wait_cycles(cycles);
+    core_release_now();
+  endtask
+
+  task automatic power_up();
+    rst_n <= 1'b0;
+    reg_rst_n <= 1'b0;
+    mute <= 1'b1;
+    wait_cycles(16);
+    reg_edge();
+    rst_n <= 1'b1;
+    reg_rst_n <= 1'b1;
+    mute <= 1'b0;
+    wait_cycles(CORE_READY_HOLD + 4);
+  endtask
+
+  // window measurement from the PAIRS register
+  real window_pair_cycles;
+  real window_fill_cycles;
+
+  task automatic measure_window(input int start_beat, input int length, input string what);
+    logic [31:0] first_pairs;
+    logic [31:0] last_pairs;
+    longint first_cycle;
+    longint last_cycle;
+    int beats;
+    longint issued;
+    wait_index(1, start_beat, 100000, {what, " window start"});
+    reg_edge();
+    issued = cycle;
+    reg_read_here(ADDR_PAIRS, first_pairs, 1'b0);
+    first_cycle = read_cycle;
+
+    // Issue the second read exactly length cycles after the first, so that both see the same latency.
+    while (cycle < issued + length)
+      @(posedge clk);
+    reg_read_here(ADDR_PAIRS, last_pairs, 1'b0);
+    last_cycle = read_cycle;
+    beats = 0;
+    for (int i = 0; i < kv_next; i++)
+      if (kv_seen[i] > first_cycle && kv_seen[i] <= last_cycle)
+        beats++;
+    if (last_pairs == first_pairs || beats == 0)
+      fail($sformatf("%s: no pairs or no fill in the window of %0d cycles", what, last_cycle - first_cycle));
+    window_pair_cycles = real'(last_cycle - first_cycle) / real'(last_pairs - first_pairs);
+    window_fill_cycles = real'(last_cycle - first_cycle) * BLOCK_BEATS / real'(beats);
+    $display("%s: window of %0d cycles from cycle %0d, %0d pairs, %0d fill beats",
+             what, last_cycle - first_cycle, first_cycle, last_pairs - first_pairs, beats);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    logic [31:0] id;
+    int window;
+    load_case("workload");
+    expect_results(0, result_total);
+    send_all();
+
+    // Measure the middle half of the fill, in whole blocks.
+    window = (fill_total / 2) / BLOCK_BEATS * BLOCK_BEATS;
+    measure_window(fill_total / 4, window, "workload");
+    wait_done(200000, "workload");
+
+    reg_read(ADDR_ID, id);
+    $display("FIGURE pair_cycles %0.2f", window_pair_cycles);
+    $display("FIGURE lanes %0d", id[7:0]);
+    $display("FIGURE block_fill_cycles %0.2f", window_fill_cycles);
+  endtask
+
+  task automatic run_latency(input int order);
+    longint start;
+    longint latency;
+    int measured;
+    load_case("latency");
+    if (case_descs != 3 || case_beats != 2 * BLOCK_BEATS || case_queries != 3 * QUERY_BEATS || case_results != 3)
+      fail("case latency must hold requests A, B and C");
+    expect_results(0, 3);
+
+    // Run request A to completion.
+    send_to(1, BLOCK_BEATS, QUERY_BEATS);
+    wait_results(1, 5000, "request A");
+    wait_cycles(32);
+    start = 0;
+    measured = 0;
+
+    case (order)
+      0: begin
+        // B with its query last, then C's fill while B reads K
+        send_to(2, BLOCK_BEATS, QUERY_BEATS);
+        wait_index(0, 2, 5000, "descriptor B");
+        wait_cycles(32);
+        send_to(2, BLOCK_BEATS, 2 * QUERY_BEATS);
+        forever begin
+          @(posedge clk);
+          if (q_next == 2 * QUERY_BEATS - 1 && q_tvalid && q_tready === 1'b1)
+            break;
+        end
+        start = cycle;
+        desc_limit <= 3;
+        kv_limit <= 2 * BLOCK_BEATS;
+        q_limit <= 3 * QUERY_BEATS;
+        measured = 2;
+      end
+      1: begin
+        // B with its descriptor last
+        send_to(1, BLOCK_BEATS, 2 * QUERY_BEATS);
+        wait_index(2, 2 * QUERY_BEATS, 5000, "query B");
+        wait_cycles(32);
+        send_to(2, BLOCK_BEATS, 2 * QUERY_BEATS);
+        wait_index(0, 2, 5000, "descriptor B");
+        start = desc_seen[1];
+        measured = 2;
+      end
+      default: begin
+        // C with its fill last, paused for 60 cycles after beat 40
+        send_to(2, BLOCK_BEATS, 2 * QUERY_BEATS);
+        wait_results(2, 5000, "request B");
+        send_to(3, BLOCK_BEATS, 3 * QUERY_BEATS);
+        wait_index(0, 3, 5000, "descriptor C");
+        wait_index(2, 3 * QUERY_BEATS, 5000, "query C");
+        wait_cycles(32);
+        send_to(3, BLOCK_BEATS + 41, 3 * QUERY_BEATS);
+        wait_index(1, BLOCK_BEATS + 41, 5000, "fill C to beat 40");
+        wait_cycles(59);
+        send_to(3, 2 * BLOCK_BEATS, 3 * QUERY_BEATS);
+        wait_index(1, 2 * BLOCK_BEATS, 5000, "fill C");
+        start = kv_seen[2 * BLOCK_BEATS - 1];
+        measured = 3;
+      end
+    endcase
+
+    wait_results(measured, 5000, "measured request");
+    latency = result_end[measured - 1] - start;
+    send_all();
+    wait_done(10000, "latency");
+    $display("FIGURE latency_cycles %0d", latency);
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    expect_results(0, result_total);
+    send_all();
+    wait_done(100000, name);
+  endtask
+
+  task automatic run_backtoback();
+    int waits;
+    load_case("backtoback");
+    expect_results(0, result_total);
+    send_all();
+
+    // Count the cycles in which a query waited for its entry.
+    waits = 0;
+    while (q_next < q_limit) begin
+      @(posedge clk);
+      if (q_tvalid && q_tready === 1'b0 && q_next % QUERY_BEATS == 0 && q_next > 0)
+        waits++;
+    end
+    wait_done(100000, "backtoback");
+    $display("backtoback: queries waited %0d cycles at the ingress", waits);
+  endtask
+
+  // Spoil the framing of one fill block and one query of the current copy.
+  task automatic spoil_framing(input int kind, input int block_beat, input int query_beat);
+    case (kind)
+      0: begin
+        fill_first[block_beat] = 1'b0;
+        query_mem[query_beat][260] = 1'b0;
+      end
+      1: begin
+        fill_last[block_beat + BLOCK_BEATS - 2] = 1'b1;
+        fill_last[block_beat + BLOCK_BEATS - 1] = 1'b0;
+        query_last[query_beat + QUERY_BEATS - 2] = 1'b1;
+        query_last[query_beat + QUERY_BEATS - 1] = 1'b0;
+      end
+      default: begin
+        fill_last[block_beat + BLOCK_BEATS - 1] = 1'b0;
+        if (block_beat + BLOCK_BEATS < fill_total)
+          fill_last[block_beat + BLOCK_BEATS] = 1'b1;
+        query_last[query_beat + QUERY_BEATS - 1] = 1'b0;
+        if (query_beat + QUERY_BEATS < query_total)
+          query_last[query_beat + QUERY_BEATS] = 1'b1;
+      end
+    endcase
+  endtask
+
+  task automatic run_malformed();
+    logic [2:0] faults;
+    int pairs;
+    int dropped;
+    int block;
+    int spoiled_block;
+    string kinds [3];
+    kinds[0] = "missing first-beat flag";
+    kinds[1] = "early tlast";
+    kinds[2] = "late tlast";
+
+    load_case("malformed");
+    expect_results(0, result_total);
+
+    // Expected error bits, and the first fill block of a valid descriptor.
+    faults = 3'b000;
+    dropped = 0;
+    block = 0;
+    spoiled_block = -1;
+    for (int i = 0; i < case_descs; i++) begin
+      faults |= faults_of(desc_mem[i]);
+      if (faults_of(desc_mem[i]) != 3'b000)
+        dropped++;
+      if (!desc_mem[i][33]) begin
+        if (spoiled_block < 0 && faults_of(desc_mem[i]) == 3'b000)
+          spoiled_block = block;
+        block++;
+      end
+    end
+    if (dropped == 0 || spoiled_block < 0)
+      fail("case malformed needs malformed descriptors and a valid non-resident one");
+    pairs = case_pairs;
+
+    send_all();
+    wait_done(100000, "malformed descriptors");
+    reg_expect(ADDR_ERRORS, {27'd0, 2'b00, faults}, 32'h1F, "malformed descriptors, ERRORS");
+    expect_counters(case_descs, pairs, case_results, "malformed descriptors");
+
+    // Send the case again with each kind of framing fault on kv_ and q_.
+    for (int kind = 0; kind < 3; kind++) begin
+      int desc_base;
+      int fill_base;
+      int query_base;
+      int result_base;
+      reg_write(ADDR_COMMAND, 32'h2, 4'hF);
+      reg_expect(ADDR_ERRORS, 32'h0, 32'h1F, "ERRORS after the clear");
+      desc_base = desc_total;
+      fill_base = fill_total;
+      query_base = query_total;
+      result_base = result_total;
+      load_case("malformed");
+      spoil_framing(kind, fill_base + spoiled_block * BLOCK_BEATS, query_base);
+      expect_results(result_base, case_results);
+      send_all();
+      wait_done(100000, kinds[kind]);
+      reg_expect(ADDR_ERRORS, KV_FRAME | Q_FRAME | faults, 32'h1F, {kinds[kind], ", ERRORS"});
+    end
+  endtask
+
+  // Place one malformed descriptor so that it is taken on the chosen clk phase.
+  task automatic malformed_on_phase(input bit on_rise, output bit placed);
+    int index;
+    index = desc_total;
+    desc_mem[index] = {16'h0DD0, 13'd0, 1'b0, 1'b1, 5'd17, 8'h01, 8'h01, 8'h01, 4'd0};
+    desc_total++;
+    // A descriptor released on this edge is taken on the next one, which has the other phase.
+    forever begin
+      @(posedge clk);
+      if (reg_clk != on_rise && desc_tready === 1'b1)
+        break;
+    end
+    desc_limit <= desc_total;
+    wait_index(0, desc_total, 1000, "malformed descriptor");
+    placed = desc_on_rise[index] == on_rise;
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    int blocks;
+    bit placed;
+    axil_slow = 1'b1;
+
+    // identity and idle state
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(ADDR_STATUS, 32'h0014_0000, 32'h0017_FFFF, "STATUS after reset");
+    reg_expect(ADDR_ERRORS, 32'h0, 32'h1F, "ERRORS after reset");
+    expect_counters(0, 0, 0, "after reset");
+    reg_expect(ADDR_COMMAND, 32'h0, 32'hFFFF_FFFF, "COMMAND");
+    reg_expect(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after reset");
+
+    // SCRATCH byte strobes
+    reg_write(ADDR_SCRATCH, 32'h1122_3344, 4'hF);
+    reg_expect(ADDR_SCRATCH, 32'h1122_3344, 32'hFFFF_FFFF, "SCRATCH");
+    reg_write(ADDR_SCRATCH, 32'hAABB_CCDD, 4'b0101);
+    reg_expect(ADDR_SCRATCH, 32'h11BB_33DD, 32'hFFFF_FFFF, "SCRATCH bytes 0 and 2");
+    reg_write(ADDR_SCRATCH, 32'h5566_7788, 4'b1010);
+    reg_expect(ADDR_SCRATCH, 32'h55BB_77DD, 32'hFFFF_FFFF, "SCRATCH bytes 1 and 3");
+    reg_write(ADDR_SCRATCH, 32'h0000_0000, 4'b0000);
+    reg_expect(ADDR_SCRATCH, 32'h55BB_77DD, 32'hFFFF_FFFF, "SCRATCH without strobes");
+
+    // unlisted addresses and read-only registers
+    for (int address = 8'h20; address < 9'h100; address += 4) begin
+      reg_write(address[7:0], 32'hFFFF_FFFF, 4'hF);
+      reg_expect(address[7:0], 32'h0, 32'hFFFF_FFFF, $sformatf("unlisted address 0x%02h", address));
+    end
+    for (int address = 0; address < 8'h1C; address += 4)
+      if (address != ADDR_COMMAND)
+        reg_write(address[7:0], 32'hFFFF_FFFF, 4'hF);
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after writes");
+    reg_expect(ADDR_STATUS, 32'h0014_0000, 32'h0017_FFFF, "STATUS after writes");
+    expect_counters(0, 0, 0, "after writes to the read-only registers");
+    reg_expect(ADDR_SCRATCH, 32'h55BB_77DD, 32'hFFFF_FFFF, "SCRATCH after the other writes");
+    $display("registers: identity, scratch and unlisted addresses checked");
+
+    // counters against the traffic
+    load_case("trie");
+    expect_results(0, result_total);
+    send_all();
+    wait_index(0, 1, 5000, "first descriptor");
+    wait_cycles(8);
+    reg_read(ADDR_STATUS, data);
+    if (data[20] !== 1'b0 || data[15:0] === 16'h0)
+      fail($sformatf("STATUS %h shows no busy slot after a descriptor was taken", data));
+    wait_done(100000, "trie");
+    expect_counters(blocks_sent, pairs_sent, results_seen, "after case trie");
+    reg_expect(ADDR_STATUS, 32'h0014_0000, 32'h0017_FFFF, "STATUS after traffic");
+
+    // one malformed descriptor of each kind
+    desc_mem[desc_total] = {16'h0E01, 13'd0, 1'b0, 1'b1, 5'd16, 8'h00, 8'h00, 8'h00, 4'd1};
+    desc_mem[desc_total + 1] = {16'h0E02, 13'd0, 1'b0, 1'b1, 5'd16, 8'h00, 8'h02, 8'h01, 4'd2};
+    desc_mem[desc_total + 2] = {16'h0E03, 13'd0, 1'b0, 1'b1, 5'd0, 8'h01, 8'h01, 8'h01, 4'd3};
+    desc_total += 3;
+    send_all();
+    wait_index(0, desc_total, 1000, "malformed descriptors");
+    wait_cycles(8);
+    reg_expect(ADDR_ERRORS, 32'h7, 32'h1F, "ERRORS after three malformed descriptors");
+    expect_counters(blocks_sent, pairs_sent, results_seen, "after three malformed descriptors");
+
+    // commands: without strobe 0, then each clear alone
+    reg_write(ADDR_COMMAND, 32'h3, 4'b1110);
+    reg_expect(ADDR_ERRORS, 32'h7, 32'h1F, "ERRORS after a COMMAND without wstrb[0]");
+    expect_counters(blocks_sent, pairs_sent, results_seen, "after a COMMAND without wstrb[0]");
+    reg_write(ADDR_COMMAND, 32'h1, 4'hF);
+    expect_counters(0, 0, 0, "after clearing the counters");
+    reg_expect(ADDR_ERRORS, 32'h7, 32'h1F, "ERRORS after clearing the counters");
+    blocks = blocks_sent;
+    desc_mem[desc_total] = {16'h0E04, 13'd0, 1'b0, 1'b1, 5'd16, 8'h00, 8'h00, 8'h00, 4'd4};
+    desc_total++;
+    send_all();
+    wait_index(0, desc_total, 1000, "empty descriptor");
+    reg_write(ADDR_COMMAND, 32'h2, 4'hF);
+    reg_expect(ADDR_ERRORS, 32'h0, 32'h1F, "ERRORS after clearing the errors");
+    reg_expect(ADDR_BLOCKS, blocks_sent - blocks, 32'hFFFF_FFFF, "BLOCKS after clearing the errors");
+    $display("registers: counters and commands checked");
+
+    // an error event on each clk phase against reg_clk
+    for (int phase = 0; phase < 2; phase++) begin
+      int tries;
+      tries = 0;
+      placed = 1'b0;
+      while (!placed) begin
+        blocks = blocks_sent;
+        reg_read(ADDR_BLOCKS, data);
+        malformed_on_phase(phase[0], placed);
+        wait_cycles(8);
+        reg_expect(ADDR_ERRORS, 32'h4, 32'h1F, $sformatf("ERRORS after an event on phase %0d", phase));
+        reg_expect(ADDR_BLOCKS, data + 1, 32'hFFFF_FFFF, $sformatf("BLOCKS after an event on phase %0d", phase));
+        reg_write(ADDR_COMMAND, 32'h2, 4'hF);
+        reg_expect(ADDR_ERRORS, 32'h0, 32'h1F, "ERRORS after the clear");
+        tries++;
+        if (tries > 4)
+          fail($sformatf("could not place a descriptor on phase %0d", phase));
+      end
+    end
+    $display("registers: error events on both phases checked");
+    reg_expect(ADDR_STATUS, 32'h0014_0000, 32'h0017_FFFF, "STATUS at the end");
+  endtask
+
+  task automatic run_core_reset();
+    int trie_descs;
+    int trie_beats;
+    int trie_queries;
+    int trie_results;
+    int trie_pairs;
+
+    // Request A of case latency, twice in the query stream.
+    load_case("latency");
+    copy_queries(0, QUERY_BEATS, QUERY_BEATS);
+    desc_total = 1;
+    fill_total = BLOCK_BEATS;
+    query_total = 2 * QUERY_BEATS;
+    result_total = 1;
+    expect_results(0, 1);
+
+    // Cut a query after three beats; its tail must be dropped.
+    send_to(0, 0, 3);
+    wait_index(2, 3, 1000, "query beats before the cut");
+    core_reset(12);
+    send_to(1, BLOCK_BEATS, 2 * QUERY_BEATS);
+    wait_results(1, 5000, "request A after a cut query");
+    wait_cycles(32);
+    $display("core_reset: query cut after 3 beats, request A after it checked");
+
+    // Cut a fill after 20 beats, just after a COMMAND, then send case trie from release.
+    copy_descs(0, 1, 1);
+    copy_fill(0, BLOCK_BEATS, BLOCK_BEATS);
+    desc_total = 2;
+    fill_total = 2 * BLOCK_BEATS;
+    load_case("trie");
+    trie_descs = case_descs;
+    trie_beats = case_beats;
+    trie_queries = case_queries;
+    trie_results = case_results;
+    trie_pairs = case_pairs;
+    expect_results(case_result_base, case_results);
+    send_to(2, BLOCK_BEATS + 20, 2 * QUERY_BEATS);
+    wait_index(1, BLOCK_BEATS + 20, 1000, "fill beats before the cut");
+    wait_index(0, 2, 1000, "descriptor before the cut");
+    reg_edge();
+    reg_write_here(ADDR_COMMAND, 32'h3, 4'hF, 1'b0);
+    core_reset_now();
+
+    // The register port keeps working while the core is in reset.
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during the core reset");
+    reg_write(ADDR_SCRATCH, 32'h600D_F00D, 4'hF);
+    reg_expect(ADDR_SCRATCH, 32'h600D_F00D, 32'hFFFF_FFFF, "SCRATCH during the core reset");
+    reg_expect(ADDR_ERRORS, 32'h0, 32'h1F, "ERRORS during the core reset");
+    expect_counters(0, 0, 0, "during the core reset");
+    reg_write(ADDR_COMMAND, 32'h3, 4'hF);
+    wait_cycles(8);
+    @(posedge clk);
+    core_release_now();
+    desc_limit <= desc_total;
+    kv_limit <= fill_total;
+    q_limit <= query_total;
+    wait_done(100000, "case trie after a cut fill");
+    expect_counters(trie_descs, trie_pairs, trie_results, "after the core reset");
+    $display("core_reset: fill cut after 20 beats, case trie after it checked");
+
+    // Reset between transfers, then request A at once.
+    copy_descs(0, desc_total, 1);
+    copy_fill(0, fill_total, BLOCK_BEATS);
+    copy_queries(0, query_total, QUERY_BEATS);
+    desc_total += 1;
+    fill_total += BLOCK_BEATS;
+    query_total += QUERY_BEATS;
+    expect_results(0, 1);
+    @(posedge clk);
+    core_reset_now();
+    wait_cycles(10);
+    @(posedge clk);
+    core_release_now();
+    desc_limit <= desc_total;
+    kv_limit <= fill_total;
+    q_limit <= query_total;
+    wait_done(5000, "request A after a reset between transfers");
+    expect_counters(1, 1, 1, "after a reset between transfers");
+  endtask
+
+  task automatic run_reg_reset();
+    logic [31:0] data;
+    int blocks;
+    int pairs;
+    int results;
+    bit executed;
+
+    load_case("backtoback");
+    expect_results(0, result_total);
+    send_all();
+
+    // Cut a read in mid-traffic, and read SCRATCH in the first cycle after the reset.
+    reg_write(ADDR_SCRATCH, 32'hCAFE_1234, 4'hF);
+    wait_index(1, BLOCK_BEATS + 16, 20000, "traffic before the register reset");
+    reg_edge();
+    reg_read_here(ADDR_ID, data, 1'b1);
+    repeat (6) reg_edge();
+    reg_rst_n <= 1'b1;
+    reg_read_here(ADDR_SCRATCH, data, 1'b0);
+    if (data !== 32'h0)
+      fail($sformatf("SCRATCH reads %h after the register reset", data));
+    reg_write(ADDR_SCRATCH, 32'h0BAD_BEEF, 4'hF);
+    reg_expect(ADDR_SCRATCH, 32'h0BAD_BEEF, 32'hFFFF_FFFF, "SCRATCH after the register reset");
+    wait_done(100000, "backtoback across a register reset");
+    expect_counters(blocks_sent, pairs_sent, results_seen, "after the register reset");
+    $display("register reset in mid-traffic checked");
+
+    // A command written just before a register reset acts once or not at all.
+    load_case("trie");
+    expect_results(case_result_base, case_results);
+    reg_edge();
+    reg_write_here(ADDR_COMMAND, 32'h1, 4'hF, 1'b1);
+    repeat (6) reg_edge();
+    reg_rst_n <= 1'b1;
+    reg_read_here(ADDR_BLOCKS, data, 1'b0);
+    if (data == 0)
+      executed = 1'b1;
+    else if (data == blocks_sent)
+      executed = 1'b0;
+    else
+      fail($sformatf("BLOCKS reads %0d after a clear cut by the register reset, neither 0 nor %0d", data, blocks_sent));
+
+    // Send more traffic at once, so that a second clear would show in the counters.
+    blocks = executed ? blocks_sent : 0;
+    pairs = executed ? pairs_sent : 0;
+    results = executed ? results_seen : 0;
+    send_all();
+    wait_done(100000, "trie after the register reset");
+    expect_counters(blocks_sent - blocks, pairs_sent - pairs, results_seen - results,
+                    "after a command cut by the register reset");
+    $display("register reset after a COMMAND checked (command %s)", executed ? "executed once" : "not executed");
+  endtask
+
+  task automatic run_backpressure();
+    int oneblock_results;
+    load_case("oneblock");
+    expect_results(0, result_total);
+    oneblock_results = result_total;
+    send_all();
+    measure_window(fill_total / 4, (fill_total / 2) / BLOCK_BEATS * BLOCK_BEATS, "oneblock");
+    $display("oneblock: %0.2f cycles per pair in the steady window", window_pair_cycles);
+    if (window_pair_cycles > 32.0)
+      fail($sformatf("oneblock: %0.2f cycles per pair, over 32", window_pair_cycles));
+    wait_done(50000, "oneblock");
+
+    // Stall the egress in 100-cycle stretches and random patterns.
+    load_case("stress");
+    expect_results(case_result_base, case_results);
+    random_holds <= 1'b1;
+    send_all();
+    while (results_pending() > 0 || desc_next < desc_limit || kv_next < kv_limit || q_next < q_limit) begin
+      ready_mode <= 1;
+      wait_cycles(100);
+      ready_mode <= 2;
+      wait_cycles(200);
+      ready_mode <= 0;
+      wait_cycles(50);
+      if (cycle > run_limit - 1000)
+        fail($sformatf("stress: time-out; %s", progress()));
+    end
+    random_holds <= 1'b0;
+    wait_done(10000, "stress");
+  endtask
+
+  // run selection
+  initial begin
+    if ($value$plusargs("test=%s", test_name))
+      $display("test %s", test_name);
+    if ($value$plusargs("seed=%d", seed))
+      $display("seed %0d", seed);
+    hold_state = hold_state ^ (seed * 32'h0101_0101);
+    ready_state = ready_state ^ (seed * 32'h0101_0101);
+
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency_query_last": run_latency(0);
+      "latency_desc_last": run_latency(1);
+      "latency_fill_last": run_latency(2);
+      "trie": run_case("trie");
+      "partial": run_case("partial");
+      "backtoback": run_backtoback();
+      "malformed": run_malformed();
+      "registers": run_registers();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "backpressure": run_backpressure();
+      default: fail("unknown test");
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
