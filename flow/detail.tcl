@@ -1,0 +1,26 @@
+# Detailed placement and repair stage
+
+source flow/lib/common.tcl
+source flow/$::env(BLOCK)/setup.tcl
+
+load_libraries ss
+load_stage 4_scan_stitch
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Legalize, then repair
+detailed_placement
+estimate_parasitics -placement
+source flow/$::env(BLOCK)/eco.tcl
+detailed_placement
+check_placement -verbose
+
+# Time and check the result
+report_stage_timing 5_detail
+check_constraints 5_detail
+check_supplies
+
+# Netlist for the equivalence check
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} [build_path 5_detail.v]
+save_stage 5_detail

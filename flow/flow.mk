@@ -1,0 +1,83 @@
+# Layout flow
+
+FLOW_LOGS := $(BUILD_DIR)/logs
+FLOW_COMMON := flow/lib/common.tcl
+FLOW_SETUP := flow/$(BLOCK)/setup.tcl
+FLOW_SETTINGS := $(THREADS) $(DONT_USE_CELLS) $(VT_FLAVOURS)
+EQ_NETLIST ?= $(BUILD_DIR)/5_detail.v
+
+ifeq ($(BLOCK),kvb_top)
+BLOCK_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
+PICTURE_RESOLUTION := 0.4
+else
+BLOCK_VIEWS :=
+PICTURE_RESOLUTION := 0.1
+endif
+
+.PHONY: floorplan place views images netlist congestion
+
+# Run one stage script, keep its log, print its timing summary
+define run_stage
+	@mkdir -p $(FLOW_LOGS)
+	@echo "layout: $(BLOCK) $(2)"
+	@$(PNR_RUN) flow/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 || \
+	    { grep -E "^(ERROR|Error)" $(FLOW_LOGS)/$(2).log | tail -5; echo "layout: $(BLOCK) $(2) failed, see $(FLOW_LOGS)/$(2).log"; exit 1; }
+	@cat $(BUILD_DIR)/reports/$(2).summary.rpt 2>/dev/null || true
+endef
+
+# Stage inputs
+$(eval $(call content_stamp,floorplan,$(FLOW_COMMON) flow/lib/pins.tcl flow/floorplan.tcl $(FLOW_SETUP) flow/$(BLOCK)/floorplan.tcl $(FUNC_SDC),$(FLOW_SETTINGS)))
+$(eval $(call content_stamp,scan_swap,$(FLOW_COMMON) flow/lib/scan.tcl flow/scan_swap.tcl,$(FLOW_SETTINGS)))
+$(eval $(call content_stamp,place,$(FLOW_COMMON) flow/place.tcl,$(FLOW_SETTINGS)))
+$(eval $(call content_stamp,scan_stitch,$(FLOW_COMMON) flow/lib/scan.tcl flow/scan_stitch.tcl flow/$(BLOCK)/scan.tcl,$(FLOW_SETTINGS)))
+$(eval $(call content_stamp,detail,$(FLOW_COMMON) flow/detail.tcl flow/$(BLOCK)/eco.tcl,$(FLOW_SETTINGS)))
+
+# Stages
+$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth.v $(BUILD_DIR)/stamps/floorplan.sha $(BLOCK_VIEWS)
+	$(call run_stage,floorplan,1_floorplan)
+
+$(BUILD_DIR)/2_scan_swap.odb: $(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/stamps/scan_swap.sha
+	$(call run_stage,scan_swap,2_scan_swap)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_scan_swap.odb $(BUILD_DIR)/stamps/place.sha
+	$(call run_stage,place,3_place)
+
+$(BUILD_DIR)/4_scan_stitch.odb: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/stamps/scan_stitch.sha
+	$(call run_stage,scan_stitch,4_scan_stitch)
+
+$(BUILD_DIR)/5_detail.odb: $(BUILD_DIR)/4_scan_stitch.odb $(BUILD_DIR)/stamps/detail.sha
+	$(call run_stage,detail,5_detail)
+
+# Each stage writes its DEF beside its database
+$(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
+$(BUILD_DIR)/5_detail.v: $(BUILD_DIR)/5_detail.odb ;
+
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+place: $(BUILD_DIR)/5_detail.odb
+netlist: $(BUILD_DIR)/5_detail.v
+
+# Slice views for the top, one corner a session
+ifeq ($(BLOCK),kvb_slice)
+$(BUILD_DIR)/kvb_slice_%.lib: $(BUILD_DIR)/5_detail.odb flow/views.tcl $(FUNC_SDC)
+	@mkdir -p $(FLOW_LOGS)
+	@echo "layout: kvb_slice $* view"
+	@VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || \
+	    { tail -5 $(FLOW_LOGS)/views_$*.log; exit 1; }
+
+$(SLICE_LEF): $(SLICE_LIB_SS) ;
+
+views: $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
+else
+$(BLOCK_VIEWS) &: FORCE
+	$(MAKE) BLOCK=kvb_slice views
+endif
+
+# Pictures of the floorplan and the placement
+$(BUILD_DIR)/images/%.png: $(BUILD_DIR)/%.def flow/picture.tcl
+	@mkdir -p $(@D)
+	@echo "picture: $@"
+	@PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) BLOCK_LEFS="$(if $(BLOCK_VIEWS),$(SLICE_LEF))" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(FLOW_LOGS)/picture_$*.log 2>&1 || \
+	    { tail -5 $(FLOW_LOGS)/picture_$*.log; exit 1; }
+
+images: $(BUILD_DIR)/images/1_floorplan.png $(BUILD_DIR)/images/5_detail.png

@@ -1,0 +1,136 @@
+# Layout flow library
+
+proc fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+proc build_path {name} {
+  return [file join $::env(BUILD_DIR) $name]
+}
+
+proc report_path {name} {
+  file mkdir [build_path reports]
+  return [file join $::env(BUILD_DIR) reports $name]
+}
+
+# Read technology, cells, macros and the block's own views
+proc load_libraries {corner} {
+  set_thread_count $::env(THREADS)
+  set upper [string toupper $corner]
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(SC_LEF) { read_lef $lef }
+  foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+  foreach lef $::block_lefs { read_lef $lef }
+  foreach lib $::env(LIB_$upper) { read_liberty $lib }
+  foreach lib $::env(MACRO_LIBS_$upper) { read_liberty $lib }
+  foreach lib [dict get $::block_libs $corner] { read_liberty $lib }
+}
+
+# Read the constraints and refuse any that match nothing
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} { set sdc $::block_sdc }
+  puts "Reading constraints $sdc"
+  with_output_to_variable messages { read_sdc $sdc }
+  puts -nonewline $messages
+  if {[regexp -line {^.*(not found|WARNING STA|ERROR).*$} $messages line]} {
+    fail "constraints $sdc: $line"
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Fail on unconstrained endpoints and other holes in the constraints
+proc check_constraints {stage} {
+  with_output_to_variable messages { check_setup -verbose }
+  set file [open [report_path $stage.check_setup.rpt] w]
+  puts -nonewline $file $messages
+  close $file
+  if {[string trim $messages] ne ""} {
+    puts $messages
+    fail "check_setup reports problems at $stage"
+  }
+  puts "Constraints complete at $stage"
+}
+
+proc save_stage {stage} {
+  puts "Writing $stage"
+  write_db [build_path $stage.odb]
+  write_def [build_path $stage.def]
+}
+
+proc load_stage {stage} {
+  puts "Reading $stage"
+  read_db [build_path $stage.odb]
+}
+
+# Every macro placed, inside the core, on the grid and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail "macro $name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      fail "macro $name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        fail "macros $name and $other_name overlap"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    puts [format "Macro %-14s %-6s at %.3f %.3f" $name [$inst getOrient] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  }
+  puts "Macro placement legal ([llength $boxes] macros)"
+}
+
+# Every supply pin on its net, and each net a connected grid once cells are placed
+proc check_supplies {{placed 1}} {
+  set block [ord::get_db_block]
+  set missing 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        puts "Supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        incr missing
+      }
+    }
+  }
+  if {$missing} { fail "$missing supply pins are not connected" }
+  if {!$placed} { return }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      fail "supply grid $net: $message"
+    }
+  }
+  puts "Supplies connected"
+}
+
+# Setup timing summary at the slow corner
+proc report_stage_timing {stage} {
+  estimate_parasitics -placement
+  set wns [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  set summary [format "%s: WNS %.1f ps, TNS %.1f ps" $stage [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
+  puts $summary
+  set file [open [report_path $stage.summary.rpt] w]
+  puts $file $summary
+  close $file
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > [report_path $stage.setup.rpt]
+  report_tns > [report_path $stage.tns.rpt]
+  report_design_area > [report_path $stage.area.rpt]
+}

@@ -1,0 +1,231 @@
+# Scan swap, stitching and scan enable tree
+
+# Net of a port, made if synthesis left the port unconnected
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { fail "no port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Swap every plain flop for its mux-D scan twin, scan enable connected
+proc swap_scan_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [port_net scan_en]
+  set swapped 0
+  set others {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+      if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+        lappend others "[$inst getName] ([$master getName])"
+      }
+      continue
+    }
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    if {$twin eq "NULL"} { fail "no scan twin SDFHx${drive}_ASAP7_75t_$flavour" }
+    set name [$inst getName]
+    set connections {}
+    foreach pin {CLK D QN} {
+      set iterm [$inst findITerm $pin]
+      lappend connections $pin [$iterm getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+      if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+    }
+    [$scan findITerm SE] connect $enable
+    loop_scan_input $scan
+    incr swapped
+  }
+  if {[llength $others]} {
+    fail "flops without a scan twin: [lrange $others 0 9]"
+  }
+  global_connect
+  puts "Swapped $swapped flops for scan flops"
+  return $swapped
+}
+
+# Hold a scan input on its own flop's output until the chains are stitched
+# Until then, an open scan input would stand as an unconstrained endpoint.
+proc loop_scan_input {inst} {
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $output connect $net
+  }
+  [$inst findITerm SI] connect $net
+}
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {net} {
+  global clock_port_of
+  set start [$net getName]
+  if {[info exists clock_port_of($start)]} { return $clock_port_of($start) }
+  set port ""
+  for {set depth 0} {$depth < 32 && $port eq ""} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { set port [$bterm getName] }
+    }
+    if {$port ne ""} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set next ""
+    foreach pin {CLK A} {
+      set iterm [$driver findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set next [$iterm getNet]; break }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  set clock_port_of($start) $port
+  return $port
+}
+
+# Scan flops by clock port, each as {x y instance}
+proc scan_flops_by_clock {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set port [expr {$net eq "NULL" ? "" : [clock_port $net]}]
+    if {$port eq ""} { fail "scan flop [$inst getName] has no clock port" }
+    lassign [$inst getLocation] x y
+    dict lappend found $port [list $x $y $inst]
+  }
+  return $found
+}
+
+# Order flops in bands along one axis, alternating direction in each band
+proc serpentine {flops band axis {reverse 0}} {
+  set other [expr {1 - $axis}]
+  set bands {}
+  foreach flop $flops {
+    dict lappend bands [expr {[lindex $flop $axis] / $band}] $flop
+  }
+  set order {}
+  set forward [expr {!$reverse}]
+  foreach key [lsort -integer [dict keys $bands]] {
+    set members [lsort -integer -index $other [dict get $bands $key]]
+    if {!$forward} { set members [lreverse $members] }
+    lappend order {*}$members
+    set forward [expr {!$forward}]
+  }
+  if {$reverse} { return [lreverse $order] }
+  return $order
+}
+
+# Split flops into chains of equal length, each running up its left half and down its right half
+proc chains_by_location {flops count band} {
+  set flops [lsort -integer -index 0 $flops]
+  set total [llength $flops]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set members [lrange $flops $first $last]
+    set half [expr {[llength $members] / 2}]
+    set up [serpentine [lrange $members 0 [expr {$half - 1}]] $band 1]
+    set down [serpentine [lrange $members $half end] $band 1 1]
+    lappend chains [concat $up $down]
+  }
+  return $chains
+}
+
+# Connect one chain of scan cells from its input net to its output port
+proc stitch_chain {input_net flops output_port} {
+  set block [ord::get_db_block]
+  set net $input_net
+  foreach flop $flops {
+    set inst [lindex $flop 2]
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+  connect_output $net $output_port
+}
+
+# Drive an output port from a net, taking it off its old driver
+proc connect_output {net port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+  }
+  if {[llength [$net getBTerms]]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${port}_buffer"]
+    set port_side [odb::dbNet_create $block "${port}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_side
+    set net $port_side
+  }
+  $bterm connect $net
+}
+
+# Buffer tree for the scan enable, clustered by location
+proc buffer_scan_enable {fanout} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set root [port_net scan_en]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  set level 0
+  set count 0
+  while {[llength $loads] > $fanout} {
+    set ordered [serpentine $loads [ord::microns_to_dbu 10.8] 1]
+    set next {}
+    for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+      set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+      set name "scan_en_tree_${level}_[llength $next]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      set x 0
+      set y 0
+      foreach load $group {
+        [lindex $load 2] connect $net
+        incr x [lindex $load 0]
+        incr y [lindex $load 1]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr count
+    }
+    set loads $next
+    incr level
+  }
+  foreach load $loads { [lindex $load 2] connect $root }
+  global_connect
+  puts "Scan enable tree: $count buffers in $level levels"
+}

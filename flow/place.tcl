@@ -1,0 +1,20 @@
+# Global placement stage
+
+source flow/lib/common.tcl
+source flow/$::env(BLOCK)/setup.tcl
+
+load_libraries ss
+load_stage 2_scan_swap
+read_constraints
+check_constraints 3_place
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place the cells
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Time the placement
+report_stage_timing 3_place
+check_supplies 0
+
+save_stage 3_place

@@ -1,0 +1,33 @@
+# Slice views stage
+
+source flow/lib/common.tcl
+source flow/$::env(BLOCK)/setup.tcl
+
+# One corner a session, so that each view keeps its own corner's delays
+set corner $::env(VIEW_CORNER)
+load_libraries $corner
+load_stage 5_detail
+
+# Constraints without the port drivers
+# The timing model would otherwise count the driver of the clock port into
+# every arc, which the top's own driver then adds a second time.
+set source [open $block_sdc]
+set text [read $source]
+close $source
+set filtered [open [build_path views.sdc] w]
+foreach line [split $text \n] {
+  if {![string match "set_driving_cell*" [string trim $line]]} { puts $filtered $line }
+}
+close $filtered
+read_constraints [build_path views.sdc]
+estimate_parasitics -placement
+
+# Timing model of this corner
+write_timing_model -library_name $::env(BLOCK)_$corner [build_path $::env(BLOCK)_$corner.lib]
+puts "Wrote the $corner timing model"
+
+# Abstract, once
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers [build_path $::env(BLOCK).lef]
+  puts "Wrote the abstract"
+}
