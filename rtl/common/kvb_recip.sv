@@ -24,7 +24,7 @@ module kvb_recip #(
 
   assign field = $signed({2'b00, seed[14:7]}) - $signed({2'b00, l[30:23]}) + 10'sd127;
 
-  // A sum of 2^126 or more leaves no normal BF16 result, so it gives +0.
+  // Sums from 2^126 up can leave no normal BF16 result, which gives +0.
   always_comb begin
     if (field < 10'sd1) begin
       result = 16'h0000;

@@ -260,6 +260,7 @@ module kvb_fp_tb;
   initial begin
     int lengths [9];
     int longest;
+    int expected;
     @(negedge clk);
     lengths = '{add_count, mul_count, mul8_count, to_bf16_count, greater_count, exp_count, recip_count,
                 fix24_count, to_fp32_count};
@@ -276,6 +277,11 @@ module kvb_fp_tb;
     foreach (unit_checks[key]) begin
       $display("kvb_fp_tb: %s: %0d checks, %0d failures", key, unit_checks[key],
                unit_failures.exists(key) ? unit_failures[key] : 0);
+    end
+    expected = (MAX_STAGES + 1) * (add_count + mul_count + exp_count) + 3 * (recip_count + to_fp32_count)
+               + mul8_count + to_bf16_count + greater_count + fix24_count;
+    if (checks != expected) begin
+      $fatal(1, "kvb_fp_tb: FAIL, %0d checks made where %0d were due", checks, expected);
     end
     if (failures != 0) begin
       $fatal(1, "kvb_fp_tb: FAIL, %0d of %0d checks", failures, checks);
