@@ -100,7 +100,7 @@ release-check:
 
 # Early sign-off on every level
 # The slice is judged on its placed DEF, the top on its synthesized netlist.
-SLICE_PLACED_DEF ?= build/kvb_slice/3_place.def
+SLICE_PLACED_DEF ?= build/kvb_slice/5_detail.def
 
 early:
 	$(MAKE) BLOCK=kvb_slice $(SLICE_PLACED_DEF)

@@ -1,16 +1,59 @@
 {
   "top": "kvb_slice",
-  "files": ["rtl/common/*.sv", "rtl/slice/*.sv"],
+  "files": [
+    "rtl/common/kvb_pkg.sv",
+    "rtl/common/kvb_bf16_fix24.sv",
+    "rtl/common/kvb_clock_gate.sv",
+    "rtl/common/kvb_exp.sv",
+    "rtl/common/kvb_exp_table.sv",
+    "rtl/common/kvb_fix24_to_fp32.sv",
+    "rtl/common/kvb_fp32_add.sv",
+    "rtl/common/kvb_fp32_greater.sv",
+    "rtl/common/kvb_fp32_mul.sv",
+    "rtl/common/kvb_fp32_to_bf16.sv",
+    "rtl/common/kvb_mul_bf16_e4m3.sv",
+    "rtl/common/kvb_recip.sv",
+    "rtl/common/kvb_recip_table.sv",
+    "rtl/slice/kvb_end_unit.sv",
+    "rtl/slice/kvb_fp32_tree8.sv",
+    "rtl/slice/kvb_kv_bank.sv",
+    "rtl/slice/kvb_lane.sv",
+    "rtl/slice/kvb_pv_control.sv",
+    "rtl/slice/kvb_regfile.sv",
+    "rtl/slice/kvb_result_queue.sv",
+    "rtl/slice/kvb_score_control.sv",
+    "rtl/slice/kvb_score_unit.sv",
+    "rtl/slice/kvb_slice.sv",
+    "rtl/slice/kvb_slice_checker.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "kvb_tb",
-    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "files": [
+      "rtl/top/kvb_event_delay.sv",
+      "rtl/top/kvb_ingress.sv",
+      "rtl/top/kvb_mask_arbiter.sv",
+      "rtl/top/kvb_reset_pipeline.sv",
+      "rtl/top/kvb_score_column.sv",
+      "rtl/top/kvb_score_scale.sv",
+      "tb/kvb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_slice_0",
     "seconds": 30,
     "plusargs": [
@@ -30,12 +73,24 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/kvb_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/setup.mk",
-    "sdc": ["constraints/kvb_slice.func.sdc", "constraints/kvb_slice.shift.sdc"]
+    "sdc": [
+      "constraints/kvb_slice.func.sdc",
+      "constraints/kvb_slice.shift.sdc"
+    ]
   },
-  "goal": {"figure": "pair_cycles_times_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "pair_cycles_times_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
