@@ -96,8 +96,8 @@ close $netlist
 set stat [open $build_dir/synth.stat w]
 puts $stat "# cells per instance of $top, from synthesis"
 puts $stat [format "%-40s %9s %9s %7s" instance cells registers macros]
-foreach key [lsort [dict keys $cells "* seen"]] {
-    set scope [lindex $key 0]
+set scopes [lsort [lsearch -all -inline -not -exact [lmap key [dict keys $cells "* seen"] {lindex $key 0}] $top]]
+foreach scope [linsert $scopes 0 $top] {
     set counts {}
     foreach kind {cells register macro} {
         if {[dict exists $cells "$scope $kind"]} {

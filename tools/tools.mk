@@ -19,12 +19,16 @@ SYNTH_MACRO_LIBS = $(MACRO_LIBS_SS) $(SYNTH_BLOCK_LIBS)
 
 $(eval $(call content_stamp,synth,tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) $(LIB_SS) $(SYNTH_MACRO_LIBS),$(SYNTH_BLACKBOXES) $(SYNTH_RESETS) $(DONT_USE_CELLS) $(THREADS)))
 
+# A netlist equal to the last one keeps its date, so the layout stages after it are not redone.
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/stamps/synth.sha
 	@echo "synth: $(BLOCK) from $(words $(SYNTH_RTL)) RTL files"
 	@mkdir -p $(@D)
+	@if [ -f $@ ]; then mv $@ $@.last; fi
 	@SYNTH_RTL="$(SYNTH_RTL)" SYNTH_SDC="$(SYNTH_SDC)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
 	SYNTH_RESETS="$(SYNTH_RESETS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
-	$(SYNTH) > $(BUILD_DIR)/synth.log 2>&1 || { tail -30 $(BUILD_DIR)/synth.log; exit 1; }
+	$(SYNTH) > $(BUILD_DIR)/synth.log 2>&1 || { rm -f $@.last; tail -30 $(BUILD_DIR)/synth.log; exit 1; }
+	@if [ -f $@.last ] && cmp -s $@ $@.last; then \
+	    mv $@.last $@; touch -r $@ $<; echo "synth: netlist unchanged"; else rm -f $@.last; fi
 	@grep -E '^(Warning|Note): \[(FLOW-04[0-2]|SDC-00[2-6]|PROOF-001)\]' $(BUILD_DIR)/synth.log || true
 	@cat $(BUILD_DIR)/synth.stat
 
