@@ -42,12 +42,16 @@
   "bench": {
     "top": "kvb_tb",
     "files": [
+      "rtl/top/kvb_egress.sv",
       "rtl/top/kvb_event_delay.sv",
       "rtl/top/kvb_ingress.sv",
       "rtl/top/kvb_mask_arbiter.sv",
+      "rtl/top/kvb_regs.sv",
       "rtl/top/kvb_reset_pipeline.sv",
       "rtl/top/kvb_score_column.sv",
       "rtl/top/kvb_score_scale.sv",
+      "rtl/top/kvb_softmax.sv",
+      "rtl/top/kvb_top.sv",
       "tb/kvb_tb.sv"
     ],
     "inc": [],
