@@ -1,0 +1,1 @@
+tests/reset/x_valid_top.sv
