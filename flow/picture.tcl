@@ -5,4 +5,9 @@ foreach lef $::env(SC_LEF) { read_lef $lef }
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}] { read_lef $lef }
 read_def $::env(PICTURE_DEF)
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+
+# Draw cells, macros and pins without the supply grid
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  $::env(PICTURE_PNG)

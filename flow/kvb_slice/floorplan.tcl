@@ -21,10 +21,10 @@ set sram [[ord::get_db] findMaster fakeram_256x64]
 set sram_width [ord::dbu_to_microns [$sram getWidth]]
 set sram_height [ord::dbu_to_microns [$sram getHeight]]
 set stack_y0 [expr {floor((($core_y0 + $core_y1) / 2 - $sram_height) / 0.27) * 0.27}]
-place_macro -macro_name u_kbank_0 -location [list $core_x0 $stack_y0] -orientation MY
-place_macro -macro_name u_kbank_1 -location [list $core_x0 [expr {$stack_y0 + $sram_height}]] -orientation MY
-place_macro -macro_name u_vbank_0 -location [list [expr {$core_x1 - $sram_width}] $stack_y0] -orientation R0
-place_macro -macro_name u_vbank_1 -location [list [expr {$core_x1 - $sram_width}] [expr {$stack_y0 + $sram_height}]] -orientation R0
+place_macro -macro_name [macro_of u_kbank_0] -location [list $core_x0 $stack_y0] -orientation MY
+place_macro -macro_name [macro_of u_kbank_1] -location [list $core_x0 [expr {$stack_y0 + $sram_height}]] -orientation MY
+place_macro -macro_name [macro_of u_vbank_0] -location [list [expr {$core_x1 - $sram_width}] $stack_y0] -orientation R0
+place_macro -macro_name [macro_of u_vbank_1] -location [list [expr {$core_x1 - $sram_width}] [expr {$stack_y0 + $sram_height}]] -orientation R0
 
 # Query and accumulator buffers
 # The query buffers stand at the outer edge with their pins facing each
@@ -34,9 +34,9 @@ set regfile [[ord::get_db] findMaster fakeregfile_64x64]
 set regfile_width [ord::dbu_to_microns [$regfile getWidth]]
 set regfile_height [ord::dbu_to_microns [$regfile getHeight]]
 set top_y [expr {$core_y1 - $regfile_height - 0.1}]
-place_macro -macro_name u_qbuf_0 -location [list [expr {$centre_x - $query_channel / 2 - $regfile_width}] $top_y] -orientation MY
-place_macro -macro_name u_qbuf_1 -location [list [expr {$centre_x + $query_channel / 2}] $top_y] -orientation R0
-place_macro -macro_name u_accbuf -location [list [expr {$centre_x - $regfile_width - 1.0}] $core_y0] -orientation MY
+place_macro -macro_name [macro_of u_qbuf_0] -location [list [expr {$centre_x - $query_channel / 2 - $regfile_width}] $top_y] -orientation MY
+place_macro -macro_name [macro_of u_qbuf_1] -location [list [expr {$centre_x + $query_channel / 2}] $top_y] -orientation R0
+place_macro -macro_name [macro_of u_accbuf] -location [list [expr {$centre_x - $regfile_width - 1.0}] $core_y0] -orientation MY
 
 # Room for hold buffers
 # A soft blockage in front of each macro's pin edge keeps the placer out of

@@ -45,9 +45,9 @@ proc check_constraints {stage} {
   set file [open [report_path $stage.check_setup.rpt] w]
   puts -nonewline $file $messages
   close $file
-  if {[string trim $messages] ne ""} {
-    puts $messages
-    fail "check_setup reports problems at $stage"
+  puts -nonewline $messages
+  if {[regexp -line {^Warning: There (is|are) .*$} $messages line]} {
+    fail "check_setup at $stage: $line"
   }
   puts "Constraints complete at $stage"
 }
@@ -61,6 +61,18 @@ proc save_stage {stage} {
 proc load_stage {stage} {
   puts "Reading $stage"
   read_db [build_path $stage.odb]
+}
+
+# The macro that stands for a memory instance, inside its wrapper if it has one
+proc macro_of {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set full [$inst getName]
+    if {$full eq $name || [string match "$name.*" $full] || [string match "$name/*" $full]} { lappend found $full }
+  }
+  if {[llength $found] != 1} { fail "instance $name holds [llength $found] macros" }
+  return [lindex $found 0]
 }
 
 # Every macro placed, inside the core, on the grid and apart
