@@ -1,0 +1,77 @@
+# kvb_top floorplan
+
+suppress_message PPL 70
+
+# Die from the slice outline
+# Every gap between slices, and between a slice and the die edge, is one
+# channel wide, so the die is four slices and five channels across and two
+# slices and three channels high.
+set slice [[ord::get_db] findMaster kvb_slice]
+set slice_width [ord::dbu_to_microns [$slice getWidth]]
+set slice_height [ord::dbu_to_microns [$slice getHeight]]
+set die_width [expr {4 * $slice_width + 5 * $channel}]
+set die_height [expr {2 * $slice_height + 3 * $channel}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+puts [format "Die %.3f x %.3f um from %.3f x %.3f um slices" $die_width $die_height $slice_width $slice_height]
+
+# Slices
+# The south row is mirrored so that every slice's inner edge faces the
+# middle channel.
+set column 0
+foreach north $north_row south $south_row {
+  set x [expr {$channel + $column * ($slice_width + $channel)}]
+  place_macro -macro_name $north -location [list $x [expr {$die_height - $channel - $slice_height}]] -orientation R0
+  place_macro -macro_name $south -location [list $x $channel] -orientation MX
+  incr column
+}
+
+# Taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $slice_halo \
+  -halo_width_y $slice_halo
+
+# Power grid
+# Rails and M5 and M6 straps serve the cells in the channels. M7 straps
+# run over the slices and join their M6 supply pins, and an M8 and M9 mesh
+# carries power alone. The cut pitches keep the stacked vias apart.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 32.4 -offset 8.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 32.4 -offset 8.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells kvb_slice -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# Streams on the west edge, results on the east edge
+set west [port_bits {desc_* q_* kv_*}]
+set east [port_bits out_*]
+place_edge_pins $west west M4 [spread_positions [free_tracks M4 2.0 [expr {$die_height - 2.0}]] [llength $west]]
+place_edge_pins $east east M4 [spread_positions [free_tracks M4 2.0 [expr {$die_height - 2.0}]] [llength $east]]
+
+# Clocks in the middle of the north edge
+set middle [expr {$die_width / 2}]
+place_edge_pins {clk reg_clk} north M5 [spread_positions [free_tracks M5 [expr {$middle - 0.6}] [expr {$middle + 0.6}]] 2]
+
+# Register port, resets and scan on the north edge
+set north [port_bits {rst_n reg_rst_n scan_en scan_in scan_out axil_*}]
+set span [expr {0.25 * $die_width}]
+place_edge_pins $north north M5 [spread_positions [free_tracks M5 [expr {$middle - $span}] [expr {$middle + $span}] [list [list [expr {$middle - 1.5}] [expr {$middle + 1.5}]]]] [llength $north]]

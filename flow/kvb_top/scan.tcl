@@ -1,0 +1,31 @@
+# kvb_top scan chains
+
+set flops [scan_flops_by_clock]
+set slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7}
+set block [ord::get_db_block]
+
+# Core chains through the top's flops, then through chain j of every slice in order
+set chain_number 0
+foreach chain [chains_by_location [dict get $flops clk] 4 [ord::microns_to_dbu 2.16]] {
+  set net [port_net "scan_in\[$chain_number\]"]
+  foreach flop $chain {
+    set inst [lindex $flop 2]
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  foreach name $slices {
+    set slice [$block findInst $name]
+    [$slice findITerm "scan_in\[$chain_number\]"] connect $net
+    set output [$slice findITerm "scan_out\[$chain_number\]"]
+    set net [odb::dbNet_create $block "${name}_scan_out_$chain_number"]
+    $output connect $net
+  }
+  connect_output $net "scan_out\[$chain_number\]"
+  puts "Chain $chain_number: [llength $chain] top flops and 8 slices"
+  incr chain_number
+}
+
+# Register chain on reg_clk
+set chain [serpentine [dict get $flops reg_clk] [ord::microns_to_dbu 2.16] 1]
+stitch_chain [port_net "scan_in\[4\]"] $chain "scan_out\[4\]"
+puts "Chain 4: [llength $chain] register flops"

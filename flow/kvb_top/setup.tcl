@@ -1,0 +1,27 @@
+# kvb_top settings
+
+# Views
+set block_sdc constraints/kvb_top.func.sdc
+set shift_sdc constraints/kvb_top.shift.sdc
+set block_lefs [list $::env(SLICE_LEF)]
+set block_libs [dict create ss [list $::env(SLICE_LIB_SS)] ff [list $::env(SLICE_LIB_FF)] tt [list $::env(SLICE_LIB_TT)]]
+
+# Floorplan
+# One grid step under the 12 um limit, because the slices snap onto the
+# routing tracks when they are placed.
+set channel 11.9
+set core_margin 0.54
+set slice_halo 1.0
+set north_row {u_slice_3 u_slice_2 u_slice_1 u_slice_0}
+set south_row {u_slice_7 u_slice_6 u_slice_5 u_slice_4}
+
+# Placement
+set place_density 0.55
+set place_seed 1
+
+# Scan
+set scan_enable_fanout 24
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
