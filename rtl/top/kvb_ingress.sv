@@ -1,0 +1,423 @@
+// Ingress strip
+
+module kvb_ingress (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               run,
+
+  input  logic               kv_tvalid,
+  output logic               kv_tready,
+  input  logic [511:0]       kv_tdata,
+  input  logic               kv_tlast,
+  input  logic               kv_tuser,
+
+  input  logic               q_tvalid,
+  output logic               q_tready,
+  input  logic [255:0]       q_tdata,
+  input  logic               q_tlast,
+  input  logic [4:0]         q_tuser,
+
+  input  logic               desc_tvalid,
+  output logic               desc_tready,
+  input  logic [63:0]        desc_tdata,
+
+  // row load chains, index 0 is the north row
+  output logic [1:0]         ld_valid,
+  output logic [1:0]         ld_half,
+  output logic [1:0]         ld_kind,
+  output logic [1:0][3:0]    ld_slot,
+  output logic [1:0][3:0]    ld_token,
+  output logic [1:0][255:0]  ld_data,
+
+  // row query buses, index 0 is the north row
+  output logic [1:0]         qb_valid,
+  output logic [1:0][2:0]    qb_beat,
+  output logic [1:0][2:0]    qb_branch,
+  output logic [1:0]         qb_set,
+  output logic [1:0][255:0]  qb_data,
+
+  output logic               desc_valid,
+  output logic [63:0]        desc_data,
+  output logic               desc_malformed,
+  input  logic [15:0]        slot_free,
+
+  output logic               k_complete_valid,
+  output logic [3:0]         k_complete_slot,
+  output logic               v_written_valid,
+  output logic [3:0]         v_written_slot,
+  output logic               k_quiet,
+  input  logic               dual_hold,
+
+  // query entries are numbered {set, branch}
+  output logic               query_load_valid,
+  output logic [3:0]         query_load_entry,
+  output logic               query_done_valid,
+  output logic [3:0]         query_done_entry,
+  input  logic [15:0]        query_busy,
+
+  output logic               block_event,
+  output logic [4:0]         error_event
+);
+
+  // Crossing registers from the centre
+  logic [15:0] slot_free_q;
+  logic [15:0] query_busy_q;
+  logic        dual_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_free_q <= '0;
+      query_busy_q <= '1;
+      dual_hold_q <= 1'b0;
+    end else begin
+      slot_free_q <= slot_free;
+      query_busy_q <= query_busy;
+      dual_hold_q <= dual_hold;
+    end
+  end
+
+  // ---------------------------------------------------------------- descriptors
+
+  logic        desc_hs;
+  logic [3:0]  desc_slot;
+  logic [7:0]  desc_mask;
+  logic [7:0]  desc_first;
+  logic [7:0]  desc_last;
+  logic [4:0]  desc_count;
+  logic        desc_resident;
+  logic        desc_empty;
+  logic        desc_mask_error;
+  logic        desc_count_error;
+  logic        desc_bad;
+  logic        desc_fits;
+  logic [2:0]  desc_cooldown;
+  logic [2:0]  desc_cooldown_next;
+  logic        desc_tready_next;
+
+  assign desc_hs = desc_tvalid & desc_tready;
+  assign desc_slot = desc_tdata[3:0];
+  assign desc_mask = desc_tdata[11:4];
+  assign desc_first = desc_tdata[19:12];
+  assign desc_last = desc_tdata[27:20];
+  assign desc_count = desc_tdata[32:28];
+  assign desc_resident = desc_tdata[33];
+
+  // Check the descriptor on offer
+  assign desc_empty = desc_mask == 8'h00;
+  assign desc_mask_error = |((desc_first | desc_last) & ~desc_mask);
+  assign desc_count_error = desc_count == 5'd0 || desc_count > 5'd16;
+  assign desc_bad = desc_empty | desc_mask_error | desc_count_error;
+
+  // The next descriptor is looked at only once the table shows the previous
+  // one, five cycles after its transfer, so that its slot reads busy.
+  assign desc_cooldown_next = desc_hs ? 3'd5 : (desc_cooldown != 3'd0 ? desc_cooldown - 3'd1 : 3'd0);
+
+  logic [4:0] fill_count;
+  logic [4:0] fill_count_next;
+
+  assign desc_fits = (desc_bad | slot_free_q[desc_slot]) & (desc_resident | fill_count_next != 5'd16);
+  assign desc_tready_next = run & desc_tvalid & ~desc_hs & desc_fits & (desc_cooldown_next == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_tready <= 1'b0;
+      desc_cooldown <= 3'd0;
+      desc_valid <= 1'b0;
+    end else begin
+      desc_tready <= desc_tready_next;
+      desc_cooldown <= desc_cooldown_next;
+      desc_valid <= desc_hs;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_hs) begin
+      desc_data <= desc_tdata;
+      desc_malformed <= desc_bad;
+    end
+  end
+
+  // ---------------------------------------------------------------- fill targets
+
+  logic [4:0] fill_queue [16];
+  logic [3:0] fill_read;
+  logic [3:0] fill_write;
+  logic       fill_push;
+  logic       fill_pop;
+  logic [4:0] fill_head;
+
+  assign fill_push = desc_valid & ~desc_data[33];
+  assign fill_head = fill_queue[fill_read];
+  assign fill_count_next = fill_count + {4'd0, fill_push} - {4'd0, fill_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_read <= 4'd0;
+      fill_write <= 4'd0;
+      fill_count <= 5'd0;
+    end else begin
+      fill_read <= fill_read + {3'd0, fill_pop};
+      fill_write <= fill_write + {3'd0, fill_push};
+      fill_count <= fill_count_next;
+    end
+  end
+
+  // Queue the slot, or a drop mark for a malformed descriptor
+  always_ff @(posedge clk) begin
+    if (fill_push) begin
+      fill_queue[fill_write] <= {desc_malformed, desc_data[3:0]};
+    end
+  end
+
+  // ---------------------------------------------------------------- fill beats
+
+  logic       kv_hs;
+  logic       kv_counted;
+  logic       kv_keep;
+  logic       kv_discard;
+  logic       kv_discard_next;
+  logic [5:0] kv_beat;
+  logic [5:0] kv_beat_next;
+  logic       kv_frame;
+
+  assign kv_hs = kv_tvalid & kv_tready;
+  assign kv_counted = kv_hs & (~kv_discard | kv_tuser);
+  assign kv_keep = kv_counted & ~fill_head[4];
+  assign kv_beat_next = kv_beat + {5'd0, kv_counted};
+  assign kv_discard_next = kv_discard & ~kv_counted;
+  assign fill_pop = kv_counted & (kv_beat == 6'd63);
+  assign kv_frame = kv_counted & ((kv_tlast != (kv_beat == 6'd63)) | (kv_tuser != (kv_beat == 6'd0)));
+
+  // Count K beats for the dual-issue window
+  logic [3:0] k_idle;
+  logic [3:0] k_idle_next;
+  logic       k_taken;
+
+  assign k_taken = kv_keep & ~kv_beat[5];
+  assign k_idle_next = k_taken ? 4'd0 : (k_idle == 4'd15 ? 4'd15 : k_idle + 4'd1);
+
+  // Hold K beats while a dual-issue pass reads K. The hold arrives two cycles
+  // after the grant and the quiet window already covers those two cycles.
+  logic [4:0] hold_count;
+  logic [4:0] hold_next;
+  logic       hold_active_next;
+
+  assign hold_next = dual_hold_q ? 5'd19 : (hold_count != 5'd0 ? hold_count - 5'd1 : 5'd0);
+  assign hold_active_next = hold_next != 5'd0;
+
+  // K is quiet when no K beat went in for ten cycles and none can go in for
+  // the next four, so that the arbiter, two cycles away, sees a safe window.
+  logic in_v_half_next;
+  logic no_target_next;
+
+  assign in_v_half_next = kv_beat_next >= 6'd32 && kv_beat_next <= 6'd60;
+  assign no_target_next = kv_beat_next == 6'd0 && fill_count_next == 5'd0 && !desc_hs && !desc_tready_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kv_tready <= 1'b0;
+      kv_discard <= 1'b1;
+      kv_beat <= 6'd0;
+      k_idle <= 4'd0;
+      hold_count <= 5'd0;
+      k_quiet <= 1'b0;
+    end else begin
+      if (kv_discard_next) begin
+        kv_tready <= run & kv_tvalid & ~kv_hs & (~kv_tuser | (fill_count_next != 5'd0 & ~hold_active_next));
+      end else begin
+        kv_tready <= run & (fill_count_next != 5'd0) & ~(hold_active_next & ~kv_beat_next[5]);
+      end
+      kv_discard <= kv_discard_next;
+      kv_beat <= kv_beat_next;
+      k_idle <= k_idle_next;
+      hold_count <= hold_next;
+      k_quiet <= run & (k_idle_next >= 4'd10) & (in_v_half_next | no_target_next);
+    end
+  end
+
+  // Send each beat to its row as two halves in consecutive cycles
+  logic [1:0]       row_pending;
+  logic [1:0][255:0] row_hold;
+
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    logic take;
+
+    assign take = kv_keep & (kv_beat[0] == row);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ld_valid[row] <= 1'b0;
+        row_pending[row] <= 1'b0;
+      end else begin
+        ld_valid[row] <= take | row_pending[row];
+        row_pending[row] <= take;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        ld_data[row] <= kv_tdata[255:0];
+        row_hold[row] <= kv_tdata[511:256];
+        ld_half[row] <= 1'b0;
+        ld_kind[row] <= kv_beat[5];
+        ld_slot[row] <= fill_head[3:0];
+        ld_token[row] <= kv_beat[4:1];
+      end else if (row_pending[row]) begin
+        ld_data[row] <= row_hold[row];
+        ld_half[row] <= 1'b1;
+      end
+    end
+  end
+
+  // Report fill progress once the words are written in every slice
+  kvb_event_delay #(.WIDTH(4), .DEPTH(11)) u_k_complete_delay (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (kv_keep & (kv_beat == 6'd31)),
+    .in_data   (fill_head[3:0]),
+    .out_valid (k_complete_valid),
+    .out_data  (k_complete_slot)
+  );
+
+  kvb_event_delay #(.WIDTH(4), .DEPTH(7)) u_v_written_delay (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (kv_keep & kv_beat[5] & kv_beat[0]),
+    .in_data   (fill_head[3:0]),
+    .out_valid (v_written_valid),
+    .out_data  (v_written_slot)
+  );
+
+  // ---------------------------------------------------------------- queries
+
+  logic       q_hs;
+  logic       q_counted;
+  logic       q_discard;
+  logic       q_discard_next;
+  logic [2:0] q_beat;
+  logic [2:0] q_beat_next;
+  logic [3:0] q_entry;
+  logic [3:0] q_entry_held;
+  logic       q_frame;
+
+  assign q_hs = q_tvalid & q_tready;
+  assign q_counted = q_hs & (~q_discard | q_tuser[4]);
+  assign q_beat_next = q_beat + {2'd0, q_counted};
+  assign q_discard_next = q_discard & ~q_counted;
+  assign q_entry = (q_beat == 3'd0) ? q_tuser[3:0] : q_entry_held;
+  assign q_frame = q_counted & ((q_tlast != (q_beat == 3'd7)) | (q_tuser[4] != (q_beat == 3'd0)));
+
+  // Take beat 0 only once its entry is seen free, one cycle after it is offered
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_tready <= 1'b0;
+      q_discard <= 1'b1;
+      q_beat <= 3'd0;
+    end else begin
+      if (q_discard_next || q_beat_next != 3'd0) begin
+        q_tready <= run;
+      end else begin
+        q_tready <= run & q_tvalid & ~q_hs & ~query_busy_q[q_tuser[3:0]];
+      end
+      q_discard <= q_discard_next;
+      q_beat <= q_beat_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_counted) begin
+      q_entry_held <= q_entry;
+    end
+  end
+
+  // Stage 1 at the west edge
+  logic         q_stage_valid;
+  logic [2:0]   q_stage_beat;
+  logic [3:0]   q_stage_entry;
+  logic [255:0] q_stage_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_stage_valid <= 1'b0;
+    end else begin
+      q_stage_valid <= q_counted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_counted) begin
+      q_stage_beat <= q_beat;
+      q_stage_entry <= q_entry;
+      q_stage_data <= q_tdata;
+    end
+  end
+
+  // Stage 2 along the outer strips
+  for (genvar row = 0; row < 2; row++) begin : g_query_bus
+    logic take;
+
+    assign take = q_stage_valid & (q_stage_beat[2] == row);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        qb_valid[row] <= 1'b0;
+      end else begin
+        qb_valid[row] <= take;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        qb_beat[row] <= q_stage_beat;
+        qb_branch[row] <= q_stage_entry[2:0];
+        qb_set[row] <= q_stage_entry[3];
+        qb_data[row] <= q_stage_data;
+      end
+    end
+  end
+
+  // Mark the entry busy at beat 0 and loaded once beat 7 is written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      query_load_valid <= 1'b0;
+    end else begin
+      query_load_valid <= q_counted & (q_beat == 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    query_load_entry <= q_entry;
+  end
+
+  kvb_event_delay #(.WIDTH(4), .DEPTH(4)) u_query_done_delay (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (q_counted & (q_beat == 3'd7)),
+    .in_data   (q_entry),
+    .out_valid (query_done_valid),
+    .out_data  (query_done_entry)
+  );
+
+  // ---------------------------------------------------------------- events
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_event <= 1'b0;
+      error_event <= 5'd0;
+    end else begin
+      block_event <= desc_hs;
+      error_event <= {q_frame, kv_frame, desc_hs ? {desc_count_error, desc_mask_error, desc_empty} : 3'd0};
+    end
+  end
+
+  // ---------------------------------------------------------------- checks
+
+  // A row never takes a new beat while its second half is still waiting
+  assert property (@(posedge clk) disable iff (!rst_n) kv_keep |-> !row_pending[kv_beat[0]]);
+
+  // A kept beat always has a target
+  assert property (@(posedge clk) disable iff (!rst_n) kv_counted |-> fill_count != 5'd0);
+
+  assert property (@(posedge clk) disable iff (!rst_n) fill_push |-> fill_count != 5'd16 || fill_pop);
+
+endmodule

@@ -1,0 +1,320 @@
+// Tree-mask table and pair arbiter
+
+module kvb_mask_arbiter (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             run,
+
+  input  logic             desc_valid,
+  input  logic [63:0]      desc_data,
+  input  logic             desc_malformed,
+  output logic [15:0]      slot_free,
+
+  input  logic             k_complete_valid,
+  input  logic [3:0]       k_complete_slot,
+  input  logic             v_written_valid,
+  input  logic [3:0]       v_written_slot,
+  input  logic             k_quiet,
+
+  // query entries are numbered {set, branch}
+  input  logic             query_load_valid,
+  input  logic [3:0]       query_load_entry,
+  input  logic             query_done_valid,
+  input  logic [3:0]       query_done_entry,
+  input  logic             query_release_valid,
+  input  logic [3:0]       query_release_entry,
+  output logic [15:0]      query_busy,
+
+  input  logic             softmax_ready,
+  input  logic             pair_done_valid,
+  input  logic [3:0]       pair_done_slot,
+  input  logic             credit_return,
+
+  output logic             grant_valid,
+  output logic [3:0]       grant_slot,
+  output logic [2:0]       grant_branch,
+  output logic             grant_set,
+  output logic             grant_first,
+  output logic             grant_last,
+  output logic [4:0]       grant_count,
+  output logic             grant_dual,
+  output logic [15:0]      grant_tag,
+
+  output logic [15:0][4:0] v_count,
+  output logic [15:0]      busy_slots,
+  output logic [2:0]       credits,
+  output logic             pairs_idle
+);
+
+  localparam logic [1:0] QUERY_FREE = 2'd0;
+  localparam logic [1:0] QUERY_LOADING = 2'd1;
+  localparam logic [1:0] QUERY_LOADED = 2'd2;
+  localparam logic [1:0] QUERY_DRAINING = 2'd3;
+
+  // Crossing registers from the strips
+  logic        desc_in_valid;
+  logic [63:0] desc_in;
+  logic        desc_in_malformed;
+  logic        k_quiet_q;
+  logic        query_load_q;
+  logic [3:0]  query_load_entry_q;
+  logic        credit_return_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_in_valid <= 1'b0;
+      k_quiet_q <= 1'b0;
+      query_load_q <= 1'b0;
+      credit_return_q <= 1'b0;
+    end else begin
+      desc_in_valid <= desc_valid;
+      k_quiet_q <= k_quiet;
+      query_load_q <= query_load_valid;
+      credit_return_q <= credit_return;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    desc_in <= desc_data;
+    desc_in_malformed <= desc_malformed;
+    query_load_entry_q <= query_load_entry;
+  end
+
+  logic [3:0] desc_slot;
+  logic [7:0] desc_mask;
+  logic       desc_resident;
+  logic       desc_accept;
+
+  assign desc_slot = desc_in[3:0];
+  assign desc_mask = desc_in[11:4];
+  assign desc_resident = desc_in[33];
+  assign desc_accept = desc_in_valid & ~desc_in_malformed;
+
+  // ---------------------------------------------------------------- slot table
+
+  logic [15:0]      busy;
+  logic [15:0]      k_done;
+  logic [15:0][7:0] pending;
+  logic [15:0][7:0] first_mask;
+  logic [15:0][7:0] last_mask;
+  logic [15:0][4:0] token_count;
+  logic [15:0]      query_set;
+  logic [15:0][15:0] tag;
+  logic [15:0][2:0] reading;
+
+  // ---------------------------------------------------------------- per-branch order
+
+  // Each branch keeps its pending slots in descriptor order, head at entry 0
+  logic [7:0][15:0][3:0] order;
+  logic [7:0][4:0]       order_count;
+
+  // ---------------------------------------------------------------- query entries
+
+  logic [15:0][1:0] query_state;
+
+  // ---------------------------------------------------------------- grant
+
+  logic [7:0]  eligible;
+  logic [2:0]  rr_pointer;
+  logic [4:0]  gap;
+  logic [2:0]  inflight;
+  logic        grant_now;
+  logic [2:0]  pick;
+  logic [3:0]  pick_slot;
+  logic [3:0]  pick_entry;
+  logic        pick_last;
+
+  for (genvar b = 0; b < 8; b++) begin : g_eligible
+    logic [3:0] head;
+    logic [3:0] entry;
+
+    assign head = order[b][0];
+    assign entry = {query_set[head], 3'(b)};
+    assign eligible[b] = order_count[b] != 5'd0 && k_done[head] && query_state[entry] == QUERY_LOADED
+                         && (!last_mask[head][b] || credits != 3'd0);
+  end
+
+  // Pick round robin from the branch after the last grant
+  always_comb begin
+    pick = rr_pointer;
+    for (int i = 7; i >= 0; i--) begin
+      if (eligible[3'(rr_pointer + 3'(i))]) begin
+        pick = 3'(rr_pointer + 3'(i));
+      end
+    end
+  end
+
+  assign grant_now = run && gap == 5'd0 && softmax_ready && eligible != 8'h00;
+  assign pick_slot = order[pick][0];
+  assign pick_entry = {query_set[pick_slot], pick};
+  assign pick_last = last_mask[pick_slot][pick];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+      rr_pointer <= 3'd0;
+      gap <= 5'd0;
+    end else begin
+      grant_valid <= grant_now;
+      if (grant_now) begin
+        rr_pointer <= pick + 3'd1;
+        gap <= 5'd31;
+      end else if (gap != 5'd0) begin
+        gap <= gap - 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_now) begin
+      grant_slot <= pick_slot;
+      grant_branch <= pick;
+      grant_set <= query_set[pick_slot];
+      grant_first <= first_mask[pick_slot][pick];
+      grant_last <= pick_last;
+      grant_count <= token_count[pick_slot];
+      grant_dual <= inflight == 3'd0 && k_quiet_q;
+      grant_tag <= tag[pick_slot];
+    end
+  end
+
+  // Count pairs from grant to the end of their V reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inflight <= 3'd0;
+    end else begin
+      inflight <= inflight + {2'd0, grant_now} - {2'd0, pair_done_valid};
+    end
+  end
+
+  // Take a credit for every last-block pair
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 3'd4;
+    end else begin
+      credits <= credits - {2'd0, grant_now & pick_last} + {2'd0, credit_return_q};
+    end
+  end
+
+  // ---------------------------------------------------------------- table updates
+
+  for (genvar s = 0; s < 16; s++) begin : g_slot
+    logic write;
+    logic granted;
+    logic finished;
+    logic freed;
+
+    assign write = desc_accept && desc_slot == 4'(s);
+    assign granted = grant_now && pick_slot == 4'(s);
+    assign finished = pair_done_valid && pair_done_slot == 4'(s);
+    assign freed = busy[s] && pending[s] == 8'h00 && reading[s] == 3'd0 && k_done[s] && v_count[s] == 5'd16;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy[s] <= 1'b0;
+        k_done[s] <= 1'b0;
+        v_count[s] <= 5'd0;
+        pending[s] <= 8'h00;
+        reading[s] <= 3'd0;
+      end else begin
+        if (write) begin
+          busy[s] <= 1'b1;
+          k_done[s] <= desc_resident;
+          v_count[s] <= desc_resident ? 5'd16 : 5'd0;
+          pending[s] <= desc_mask;
+        end else begin
+          if (freed) begin
+            busy[s] <= 1'b0;
+          end
+          if (k_complete_valid && k_complete_slot == 4'(s)) begin
+            k_done[s] <= 1'b1;
+          end
+          if (v_written_valid && v_written_slot == 4'(s)) begin
+            v_count[s] <= v_count[s] + 5'd1;
+          end
+          if (granted) begin
+            pending[s][pick] <= 1'b0;
+          end
+        end
+        reading[s] <= reading[s] + {2'd0, granted} - {2'd0, finished};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write) begin
+        first_mask[s] <= desc_in[19:12];
+        last_mask[s] <= desc_in[27:20];
+        token_count[s] <= desc_in[32:28];
+        query_set[s] <= desc_in[34];
+        tag[s] <= desc_in[63:48];
+      end
+    end
+  end
+
+  assign slot_free = ~busy;
+  assign busy_slots = busy;
+  assign pairs_idle = inflight == 3'd0;
+
+  for (genvar b = 0; b < 8; b++) begin : g_order
+    logic       push;
+    logic       pop;
+    logic [4:0] push_index;
+
+    assign push = desc_accept & desc_mask[b];
+    assign pop = grant_now && pick == 3'(b);
+    assign push_index = order_count[b] - {4'd0, pop};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        order_count[b] <= 5'd0;
+      end else begin
+        order_count[b] <= order_count[b] + {4'd0, push} - {4'd0, pop};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 16; i++) begin
+        if (push && push_index == 5'(i)) begin
+          order[b][i] <= desc_slot;
+        end else if (pop && i < 15) begin
+          order[b][i] <= order[b][i+1];
+        end
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 16; e++) begin : g_query
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        query_state[e] <= QUERY_FREE;
+      end else if (query_release_valid && query_release_entry == 4'(e)) begin
+        query_state[e] <= QUERY_FREE;
+      end else if (grant_now && pick_last && pick_entry == 4'(e)) begin
+        query_state[e] <= QUERY_DRAINING;
+      end else if (query_done_valid && query_done_entry == 4'(e)) begin
+        query_state[e] <= QUERY_LOADED;
+      end else if (query_load_q && query_load_entry_q == 4'(e)) begin
+        query_state[e] <= QUERY_LOADING;
+      end
+    end
+
+    assign query_busy[e] = query_state[e] != QUERY_FREE;
+  end
+
+  // ---------------------------------------------------------------- checks
+
+  assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n) grant_now && pick_last |-> credits != 3'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) credit_return_q |-> credits != 3'd4 || (grant_now && pick_last));
+
+  // No grant on a query entry that is loading or already released
+  assert property (@(posedge clk) disable iff (!rst_n) grant_now |-> query_state[pick_entry] == QUERY_LOADED);
+
+  // No score command before every slice holds the slot's K
+  assert property (@(posedge clk) disable iff (!rst_n) grant_now |-> k_done[pick_slot]);
+
+  assert property (@(posedge clk) disable iff (!rst_n) desc_accept |-> !busy[desc_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) v_written_valid |-> busy[v_written_slot] && v_count[v_written_slot] != 5'd16);
+  assert property (@(posedge clk) disable iff (!rst_n) query_load_q |-> query_state[query_load_entry_q] == QUERY_FREE);
+
+endmodule

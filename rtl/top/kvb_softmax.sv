@@ -1,0 +1,518 @@
+// Online softmax and pair sequencer
+
+module kvb_softmax (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             run,
+  input  logic             scan_en,
+
+  input  logic             grant_valid,
+  input  logic [3:0]       grant_slot,
+  input  logic [2:0]       grant_branch,
+  input  logic             grant_set,
+  input  logic             grant_first,
+  input  logic             grant_last,
+  input  logic [4:0]       grant_count,
+  input  logic             grant_dual,
+
+  output logic             sc_valid,
+  output logic [3:0]       sc_slot,
+  output logic [2:0]       sc_branch,
+  output logic             sc_set,
+  output logic             sc_dual,
+
+  input  logic             west_valid,
+  input  logic [31:0]      west_sum,
+  input  logic             east_valid,
+  input  logic [31:0]      east_sum,
+
+  input  logic [15:0][4:0] v_count,
+
+  output logic             pv_valid,
+  output logic [3:0]       pv_token,
+  output logic             pv_skip,
+  output logic [15:0]      pv_prob,
+  output logic [15:0]      pv_scale,
+  output logic [3:0]       pv_slot,
+  output logic [2:0]       pv_branch,
+  output logic             pv_first,
+  output logic             pv_last,
+
+  output logic             ready,
+  output logic             pair_done_valid,
+  output logic [3:0]       pair_done_slot,
+  output logic             query_release_valid,
+  output logic [3:0]       query_release_entry
+);
+
+  localparam logic [31:0] MINUS_INFINITY = 32'hFF800000;
+  localparam logic [15:0] BF16_ONE = 16'h3F80;
+
+  // Score command goes out with the grant
+  assign sc_valid = grant_valid;
+  assign sc_slot = grant_slot;
+  assign sc_branch = grant_branch;
+  assign sc_set = grant_set;
+  assign sc_dual = grant_dual;
+
+  // ---------------------------------------------------------------- pair records
+
+  // Up to four pairs are in flight, so a two-bit pair number indexes them.
+  // Pairs n and n+2 share one score buffer and one probability buffer.
+  logic [3:0][3:0] record_slot;
+  logic [3:0][2:0] record_branch;
+  logic [3:0]      record_set;
+  logic [3:0]      record_first;
+  logic [3:0]      record_last;
+  logic [3:0][4:0] record_count;
+  logic [1:0]      grant_id;
+  logic [1:0]      score_id;
+  logic [1:0]      prob_id;
+  logic [1:0]      pv_id;
+
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      record_slot[grant_id] <= grant_slot;
+      record_branch[grant_id] <= grant_branch;
+      record_set[grant_id] <= grant_set;
+      record_first[grant_id] <= grant_first;
+      record_last[grant_id] <= grant_last;
+      record_count[grant_id] <= grant_count;
+    end
+  end
+
+  // ---------------------------------------------------------------- clock gate
+
+  logic       data_clk;
+  logic       data_enable;
+  logic [2:0] live;
+  logic [5:0] tail_valid;
+
+  assign data_enable = ~run | live != 3'd0 | tail_valid != 6'd0;
+
+  kvb_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  // ---------------------------------------------------------------- centre sum and scale
+
+  logic [31:0] score;
+  logic [31:0] scaled;
+  logic [3:0]  score_valid;
+
+  kvb_fp32_add #(.STAGES(2)) u_centre_add (
+    .clk (data_clk),
+    .a   (west_sum),
+    .b   (east_sum),
+    .sum (score)
+  );
+
+  kvb_score_scale u_scale (
+    .clk    (data_clk),
+    .score  (score),
+    .scaled (scaled)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      score_valid <= 4'd0;
+    end else begin
+      score_valid <= {score_valid[2:0], west_valid & east_valid};
+    end
+  end
+
+  // ---------------------------------------------------------------- score phase
+
+  logic [1:0][15:0][31:0] score_buffer;
+  logic [3:0]             score_token;
+  logic                   x_valid;
+  logic                   x_pad;
+  logic [31:0]            x_value;
+  logic [31:0]            block_max;
+  logic [31:0]            block_max_next;
+  logic                   x_greater;
+  logic                   max_greater;
+  logic [31:0]            m_new;
+  logic [7:0][31:0]       m_state;
+  logic [31:0]            m_old;
+  logic [1:0][31:0]       m_old_buffer;
+  logic [1:0][31:0]       m_new_buffer;
+  logic [1:0]             score_full;
+  logic                   score_end;
+  logic [2:0]             score_branch;
+
+  assign x_valid = score_valid[3];
+  assign score_branch = record_branch[score_id];
+  assign x_pad = {1'b0, score_token} >= record_count[score_id];
+  assign x_value = x_pad ? MINUS_INFINITY : scaled;
+  assign score_end = x_valid && score_token == 4'd15;
+
+  // Keep the earlier maximum unless a value is strictly greater
+  kvb_fp32_greater u_block_greater (
+    .a       (x_value),
+    .b       (block_max),
+    .greater (x_greater)
+  );
+
+  assign block_max_next = (score_token == 4'd0 || x_greater) ? x_value : block_max;
+  assign m_old = m_state[score_branch];
+
+  kvb_fp32_greater u_running_greater (
+    .a       (block_max_next),
+    .b       (m_old),
+    .greater (max_greater)
+  );
+
+  assign m_new = (record_first[score_id] || max_greater) ? block_max_next : m_old;
+
+  always_ff @(posedge data_clk) begin
+    if (x_valid) begin
+      score_buffer[score_id[0]][score_token] <= x_value;
+      block_max <= block_max_next;
+    end
+    if (score_end) begin
+      m_state[score_branch] <= m_new;
+      m_old_buffer[score_id[0]] <= m_old;
+      m_new_buffer[score_id[0]] <= m_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      score_token <= 4'd0;
+      score_id <= 2'd0;
+      query_release_valid <= 1'b0;
+    end else begin
+      if (x_valid) begin
+        score_token <= score_token + 4'd1;
+      end
+      if (score_end) begin
+        score_id <= score_id + 2'd1;
+      end
+      query_release_valid <= score_end & record_last[score_id];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    query_release_entry <= {record_set[score_id], score_branch};
+  end
+
+  // ---------------------------------------------------------------- probability phase
+
+  logic                   prob_active;
+  logic [4:0]             prob_issue;
+  logic                   prob_start;
+  logic [1:0]             prob_free;
+  logic [1:0]             npre;
+  logic [1:0][4:0]        prob_written;
+
+  assign prob_start = !prob_active && score_full[prob_id[0]] && prob_free[prob_id[0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prob_active <= 1'b0;
+      prob_issue <= 5'd0;
+      prob_id <= 2'd0;
+      score_full <= 2'b00;
+    end else begin
+      if (prob_start) begin
+        prob_active <= 1'b1;
+        prob_issue <= 5'd1;
+      end else if (prob_active) begin
+        if (prob_issue == 5'd16) begin
+          prob_active <= 1'b0;
+          prob_id <= prob_id + 2'd1;
+        end
+        prob_issue <= prob_issue + 5'd1;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (score_end && score_id[0] == 1'(i)) begin
+          score_full[i] <= 1'b1;
+        end else if (prob_active && prob_issue == 5'd16 && prob_id[0] == 1'(i)) begin
+          score_full[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Issue m_old - m_new first, for the rescale factor, then x_t - m_new
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
+  logic [31:0] difference;
+  logic [15:0] exponential;
+
+  always_ff @(posedge data_clk) begin
+    if (prob_start) begin
+      operand_a <= m_old_buffer[prob_id[0]];
+      operand_b <= {~m_new_buffer[prob_id[0]][31], m_new_buffer[prob_id[0]][30:0]};
+    end else if (prob_active) begin
+      operand_a <= score_buffer[prob_id[0]][prob_issue[3:0] - 4'd1];
+    end
+  end
+
+  kvb_fp32_add #(.STAGES(2)) u_difference (
+    .clk (data_clk),
+    .a   (operand_a),
+    .b   (operand_b),
+    .sum (difference)
+  );
+
+  kvb_exp #(.STAGES(2)) u_exp (
+    .clk (data_clk),
+    .d   (difference),
+    .p   (exponential)
+  );
+
+  // Tags run beside the five-cycle operand, difference and exponential pipeline
+  logic [4:0]      tag_valid;
+  logic [4:0][4:0] tag_index;
+  logic [4:0][1:0] tag_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid <= 5'd0;
+    end else begin
+      tag_valid <= {tag_valid[3:0], prob_start | prob_active};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_index[0] <= prob_start ? 5'd0 : prob_issue;
+    tag_id[0] <= prob_id;
+    for (int i = 1; i < 5; i++) begin
+      tag_index[i] <= tag_index[i-1];
+      tag_id[i] <= tag_id[i-1];
+    end
+  end
+
+  logic                   out_valid;
+  logic [4:0]             out_index;
+  logic [1:0]             out_id;
+  logic                   out_pad;
+  logic [24:0]            out_fixed;
+  logic [1:0][15:0][15:0] prob_buffer;
+  logic [1:0][15:0]       rescale;
+  logic [28:0]            block_sum;
+
+  assign out_valid = tag_valid[4];
+  assign out_index = tag_index[4];
+  assign out_id = tag_id[4];
+  assign out_pad = out_index != 5'd0 && out_index > record_count[out_id];
+
+  kvb_bf16_fix24 u_fix (
+    .p   (exponential),
+    .fix (out_fixed)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (out_valid) begin
+      if (out_index == 5'd0) begin
+        rescale[out_id[0]] <= record_first[out_id] ? BF16_ONE : exponential;
+      end else begin
+        prob_buffer[out_id[0]][out_index[3:0] - 4'd1] <= out_pad ? 16'h0000 : exponential;
+        block_sum <= (out_index == 5'd1 ? 29'd0 : block_sum) + (out_pad ? 29'd0 : {4'd0, out_fixed});
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- running sum and reciprocal
+
+  logic [1:0]  tail_id;
+  logic [31:0] block_l;
+  logic [31:0] block_l_held;
+  logic [31:0] scaled_l;
+  logic [31:0] summed_l;
+  logic [31:0] l_new;
+  logic [15:0] reciprocal;
+  logic [7:0][31:0] l_state;
+  logic [1:0][15:0] reciprocal_buffer;
+  logic [1:0]  reciprocal_ready;
+  logic [2:0]  tail_branch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_valid <= 6'd0;
+    end else begin
+      tail_valid <= {tail_valid[4:0], out_valid && out_index == 5'd16};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_valid && out_index == 5'd16) begin
+      tail_id <= out_id;
+    end
+  end
+
+  assign tail_branch = record_branch[tail_id];
+
+  kvb_fix24_to_fp32 #(.STAGES(1)) u_block_l (
+    .clk (data_clk),
+    .sum (block_sum),
+    .y   (block_l)
+  );
+
+  kvb_fp32_mul #(.STAGES(2)) u_l_rescale (
+    .clk     (data_clk),
+    .a       (l_state[tail_branch]),
+    .b       (rescale[tail_id[0]]),
+    .product (scaled_l)
+  );
+
+  always_ff @(posedge data_clk) begin
+    block_l_held <= block_l;
+  end
+
+  kvb_fp32_add #(.STAGES(2)) u_l_sum (
+    .clk (data_clk),
+    .a   (scaled_l),
+    .b   (block_l_held),
+    .sum (summed_l)
+  );
+
+  // Keep block_l for the first-block case until the sum comes out
+  logic [31:0] block_l_late;
+  logic [31:0] block_l_later;
+
+  always_ff @(posedge data_clk) begin
+    block_l_late <= block_l_held;
+    block_l_later <= block_l_late;
+  end
+
+  assign l_new = record_first[tail_id] ? block_l_later : summed_l;
+
+  kvb_recip #(.STAGES(1)) u_reciprocal (
+    .clk (data_clk),
+    .l   (l_new),
+    .r   (reciprocal)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (tail_valid[4]) begin
+      l_state[tail_branch] <= l_new;
+    end
+    if (tail_valid[5]) begin
+      reciprocal_buffer[tail_id[0]] <= reciprocal;
+    end
+  end
+
+  // ---------------------------------------------------------------- P x V strobes
+
+  logic [3:0] pv_next_token;
+  logic       pv_wait;
+  logic       pv_strobe;
+  logic [3:0] pv_pair_slot;
+  logic       pv_pair_last;
+
+  assign pv_pair_slot = record_slot[pv_id];
+  assign pv_pair_last = record_last[pv_id];
+
+  // Send token t once its probability is ready and V word t is written
+  assign pv_strobe = !pv_wait
+                     && prob_written[pv_id[0]] > {1'b0, pv_next_token}
+                     && v_count[pv_pair_slot] > {1'b0, pv_next_token}
+                     && (pv_next_token != 4'd15 || !pv_pair_last || reciprocal_ready[pv_id[0]]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pv_valid <= 1'b0;
+      pv_wait <= 1'b0;
+      pv_next_token <= 4'd0;
+      pv_id <= 2'd0;
+      prob_free <= 2'b11;
+      prob_written <= '0;
+      reciprocal_ready <= 2'b00;
+    end else begin
+      pv_valid <= pv_strobe;
+      pv_wait <= pv_strobe;
+      if (pv_strobe) begin
+        pv_next_token <= pv_next_token + 4'd1;
+        if (pv_next_token == 4'd15) begin
+          pv_id <= pv_id + 2'd1;
+        end
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (pv_strobe && pv_next_token == 4'd15 && pv_id[0] == 1'(i)) begin
+          prob_free[i] <= 1'b1;
+          prob_written[i] <= 5'd0;
+        end else begin
+          if (prob_start && prob_id[0] == 1'(i)) begin
+            prob_free[i] <= 1'b0;
+          end
+          if (out_valid && out_index != 5'd0 && out_id[0] == 1'(i)) begin
+            prob_written[i] <= out_index;
+          end
+        end
+
+        // A pair that is not last can finish its strobes before its own
+        // reciprocal lands, so the flag is cleared when the buffer is taken.
+        if (prob_start && prob_id[0] == 1'(i)) begin
+          reciprocal_ready[i] <= 1'b0;
+        end else if (tail_valid[5] && tail_id[0] == 1'(i)) begin
+          reciprocal_ready[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (pv_strobe) begin
+      pv_token <= pv_next_token;
+      pv_skip <= {1'b0, pv_next_token} >= record_count[pv_id];
+      pv_prob <= prob_buffer[pv_id[0]][pv_next_token];
+      if (pv_next_token == 4'd0) begin
+        pv_scale <= rescale[pv_id[0]];
+      end else if (pv_next_token == 4'd15 && pv_pair_last) begin
+        pv_scale <= reciprocal_buffer[pv_id[0]];
+      end else begin
+        pv_scale <= 16'h0000;
+      end
+      pv_slot <= pv_pair_slot;
+      pv_branch <= record_branch[pv_id];
+      pv_first <= record_first[pv_id];
+      pv_last <= pv_pair_last;
+    end
+  end
+
+  // Release the slot a few cycles after the last V read has left
+  kvb_event_delay #(.WIDTH(4), .DEPTH(8)) u_pair_done_delay (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (pv_strobe && pv_next_token == 4'd15),
+    .in_data   (pv_pair_slot),
+    .out_valid (pair_done_valid),
+    .out_data  (pair_done_slot)
+  );
+
+  // ---------------------------------------------------------------- occupancy
+
+  // A grant needs the pair two back to have left its score buffer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_id <= 2'd0;
+      npre <= 2'd0;
+      live <= 3'd0;
+    end else begin
+      if (grant_valid) begin
+        grant_id <= grant_id + 2'd1;
+      end
+      npre <= npre + {1'b0, grant_valid} - {1'b0, prob_start};
+      live <= live + {2'd0, grant_valid} - {2'd0, pv_strobe && pv_next_token == 4'd15};
+    end
+  end
+
+  assign ready = npre <= 2'd1;
+
+  // ---------------------------------------------------------------- checks
+
+  // No P x V token before its V word is written in every slice
+  assert property (@(posedge clk) disable iff (!rst_n) pv_strobe |-> v_count[pv_pair_slot] > {1'b0, pv_next_token});
+
+  assert property (@(posedge clk) disable iff (!rst_n) x_valid |-> live != 3'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) grant_valid |-> npre <= 2'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) prob_start |-> npre != 2'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) live <= 3'd4);
+
+endmodule

@@ -1,0 +1,944 @@
+// kvb top level
+
+module kvb_top (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reg_clk,
+  input  logic         reg_rst_n,
+
+  input  logic         kv_tvalid,
+  output logic         kv_tready,
+  input  logic [511:0] kv_tdata,
+  input  logic         kv_tlast,
+  input  logic         kv_tuser,
+
+  input  logic         q_tvalid,
+  output logic         q_tready,
+  input  logic [255:0] q_tdata,
+  input  logic         q_tlast,
+  input  logic [4:0]   q_tuser,
+
+  input  logic         desc_tvalid,
+  output logic         desc_tready,
+  input  logic [63:0]  desc_tdata,
+
+  output logic         out_tvalid,
+  input  logic         out_tready,
+  output logic [255:0] out_tdata,
+  output logic         out_tlast,
+  output logic [18:0]  out_tuser,
+
+  input  logic         axil_awvalid,
+  output logic         axil_awready,
+  input  logic [7:0]   axil_awaddr,
+  input  logic         axil_wvalid,
+  output logic         axil_wready,
+  input  logic [31:0]  axil_wdata,
+  input  logic [3:0]   axil_wstrb,
+  output logic         axil_bvalid,
+  input  logic         axil_bready,
+  output logic [1:0]   axil_bresp,
+  input  logic         axil_arvalid,
+  output logic         axil_arready,
+  input  logic [7:0]   axil_araddr,
+  output logic         axil_rvalid,
+  input  logic         axil_rready,
+  output logic [31:0]  axil_rdata,
+  output logic [1:0]   axil_rresp,
+
+  input  logic         scan_en,
+  input  logic [4:0]   scan_in,
+  output logic [4:0]   scan_out
+);
+
+  // Chains are stitched in the layout flow
+  assign scan_out = 5'd0;
+
+  // ---------------------------------------------------------------- resets
+
+  logic       core_entry_n;
+  logic       core_rst_n;
+  logic       core_run;
+  logic [7:0] slice_rst_n;
+  logic       reg_rst_q_n;
+
+  kvb_reset_pipeline #(.DEPTH(1)) u_core_reset_entry (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (core_entry_n)
+  );
+
+  kvb_reset_pipeline #(.DEPTH(1)) u_core_reset (
+    .clk       (clk),
+    .rst_n_in  (core_entry_n),
+    .rst_n_out (core_rst_n)
+  );
+
+  // Every slice gets the same depth, from the entry flop to its pin
+  for (genvar s = 0; s < 8; s++) begin : g_slice_reset
+    kvb_reset_pipeline #(.DEPTH(3)) u_slice_reset (
+      .clk       (clk),
+      .rst_n_in  (core_entry_n),
+      .rst_n_out (slice_rst_n[s])
+    );
+  end
+
+  // Readies rise eight cycles after the release, after the slices have left reset
+  kvb_reset_pipeline #(.DEPTH(5)) u_core_run (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (core_run)
+  );
+
+  // The register port leaves reset four reg_clk cycles after the release
+  kvb_reset_pipeline #(.DEPTH(4)) u_reg_reset (
+    .clk       (reg_clk),
+    .rst_n_in  (reg_rst_n),
+    .rst_n_out (reg_rst_q_n)
+  );
+
+  // ---------------------------------------------------------------- nets
+
+  logic               kv_tready_q;
+  logic               q_tready_q;
+  logic               desc_tready_q;
+  logic               out_tvalid_q;
+  logic               axil_awready_q;
+  logic               axil_wready_q;
+  logic               axil_bvalid_q;
+  logic               axil_arready_q;
+  logic               axil_rvalid_q;
+
+  logic [1:0]         ingress_ld_valid;
+  logic [1:0]         ingress_ld_half;
+  logic [1:0]         ingress_ld_kind;
+  logic [1:0][3:0]    ingress_ld_slot;
+  logic [1:0][3:0]    ingress_ld_token;
+  logic [1:0][255:0]  ingress_ld_data;
+
+  logic [1:0]         qb_valid;
+  logic [1:0][2:0]    qb_beat;
+  logic [1:0][2:0]    qb_branch;
+  logic [1:0]         qb_set;
+  logic [1:0][255:0]  qb_data;
+
+  logic [7:0]         ld_in_valid;
+  logic [7:0]         ld_in_half;
+  logic [7:0]         ld_in_kind;
+  logic [7:0][3:0]    ld_in_slot;
+  logic [7:0][3:0]    ld_in_token;
+  logic [7:0][255:0]  ld_in_data;
+  logic [7:0]         ld_out_valid;
+  logic [7:0]         ld_out_half;
+  logic [7:0]         ld_out_kind;
+  logic [7:0][3:0]    ld_out_slot;
+  logic [7:0][3:0]    ld_out_token;
+  logic [7:0][255:0]  ld_out_data;
+
+  logic [7:0]         rs_in_valid;
+  logic [7:0][255:0]  rs_in_data;
+  logic [7:0]         rs_out_valid;
+  logic [7:0][255:0]  rs_out_data;
+  logic [7:0]         rs_ready;
+  logic               rs_send;
+
+  logic [7:0]         ps_valid;
+  logic [7:0][31:0]   ps_data;
+  logic [7:0][3:0]    slice_scan_out;
+
+  logic               desc_valid;
+  logic [63:0]        desc_data;
+  logic               desc_malformed;
+  logic [15:0]        slot_free;
+  logic               k_complete_valid;
+  logic [3:0]         k_complete_slot;
+  logic               v_written_valid;
+  logic [3:0]         v_written_slot;
+  logic               k_quiet;
+  logic               query_load_valid;
+  logic [3:0]         query_load_entry;
+  logic               query_done_valid;
+  logic [3:0]         query_done_entry;
+  logic               query_release_valid;
+  logic [3:0]         query_release_entry;
+  logic [15:0]        query_busy;
+  logic               block_event;
+  logic [4:0]         error_event;
+
+  logic               grant_valid;
+  logic [3:0]         grant_slot;
+  logic [2:0]         grant_branch;
+  logic               grant_set;
+  logic               grant_first;
+  logic               grant_last;
+  logic [4:0]         grant_count;
+  logic               grant_dual;
+  logic [15:0]        grant_tag;
+  logic [15:0][4:0]   v_count;
+  logic [15:0]        busy_slots;
+  logic [2:0]         credits;
+  logic               pairs_idle;
+  logic               softmax_ready;
+  logic               pair_done_valid;
+  logic [3:0]         pair_done_slot;
+  logic               result_sent;
+
+  logic               sc_valid;
+  logic [3:0]         sc_slot;
+  logic [2:0]         sc_branch;
+  logic               sc_set;
+  logic               sc_dual;
+  logic               pv_valid;
+  logic [3:0]         pv_token;
+  logic               pv_skip;
+  logic [15:0]        pv_prob;
+  logic [15:0]        pv_scale;
+  logic [3:0]         pv_slot;
+  logic [2:0]         pv_branch;
+  logic               pv_first;
+  logic               pv_last;
+
+  logic               west_valid;
+  logic [31:0]        west_sum;
+  logic               east_valid;
+  logic [31:0]        east_sum;
+  logic               column_3_valid;
+  logic [31:0]        column_3_sum;
+  logic               column_0_valid;
+  logic [31:0]        column_0_sum;
+
+  logic [1:0]         sc_row_valid;
+  logic [1:0][3:0]    sc_row_slot;
+  logic [1:0][2:0]    sc_row_branch;
+  logic [1:0]         sc_row_set;
+  logic [1:0]         sc_row_dual;
+  logic [1:0]         pv_row_valid;
+  logic [1:0][3:0]    pv_row_token;
+  logic [1:0]         pv_row_skip;
+  logic [1:0][15:0]   pv_row_prob;
+  logic [1:0][15:0]   pv_row_scale;
+  logic [1:0][3:0]    pv_row_slot;
+  logic [1:0][2:0]    pv_row_branch;
+  logic [1:0]         pv_row_first;
+  logic [1:0]         pv_row_last;
+
+  // ---------------------------------------------------------------- ports in reset
+
+  // Hold every ready and valid low from the first cycle of a reset, before
+  // the registered reset reaches the units behind them.
+  assign kv_tready = kv_tready_q & rst_n;
+  assign q_tready = q_tready_q & rst_n;
+  assign desc_tready = desc_tready_q & rst_n;
+  assign out_tvalid = out_tvalid_q & rst_n;
+  assign axil_awready = axil_awready_q & reg_rst_n;
+  assign axil_wready = axil_wready_q & reg_rst_n;
+  assign axil_bvalid = axil_bvalid_q & reg_rst_n;
+  assign axil_arready = axil_arready_q & reg_rst_n;
+  assign axil_rvalid = axil_rvalid_q & reg_rst_n;
+
+  // ---------------------------------------------------------------- ingress
+
+  kvb_ingress u_ingress (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .run                 (core_run),
+    .kv_tvalid           (kv_tvalid),
+    .kv_tready           (kv_tready_q),
+    .kv_tdata            (kv_tdata),
+    .kv_tlast            (kv_tlast),
+    .kv_tuser            (kv_tuser),
+    .q_tvalid            (q_tvalid),
+    .q_tready            (q_tready_q),
+    .q_tdata             (q_tdata),
+    .q_tlast             (q_tlast),
+    .q_tuser             (q_tuser),
+    .desc_tvalid         (desc_tvalid),
+    .desc_tready         (desc_tready_q),
+    .desc_tdata          (desc_tdata),
+    .ld_valid            (ingress_ld_valid),
+    .ld_half             (ingress_ld_half),
+    .ld_kind             (ingress_ld_kind),
+    .ld_slot             (ingress_ld_slot),
+    .ld_token            (ingress_ld_token),
+    .ld_data             (ingress_ld_data),
+    .qb_valid            (qb_valid),
+    .qb_beat             (qb_beat),
+    .qb_branch           (qb_branch),
+    .qb_set              (qb_set),
+    .qb_data             (qb_data),
+    .desc_valid          (desc_valid),
+    .desc_data           (desc_data),
+    .desc_malformed      (desc_malformed),
+    .slot_free           (slot_free),
+    .k_complete_valid    (k_complete_valid),
+    .k_complete_slot     (k_complete_slot),
+    .v_written_valid     (v_written_valid),
+    .v_written_slot      (v_written_slot),
+    .k_quiet             (k_quiet),
+    .dual_hold           (grant_valid & grant_dual),
+    .query_load_valid    (query_load_valid),
+    .query_load_entry    (query_load_entry),
+    .query_done_valid    (query_done_valid),
+    .query_done_entry    (query_done_entry),
+    .query_busy          (query_busy),
+    .block_event         (block_event),
+    .error_event         (error_event)
+  );
+
+  // ---------------------------------------------------------------- load chains
+
+  // North row runs 3, 2, 1, 0 and south row 7, 6, 5, 4, west to east
+  assign ld_in_valid[3] = ingress_ld_valid[0];
+  assign ld_in_half[3] = ingress_ld_half[0];
+  assign ld_in_kind[3] = ingress_ld_kind[0];
+  assign ld_in_slot[3] = ingress_ld_slot[0];
+  assign ld_in_token[3] = ingress_ld_token[0];
+  assign ld_in_data[3] = ingress_ld_data[0];
+  assign ld_in_valid[7] = ingress_ld_valid[1];
+  assign ld_in_half[7] = ingress_ld_half[1];
+  assign ld_in_kind[7] = ingress_ld_kind[1];
+  assign ld_in_slot[7] = ingress_ld_slot[1];
+  assign ld_in_token[7] = ingress_ld_token[1];
+  assign ld_in_data[7] = ingress_ld_data[1];
+
+  for (genvar s = 0; s < 8; s++) begin : g_load_chain
+    if (s != 3 && s != 7) begin : g_link
+      assign ld_in_valid[s] = ld_out_valid[s+1];
+      assign ld_in_half[s] = ld_out_half[s+1];
+      assign ld_in_kind[s] = ld_out_kind[s+1];
+      assign ld_in_slot[s] = ld_out_slot[s+1];
+      assign ld_in_token[s] = ld_out_token[s+1];
+      assign ld_in_data[s] = ld_out_data[s+1];
+    end
+  end
+
+  // ---------------------------------------------------------------- result chains
+
+  for (genvar s = 0; s < 8; s++) begin : g_result_chain
+    if (s == 3 || s == 7) begin : g_first
+      assign rs_in_valid[s] = 1'b0;
+      assign rs_in_data[s] = 256'd0;
+    end else begin : g_link
+      assign rs_in_valid[s] = rs_out_valid[s+1];
+      assign rs_in_data[s] = rs_out_data[s+1];
+    end
+  end
+
+  // ---------------------------------------------------------------- slices
+
+  kvb_slice u_slice_0 (
+    .clk          (clk),
+    .rst_n        (slice_rst_n[0]),
+    .slice_id     (3'd0),
+    .scan_en      (scan_en),
+    .scan_in      (4'd0),
+    .scan_out     (slice_scan_out[0]),
+    .ld_in_valid  (ld_in_valid[0]),
+    .ld_in_half   (ld_in_half[0]),
+    .ld_in_kind   (ld_in_kind[0]),
+    .ld_in_slot   (ld_in_slot[0]),
+    .ld_in_token  (ld_in_token[0]),
+    .ld_in_data   (ld_in_data[0]),
+    .ld_out_valid (ld_out_valid[0]),
+    .ld_out_half  (ld_out_half[0]),
+    .ld_out_kind  (ld_out_kind[0]),
+    .ld_out_slot  (ld_out_slot[0]),
+    .ld_out_token (ld_out_token[0]),
+    .ld_out_data  (ld_out_data[0]),
+    .rs_in_valid  (rs_in_valid[0]),
+    .rs_in_data   (rs_in_data[0]),
+    .rs_out_valid (rs_out_valid[0]),
+    .rs_out_data  (rs_out_data[0]),
+    .rs_send      (rs_send),
+    .rs_ready     (rs_ready[0]),
+    .qb_valid     (qb_valid[0]),
+    .qb_beat      (qb_beat[0]),
+    .qb_branch    (qb_branch[0]),
+    .qb_set       (qb_set[0]),
+    .qb_data      (qb_data[0]),
+    .sc_valid     (sc_row_valid[0]),
+    .sc_slot      (sc_row_slot[0]),
+    .sc_branch    (sc_row_branch[0]),
+    .sc_set       (sc_row_set[0]),
+    .sc_dual      (sc_row_dual[0]),
+    .ps_valid     (ps_valid[0]),
+    .ps_data      (ps_data[0]),
+    .pv_valid     (pv_row_valid[0]),
+    .pv_token     (pv_row_token[0]),
+    .pv_skip      (pv_row_skip[0]),
+    .pv_prob      (pv_row_prob[0]),
+    .pv_scale     (pv_row_scale[0]),
+    .pv_slot      (pv_row_slot[0]),
+    .pv_branch    (pv_row_branch[0]),
+    .pv_first     (pv_row_first[0]),
+    .pv_last      (pv_row_last[0])
+  );
+
+  kvb_slice u_slice_1 (
+    .clk          (clk),
+    .rst_n        (slice_rst_n[1]),
+    .slice_id     (3'd1),
+    .scan_en      (scan_en),
+    .scan_in      (4'd0),
+    .scan_out     (slice_scan_out[1]),
+    .ld_in_valid  (ld_in_valid[1]),
+    .ld_in_half   (ld_in_half[1]),
+    .ld_in_kind   (ld_in_kind[1]),
+    .ld_in_slot   (ld_in_slot[1]),
+    .ld_in_token  (ld_in_token[1]),
+    .ld_in_data   (ld_in_data[1]),
+    .ld_out_valid (ld_out_valid[1]),
+    .ld_out_half  (ld_out_half[1]),
+    .ld_out_kind  (ld_out_kind[1]),
+    .ld_out_slot  (ld_out_slot[1]),
+    .ld_out_token (ld_out_token[1]),
+    .ld_out_data  (ld_out_data[1]),
+    .rs_in_valid  (rs_in_valid[1]),
+    .rs_in_data   (rs_in_data[1]),
+    .rs_out_valid (rs_out_valid[1]),
+    .rs_out_data  (rs_out_data[1]),
+    .rs_send      (rs_send),
+    .rs_ready     (rs_ready[1]),
+    .qb_valid     (qb_valid[0]),
+    .qb_beat      (qb_beat[0]),
+    .qb_branch    (qb_branch[0]),
+    .qb_set       (qb_set[0]),
+    .qb_data      (qb_data[0]),
+    .sc_valid     (sc_row_valid[0]),
+    .sc_slot      (sc_row_slot[0]),
+    .sc_branch    (sc_row_branch[0]),
+    .sc_set       (sc_row_set[0]),
+    .sc_dual      (sc_row_dual[0]),
+    .ps_valid     (ps_valid[1]),
+    .ps_data      (ps_data[1]),
+    .pv_valid     (pv_row_valid[0]),
+    .pv_token     (pv_row_token[0]),
+    .pv_skip      (pv_row_skip[0]),
+    .pv_prob      (pv_row_prob[0]),
+    .pv_scale     (pv_row_scale[0]),
+    .pv_slot      (pv_row_slot[0]),
+    .pv_branch    (pv_row_branch[0]),
+    .pv_first     (pv_row_first[0]),
+    .pv_last      (pv_row_last[0])
+  );
+
+  kvb_slice u_slice_2 (
+    .clk          (clk),
+    .rst_n        (slice_rst_n[2]),
+    .slice_id     (3'd2),
+    .scan_en      (scan_en),
+    .scan_in      (4'd0),
+    .scan_out     (slice_scan_out[2]),
+    .ld_in_valid  (ld_in_valid[2]),
+    .ld_in_half   (ld_in_half[2]),
+    .ld_in_kind   (ld_in_kind[2]),
+    .ld_in_slot   (ld_in_slot[2]),
+    .ld_in_token  (ld_in_token[2]),
+    .ld_in_data   (ld_in_data[2]),
+    .ld_out_valid (ld_out_valid[2]),
+    .ld_out_half  (ld_out_half[2]),
+    .ld_out_kind  (ld_out_kind[2]),
+    .ld_out_slot  (ld_out_slot[2]),
+    .ld_out_token (ld_out_token[2]),
+    .ld_out_data  (ld_out_data[2]),
+    .rs_in_valid  (rs_in_valid[2]),
+    .rs_in_data   (rs_in_data[2]),
+    .rs_out_valid (rs_out_valid[2]),
+    .rs_out_data  (rs_out_data[2]),
+    .rs_send      (rs_send),
+    .rs_ready     (rs_ready[2]),
+    .qb_valid     (qb_valid[0]),
+    .qb_beat      (qb_beat[0]),
+    .qb_branch    (qb_branch[0]),
+    .qb_set       (qb_set[0]),
+    .qb_data      (qb_data[0]),
+    .sc_valid     (sc_row_valid[0]),
+    .sc_slot      (sc_row_slot[0]),
+    .sc_branch    (sc_row_branch[0]),
+    .sc_set       (sc_row_set[0]),
+    .sc_dual      (sc_row_dual[0]),
+    .ps_valid     (ps_valid[2]),
+    .ps_data      (ps_data[2]),
+    .pv_valid     (pv_row_valid[0]),
+    .pv_token     (pv_row_token[0]),
+    .pv_skip      (pv_row_skip[0]),
+    .pv_prob      (pv_row_prob[0]),
+    .pv_scale     (pv_row_scale[0]),
+    .pv_slot      (pv_row_slot[0]),
+    .pv_branch    (pv_row_branch[0]),
+    .pv_first     (pv_row_first[0]),
+    .pv_last      (pv_row_last[0])
+  );
+
+  kvb_slice u_slice_3 (
+    .clk          (clk),
+    .rst_n        (slice_rst_n[3]),
+    .slice_id     (3'd3),
+    .scan_en      (scan_en),
+    .scan_in      (4'd0),
+    .scan_out     (slice_scan_out[3]),
+    .ld_in_valid  (ld_in_valid[3]),
+    .ld_in_half   (ld_in_half[3]),
+    .ld_in_kind   (ld_in_kind[3]),
+    .ld_in_slot   (ld_in_slot[3]),
+    .ld_in_token  (ld_in_token[3]),
+    .ld_in_data   (ld_in_data[3]),
+    .ld_out_valid (ld_out_valid[3]),
+    .ld_out_half  (ld_out_half[3]),
+    .ld_out_kind  (ld_out_kind[3]),
+    .ld_out_slot  (ld_out_slot[3]),
+    .ld_out_token (ld_out_token[3]),
+    .ld_out_data  (ld_out_data[3]),
+    .rs_in_valid  (rs_in_valid[3]),
+    .rs_in_data   (rs_in_data[3]),
+    .rs_out_valid (rs_out_valid[3]),
+    .rs_out_data  (rs_out_data[3]),
+    .rs_send      (rs_send),
+    .rs_ready     (rs_ready[3]),
+    .qb_valid     (qb_valid[0]),
+    .qb_beat      (qb_beat[0]),
+    .qb_branch    (qb_branch[0]),
+    .qb_set       (qb_set[0]),
+    .qb_data      (qb_data[0]),
+    .sc_valid     (sc_row_valid[0]),
+    .sc_slot      (sc_row_slot[0]),
+    .sc_branch    (sc_row_branch[0]),
+    .sc_set       (sc_row_set[0]),
+    .sc_dual      (sc_row_dual[0]),
+    .ps_valid     (ps_valid[3]),
+    .ps_data      (ps_data[3]),
+    .pv_valid     (pv_row_valid[0]),
+    .pv_token     (pv_row_token[0]),
+    .pv_skip      (pv_row_skip[0]),
+    .pv_prob      (pv_row_prob[0]),
+    .pv_scale     (pv_row_scale[0]),
+    .pv_slot      (pv_row_slot[0]),
+    .pv_branch    (pv_row_branch[0]),
+    .pv_first     (pv_row_first[0]),
+    .pv_last      (pv_row_last[0])
+  );
+
+  kvb_slice u_slice_4 (
+    .clk          (clk),
+    .rst_n        (slice_rst_n[4]),
+    .slice_id     (3'd4),
+    .scan_en      (scan_en),
+    .scan_in      (4'd0),
+    .scan_out     (slice_scan_out[4]),
+    .ld_in_valid  (ld_in_valid[4]),
+    .ld_in_half   (ld_in_half[4]),
+    .ld_in_kind   (ld_in_kind[4]),
+    .ld_in_slot   (ld_in_slot[4]),
+    .ld_in_token  (ld_in_token[4]),
+    .ld_in_data   (ld_in_data[4]),
+    .ld_out_valid (ld_out_valid[4]),
+    .ld_out_half  (ld_out_half[4]),
+    .ld_out_kind  (ld_out_kind[4]),
+    .ld_out_slot  (ld_out_slot[4]),
+    .ld_out_token (ld_out_token[4]),
+    .ld_out_data  (ld_out_data[4]),
+    .rs_in_valid  (rs_in_valid[4]),
+    .rs_in_data   (rs_in_data[4]),
+    .rs_out_valid (rs_out_valid[4]),
+    .rs_out_data  (rs_out_data[4]),
+    .rs_send      (rs_send),
+    .rs_ready     (rs_ready[4]),
+    .qb_valid     (qb_valid[1]),
+    .qb_beat      (qb_beat[1]),
+    .qb_branch    (qb_branch[1]),
+    .qb_set       (qb_set[1]),
+    .qb_data      (qb_data[1]),
+    .sc_valid     (sc_row_valid[1]),
+    .sc_slot      (sc_row_slot[1]),
+    .sc_branch    (sc_row_branch[1]),
+    .sc_set       (sc_row_set[1]),
+    .sc_dual      (sc_row_dual[1]),
+    .ps_valid     (ps_valid[4]),
+    .ps_data      (ps_data[4]),
+    .pv_valid     (pv_row_valid[1]),
+    .pv_token     (pv_row_token[1]),
+    .pv_skip      (pv_row_skip[1]),
+    .pv_prob      (pv_row_prob[1]),
+    .pv_scale     (pv_row_scale[1]),
+    .pv_slot      (pv_row_slot[1]),
+    .pv_branch    (pv_row_branch[1]),
+    .pv_first     (pv_row_first[1]),
+    .pv_last      (pv_row_last[1])
+  );
+
+  kvb_slice u_slice_5 (
+    .clk          (clk),
+    .rst_n        (slice_rst_n[5]),
+    .slice_id     (3'd5),
+    .scan_en      (scan_en),
+    .scan_in      (4'd0),
+    .scan_out     (slice_scan_out[5]),
+    .ld_in_valid  (ld_in_valid[5]),
+    .ld_in_half   (ld_in_half[5]),
+    .ld_in_kind   (ld_in_kind[5]),
+    .ld_in_slot   (ld_in_slot[5]),
+    .ld_in_token  (ld_in_token[5]),
+    .ld_in_data   (ld_in_data[5]),
+    .ld_out_valid (ld_out_valid[5]),
+    .ld_out_half  (ld_out_half[5]),
+    .ld_out_kind  (ld_out_kind[5]),
+    .ld_out_slot  (ld_out_slot[5]),
+    .ld_out_token (ld_out_token[5]),
+    .ld_out_data  (ld_out_data[5]),
+    .rs_in_valid  (rs_in_valid[5]),
+    .rs_in_data   (rs_in_data[5]),
+    .rs_out_valid (rs_out_valid[5]),
+    .rs_out_data  (rs_out_data[5]),
+    .rs_send      (rs_send),
+    .rs_ready     (rs_ready[5]),
+    .qb_valid     (qb_valid[1]),
+    .qb_beat      (qb_beat[1]),
+    .qb_branch    (qb_branch[1]),
+    .qb_set       (qb_set[1]),
+    .qb_data      (qb_data[1]),
+    .sc_valid     (sc_row_valid[1]),
+    .sc_slot      (sc_row_slot[1]),
+    .sc_branch    (sc_row_branch[1]),
+    .sc_set       (sc_row_set[1]),
+    .sc_dual      (sc_row_dual[1]),
+    .ps_valid     (ps_valid[5]),
+    .ps_data      (ps_data[5]),
+    .pv_valid     (pv_row_valid[1]),
+    .pv_token     (pv_row_token[1]),
+    .pv_skip      (pv_row_skip[1]),
+    .pv_prob      (pv_row_prob[1]),
+    .pv_scale     (pv_row_scale[1]),
+    .pv_slot      (pv_row_slot[1]),
+    .pv_branch    (pv_row_branch[1]),
+    .pv_first     (pv_row_first[1]),
+    .pv_last      (pv_row_last[1])
+  );
+
+  kvb_slice u_slice_6 (
+    .clk          (clk),
+    .rst_n        (slice_rst_n[6]),
+    .slice_id     (3'd6),
+    .scan_en      (scan_en),
+    .scan_in      (4'd0),
+    .scan_out     (slice_scan_out[6]),
+    .ld_in_valid  (ld_in_valid[6]),
+    .ld_in_half   (ld_in_half[6]),
+    .ld_in_kind   (ld_in_kind[6]),
+    .ld_in_slot   (ld_in_slot[6]),
+    .ld_in_token  (ld_in_token[6]),
+    .ld_in_data   (ld_in_data[6]),
+    .ld_out_valid (ld_out_valid[6]),
+    .ld_out_half  (ld_out_half[6]),
+    .ld_out_kind  (ld_out_kind[6]),
+    .ld_out_slot  (ld_out_slot[6]),
+    .ld_out_token (ld_out_token[6]),
+    .ld_out_data  (ld_out_data[6]),
+    .rs_in_valid  (rs_in_valid[6]),
+    .rs_in_data   (rs_in_data[6]),
+    .rs_out_valid (rs_out_valid[6]),
+    .rs_out_data  (rs_out_data[6]),
+    .rs_send      (rs_send),
+    .rs_ready     (rs_ready[6]),
+    .qb_valid     (qb_valid[1]),
+    .qb_beat      (qb_beat[1]),
+    .qb_branch    (qb_branch[1]),
+    .qb_set       (qb_set[1]),
+    .qb_data      (qb_data[1]),
+    .sc_valid     (sc_row_valid[1]),
+    .sc_slot      (sc_row_slot[1]),
+    .sc_branch    (sc_row_branch[1]),
+    .sc_set       (sc_row_set[1]),
+    .sc_dual      (sc_row_dual[1]),
+    .ps_valid     (ps_valid[6]),
+    .ps_data      (ps_data[6]),
+    .pv_valid     (pv_row_valid[1]),
+    .pv_token     (pv_row_token[1]),
+    .pv_skip      (pv_row_skip[1]),
+    .pv_prob      (pv_row_prob[1]),
+    .pv_scale     (pv_row_scale[1]),
+    .pv_slot      (pv_row_slot[1]),
+    .pv_branch    (pv_row_branch[1]),
+    .pv_first     (pv_row_first[1]),
+    .pv_last      (pv_row_last[1])
+  );
+
+  kvb_slice u_slice_7 (
+    .clk          (clk),
+    .rst_n        (slice_rst_n[7]),
+    .slice_id     (3'd7),
+    .scan_en      (scan_en),
+    .scan_in      (4'd0),
+    .scan_out     (slice_scan_out[7]),
+    .ld_in_valid  (ld_in_valid[7]),
+    .ld_in_half   (ld_in_half[7]),
+    .ld_in_kind   (ld_in_kind[7]),
+    .ld_in_slot   (ld_in_slot[7]),
+    .ld_in_token  (ld_in_token[7]),
+    .ld_in_data   (ld_in_data[7]),
+    .ld_out_valid (ld_out_valid[7]),
+    .ld_out_half  (ld_out_half[7]),
+    .ld_out_kind  (ld_out_kind[7]),
+    .ld_out_slot  (ld_out_slot[7]),
+    .ld_out_token (ld_out_token[7]),
+    .ld_out_data  (ld_out_data[7]),
+    .rs_in_valid  (rs_in_valid[7]),
+    .rs_in_data   (rs_in_data[7]),
+    .rs_out_valid (rs_out_valid[7]),
+    .rs_out_data  (rs_out_data[7]),
+    .rs_send      (rs_send),
+    .rs_ready     (rs_ready[7]),
+    .qb_valid     (qb_valid[1]),
+    .qb_beat      (qb_beat[1]),
+    .qb_branch    (qb_branch[1]),
+    .qb_set       (qb_set[1]),
+    .qb_data      (qb_data[1]),
+    .sc_valid     (sc_row_valid[1]),
+    .sc_slot      (sc_row_slot[1]),
+    .sc_branch    (sc_row_branch[1]),
+    .sc_set       (sc_row_set[1]),
+    .sc_dual      (sc_row_dual[1]),
+    .ps_valid     (ps_valid[7]),
+    .ps_data      (ps_data[7]),
+    .pv_valid     (pv_row_valid[1]),
+    .pv_token     (pv_row_token[1]),
+    .pv_skip      (pv_row_skip[1]),
+    .pv_prob      (pv_row_prob[1]),
+    .pv_scale     (pv_row_scale[1]),
+    .pv_slot      (pv_row_slot[1]),
+    .pv_branch    (pv_row_branch[1]),
+    .pv_first     (pv_row_first[1]),
+    .pv_last      (pv_row_last[1])
+  );
+
+  // ---------------------------------------------------------------- score columns
+
+  // Columns are chained toward the centre: (P3 + P7) + (P2 + P6) on the west
+  // side and (P1 + P5) + (P0 + P4) on the east side.
+  kvb_score_column #(.CHAIN(1'b0)) u_column_3 (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .north_valid   (ps_valid[3]),
+    .north_partial (ps_data[3]),
+    .south_valid   (ps_valid[7]),
+    .south_partial (ps_data[7]),
+    .chain_valid   (1'b0),
+    .chain_sum     (32'd0),
+    .sum_valid     (column_3_valid),
+    .sum           (column_3_sum)
+  );
+
+  kvb_score_column #(.CHAIN(1'b1)) u_column_2 (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .north_valid   (ps_valid[2]),
+    .north_partial (ps_data[2]),
+    .south_valid   (ps_valid[6]),
+    .south_partial (ps_data[6]),
+    .chain_valid   (column_3_valid),
+    .chain_sum     (column_3_sum),
+    .sum_valid     (west_valid),
+    .sum           (west_sum)
+  );
+
+  kvb_score_column #(.CHAIN(1'b0)) u_column_0 (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .north_valid   (ps_valid[0]),
+    .north_partial (ps_data[0]),
+    .south_valid   (ps_valid[4]),
+    .south_partial (ps_data[4]),
+    .chain_valid   (1'b0),
+    .chain_sum     (32'd0),
+    .sum_valid     (column_0_valid),
+    .sum           (column_0_sum)
+  );
+
+  kvb_score_column #(.CHAIN(1'b1)) u_column_1 (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .north_valid   (ps_valid[1]),
+    .north_partial (ps_data[1]),
+    .south_valid   (ps_valid[5]),
+    .south_partial (ps_data[5]),
+    .chain_valid   (column_0_valid),
+    .chain_sum     (column_0_sum),
+    .sum_valid     (east_valid),
+    .sum           (east_sum)
+  );
+
+  // ---------------------------------------------------------------- arbiter
+
+  kvb_mask_arbiter u_mask_arbiter (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .run                 (core_run),
+    .desc_valid          (desc_valid),
+    .desc_data           (desc_data),
+    .desc_malformed      (desc_malformed),
+    .slot_free           (slot_free),
+    .k_complete_valid    (k_complete_valid),
+    .k_complete_slot     (k_complete_slot),
+    .v_written_valid     (v_written_valid),
+    .v_written_slot      (v_written_slot),
+    .k_quiet             (k_quiet),
+    .query_load_valid    (query_load_valid),
+    .query_load_entry    (query_load_entry),
+    .query_done_valid    (query_done_valid),
+    .query_done_entry    (query_done_entry),
+    .query_release_valid (query_release_valid),
+    .query_release_entry (query_release_entry),
+    .query_busy          (query_busy),
+    .softmax_ready       (softmax_ready),
+    .pair_done_valid     (pair_done_valid),
+    .pair_done_slot      (pair_done_slot),
+    .credit_return       (result_sent),
+    .grant_valid         (grant_valid),
+    .grant_slot          (grant_slot),
+    .grant_branch        (grant_branch),
+    .grant_set           (grant_set),
+    .grant_first         (grant_first),
+    .grant_last          (grant_last),
+    .grant_count         (grant_count),
+    .grant_dual          (grant_dual),
+    .grant_tag           (grant_tag),
+    .v_count             (v_count),
+    .busy_slots          (busy_slots),
+    .credits             (credits),
+    .pairs_idle          (pairs_idle)
+  );
+
+  // ---------------------------------------------------------------- softmax
+
+  kvb_softmax u_softmax (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .run                 (core_run),
+    .scan_en             (scan_en),
+    .grant_valid         (grant_valid),
+    .grant_slot          (grant_slot),
+    .grant_branch        (grant_branch),
+    .grant_set           (grant_set),
+    .grant_first         (grant_first),
+    .grant_last          (grant_last),
+    .grant_count         (grant_count),
+    .grant_dual          (grant_dual),
+    .sc_valid            (sc_valid),
+    .sc_slot             (sc_slot),
+    .sc_branch           (sc_branch),
+    .sc_set              (sc_set),
+    .sc_dual             (sc_dual),
+    .west_valid          (west_valid),
+    .west_sum            (west_sum),
+    .east_valid          (east_valid),
+    .east_sum            (east_sum),
+    .v_count             (v_count),
+    .pv_valid            (pv_valid),
+    .pv_token            (pv_token),
+    .pv_skip             (pv_skip),
+    .pv_prob             (pv_prob),
+    .pv_scale            (pv_scale),
+    .pv_slot             (pv_slot),
+    .pv_branch           (pv_branch),
+    .pv_first            (pv_first),
+    .pv_last             (pv_last),
+    .ready               (softmax_ready),
+    .pair_done_valid     (pair_done_valid),
+    .pair_done_slot      (pair_done_slot),
+    .query_release_valid (query_release_valid),
+    .query_release_entry (query_release_entry)
+  );
+
+  // ---------------------------------------------------------------- broadcast to the slices
+
+  // One register stage from the centre, a copy for each row
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      sc_row_valid <= 2'b00;
+      pv_row_valid <= 2'b00;
+    end else begin
+      sc_row_valid <= {2{sc_valid}};
+      pv_row_valid <= {2{pv_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 2; row++) begin
+      sc_row_slot[row] <= sc_slot;
+      sc_row_branch[row] <= sc_branch;
+      sc_row_set[row] <= sc_set;
+      sc_row_dual[row] <= sc_dual;
+      pv_row_token[row] <= pv_token;
+      pv_row_skip[row] <= pv_skip;
+      pv_row_prob[row] <= pv_prob;
+      pv_row_scale[row] <= pv_scale;
+      pv_row_slot[row] <= pv_slot;
+      pv_row_branch[row] <= pv_branch;
+      pv_row_first[row] <= pv_first;
+      pv_row_last[row] <= pv_last;
+    end
+  end
+
+  // ---------------------------------------------------------------- egress
+
+  kvb_egress u_egress (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .run         (core_run),
+    .scan_en     (scan_en),
+    .rs_ready    (rs_ready[0]),
+    .rs_send     (rs_send),
+    .north_valid (rs_out_valid[0]),
+    .north_data  (rs_out_data[0]),
+    .south_valid (rs_out_valid[4]),
+    .south_data  (rs_out_data[4]),
+    .info_valid  (grant_valid & grant_last),
+    .info_branch (grant_branch),
+    .info_tag    (grant_tag),
+    .out_tvalid  (out_tvalid_q),
+    .out_tready  (out_tready & rst_n),
+    .out_tdata   (out_tdata),
+    .out_tlast   (out_tlast),
+    .out_tuser   (out_tuser),
+    .result_sent (result_sent)
+  );
+
+  // ---------------------------------------------------------------- registers
+
+  kvb_regs u_regs (
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_q_n),
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .axil_awvalid (axil_awvalid),
+    .axil_awready (axil_awready_q),
+    .axil_awaddr  (axil_awaddr),
+    .axil_wvalid  (axil_wvalid),
+    .axil_wready  (axil_wready_q),
+    .axil_wdata   (axil_wdata),
+    .axil_wstrb   (axil_wstrb),
+    .axil_bvalid  (axil_bvalid_q),
+    .axil_bready  (axil_bready),
+    .axil_bresp   (axil_bresp),
+    .axil_arvalid (axil_arvalid),
+    .axil_arready (axil_arready_q),
+    .axil_araddr  (axil_araddr),
+    .axil_rvalid  (axil_rvalid_q),
+    .axil_rready  (axil_rready),
+    .axil_rdata   (axil_rdata),
+    .axil_rresp   (axil_rresp),
+    .pair_event   (grant_valid),
+    .block_event  (block_event),
+    .result_event (result_sent),
+    .error_event  (error_event),
+    .busy_slots   (busy_slots),
+    .credits      (credits),
+    .idle         (busy_slots == 16'h0000 && pairs_idle && credits == 3'd4)
+  );
+
+  // ---------------------------------------------------------------- checks
+
+  // The eight slices run the same commands in the same cycle
+  assert property (@(posedge clk) disable iff (!core_rst_n) ps_valid == 8'h00 || ps_valid == 8'hFF);
+  assert property (@(posedge clk) disable iff (!core_rst_n) rs_ready == 8'h00 || rs_ready == 8'hFF);
+
+endmodule
