@@ -138,6 +138,8 @@ ci:
 # Full sign-off, outside CI
 signoff:
 	@echo "signoff: every level to GDS, then the full runs"
+	@$(MAKE) -n BLOCK=kvb_slice gds > /dev/null 2>&1 || \
+	    { echo "signoff: FAIL, the layout flow has no GDS stage yet, so no level can be signed off"; exit 1; }
 	$(MAKE) BLOCK=kvb_slice gds
 	$(SIGNOFF_RUN) signoff/kvb_slice.toml
 	$(MAKE) BLOCK=kvb_top gds

@@ -8,6 +8,21 @@ synth = "build/kvb_slice/synth.v"
 def = "build/kvb_slice/6_final.def"
 gds = "build/kvb_slice/6_final.gds"
 
+# Port budgets
+# A boundary path between the slice and its neighbour leaves 0.878 ns outside the slice at its inputs
+# and 0.828 ns at its outputs, in both modes.
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.878]
+output_ns = [0.0, 0.828]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kvb_slice.func.sdc"]

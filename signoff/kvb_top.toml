@@ -11,6 +11,58 @@ synth = "build/kvb_top/synth.v"
 def = "build/kvb_top/6_final.def"
 gds = "build/kvb_top/6_final.gds"
 
+# Port budgets beyond the specification's
+# Resets and scan are timed against the clock of their domain with half its period outside.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "reg_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.111]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in[4]"
+modes = ["func"]
+input_ns = [0.0, 1.111]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out[4]"
+modes = ["func"]
+output_ns = [0.0, 1.111]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Shift mode gives every port 3 ns of its 10 ns period outside the block.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kvb_top.func.sdc"]
