@@ -184,13 +184,19 @@ module kvb_tb;
   int query_total = 0;
   int result_total = 0;
 
+  // Clear the memories, so that an idle stream shows known values.
   initial begin
+    for (int i = 0; i < DESC_MAX; i++)
+      desc_mem[i] = '0;
     for (int i = 0; i < FILL_MAX; i++) begin
+      fill_mem[i] = '0;
       fill_first[i] = 1'b0;
       fill_last[i] = 1'b0;
     end
-    for (int i = 0; i < QUERY_MAX; i++)
+    for (int i = 0; i < QUERY_MAX; i++) begin
+      query_mem[i] = '0;
       query_last[i] = 1'b0;
+    end
   end
 
   // sources
@@ -585,91 +591,125 @@ module kvb_tb;
   end
 
   // AXI4-Lite master
+  // Test steps run on the clk falling edge: values read there are the ones the next
+  // rising edge samples, and writes made there reach the design at that edge.
   bit axil_slow = 1'b0;
   longint read_cycle = 0;
 
+  // Step to the falling clk edge just ahead of the next reg_clk rise.
   task automatic reg_edge();
-    @(posedge reg_clk);
+    do
+      @(negedge clk);
+    while (reg_clk !== 1'b0);
   endtask
 
-  // Both accesses start at the current reg_clk edge.
+  // handshakes as the design saw them
+  int aw_taken = 0;
+  int w_taken = 0;
+  int b_taken = 0;
+  int ar_taken = 0;
+  int r_taken = 0;
+  longint ar_edge = 0;
+  logic [31:0] r_data = '0;
+
+  always @(posedge reg_clk) begin
+    if (axil_awvalid && axil_awready === 1'b1)
+      aw_taken <= aw_taken + 1;
+    if (axil_wvalid && axil_wready === 1'b1)
+      w_taken <= w_taken + 1;
+    if (axil_bvalid === 1'b1 && axil_bready)
+      b_taken <= b_taken + 1;
+    if (axil_arvalid && axil_arready === 1'b1) begin
+      ar_taken <= ar_taken + 1;
+      ar_edge <= cycle;
+    end
+    if (axil_rvalid === 1'b1 && axil_rready) begin
+      r_taken <= r_taken + 1;
+      r_data <= axil_rdata;
+    end
+  end
+
+  // Start a write at the current reg_clk step; with cut, a register reset follows its acceptance.
   task automatic reg_write_here(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                 input bit cut);
-    bit address_done;
-    bit data_done;
+    int address_mark;
+    int data_mark;
+    int response_mark;
     int waited;
-    address_done = 1'b0;
-    data_done = 1'b0;
+    address_mark = aw_taken;
+    data_mark = w_taken;
+    response_mark = b_taken;
     waited = 0;
-    axil_awvalid <= 1'b1;
-    axil_awaddr <= address;
-    axil_wvalid <= 1'b1;
-    axil_wdata <= data;
-    axil_wstrb <= strobe;
-    axil_bready <= !axil_slow;
+    axil_awvalid = 1'b1;
+    axil_awaddr = address;
+    axil_wvalid = 1'b1;
+    axil_wdata = data;
+    axil_wstrb = strobe;
+    axil_bready = !axil_slow;
     forever begin
-      @(posedge reg_clk);
-      if (address_done && data_done && axil_bvalid === 1'b1 && axil_bready) begin
-        axil_bready <= 1'b0;
+      reg_edge();
+      if (aw_taken != address_mark)
+        axil_awvalid = 1'b0;
+      if (w_taken != data_mark)
+        axil_wvalid = 1'b0;
+      if (b_taken != response_mark) begin
+        axil_bready = 1'b0;
         break;
       end
-      if (address_done && data_done && axil_bvalid === 1'b1)
-        axil_bready <= 1'b1;
-      if (!address_done && axil_awready === 1'b1) begin
-        address_done = 1'b1;
-        axil_awvalid <= 1'b0;
-      end
-      if (!data_done && axil_wready === 1'b1) begin
-        data_done = 1'b1;
-        axil_wvalid <= 1'b0;
-      end
-
-      // Cut the access with a register reset once both channels are taken.
-      if (cut && address_done && data_done) begin
-        reg_rst_n <= 1'b0;
-        axil_bready <= 1'b0;
+      if (cut && !axil_awvalid && !axil_wvalid) begin
+        reg_rst_n = 1'b0;
+        axil_bready = 1'b0;
         break;
       end
+      if (axil_bvalid === 1'b1)
+        axil_bready = 1'b1;
       waited++;
       if (waited > 64)
         fail($sformatf("AXI4-Lite write to 0x%02h got no response", address));
     end
   endtask
 
+  // Start a read at the current reg_clk step; with cut, a register reset follows its acceptance.
   task automatic reg_read_here(input logic [7:0] address, output logic [31:0] data, input bit cut);
-    bit address_done;
+    int address_mark;
+    int response_mark;
     int waited;
-    address_done = 1'b0;
+    address_mark = ar_taken;
+    response_mark = r_taken;
     waited = 0;
     data = 'x;
-    axil_arvalid <= 1'b1;
-    axil_araddr <= address;
-    axil_rready <= !axil_slow;
+    axil_arvalid = 1'b1;
+    axil_araddr = address;
+    axil_rready = !axil_slow;
     forever begin
-      @(posedge reg_clk);
-      if (address_done && axil_rvalid === 1'b1 && axil_rready) begin
-        data = axil_rdata;
-        axil_rready <= 1'b0;
+      reg_edge();
+      if (ar_taken != address_mark && axil_arvalid) begin
+        axil_arvalid = 1'b0;
+        read_cycle = ar_edge;
+      end
+      if (r_taken != response_mark) begin
+        data = r_data;
+        axil_rready = 1'b0;
         break;
       end
-      if (address_done && axil_rvalid === 1'b1)
-        axil_rready <= 1'b1;
-      if (!address_done && axil_arready === 1'b1) begin
-        address_done = 1'b1;
-        read_cycle = cycle;
-        axil_arvalid <= 1'b0;
-
-        // Cut the access with a register reset before its response.
-        if (cut) begin
-          reg_rst_n <= 1'b0;
-          axil_rready <= 1'b0;
-          break;
-        end
+      if (cut && !axil_arvalid) begin
+        reg_rst_n = 1'b0;
+        axil_rready = 1'b0;
+        break;
       end
+      if (axil_rvalid === 1'b1)
+        axil_rready = 1'b1;
       waited++;
       if (waited > 64)
         fail($sformatf("AXI4-Lite read of 0x%02h got no response", address));
     end
+  endtask
+
+  // Write COMMAND and give it the four clk cycles in which it acts.
+  task automatic command(input logic [31:0] value, input logic [3:0] strobe);
+    reg_edge();
+    reg_write_here(ADDR_COMMAND, value, strobe, 1'b0);
+    wait_cycles(4);
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe);
@@ -698,14 +738,14 @@ module kvb_tb;
 
   // sequencing
   task automatic wait_cycles(input int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   task automatic send_to(input int descs, input int beats, input int queries);
-    @(posedge clk);
-    desc_limit <= descs;
-    kv_limit <= beats;
-    q_limit <= queries;
+    @(negedge clk);
+    desc_limit = descs;
+    kv_limit = beats;
+    q_limit = queries;
   endtask
 
   task automatic send_all();
@@ -722,7 +762,7 @@ module kvb_tb;
     int waited;
     waited = 0;
     while (results_seen < count) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
       if (waited > timeout)
         fail($sformatf("%s: time-out waiting for result %0d; %s", what, count, progress()));
@@ -734,7 +774,7 @@ module kvb_tb;
     int waited;
     waited = 0;
     while (desc_next < desc_limit || kv_next < kv_limit || q_next < q_limit || results_pending() > 0 || out_beat != 0) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
       if (waited > timeout)
         fail($sformatf("%s: time-out; %s", what, progress()));
@@ -752,7 +792,7 @@ module kvb_tb;
     int waited;
     waited = 0;
     while (sent(stream) < value) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
       if (waited > timeout)
         fail($sformatf("%s: time-out; %s", what, progress()));
@@ -761,31 +801,31 @@ module kvb_tb;
 
   // resets
   task automatic core_reset_now();
-    rst_n <= 1'b0;
-    mute <= 1'b1;
+    rst_n = 1'b0;
+    mute = 1'b1;
   endtask
 
   task automatic core_release_now();
-    rst_n <= 1'b1;
-    mute <= 1'b0;
+    rst_n = 1'b1;
+    mute = 1'b0;
   endtask
 
   task automatic core_reset(input int cycles);
-    @(posedge clk);
+    @(negedge clk);
     core_reset_now();
     wait_cycles(cycles);
     core_release_now();
   endtask
 
   task automatic power_up();
-    rst_n <= 1'b0;
-    reg_rst_n <= 1'b0;
-    mute <= 1'b1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    mute = 1'b1;
     wait_cycles(16);
     reg_edge();
-    rst_n <= 1'b1;
-    reg_rst_n <= 1'b1;
-    mute <= 1'b0;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    mute = 1'b0;
     wait_cycles(CORE_READY_HOLD + 4);
   endtask
 
@@ -808,7 +848,7 @@ module kvb_tb;
 
     // Issue the second read exactly length cycles after the first, so that both see the same latency.
     while (cycle < issued + length)
-      @(posedge clk);
+      @(negedge clk);
     reg_read_here(ADDR_PAIRS, last_pairs, 1'b0);
     last_cycle = read_cycle;
     beats = 0;
@@ -866,14 +906,15 @@ module kvb_tb;
         wait_cycles(32);
         send_to(2, BLOCK_BEATS, 2 * QUERY_BEATS);
         forever begin
-          @(posedge clk);
+          @(negedge clk);
           if (q_next == 2 * QUERY_BEATS - 1 && q_tvalid && q_tready === 1'b1)
             break;
         end
         start = cycle;
-        desc_limit <= 3;
-        kv_limit <= 2 * BLOCK_BEATS;
-        q_limit <= 3 * QUERY_BEATS;
+        @(negedge clk);
+        desc_limit = 3;
+        kv_limit = 2 * BLOCK_BEATS;
+        q_limit = 3 * QUERY_BEATS;
         measured = 2;
       end
       1: begin
@@ -927,7 +968,7 @@ module kvb_tb;
     // Count the cycles in which a query waited for its entry.
     waits = 0;
     while (q_next < q_limit) begin
-      @(posedge clk);
+      @(negedge clk);
       if (q_tvalid && q_tready === 1'b0 && q_next % QUERY_BEATS == 0 && q_next > 0)
         waits++;
     end
@@ -1003,7 +1044,7 @@ module kvb_tb;
       int fill_base;
       int query_base;
       int result_base;
-      reg_write(ADDR_COMMAND, 32'h2, 4'hF);
+      command(32'h2, 4'hF);
       reg_expect(ADDR_ERRORS, 32'h0, 32'h1F, "ERRORS after the clear");
       desc_base = desc_total;
       fill_base = fill_total;
@@ -1024,13 +1065,13 @@ module kvb_tb;
     index = desc_total;
     desc_mem[index] = {16'h0DD0, 13'd0, 1'b0, 1'b1, 5'd17, 8'h01, 8'h01, 8'h01, 4'd0};
     desc_total++;
-    // A descriptor released on this edge is taken on the next one, which has the other phase.
+    // The coming clk edge is a reg_clk rise when reg_clk is low here.
     forever begin
-      @(posedge clk);
-      if (reg_clk != on_rise && desc_tready === 1'b1)
+      @(negedge clk);
+      if ((reg_clk == 1'b0) == on_rise && desc_tready === 1'b1)
         break;
     end
-    desc_limit <= desc_total;
+    desc_limit = desc_total;
     wait_index(0, desc_total, 1000, "malformed descriptor");
     placed = desc_on_rise[index] == on_rise;
   endtask
@@ -1098,10 +1139,10 @@ module kvb_tb;
     expect_counters(blocks_sent, pairs_sent, results_seen, "after three malformed descriptors");
 
     // commands: without strobe 0, then each clear alone
-    reg_write(ADDR_COMMAND, 32'h3, 4'b1110);
+    command(32'h3, 4'b1110);
     reg_expect(ADDR_ERRORS, 32'h7, 32'h1F, "ERRORS after a COMMAND without wstrb[0]");
     expect_counters(blocks_sent, pairs_sent, results_seen, "after a COMMAND without wstrb[0]");
-    reg_write(ADDR_COMMAND, 32'h1, 4'hF);
+    command(32'h1, 4'hF);
     expect_counters(0, 0, 0, "after clearing the counters");
     reg_expect(ADDR_ERRORS, 32'h7, 32'h1F, "ERRORS after clearing the counters");
     blocks = blocks_sent;
@@ -1109,7 +1150,7 @@ module kvb_tb;
     desc_total++;
     send_all();
     wait_index(0, desc_total, 1000, "empty descriptor");
-    reg_write(ADDR_COMMAND, 32'h2, 4'hF);
+    command(32'h2, 4'hF);
     reg_expect(ADDR_ERRORS, 32'h0, 32'h1F, "ERRORS after clearing the errors");
     reg_expect(ADDR_BLOCKS, blocks_sent - blocks, 32'hFFFF_FFFF, "BLOCKS after clearing the errors");
     $display("registers: counters and commands checked");
@@ -1126,7 +1167,7 @@ module kvb_tb;
         wait_cycles(8);
         reg_expect(ADDR_ERRORS, 32'h4, 32'h1F, $sformatf("ERRORS after an event on phase %0d", phase));
         reg_expect(ADDR_BLOCKS, data + 1, 32'hFFFF_FFFF, $sformatf("BLOCKS after an event on phase %0d", phase));
-        reg_write(ADDR_COMMAND, 32'h2, 4'hF);
+        command(32'h2, 4'hF);
         reg_expect(ADDR_ERRORS, 32'h0, 32'h1F, "ERRORS after the clear");
         tries++;
         if (tries > 4)
@@ -1187,13 +1228,13 @@ module kvb_tb;
     reg_expect(ADDR_SCRATCH, 32'h600D_F00D, 32'hFFFF_FFFF, "SCRATCH during the core reset");
     reg_expect(ADDR_ERRORS, 32'h0, 32'h1F, "ERRORS during the core reset");
     expect_counters(0, 0, 0, "during the core reset");
-    reg_write(ADDR_COMMAND, 32'h3, 4'hF);
+    command(32'h3, 4'hF);
     wait_cycles(8);
-    @(posedge clk);
+    @(negedge clk);
     core_release_now();
-    desc_limit <= desc_total;
-    kv_limit <= fill_total;
-    q_limit <= query_total;
+    desc_limit = desc_total;
+    kv_limit = fill_total;
+    q_limit = query_total;
     wait_done(100000, "case trie after a cut fill");
     expect_counters(trie_descs, trie_pairs, trie_results, "after the core reset");
     $display("core_reset: fill cut after 20 beats, case trie after it checked");
@@ -1206,14 +1247,14 @@ module kvb_tb;
     fill_total += BLOCK_BEATS;
     query_total += QUERY_BEATS;
     expect_results(0, 1);
-    @(posedge clk);
+    @(negedge clk);
     core_reset_now();
     wait_cycles(10);
-    @(posedge clk);
+    @(negedge clk);
     core_release_now();
-    desc_limit <= desc_total;
-    kv_limit <= fill_total;
-    q_limit <= query_total;
+    desc_limit = desc_total;
+    kv_limit = fill_total;
+    q_limit = query_total;
     wait_done(5000, "request A after a reset between transfers");
     expect_counters(1, 1, 1, "after a reset between transfers");
   endtask
@@ -1235,7 +1276,7 @@ module kvb_tb;
     reg_edge();
     reg_read_here(ADDR_ID, data, 1'b1);
     repeat (6) reg_edge();
-    reg_rst_n <= 1'b1;
+    reg_rst_n = 1'b1;
     reg_read_here(ADDR_SCRATCH, data, 1'b0);
     if (data !== 32'h0)
       fail($sformatf("SCRATCH reads %h after the register reset", data));
@@ -1251,7 +1292,7 @@ module kvb_tb;
     reg_edge();
     reg_write_here(ADDR_COMMAND, 32'h1, 4'hF, 1'b1);
     repeat (6) reg_edge();
-    reg_rst_n <= 1'b1;
+    reg_rst_n = 1'b1;
     reg_read_here(ADDR_BLOCKS, data, 1'b0);
     if (data == 0)
       executed = 1'b1;
@@ -1286,19 +1327,19 @@ module kvb_tb;
     // Stall the egress in 100-cycle stretches and random patterns.
     load_case("stress");
     expect_results(case_result_base, case_results);
-    random_holds <= 1'b1;
+    random_holds = 1'b1;
     send_all();
     while (results_pending() > 0 || desc_next < desc_limit || kv_next < kv_limit || q_next < q_limit) begin
-      ready_mode <= 1;
+      ready_mode = 1;
       wait_cycles(100);
-      ready_mode <= 2;
+      ready_mode = 2;
       wait_cycles(200);
-      ready_mode <= 0;
+      ready_mode = 0;
       wait_cycles(50);
       if (cycle > run_limit - 1000)
         fail($sformatf("stress: time-out; %s", progress()));
     end
-    random_holds <= 1'b0;
+    random_holds = 1'b0;
     wait_done(10000, "stress");
   endtask
 
