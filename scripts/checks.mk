@@ -1,0 +1,34 @@
+# Project checks beyond sign-off
+#
+# check-reset-x   RESET_NETLIST=FILE runs the synthesized top with the slices as RTL
+# check-vt        VT_NETLISTS lists the netlists to judge
+# scan-shift      SCAN_LEVELS lists the levels, each from its newest stitched netlist
+# flat-timing     FLAT_ESTIMATE=1 times the placed netlists without parasitics, FLAT_ARGS adds options
+
+CHECKS_PYTHON ?= python3
+
+.PHONY: check-reset-x check-vt scan-shift flat-timing
+
+check-reset-x:
+	bash scripts/check_reset_x.sh $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
+
+VT_NETLISTS ?= build/kvb_slice/synth.v build/kvb_top/synth.v
+
+check-vt:
+	@status=0; for netlist in $(VT_NETLISTS); do \
+	    $(CHECKS_PYTHON) scripts/check_vt.py $$netlist || status=1; \
+	done; exit $$status
+
+SCAN_LEVELS ?= kvb_slice kvb_top
+
+scan-shift:
+	@status=0; for level in $(SCAN_LEVELS); do \
+	    $(CHECKS_PYTHON) scripts/scan_shift.py $$level || status=1; \
+	done; exit $$status
+
+# The place-and-route tool times the flat design far faster than sta, so it runs the sessions.
+FLAT_JOBS ?= 3
+
+flat-timing: THREADS = 1
+flat-timing:
+	FLAT_TIMER="$(PNR_RUN)" FLAT_JOBS=$(FLAT_JOBS) bash scripts/flat_timing.sh $(if $(filter 1,$(FLAT_ESTIMATE)),--estimate) $(FLAT_ARGS)

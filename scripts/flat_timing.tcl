@@ -1,0 +1,136 @@
+# Flat timing across the hierarchy
+
+proc fail {message} {
+  puts "flat-timing: FAIL $message"
+  exit 1
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+proc require_file {path what} {
+  if {$path eq "" || ![file isfile $path]} { fail "$what $path not found" }
+  return $path
+}
+
+set corner [setting FLAT_CORNER]
+set mode [setting FLAT_MODE]
+if {$corner ni {ss ff}} { fail "FLAT_CORNER must be ss or ff, not '$corner'" }
+if {$mode ni {func shift}} { fail "FLAT_MODE must be func or shift, not '$mode'" }
+set upper [string toupper $corner]
+set label "$corner $mode"
+
+set top_netlist [require_file [setting TOP_NETLIST] "top netlist"]
+set slice_netlist [require_file [setting SLICE_NETLIST] "slice netlist"]
+set sdc [require_file [setting FLAT_SDC constraints/kvb_top.$mode.sdc] "constraints"]
+set report_dir [setting FLAT_REPORTS build/checks/flat_timing]
+file mkdir $report_dir
+
+# Parasitics of both levels, or neither
+set top_spef [setting TOP_SPEF]
+set slice_spef [setting SLICE_SPEF]
+if {($top_spef eq "") != ($slice_spef eq "")} {
+  fail "give the parasitics of both levels (TOP_SPEF '$top_spef', SLICE_SPEF '$slice_spef')"
+}
+set extracted [expr {$top_spef ne ""}]
+if {$extracted} {
+  require_file $top_spef "top parasitics"
+  require_file $slice_spef "slice parasitics"
+  set kind "sign-off"
+} else {
+  set kind "estimate"
+  puts "flat-timing: $label without parasitics and with ideal clocks, an estimate and not sign-off"
+}
+
+# Read the views of this corner
+# OpenROAD builds its database from the cell views, so it needs the LEFs that sta goes without.
+puts "flat-timing: $label reading the $upper libraries"
+if {[info commands read_lef] ne ""} {
+  read_lef [require_file [setting TECH_LEF] "technology LEF"]
+  foreach lef [setting SC_LEF] { read_lef $lef }
+  foreach lef [setting MACRO_LEFS] { read_lef $lef }
+}
+set cell_libs [setting LIB_$upper]
+if {$cell_libs eq ""} { fail "LIB_$upper is not set" }
+foreach lib $cell_libs { read_liberty $lib }
+foreach lib [setting MACRO_LIBS_$upper] { read_liberty $lib }
+
+# Read both netlists and link the top
+# The slice netlist is read last, so that its module replaces any stub in the top netlist.
+puts "flat-timing: $label reading $top_netlist and $slice_netlist"
+read_verilog $top_netlist
+read_verilog $slice_netlist
+
+# Keep the hierarchy in OpenROAD, which reads a block's parasitics by path only into a hierarchical design
+if {[info commands read_lef] ne ""} {
+  link_design -hier kvb_top
+} else {
+  link_design kvb_top
+}
+
+# Find the slice instances by the top netlist, since OpenROAD keeps no hierarchical cells
+set stream [open $top_netlist]
+set slices [lmap {line name} [regexp -all -inline -line {^\s*kvb_slice\s+\\?(\S+)\s*\(} [read $stream]] { set name }]
+close $stream
+if {[llength $slices] != 8} { fail "found [llength $slices] instances of kvb_slice in $top_netlist, not 8" }
+foreach slice $slices {
+  if {![llength [get_cells -quiet $slice/*]]} { fail "$slice holds no cells after linking" }
+}
+
+# Read the parasitics, the slice's once for each instance
+if {$extracted} {
+  puts "flat-timing: $label reading $top_spef"
+  read_spef $top_spef
+  foreach slice $slices {
+    puts "flat-timing: $label reading $slice_spef for $slice"
+    read_spef -path $slice $slice_spef
+  }
+
+  # Refuse nets that the parasitics leave out
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "$label: cannot read the parasitic annotation report"
+  }
+  if {$unannotated || $partial} {
+    fail "$label: $unannotated drivers without parasitics and $partial only partly annotated"
+  }
+  puts "flat-timing: $label parasitics cover every driver"
+}
+
+# Read the constraints
+# The routed clock tree is timed as built, so port budgets follow its mean arrival.
+set ::clock_tree_built $extracted
+read_sdc $sdc
+if {$extracted} { set_propagated_clock [all_clocks] }
+
+# Derate the typical-only SRAM views as the slice's own constraints do
+set memories [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_64x64}]
+if {[llength $memories]} {
+  set_timing_derate -early 0.90 -cell_delay $memories
+  set_timing_derate -late 1.10 -cell_delay $memories
+}
+
+# Report slack
+puts "flat-timing: $label timing kvb_top with [llength $slices] slices"
+set figures {}
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $side]
+  if {abs($worst) > 1e20} { fail "$label: no constrained $check path" }
+  lappend figures [sta::time_sta_ui $worst] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+}
+lassign $figures setup_wns setup_tns hold_wns hold_tns
+
+set report "$report_dir/${corner}_$mode.rpt"
+set stream [open $report w]
+puts $stream "Flat timing of kvb_top, $label, $kind"
+puts $stream "netlists $top_netlist $slice_netlist"
+puts $stream "parasitics [expr {$extracted ? "$top_spef $slice_spef" : "none"}]"
+close $stream
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $report
+
+puts [format "FLAT %s %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" \
+  $corner $mode $kind $setup_wns $setup_tns $hold_wns $hold_tns]
