@@ -73,11 +73,15 @@ module kvb_egress (
   logic [1:0] south_index;
   logic [7:0] captured;
   logic [2:0] out_beat;
+  logic       arriving;
   logic       load;
 
   // Move one result at a time onto the chains
   assign send_next = run && !active && !rs_send && rs_ready && send_gap == 2'd0 && info_count != 3'd0;
-  assign load = active && captured[out_beat] && (!out_tvalid || out_tready);
+
+  // A beat goes out from the buffer, or straight from the chain as it arrives
+  assign arriving = out_beat[2] ? (south_valid && south_index == out_beat[1:0]) : (north_valid && north_index == out_beat[1:0]);
+  assign load = active && (captured[out_beat] || arriving) && (!out_tvalid || out_tready);
   assign info_pop = load && out_beat == 3'd7;
 
   always_ff @(posedge clk) begin
@@ -141,7 +145,11 @@ module kvb_egress (
       buffer[{1'b1, south_index}] <= south_data;
     end
     if (load) begin
-      out_tdata <= buffer[out_beat];
+      if (captured[out_beat]) begin
+        out_tdata <= buffer[out_beat];
+      end else begin
+        out_tdata <= out_beat[2] ? south_data : north_data;
+      end
       out_tlast <= out_beat == 3'd7;
       out_tuser <= info_queue[info_read];
     end

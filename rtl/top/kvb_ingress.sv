@@ -47,6 +47,8 @@ module kvb_ingress (
   output logic [3:0]         v_written_slot,
   output logic               k_quiet,
   input  logic               dual_hold,
+  input  logic               grant_seen,
+  input  logic               pairs_idle,
 
   // query entries are numbered {set, branch}
   output logic               query_load_valid,
@@ -63,16 +65,22 @@ module kvb_ingress (
   logic [15:0] slot_free_q;
   logic [15:0] query_busy_q;
   logic        dual_hold_q;
+  logic        grant_seen_q;
+  logic        pairs_idle_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_free_q <= '0;
       query_busy_q <= '1;
       dual_hold_q <= 1'b0;
+      grant_seen_q <= 1'b0;
+      pairs_idle_q <= 1'b0;
     end else begin
       slot_free_q <= slot_free;
       query_busy_q <= query_busy;
       dual_hold_q <= dual_hold;
+      grant_seen_q <= grant_seen;
+      pairs_idle_q <= pairs_idle;
     end
   end
 
@@ -116,7 +124,9 @@ module kvb_ingress (
   logic [4:0] fill_count_next;
 
   assign desc_fits = (desc_bad | slot_free_q[desc_slot]) & (desc_resident | fill_count_next != 5'd16);
-  assign desc_tready_next = run & desc_tvalid & ~desc_hs & desc_fits & (desc_cooldown_next == 3'd0);
+  // With nothing on offer, stay ready only if any descriptor would fit
+  assign desc_tready_next = run & ~desc_hs & (desc_cooldown_next == 3'd0)
+                            & (desc_tvalid ? desc_fits : (&slot_free_q & fill_count_next != 5'd16));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -202,16 +212,31 @@ module kvb_ingress (
   logic [4:0] hold_next;
   logic       hold_active_next;
 
-  assign hold_next = dual_hold_q ? 5'd19 : (hold_count != 5'd0 ? hold_count - 5'd1 : 5'd0);
+  assign hold_next = dual_hold_q ? 5'd17 : (hold_count != 5'd0 ? hold_count - 5'd1 : 5'd0);
   assign hold_active_next = hold_next != 5'd0;
+
+  // Reserve the K half when the last input of a request arrives with no pair
+  // in flight, so that a fill which follows cannot take away its dual issue.
+  // The reservation ends at the next grant, where the hold takes over.
+  logic [3:0] reserve_count;
+  logic [3:0] reserve_next;
+  logic       reserve_trigger;
+  logic       k_blocked_next;
+
+  assign reserve_trigger = pairs_idle_q && k_idle_next >= 4'd10
+                           && ((q_counted && q_beat == 3'd7) || (desc_valid && desc_data[33] && !desc_malformed));
+  assign reserve_next = reserve_trigger ? 4'd8 : (grant_seen_q || reserve_count == 4'd0 ? 4'd0 : reserve_count - 4'd1);
+  assign k_blocked_next = hold_active_next | reserve_next != 4'd0;
 
   // K is quiet when no K beat went in for ten cycles and none can go in for
   // the next four, so that the arbiter, two cycles away, sees a safe window.
   logic in_v_half_next;
   logic no_target_next;
+  logic blocked_ahead;
 
   assign in_v_half_next = kv_beat_next >= 6'd32 && kv_beat_next <= 6'd60;
-  assign no_target_next = kv_beat_next == 6'd0 && fill_count_next == 5'd0 && !desc_hs && !desc_tready_next;
+  assign no_target_next = kv_beat_next == 6'd0 && fill_count_next == 5'd0 && !(desc_hs && !desc_resident) && !desc_tready_next;
+  assign blocked_ahead = hold_next >= 5'd4 || reserve_next >= 4'd4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -220,18 +245,20 @@ module kvb_ingress (
       kv_beat <= 6'd0;
       k_idle <= 4'd0;
       hold_count <= 5'd0;
+      reserve_count <= 4'd0;
       k_quiet <= 1'b0;
     end else begin
       if (kv_discard_next) begin
-        kv_tready <= run & kv_tvalid & ~kv_hs & (~kv_tuser | (fill_count_next != 5'd0 & ~hold_active_next));
+        kv_tready <= run & ~kv_hs & ((kv_tvalid & ~kv_tuser) | (fill_count_next != 5'd0 & ~k_blocked_next));
       end else begin
-        kv_tready <= run & (fill_count_next != 5'd0) & ~(hold_active_next & ~kv_beat_next[5]);
+        kv_tready <= run & (fill_count_next != 5'd0) & ~(k_blocked_next & ~kv_beat_next[5]);
       end
       kv_discard <= kv_discard_next;
       kv_beat <= kv_beat_next;
       k_idle <= k_idle_next;
       hold_count <= hold_next;
-      k_quiet <= run & (k_idle_next >= 4'd10) & (in_v_half_next | no_target_next);
+      reserve_count <= reserve_next;
+      k_quiet <= run & (k_idle_next >= 4'd10) & (in_v_half_next | no_target_next | blocked_ahead);
     end
   end
 
@@ -269,8 +296,11 @@ module kvb_ingress (
     end
   end
 
-  // Report fill progress once the words are written in every slice
-  kvb_event_delay #(.WIDTH(4), .DEPTH(11)) u_k_complete_delay (
+  // Report fill progress once the words are written in every slice. A word
+  // of a south beat reaches slice 4 three cycles after slice 7 and is written
+  // four cycles later. K complete waits three cycles more, so that a pair
+  // granted at once also finds the K half quiet enough for dual issue.
+  kvb_event_delay #(.WIDTH(4), .DEPTH(10)) u_k_complete_delay (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (kv_keep & (kv_beat == 6'd31)),
@@ -307,7 +337,8 @@ module kvb_ingress (
   assign q_entry = (q_beat == 3'd0) ? q_tuser[3:0] : q_entry_held;
   assign q_frame = q_counted & ((q_tlast != (q_beat == 3'd7)) | (q_tuser[4] != (q_beat == 3'd0)));
 
-  // Take beat 0 only once its entry is seen free, one cycle after it is offered
+  // Take beat 0 only once its entry is seen free, one cycle after it is
+  // offered, or at once when every entry is free
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       q_tready <= 1'b0;
@@ -317,7 +348,7 @@ module kvb_ingress (
       if (q_discard_next || q_beat_next != 3'd0) begin
         q_tready <= run;
       end else begin
-        q_tready <= run & q_tvalid & ~q_hs & ~query_busy_q[q_tuser[3:0]];
+        q_tready <= run & ~q_hs & (q_tvalid ? ~query_busy_q[q_tuser[3:0]] : query_busy_q == 16'h0000);
       end
       q_discard <= q_discard_next;
       q_beat <= q_beat_next;
@@ -389,7 +420,10 @@ module kvb_ingress (
     query_load_entry <= q_entry;
   end
 
-  kvb_event_delay #(.WIDTH(4), .DEPTH(4)) u_query_done_delay (
+  // The slices write a query beat in the two cycles after it reaches them
+  // and read it in the two cycles after a score command, so the entry is
+  // loaded for the arbiter one cycle after beat 7 is on the bus.
+  kvb_event_delay #(.WIDTH(4), .DEPTH(1)) u_query_done_delay (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (q_counted & (q_beat == 3'd7)),

@@ -51,10 +51,8 @@ module kvb_mask_arbiter (
   localparam logic [1:0] QUERY_LOADED = 2'd2;
   localparam logic [1:0] QUERY_DRAINING = 2'd3;
 
-  // Crossing registers from the strips
-  logic        desc_in_valid;
-  logic [63:0] desc_in;
-  logic        desc_in_malformed;
+  // Crossing registers from the strips. The descriptor register of the
+  // ingress is placed between the west pins and the table, so it has none.
   logic        k_quiet_q;
   logic        query_load_q;
   logic [3:0]  query_load_entry_q;
@@ -62,12 +60,10 @@ module kvb_mask_arbiter (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_in_valid <= 1'b0;
       k_quiet_q <= 1'b0;
       query_load_q <= 1'b0;
       credit_return_q <= 1'b0;
     end else begin
-      desc_in_valid <= desc_valid;
       k_quiet_q <= k_quiet;
       query_load_q <= query_load_valid;
       credit_return_q <= credit_return;
@@ -75,8 +71,6 @@ module kvb_mask_arbiter (
   end
 
   always_ff @(posedge clk) begin
-    desc_in <= desc_data;
-    desc_in_malformed <= desc_malformed;
     query_load_entry_q <= query_load_entry;
   end
 
@@ -85,10 +79,10 @@ module kvb_mask_arbiter (
   logic       desc_resident;
   logic       desc_accept;
 
-  assign desc_slot = desc_in[3:0];
-  assign desc_mask = desc_in[11:4];
-  assign desc_resident = desc_in[33];
-  assign desc_accept = desc_in_valid & ~desc_in_malformed;
+  assign desc_slot = desc_data[3:0];
+  assign desc_mask = desc_data[11:4];
+  assign desc_resident = desc_data[33];
+  assign desc_accept = desc_valid & ~desc_malformed;
 
   // ---------------------------------------------------------------- slot table
 
@@ -242,11 +236,11 @@ module kvb_mask_arbiter (
 
     always_ff @(posedge clk) begin
       if (write) begin
-        first_mask[s] <= desc_in[19:12];
-        last_mask[s] <= desc_in[27:20];
-        token_count[s] <= desc_in[32:28];
-        query_set[s] <= desc_in[34];
-        tag[s] <= desc_in[63:48];
+        first_mask[s] <= desc_data[19:12];
+        last_mask[s] <= desc_data[27:20];
+        token_count[s] <= desc_data[32:28];
+        query_set[s] <= desc_data[34];
+        tag[s] <= desc_data[63:48];
       end
     end
   end

@@ -203,60 +203,66 @@ module kvb_softmax (
   // ---------------------------------------------------------------- probability phase
 
   logic                   prob_active;
-  logic [4:0]             prob_issue;
+  logic [3:0]             prob_issue;
   logic                   prob_start;
   logic [1:0]             prob_free;
   logic [1:0]             npre;
   logic [1:0][4:0]        prob_written;
+  logic                   prob_index;
 
-  assign prob_start = !prob_active && score_full[prob_id[0]] && prob_free[prob_id[0]];
+  assign prob_index = prob_id[0];
+  assign prob_start = !prob_active && score_full[prob_index] && prob_free[prob_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prob_active <= 1'b0;
-      prob_issue <= 5'd0;
+      prob_issue <= 4'd0;
       prob_id <= 2'd0;
       score_full <= 2'b00;
     end else begin
       if (prob_start) begin
         prob_active <= 1'b1;
-        prob_issue <= 5'd1;
+        prob_issue <= 4'd1;
       end else if (prob_active) begin
-        if (prob_issue == 5'd16) begin
+        if (prob_issue == 4'd15) begin
           prob_active <= 1'b0;
           prob_id <= prob_id + 2'd1;
         end
-        prob_issue <= prob_issue + 5'd1;
+        prob_issue <= prob_issue + 4'd1;
       end
       for (int i = 0; i < 2; i++) begin
         if (score_end && score_id[0] == 1'(i)) begin
           score_full[i] <= 1'b1;
-        end else if (prob_active && prob_issue == 5'd16 && prob_id[0] == 1'(i)) begin
+        end else if (prob_active && prob_issue == 4'd15 && prob_index == 1'(i)) begin
           score_full[i] <= 1'b0;
         end
       end
     end
   end
 
-  // Issue m_old - m_new first, for the rescale factor, then x_t - m_new
-  logic [31:0] operand_a;
-  logic [31:0] operand_b;
+  // Issue x_0 - m_new straight from the buffer, then each next score from a
+  // register loaded one cycle ahead.
+  logic [31:0] next_score;
+  logic [31:0] difference_a;
+  logic [31:0] negated_m_new;
   logic [31:0] difference;
   logic [15:0] exponential;
 
+  assign negated_m_new = {~m_new_buffer[prob_index][31], m_new_buffer[prob_index][30:0]};
+  assign difference_a = prob_start ? score_buffer[prob_index][0] : next_score;
+
   always_ff @(posedge data_clk) begin
     if (prob_start) begin
-      operand_a <= m_old_buffer[prob_id[0]];
-      operand_b <= {~m_new_buffer[prob_id[0]][31], m_new_buffer[prob_id[0]][30:0]};
+      next_score <= score_buffer[prob_index][1];
     end else if (prob_active) begin
-      operand_a <= score_buffer[prob_id[0]][prob_issue[3:0] - 4'd1];
+      next_score <= score_buffer[prob_index][prob_issue + 4'd1];
     end
   end
 
   kvb_fp32_add #(.STAGES(2)) u_difference (
     .clk (data_clk),
-    .a   (operand_a),
-    .b   (operand_b),
+    .a   (difference_a),
+    .b   (negated_m_new),
     .sum (difference)
   );
 
@@ -266,54 +272,74 @@ module kvb_softmax (
     .p   (exponential)
   );
 
-  // Tags run beside the five-cycle operand, difference and exponential pipeline
-  logic [4:0]      tag_valid;
-  logic [4:0][4:0] tag_index;
-  logic [4:0][1:0] tag_id;
+  // Rescale factor on its own unit, so that it lands with p_0
+  logic [31:0] rescale_difference;
+  logic [15:0] rescale_exponential;
+
+  kvb_fp32_add #(.STAGES(2)) u_rescale_difference (
+    .clk (data_clk),
+    .a   (m_old_buffer[prob_index]),
+    .b   (negated_m_new),
+    .sum (rescale_difference)
+  );
+
+  kvb_exp #(.STAGES(2)) u_rescale_exp (
+    .clk (data_clk),
+    .d   (rescale_difference),
+    .p   (rescale_exponential)
+  );
+
+  // Tags run beside the four-cycle difference and exponential pipeline
+  logic [3:0]      tag_valid;
+  logic [3:0][3:0] tag_token;
+  logic [3:0][1:0] tag_id;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag_valid <= 5'd0;
+      tag_valid <= 4'd0;
     end else begin
-      tag_valid <= {tag_valid[3:0], prob_start | prob_active};
+      tag_valid <= {tag_valid[2:0], prob_start | prob_active};
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_index[0] <= prob_start ? 5'd0 : prob_issue;
+    tag_token[0] <= prob_start ? 4'd0 : prob_issue;
     tag_id[0] <= prob_id;
-    for (int i = 1; i < 5; i++) begin
-      tag_index[i] <= tag_index[i-1];
+    for (int i = 1; i < 4; i++) begin
+      tag_token[i] <= tag_token[i-1];
       tag_id[i] <= tag_id[i-1];
     end
   end
 
   logic                   out_valid;
-  logic [4:0]             out_index;
+  logic [3:0]             out_token;
   logic [1:0]             out_id;
   logic                   out_pad;
+  logic [15:0]            out_prob;
+  logic [15:0]            out_rescale;
   logic [24:0]            out_fixed;
   logic [1:0][15:0][15:0] prob_buffer;
   logic [1:0][15:0]       rescale;
   logic [28:0]            block_sum;
 
-  assign out_valid = tag_valid[4];
-  assign out_index = tag_index[4];
-  assign out_id = tag_id[4];
-  assign out_pad = out_index != 5'd0 && out_index > record_count[out_id];
+  assign out_valid = tag_valid[3];
+  assign out_token = tag_token[3];
+  assign out_id = tag_id[3];
+  assign out_pad = {1'b0, out_token} >= record_count[out_id];
+  assign out_prob = out_pad ? 16'h0000 : exponential;
+  assign out_rescale = record_first[out_id] ? BF16_ONE : rescale_exponential;
 
   kvb_bf16_fix24 u_fix (
-    .p   (exponential),
+    .p   (out_prob),
     .fix (out_fixed)
   );
 
   always_ff @(posedge data_clk) begin
     if (out_valid) begin
-      if (out_index == 5'd0) begin
-        rescale[out_id[0]] <= record_first[out_id] ? BF16_ONE : exponential;
-      end else begin
-        prob_buffer[out_id[0]][out_index[3:0] - 4'd1] <= out_pad ? 16'h0000 : exponential;
-        block_sum <= (out_index == 5'd1 ? 29'd0 : block_sum) + (out_pad ? 29'd0 : {4'd0, out_fixed});
+      prob_buffer[out_id[0]][out_token] <= out_prob;
+      block_sum <= (out_token == 4'd0 ? 29'd0 : block_sum) + {4'd0, out_fixed};
+      if (out_token == 4'd0) begin
+        rescale[out_id[0]] <= out_rescale;
       end
     end
   end
@@ -336,12 +362,12 @@ module kvb_softmax (
     if (!rst_n) begin
       tail_valid <= 6'd0;
     end else begin
-      tail_valid <= {tail_valid[4:0], out_valid && out_index == 5'd16};
+      tail_valid <= {tail_valid[4:0], out_valid && out_token == 4'd15};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_valid && out_index == 5'd16) begin
+    if (out_valid && out_token == 4'd15) begin
       tail_id <= out_id;
     end
   end
@@ -403,17 +429,26 @@ module kvb_softmax (
   logic [3:0] pv_next_token;
   logic       pv_wait;
   logic       pv_strobe;
+  logic       pv_index;
   logic [3:0] pv_pair_slot;
   logic       pv_pair_last;
+  logic       pv_bypass;
+  logic       pv_prob_ready;
 
+  assign pv_index = pv_id[0];
   assign pv_pair_slot = record_slot[pv_id];
   assign pv_pair_last = record_last[pv_id];
 
+  // Take a probability from the buffer, or straight from the exponential in
+  // the cycle that it comes out
+  assign pv_bypass = out_valid && out_id == pv_id && out_token == pv_next_token;
+  assign pv_prob_ready = prob_written[pv_index] > {1'b0, pv_next_token} || pv_bypass;
+
   // Send token t once its probability is ready and V word t is written
   assign pv_strobe = !pv_wait
-                     && prob_written[pv_id[0]] > {1'b0, pv_next_token}
+                     && pv_prob_ready
                      && v_count[pv_pair_slot] > {1'b0, pv_next_token}
-                     && (pv_next_token != 4'd15 || !pv_pair_last || reciprocal_ready[pv_id[0]]);
+                     && (pv_next_token != 4'd15 || !pv_pair_last || reciprocal_ready[pv_index]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -434,21 +469,21 @@ module kvb_softmax (
         end
       end
       for (int i = 0; i < 2; i++) begin
-        if (pv_strobe && pv_next_token == 4'd15 && pv_id[0] == 1'(i)) begin
+        if (pv_strobe && pv_next_token == 4'd15 && pv_index == 1'(i)) begin
           prob_free[i] <= 1'b1;
           prob_written[i] <= 5'd0;
         end else begin
-          if (prob_start && prob_id[0] == 1'(i)) begin
+          if (prob_start && prob_index == 1'(i)) begin
             prob_free[i] <= 1'b0;
           end
-          if (out_valid && out_index != 5'd0 && out_id[0] == 1'(i)) begin
-            prob_written[i] <= out_index;
+          if (out_valid && out_id[0] == 1'(i)) begin
+            prob_written[i] <= {1'b0, out_token} + 5'd1;
           end
         end
 
         // A pair that is not last can finish its strobes before its own
         // reciprocal lands, so the flag is cleared when the buffer is taken.
-        if (prob_start && prob_id[0] == 1'(i)) begin
+        if (prob_start && prob_index == 1'(i)) begin
           reciprocal_ready[i] <= 1'b0;
         end else if (tail_valid[5] && tail_id[0] == 1'(i)) begin
           reciprocal_ready[i] <= 1'b1;
@@ -461,11 +496,11 @@ module kvb_softmax (
     if (pv_strobe) begin
       pv_token <= pv_next_token;
       pv_skip <= {1'b0, pv_next_token} >= record_count[pv_id];
-      pv_prob <= prob_buffer[pv_id[0]][pv_next_token];
+      pv_prob <= pv_bypass ? out_prob : prob_buffer[pv_index][pv_next_token];
       if (pv_next_token == 4'd0) begin
-        pv_scale <= rescale[pv_id[0]];
+        pv_scale <= pv_bypass ? out_rescale : rescale[pv_index];
       end else if (pv_next_token == 4'd15 && pv_pair_last) begin
-        pv_scale <= reciprocal_buffer[pv_id[0]];
+        pv_scale <= reciprocal_buffer[pv_index];
       end else begin
         pv_scale <= 16'h0000;
       end

@@ -207,20 +207,6 @@ module kvb_top (
   logic               column_0_valid;
   logic [31:0]        column_0_sum;
 
-  logic [1:0]         sc_row_valid;
-  logic [1:0][3:0]    sc_row_slot;
-  logic [1:0][2:0]    sc_row_branch;
-  logic [1:0]         sc_row_set;
-  logic [1:0]         sc_row_dual;
-  logic [1:0]         pv_row_valid;
-  logic [1:0][3:0]    pv_row_token;
-  logic [1:0]         pv_row_skip;
-  logic [1:0][15:0]   pv_row_prob;
-  logic [1:0][15:0]   pv_row_scale;
-  logic [1:0][3:0]    pv_row_slot;
-  logic [1:0][2:0]    pv_row_branch;
-  logic [1:0]         pv_row_first;
-  logic [1:0]         pv_row_last;
 
   // ---------------------------------------------------------------- ports in reset
 
@@ -276,6 +262,8 @@ module kvb_top (
     .v_written_slot      (v_written_slot),
     .k_quiet             (k_quiet),
     .dual_hold           (grant_valid & grant_dual),
+    .grant_seen          (grant_valid),
+    .pairs_idle          (pairs_idle),
     .query_load_valid    (query_load_valid),
     .query_load_entry    (query_load_entry),
     .query_done_valid    (query_done_valid),
@@ -356,22 +344,22 @@ module kvb_top (
     .qb_branch    (qb_branch[0]),
     .qb_set       (qb_set[0]),
     .qb_data      (qb_data[0]),
-    .sc_valid     (sc_row_valid[0]),
-    .sc_slot      (sc_row_slot[0]),
-    .sc_branch    (sc_row_branch[0]),
-    .sc_set       (sc_row_set[0]),
-    .sc_dual      (sc_row_dual[0]),
+    .sc_valid     (sc_valid),
+    .sc_slot      (sc_slot),
+    .sc_branch    (sc_branch),
+    .sc_set       (sc_set),
+    .sc_dual      (sc_dual),
     .ps_valid     (ps_valid[0]),
     .ps_data      (ps_data[0]),
-    .pv_valid     (pv_row_valid[0]),
-    .pv_token     (pv_row_token[0]),
-    .pv_skip      (pv_row_skip[0]),
-    .pv_prob      (pv_row_prob[0]),
-    .pv_scale     (pv_row_scale[0]),
-    .pv_slot      (pv_row_slot[0]),
-    .pv_branch    (pv_row_branch[0]),
-    .pv_first     (pv_row_first[0]),
-    .pv_last      (pv_row_last[0])
+    .pv_valid     (pv_valid),
+    .pv_token     (pv_token),
+    .pv_skip      (pv_skip),
+    .pv_prob      (pv_prob),
+    .pv_scale     (pv_scale),
+    .pv_slot      (pv_slot),
+    .pv_branch    (pv_branch),
+    .pv_first     (pv_first),
+    .pv_last      (pv_last)
   );
 
   kvb_slice u_slice_1 (
@@ -404,22 +392,22 @@ module kvb_top (
     .qb_branch    (qb_branch[0]),
     .qb_set       (qb_set[0]),
     .qb_data      (qb_data[0]),
-    .sc_valid     (sc_row_valid[0]),
-    .sc_slot      (sc_row_slot[0]),
-    .sc_branch    (sc_row_branch[0]),
-    .sc_set       (sc_row_set[0]),
-    .sc_dual      (sc_row_dual[0]),
+    .sc_valid     (sc_valid),
+    .sc_slot      (sc_slot),
+    .sc_branch    (sc_branch),
+    .sc_set       (sc_set),
+    .sc_dual      (sc_dual),
     .ps_valid     (ps_valid[1]),
     .ps_data      (ps_data[1]),
-    .pv_valid     (pv_row_valid[0]),
-    .pv_token     (pv_row_token[0]),
-    .pv_skip      (pv_row_skip[0]),
-    .pv_prob      (pv_row_prob[0]),
-    .pv_scale     (pv_row_scale[0]),
-    .pv_slot      (pv_row_slot[0]),
-    .pv_branch    (pv_row_branch[0]),
-    .pv_first     (pv_row_first[0]),
-    .pv_last      (pv_row_last[0])
+    .pv_valid     (pv_valid),
+    .pv_token     (pv_token),
+    .pv_skip      (pv_skip),
+    .pv_prob      (pv_prob),
+    .pv_scale     (pv_scale),
+    .pv_slot      (pv_slot),
+    .pv_branch    (pv_branch),
+    .pv_first     (pv_first),
+    .pv_last      (pv_last)
   );
 
   kvb_slice u_slice_2 (
@@ -452,22 +440,22 @@ module kvb_top (
     .qb_branch    (qb_branch[0]),
     .qb_set       (qb_set[0]),
     .qb_data      (qb_data[0]),
-    .sc_valid     (sc_row_valid[0]),
-    .sc_slot      (sc_row_slot[0]),
-    .sc_branch    (sc_row_branch[0]),
-    .sc_set       (sc_row_set[0]),
-    .sc_dual      (sc_row_dual[0]),
+    .sc_valid     (sc_valid),
+    .sc_slot      (sc_slot),
+    .sc_branch    (sc_branch),
+    .sc_set       (sc_set),
+    .sc_dual      (sc_dual),
     .ps_valid     (ps_valid[2]),
     .ps_data      (ps_data[2]),
-    .pv_valid     (pv_row_valid[0]),
-    .pv_token     (pv_row_token[0]),
-    .pv_skip      (pv_row_skip[0]),
-    .pv_prob      (pv_row_prob[0]),
-    .pv_scale     (pv_row_scale[0]),
-    .pv_slot      (pv_row_slot[0]),
-    .pv_branch    (pv_row_branch[0]),
-    .pv_first     (pv_row_first[0]),
-    .pv_last      (pv_row_last[0])
+    .pv_valid     (pv_valid),
+    .pv_token     (pv_token),
+    .pv_skip      (pv_skip),
+    .pv_prob      (pv_prob),
+    .pv_scale     (pv_scale),
+    .pv_slot      (pv_slot),
+    .pv_branch    (pv_branch),
+    .pv_first     (pv_first),
+    .pv_last      (pv_last)
   );
 
   kvb_slice u_slice_3 (
@@ -500,22 +488,22 @@ module kvb_top (
     .qb_branch    (qb_branch[0]),
     .qb_set       (qb_set[0]),
     .qb_data      (qb_data[0]),
-    .sc_valid     (sc_row_valid[0]),
-    .sc_slot      (sc_row_slot[0]),
-    .sc_branch    (sc_row_branch[0]),
-    .sc_set       (sc_row_set[0]),
-    .sc_dual      (sc_row_dual[0]),
+    .sc_valid     (sc_valid),
+    .sc_slot      (sc_slot),
+    .sc_branch    (sc_branch),
+    .sc_set       (sc_set),
+    .sc_dual      (sc_dual),
     .ps_valid     (ps_valid[3]),
     .ps_data      (ps_data[3]),
-    .pv_valid     (pv_row_valid[0]),
-    .pv_token     (pv_row_token[0]),
-    .pv_skip      (pv_row_skip[0]),
-    .pv_prob      (pv_row_prob[0]),
-    .pv_scale     (pv_row_scale[0]),
-    .pv_slot      (pv_row_slot[0]),
-    .pv_branch    (pv_row_branch[0]),
-    .pv_first     (pv_row_first[0]),
-    .pv_last      (pv_row_last[0])
+    .pv_valid     (pv_valid),
+    .pv_token     (pv_token),
+    .pv_skip      (pv_skip),
+    .pv_prob      (pv_prob),
+    .pv_scale     (pv_scale),
+    .pv_slot      (pv_slot),
+    .pv_branch    (pv_branch),
+    .pv_first     (pv_first),
+    .pv_last      (pv_last)
   );
 
   kvb_slice u_slice_4 (
@@ -548,22 +536,22 @@ module kvb_top (
     .qb_branch    (qb_branch[1]),
     .qb_set       (qb_set[1]),
     .qb_data      (qb_data[1]),
-    .sc_valid     (sc_row_valid[1]),
-    .sc_slot      (sc_row_slot[1]),
-    .sc_branch    (sc_row_branch[1]),
-    .sc_set       (sc_row_set[1]),
-    .sc_dual      (sc_row_dual[1]),
+    .sc_valid     (sc_valid),
+    .sc_slot      (sc_slot),
+    .sc_branch    (sc_branch),
+    .sc_set       (sc_set),
+    .sc_dual      (sc_dual),
     .ps_valid     (ps_valid[4]),
     .ps_data      (ps_data[4]),
-    .pv_valid     (pv_row_valid[1]),
-    .pv_token     (pv_row_token[1]),
-    .pv_skip      (pv_row_skip[1]),
-    .pv_prob      (pv_row_prob[1]),
-    .pv_scale     (pv_row_scale[1]),
-    .pv_slot      (pv_row_slot[1]),
-    .pv_branch    (pv_row_branch[1]),
-    .pv_first     (pv_row_first[1]),
-    .pv_last      (pv_row_last[1])
+    .pv_valid     (pv_valid),
+    .pv_token     (pv_token),
+    .pv_skip      (pv_skip),
+    .pv_prob      (pv_prob),
+    .pv_scale     (pv_scale),
+    .pv_slot      (pv_slot),
+    .pv_branch    (pv_branch),
+    .pv_first     (pv_first),
+    .pv_last      (pv_last)
   );
 
   kvb_slice u_slice_5 (
@@ -596,22 +584,22 @@ module kvb_top (
     .qb_branch    (qb_branch[1]),
     .qb_set       (qb_set[1]),
     .qb_data      (qb_data[1]),
-    .sc_valid     (sc_row_valid[1]),
-    .sc_slot      (sc_row_slot[1]),
-    .sc_branch    (sc_row_branch[1]),
-    .sc_set       (sc_row_set[1]),
-    .sc_dual      (sc_row_dual[1]),
+    .sc_valid     (sc_valid),
+    .sc_slot      (sc_slot),
+    .sc_branch    (sc_branch),
+    .sc_set       (sc_set),
+    .sc_dual      (sc_dual),
     .ps_valid     (ps_valid[5]),
     .ps_data      (ps_data[5]),
-    .pv_valid     (pv_row_valid[1]),
-    .pv_token     (pv_row_token[1]),
-    .pv_skip      (pv_row_skip[1]),
-    .pv_prob      (pv_row_prob[1]),
-    .pv_scale     (pv_row_scale[1]),
-    .pv_slot      (pv_row_slot[1]),
-    .pv_branch    (pv_row_branch[1]),
-    .pv_first     (pv_row_first[1]),
-    .pv_last      (pv_row_last[1])
+    .pv_valid     (pv_valid),
+    .pv_token     (pv_token),
+    .pv_skip      (pv_skip),
+    .pv_prob      (pv_prob),
+    .pv_scale     (pv_scale),
+    .pv_slot      (pv_slot),
+    .pv_branch    (pv_branch),
+    .pv_first     (pv_first),
+    .pv_last      (pv_last)
   );
 
   kvb_slice u_slice_6 (
@@ -644,22 +632,22 @@ module kvb_top (
     .qb_branch    (qb_branch[1]),
     .qb_set       (qb_set[1]),
     .qb_data      (qb_data[1]),
-    .sc_valid     (sc_row_valid[1]),
-    .sc_slot      (sc_row_slot[1]),
-    .sc_branch    (sc_row_branch[1]),
-    .sc_set       (sc_row_set[1]),
-    .sc_dual      (sc_row_dual[1]),
+    .sc_valid     (sc_valid),
+    .sc_slot      (sc_slot),
+    .sc_branch    (sc_branch),
+    .sc_set       (sc_set),
+    .sc_dual      (sc_dual),
     .ps_valid     (ps_valid[6]),
     .ps_data      (ps_data[6]),
-    .pv_valid     (pv_row_valid[1]),
-    .pv_token     (pv_row_token[1]),
-    .pv_skip      (pv_row_skip[1]),
-    .pv_prob      (pv_row_prob[1]),
-    .pv_scale     (pv_row_scale[1]),
-    .pv_slot      (pv_row_slot[1]),
-    .pv_branch    (pv_row_branch[1]),
-    .pv_first     (pv_row_first[1]),
-    .pv_last      (pv_row_last[1])
+    .pv_valid     (pv_valid),
+    .pv_token     (pv_token),
+    .pv_skip      (pv_skip),
+    .pv_prob      (pv_prob),
+    .pv_scale     (pv_scale),
+    .pv_slot      (pv_slot),
+    .pv_branch    (pv_branch),
+    .pv_first     (pv_first),
+    .pv_last      (pv_last)
   );
 
   kvb_slice u_slice_7 (
@@ -692,22 +680,22 @@ module kvb_top (
     .qb_branch    (qb_branch[1]),
     .qb_set       (qb_set[1]),
     .qb_data      (qb_data[1]),
-    .sc_valid     (sc_row_valid[1]),
-    .sc_slot      (sc_row_slot[1]),
-    .sc_branch    (sc_row_branch[1]),
-    .sc_set       (sc_row_set[1]),
-    .sc_dual      (sc_row_dual[1]),
+    .sc_valid     (sc_valid),
+    .sc_slot      (sc_slot),
+    .sc_branch    (sc_branch),
+    .sc_set       (sc_set),
+    .sc_dual      (sc_dual),
     .ps_valid     (ps_valid[7]),
     .ps_data      (ps_data[7]),
-    .pv_valid     (pv_row_valid[1]),
-    .pv_token     (pv_row_token[1]),
-    .pv_skip      (pv_row_skip[1]),
-    .pv_prob      (pv_row_prob[1]),
-    .pv_scale     (pv_row_scale[1]),
-    .pv_slot      (pv_row_slot[1]),
-    .pv_branch    (pv_row_branch[1]),
-    .pv_first     (pv_row_first[1]),
-    .pv_last      (pv_row_last[1])
+    .pv_valid     (pv_valid),
+    .pv_token     (pv_token),
+    .pv_skip      (pv_skip),
+    .pv_prob      (pv_prob),
+    .pv_scale     (pv_scale),
+    .pv_slot      (pv_slot),
+    .pv_branch    (pv_branch),
+    .pv_first     (pv_first),
+    .pv_last      (pv_last)
   );
 
   // ---------------------------------------------------------------- score columns
@@ -847,36 +835,6 @@ module kvb_top (
     .query_release_valid (query_release_valid),
     .query_release_entry (query_release_entry)
   );
-
-  // ---------------------------------------------------------------- broadcast to the slices
-
-  // One register stage from the centre, a copy for each row
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      sc_row_valid <= 2'b00;
-      pv_row_valid <= 2'b00;
-    end else begin
-      sc_row_valid <= {2{sc_valid}};
-      pv_row_valid <= {2{pv_valid}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < 2; row++) begin
-      sc_row_slot[row] <= sc_slot;
-      sc_row_branch[row] <= sc_branch;
-      sc_row_set[row] <= sc_set;
-      sc_row_dual[row] <= sc_dual;
-      pv_row_token[row] <= pv_token;
-      pv_row_skip[row] <= pv_skip;
-      pv_row_prob[row] <= pv_prob;
-      pv_row_scale[row] <= pv_scale;
-      pv_row_slot[row] <= pv_slot;
-      pv_row_branch[row] <= pv_branch;
-      pv_row_first[row] <= pv_first;
-      pv_row_last[row] <= pv_last;
-    end
-  end
 
   // ---------------------------------------------------------------- egress
 
