@@ -24,7 +24,15 @@ rtl/slice/kvb_score_control.sv
 rtl/slice/kvb_score_unit.sv
 rtl/slice/kvb_slice.sv
 rtl/slice/kvb_slice_checker.sv
+rtl/top/kvb_egress.sv
 rtl/top/kvb_event_delay.sv
+rtl/top/kvb_ingress.sv
+rtl/top/kvb_mask_arbiter.sv
+rtl/top/kvb_regs.sv
 rtl/top/kvb_reset_pipeline.sv
+rtl/top/kvb_score_column.sv
+rtl/top/kvb_score_scale.sv
+rtl/top/kvb_softmax.sv
+rtl/top/kvb_top.sv
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 tb/kvb_tb.sv

@@ -155,7 +155,7 @@ module kvb_tb;
 
   always @(posedge clk)
     if (cycle > run_limit)
-      fail($sformatf("watchdog, the run did not end within %0d cycles", run_limit));
+      fail($sformatf("watchdog, the run did not end within %0d cycles; %s", run_limit, progress()));
 
   // random numbers, the same in every simulator
   int unsigned seed = 1;
@@ -905,10 +905,11 @@ module kvb_tb;
         wait_index(0, 2, 5000, "descriptor B");
         wait_cycles(32);
         send_to(2, BLOCK_BEATS, 2 * QUERY_BEATS);
-        forever begin
+        wait_index(2, 2 * QUERY_BEATS - 1, 5000, "query B");
+        while (!(q_tvalid && q_tready === 1'b1)) begin
           @(negedge clk);
-          if (q_next == 2 * QUERY_BEATS - 1 && q_tvalid && q_tready === 1'b1)
-            break;
+          if (cycle > run_limit - 100)
+            fail($sformatf("last beat of query B not taken; %s", progress()));
         end
         start = cycle;
         @(negedge clk);
@@ -1059,27 +1060,23 @@ module kvb_tb;
     end
   endtask
 
-  // Place one malformed descriptor so that it is taken on the chosen clk phase.
-  task automatic malformed_on_phase(input bit on_rise, output bit placed);
+  // Send one malformed descriptor, offset cycles after a reg_clk step, and tell on which phase it was taken.
+  task automatic malformed_at(input int offset, output bit on_rise);
     int index;
     index = desc_total;
     desc_mem[index] = {16'h0DD0, 13'd0, 1'b0, 1'b1, 5'd17, 8'h01, 8'h01, 8'h01, 4'd0};
     desc_total++;
-    // The coming clk edge is a reg_clk rise when reg_clk is low here.
-    forever begin
-      @(negedge clk);
-      if ((reg_clk == 1'b0) == on_rise && desc_tready === 1'b1)
-        break;
-    end
+    reg_edge();
+    wait_cycles(offset);
     desc_limit = desc_total;
     wait_index(0, desc_total, 1000, "malformed descriptor");
-    placed = desc_on_rise[index] == on_rise;
+    on_rise = desc_on_rise[index];
   endtask
 
   task automatic run_registers();
     logic [31:0] data;
     int blocks;
-    bit placed;
+    logic [1:0] covered;
     axil_slow = 1'b1;
 
     // identity and idle state
@@ -1156,24 +1153,20 @@ module kvb_tb;
     $display("registers: counters and commands checked");
 
     // an error event on each clk phase against reg_clk
-    for (int phase = 0; phase < 2; phase++) begin
-      int tries;
-      tries = 0;
-      placed = 1'b0;
-      while (!placed) begin
-        blocks = blocks_sent;
-        reg_read(ADDR_BLOCKS, data);
-        malformed_on_phase(phase[0], placed);
-        wait_cycles(8);
-        reg_expect(ADDR_ERRORS, 32'h4, 32'h1F, $sformatf("ERRORS after an event on phase %0d", phase));
-        reg_expect(ADDR_BLOCKS, data + 1, 32'hFFFF_FFFF, $sformatf("BLOCKS after an event on phase %0d", phase));
-        command(32'h2, 4'hF);
-        reg_expect(ADDR_ERRORS, 32'h0, 32'h1F, "ERRORS after the clear");
-        tries++;
-        if (tries > 4)
-          fail($sformatf("could not place a descriptor on phase %0d", phase));
-      end
+    covered = 2'b00;
+    for (int attempt = 0; attempt < 6 && covered != 2'b11; attempt++) begin
+      bit on_rise;
+      reg_read(ADDR_BLOCKS, data);
+      malformed_at(attempt % 2, on_rise);
+      wait_cycles(8);
+      reg_expect(ADDR_ERRORS, 32'h4, 32'h1F, $sformatf("ERRORS after an event on reg_clk phase %0d", on_rise));
+      reg_expect(ADDR_BLOCKS, data + 1, 32'hFFFF_FFFF, $sformatf("BLOCKS after an event on reg_clk phase %0d", on_rise));
+      command(32'h2, 4'hF);
+      reg_expect(ADDR_ERRORS, 32'h0, 32'h1F, "ERRORS after the clear");
+      covered[on_rise] = 1'b1;
     end
+    if (covered != 2'b11)
+      fail("could not place an error event on both clk phases against reg_clk");
     $display("registers: error events on both phases checked");
     reg_expect(ADDR_STATUS, 32'h0014_0000, 32'h0017_FFFF, "STATUS at the end");
   endtask

@@ -68,7 +68,7 @@ for simulator in $simulators; do
     mkdir -p "$out/$simulator"
     if [ "$simulator" = verilator ]; then
         echo "verilator: building the bench (log $out/verilator/build.log)"
-        if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        if ! verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
                 -j 2 --top-module kvb_tb -o bench --Mdir "$out/verilator/obj" \
                 -f tb/kvb_tb.f > "$out/verilator/build.log" 2>&1; then
             grep -m5 '%Error' "$out/verilator/build.log" >&2
