@@ -86,8 +86,9 @@ include flow/setup.mk
 -include flow/flow.mk
 include tools/tools.mk
 -include formal/model.mk
+-include scripts/checks.mk
 
-.PHONY: synth bench release-check early ci signoff signoff-lock clean-block
+.PHONY: synth bench release-check early ci signoff clean-block
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -119,7 +120,7 @@ ci:
 	@echo "ci: [2/7] mutants at the top"
 	$(SIGNOFF_RUN) signoff/kvb_top.toml --only mutants --out build/signoff/ci_kvb_top_mutants
 	@echo "ci: PASS mutants"
-	@echo "ci: [3/7] slice flow through global placement"
+	@echo "ci: [3/7] slice flow through placement and scan stitching"
 	$(MAKE) BLOCK=kvb_slice $(SLICE_PLACED_DEF)
 	@echo "ci: PASS slice placement"
 	@echo "ci: [4/7] equivalence of the placed slice with its RTL"
@@ -144,8 +145,13 @@ signoff:
 	$(SIGNOFF_RUN) signoff/kvb_slice.toml
 	$(MAKE) BLOCK=kvb_top gds
 	$(SIGNOFF_RUN) signoff/kvb_top.toml
-	$(MAKE) release-check
-	$(PYTHON) scripts/check_floorplan.py
+	@echo "signoff: the project's own checks"
+	@status=0; \
+	for target in release-check check-vt check-reset-x scan-shift flat-timing; do \
+	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	$(PYTHON) scripts/check_floorplan.py || { echo "signoff: floorplan check failed"; status=1; }; \
+	exit $$status
 
 clean-block:
 	rm -rf $(BUILD_DIR)
