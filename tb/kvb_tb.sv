@@ -214,7 +214,6 @@ module kvb_tb;
   longint desc_seen [DESC_MAX];
   bit desc_on_rise [DESC_MAX];
   longint kv_seen [FILL_MAX];
-  longint q_seen [QUERY_MAX];
   int blocks_sent = 0;
   int pairs_sent = 0;
 
@@ -242,7 +241,6 @@ module kvb_tb;
       kv_next <= kv_next + 1;
     end
     if (q_tvalid && q_tready === 1'b1) begin
-      q_seen[q_next] <= cycle;
       q_next <= q_next + 1;
     end
   end
@@ -313,14 +311,11 @@ module kvb_tb;
   int case_queries;
   int case_results;
   int case_pairs;
-  int case_desc_base;
-  int case_fill_base;
-  int case_query_base;
   int case_result_base;
 
   task automatic load_case(input string name);
     string folder;
-    int resident_free;
+    int fill_expected;
     folder = {"tests/cases/", name, "/"};
 
     // Read the counts first, so that a missing case stops the run.
@@ -341,9 +336,6 @@ module kvb_tb;
       fail({"case ", name, " does not fit the bench memories"});
 
     // Load each stream behind what is already there.
-    case_desc_base = desc_total;
-    case_fill_base = fill_total;
-    case_query_base = query_total;
     case_result_base = result_total;
     if (case_descs > 0)
       $readmemh({folder, "desc.hex"}, desc_mem, desc_total);
@@ -355,16 +347,16 @@ module kvb_tb;
       $readmemh({folder, "expect.hex"}, result_mem, result_total * RESULT_BEATS);
 
     // Check the case against its own counts.
-    resident_free = 0;
+    fill_expected = 0;
     case_pairs = 0;
     for (int i = desc_total; i < desc_total + case_descs; i++) begin
       if ($isunknown(desc_mem[i]))
         fail({"case ", name, ": desc.hex is shorter than its count"});
       if (!desc_mem[i][33])
-        resident_free += BLOCK_BEATS;
+        fill_expected += BLOCK_BEATS;
       case_pairs += pairs_of(desc_mem[i]);
     end
-    if (resident_free != case_beats)
+    if (fill_expected != case_beats)
       fail({"case ", name, ": fill beats do not match the non-resident descriptors"});
     for (int i = fill_total; i < fill_total + case_beats; i++) begin
       fill_first[i] = (i - fill_total) % BLOCK_BEATS == 0;
@@ -1003,7 +995,6 @@ module kvb_tb;
 
   task automatic run_malformed();
     logic [2:0] faults;
-    int pairs;
     int dropped;
     int block;
     int spoiled_block;
@@ -1032,28 +1023,24 @@ module kvb_tb;
     end
     if (dropped == 0 || spoiled_block < 0)
       fail("case malformed needs malformed descriptors and a valid non-resident one");
-    pairs = case_pairs;
 
     send_all();
     wait_done(100000, "malformed descriptors");
-    reg_expect(ADDR_ERRORS, {27'd0, 2'b00, faults}, 32'h1F, "malformed descriptors, ERRORS");
-    expect_counters(case_descs, pairs, case_results, "malformed descriptors");
+    reg_expect(ADDR_ERRORS, {29'd0, faults}, 32'h1F, "malformed descriptors, ERRORS");
+    expect_counters(case_descs, case_pairs, case_results, "malformed descriptors");
+    $display("malformed: %0d dropped descriptors, ERRORS bits %b", dropped, faults);
 
     // Send the case again with each kind of framing fault on kv_ and q_.
     for (int kind = 0; kind < 3; kind++) begin
-      int desc_base;
       int fill_base;
       int query_base;
-      int result_base;
       command(32'h2, 4'hF);
       reg_expect(ADDR_ERRORS, 32'h0, 32'h1F, "ERRORS after the clear");
-      desc_base = desc_total;
       fill_base = fill_total;
       query_base = query_total;
-      result_base = result_total;
       load_case("malformed");
       spoil_framing(kind, fill_base + spoiled_block * BLOCK_BEATS, query_base);
-      expect_results(result_base, case_results);
+      expect_results(case_result_base, case_results);
       send_all();
       wait_done(100000, kinds[kind]);
       reg_expect(ADDR_ERRORS, KV_FRAME | Q_FRAME | faults, 32'h1F, {kinds[kind], ", ERRORS"});
@@ -1173,8 +1160,6 @@ module kvb_tb;
 
   task automatic run_core_reset();
     int trie_descs;
-    int trie_beats;
-    int trie_queries;
     int trie_results;
     int trie_pairs;
 
@@ -1203,8 +1188,6 @@ module kvb_tb;
     fill_total = 2 * BLOCK_BEATS;
     load_case("trie");
     trie_descs = case_descs;
-    trie_beats = case_beats;
-    trie_queries = case_queries;
     trie_results = case_results;
     trie_pairs = case_pairs;
     expect_results(case_result_base, case_results);
@@ -1306,10 +1289,8 @@ module kvb_tb;
   endtask
 
   task automatic run_backpressure();
-    int oneblock_results;
     load_case("oneblock");
     expect_results(0, result_total);
-    oneblock_results = result_total;
     send_all();
     measure_window(fill_total / 4, (fill_total / 2) / BLOCK_BEATS * BLOCK_BEATS, "oneblock");
     $display("oneblock: %0.2f cycles per pair in the steady window", window_pair_cycles);
