@@ -77,9 +77,11 @@ module kvb_egress (
   logic       load;
 
   // Move one result at a time onto the chains
-  assign send_next = run && !active && !rs_send && rs_ready && send_gap == 2'd0 && info_count != 3'd0;
+  // The shown beat is read from the buffer, so the next result waits until
+  // the last beat has left.
+  assign send_next = run && !active && !out_tvalid && !rs_send && rs_ready && send_gap == 2'd0 && info_count != 3'd0;
 
-  // A beat goes out from the buffer, or straight from the chain as it arrives
+  // A beat is offered from the cycle after it reaches the buffer
   assign arriving = out_beat[2] ? (south_valid && south_index == out_beat[1:0]) : (north_valid && north_index == out_beat[1:0]);
   assign load = active && (captured[out_beat] || arriving) && (!out_tvalid || out_tready);
   assign info_pop = load && out_beat == 3'd7;
@@ -145,25 +147,27 @@ module kvb_egress (
       buffer[{1'b1, south_index}] <= south_data;
     end
     if (load) begin
-      if (captured[out_beat]) begin
-        out_tdata <= buffer[out_beat];
-      end else begin
-        out_tdata <= out_beat[2] ? south_data : north_data;
-      end
-      out_tlast <= out_beat == 3'd7;
       out_tuser <= info_queue[info_read];
     end
   end
 
   // ---------------------------------------------------------------- output
 
+  logic [2:0] shown_beat;
+
+  assign out_tdata = buffer[shown_beat];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_tvalid <= 1'b0;
+      out_tlast <= 1'b0;
+      shown_beat <= 3'd0;
       result_sent <= 1'b0;
     end else begin
       if (load) begin
         out_tvalid <= 1'b1;
+        out_tlast <= out_beat == 3'd7;
+        shown_beat <= out_beat;
       end else if (out_tready) begin
         out_tvalid <= 1'b0;
       end
@@ -174,11 +178,11 @@ module kvb_egress (
   // ---------------------------------------------------------------- checks
 
   // AXI4-Stream: a beat on offer holds until it is taken
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_tvalid && !out_tready |=> out_tvalid && $stable(out_tdata) && $stable(out_tlast) && $stable(out_tuser));
 
-  assert property (@(posedge clk) disable iff (!rst_n) send_next |-> !north_valid && !south_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) north_valid |-> active && !captured[{1'b0, north_index}]);
-  assert property (@(posedge clk) disable iff (!rst_n) info_push |-> info_count != 3'd4 || info_pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send_next |-> !north_valid && !south_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) north_valid |-> active && !captured[{1'b0, north_index}]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) info_push |-> info_count != 3'd4 || info_pop);
 
 endmodule

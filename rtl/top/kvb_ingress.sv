@@ -181,6 +181,9 @@ module kvb_ingress (
 
   // ---------------------------------------------------------------- fill beats
 
+  logic       q_counted;
+  logic [2:0] q_beat;
+
   logic       kv_hs;
   logic       kv_counted;
   logic       kv_keep;
@@ -321,10 +324,8 @@ module kvb_ingress (
   // ---------------------------------------------------------------- queries
 
   logic       q_hs;
-  logic       q_counted;
   logic       q_discard;
   logic       q_discard_next;
-  logic [2:0] q_beat;
   logic [2:0] q_beat_next;
   logic [3:0] q_entry;
   logic [3:0] q_entry_held;
@@ -447,11 +448,11 @@ module kvb_ingress (
   // ---------------------------------------------------------------- checks
 
   // A row never takes a new beat while its second half is still waiting
-  assert property (@(posedge clk) disable iff (!rst_n) kv_keep |-> !row_pending[kv_beat[0]]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) kv_keep |-> !row_pending[kv_beat[0]]);
 
   // A kept beat always has a target
-  assert property (@(posedge clk) disable iff (!rst_n) kv_counted |-> fill_count != 5'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) kv_counted |-> fill_count != 5'd0);
 
-  assert property (@(posedge clk) disable iff (!rst_n) fill_push |-> fill_count != 5'd16 || fill_pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_push |-> fill_count != 5'd16 || fill_pop);
 
 endmodule

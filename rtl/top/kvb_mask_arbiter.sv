@@ -297,18 +297,18 @@ module kvb_mask_arbiter (
 
   // ---------------------------------------------------------------- checks
 
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'd4);
-  assert property (@(posedge clk) disable iff (!rst_n) grant_now && pick_last |-> credits != 3'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) credit_return_q |-> credits != 3'd4 || (grant_now && pick_last));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_now && pick_last |-> credits != 3'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_return_q |-> credits != 3'd4 || (grant_now && pick_last));
 
   // No grant on a query entry that is loading or already released
-  assert property (@(posedge clk) disable iff (!rst_n) grant_now |-> query_state[pick_entry] == QUERY_LOADED);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_now |-> query_state[pick_entry] == QUERY_LOADED);
 
   // No score command before every slice holds the slot's K
-  assert property (@(posedge clk) disable iff (!rst_n) grant_now |-> k_done[pick_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_now |-> k_done[pick_slot]);
 
-  assert property (@(posedge clk) disable iff (!rst_n) desc_accept |-> !busy[desc_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) v_written_valid |-> busy[v_written_slot] && v_count[v_written_slot] != 5'd16);
-  assert property (@(posedge clk) disable iff (!rst_n) query_load_q |-> query_state[query_load_entry_q] == QUERY_FREE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) desc_accept |-> !busy[desc_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) v_written_valid |-> busy[v_written_slot] && v_count[v_written_slot] != 5'd16);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) query_load_q |-> query_state[query_load_entry_q] == QUERY_FREE);
 
 endmodule

@@ -59,9 +59,9 @@ module kvb_score_column #(
     assign sum = column_sum;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) north_valid == south_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) north_valid == south_valid);
   if (CHAIN) begin : g_chain_check
-    assert property (@(posedge clk) disable iff (!rst_n) column_valid[1] == chain_valid);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) column_valid[1] == chain_valid);
   end
 
 endmodule

@@ -144,9 +144,24 @@ module kvb_softmax (
   logic                   score_end;
   logic [2:0]             score_branch;
 
+  // Keep the current pair's fields and its branch's m in registers, to keep
+  // the record and state lookups off the path from the last score to m_new
+  logic [4:0]  score_count;
+  logic        score_first;
+  logic [31:0] m_old_held;
+
+  always_ff @(posedge clk) begin
+    score_count <= record_count[score_id];
+    score_first <= record_first[score_id];
+  end
+
+  always_ff @(posedge data_clk) begin
+    m_old_held <= m_state[record_branch[score_id]];
+  end
+
   assign x_valid = score_valid[3];
   assign score_branch = record_branch[score_id];
-  assign x_pad = {1'b0, score_token} >= record_count[score_id];
+  assign x_pad = {1'b0, score_token} >= score_count;
   assign x_value = x_pad ? MINUS_INFINITY : scaled;
   assign score_end = x_valid && score_token == 4'd15;
 
@@ -158,7 +173,7 @@ module kvb_softmax (
   );
 
   assign block_max_next = (score_token == 4'd0 || x_greater) ? x_value : block_max;
-  assign m_old = m_state[score_branch];
+  assign m_old = m_old_held;
 
   kvb_fp32_greater u_running_greater (
     .a       (block_max_next),
@@ -166,7 +181,7 @@ module kvb_softmax (
     .greater (max_greater)
   );
 
-  assign m_new = (record_first[score_id] || max_greater) ? block_max_next : m_old;
+  assign m_new = (score_first || max_greater) ? block_max_next : m_old;
 
   always_ff @(posedge data_clk) begin
     if (x_valid) begin
@@ -293,6 +308,10 @@ module kvb_softmax (
   logic [3:0]      tag_valid;
   logic [3:0][3:0] tag_token;
   logic [3:0][1:0] tag_id;
+  logic [3:0]      tag_pad;
+  logic [3:0]      issue_token;
+
+  assign issue_token = prob_start ? 4'd0 : prob_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -303,11 +322,13 @@ module kvb_softmax (
   end
 
   always_ff @(posedge clk) begin
-    tag_token[0] <= prob_start ? 4'd0 : prob_issue;
+    tag_token[0] <= issue_token;
     tag_id[0] <= prob_id;
+    tag_pad[0] <= {1'b0, issue_token} >= record_count[prob_id];
     for (int i = 1; i < 4; i++) begin
       tag_token[i] <= tag_token[i-1];
       tag_id[i] <= tag_id[i-1];
+      tag_pad[i] <= tag_pad[i-1];
     end
   end
 
@@ -325,7 +346,7 @@ module kvb_softmax (
   assign out_valid = tag_valid[3];
   assign out_token = tag_token[3];
   assign out_id = tag_id[3];
-  assign out_pad = {1'b0, out_token} >= record_count[out_id];
+  assign out_pad = tag_pad[3];
   assign out_prob = out_pad ? 16'h0000 : exponential;
   assign out_rescale = record_first[out_id] ? BF16_ONE : rescale_exponential;
 
@@ -334,10 +355,27 @@ module kvb_softmax (
     .fix (out_fixed)
   );
 
+  // Sum the fixed-point probabilities one cycle behind
+  logic        fixed_valid;
+  logic        fixed_first;
+  logic [24:0] fixed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fixed_valid <= 1'b0;
+    end else begin
+      fixed_valid <= out_valid;
+    end
+  end
+
   always_ff @(posedge data_clk) begin
+    fixed_q <= out_fixed;
+    fixed_first <= out_token == 4'd0;
+    if (fixed_valid) begin
+      block_sum <= (fixed_first ? 29'd0 : block_sum) + {4'd0, fixed_q};
+    end
     if (out_valid) begin
       prob_buffer[out_id[0]][out_token] <= out_prob;
-      block_sum <= (out_token == 4'd0 ? 29'd0 : block_sum) + {4'd0, out_fixed};
       if (out_token == 4'd0) begin
         rescale[out_id[0]] <= out_rescale;
       end
@@ -347,6 +385,8 @@ module kvb_softmax (
   // ---------------------------------------------------------------- running sum and reciprocal
 
   logic [1:0]  tail_id;
+  logic        last_fixed;
+  logic [1:0]  last_fixed_id;
   logic [31:0] block_l;
   logic [31:0] block_l_held;
   logic [31:0] scaled_l;
@@ -361,14 +401,17 @@ module kvb_softmax (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_valid <= 6'd0;
+      last_fixed <= 1'b0;
     end else begin
-      tail_valid <= {tail_valid[4:0], out_valid && out_token == 4'd15};
+      last_fixed <= out_valid && out_token == 4'd15;
+      tail_valid <= {tail_valid[4:0], fixed_valid && last_fixed};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_valid && out_token == 4'd15) begin
-      tail_id <= out_id;
+    last_fixed_id <= out_id;
+    if (fixed_valid && last_fixed) begin
+      tail_id <= last_fixed_id;
     end
   end
 
@@ -543,11 +586,11 @@ module kvb_softmax (
   // ---------------------------------------------------------------- checks
 
   // No P x V token before its V word is written in every slice
-  assert property (@(posedge clk) disable iff (!rst_n) pv_strobe |-> v_count[pv_pair_slot] > {1'b0, pv_next_token});
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pv_strobe |-> v_count[pv_pair_slot] > {1'b0, pv_next_token});
 
-  assert property (@(posedge clk) disable iff (!rst_n) x_valid |-> live != 3'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) grant_valid |-> npre <= 2'd1);
-  assert property (@(posedge clk) disable iff (!rst_n) prob_start |-> npre != 2'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) live <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) x_valid |-> live != 3'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_valid |-> npre <= 2'd1);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) prob_start |-> npre != 2'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) live <= 3'd4);
 
 endmodule

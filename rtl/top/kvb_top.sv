@@ -60,6 +60,7 @@ module kvb_top (
   logic       core_rst_n;
   logic       core_run;
   logic [7:0] slice_rst_n;
+  logic       reg_entry_n;
   logic       reg_rst_q_n;
 
   kvb_reset_pipeline #(.DEPTH(1)) u_core_reset_entry (
@@ -91,9 +92,15 @@ module kvb_top (
   );
 
   // The register port leaves reset four reg_clk cycles after the release
-  kvb_reset_pipeline #(.DEPTH(4)) u_reg_reset (
+  kvb_reset_pipeline #(.DEPTH(1)) u_reg_reset_entry (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
+    .rst_n_out (reg_entry_n)
+  );
+
+  kvb_reset_pipeline #(.DEPTH(3)) u_reg_reset (
+    .clk       (reg_clk),
+    .rst_n_in  (reg_entry_n),
     .rst_n_out (reg_rst_q_n)
   );
 
@@ -210,17 +217,17 @@ module kvb_top (
 
   // ---------------------------------------------------------------- ports in reset
 
-  // Hold every ready and valid low from the first cycle of a reset, before
-  // the registered reset reaches the units behind them.
-  assign kv_tready = kv_tready_q & rst_n;
-  assign q_tready = q_tready_q & rst_n;
-  assign desc_tready = desc_tready_q & rst_n;
-  assign out_tvalid = out_tvalid_q & rst_n;
-  assign axil_awready = axil_awready_q & reg_rst_n;
-  assign axil_wready = axil_wready_q & reg_rst_n;
-  assign axil_bvalid = axil_bvalid_q & reg_rst_n;
-  assign axil_arready = axil_arready_q & reg_rst_n;
-  assign axil_rvalid = axil_rvalid_q & reg_rst_n;
+  // Hold every ready and valid low from the cycle after the reset enters,
+  // before the registered reset reaches the units behind them.
+  assign kv_tready = kv_tready_q & core_entry_n;
+  assign q_tready = q_tready_q & core_entry_n;
+  assign desc_tready = desc_tready_q & core_entry_n;
+  assign out_tvalid = out_tvalid_q & core_entry_n;
+  assign axil_awready = axil_awready_q & reg_entry_n;
+  assign axil_wready = axil_wready_q & reg_entry_n;
+  assign axil_bvalid = axil_bvalid_q & reg_entry_n;
+  assign axil_arready = axil_arready_q & reg_entry_n;
+  assign axil_rvalid = axil_rvalid_q & reg_entry_n;
 
   // ---------------------------------------------------------------- ingress
 
@@ -853,7 +860,7 @@ module kvb_top (
     .info_branch (grant_branch),
     .info_tag    (grant_tag),
     .out_tvalid  (out_tvalid_q),
-    .out_tready  (out_tready & rst_n),
+    .out_tready  (out_tready & core_entry_n),
     .out_tdata   (out_tdata),
     .out_tlast   (out_tlast),
     .out_tuser   (out_tuser),
@@ -896,7 +903,7 @@ module kvb_top (
   // ---------------------------------------------------------------- checks
 
   // The eight slices run the same commands in the same cycle
-  assert property (@(posedge clk) disable iff (!core_rst_n) ps_valid == 8'h00 || ps_valid == 8'hFF);
-  assert property (@(posedge clk) disable iff (!core_rst_n) rs_ready == 8'h00 || rs_ready == 8'hFF);
+  assert property (@(posedge clk) disable iff (core_run !== 1'b1) ps_valid == 8'h00 || ps_valid == 8'hFF);
+  assert property (@(posedge clk) disable iff (core_run !== 1'b1) rs_ready == 8'h00 || rs_ready == 8'hFF);
 
 endmodule
