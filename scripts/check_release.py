@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], help="check these files instead")
     args = parser.parse_args()
 
+    # Read the current release
     released = released_macros()
     print(f"release: {len(released)} macro shapes in the current release, "
           f"{', '.join(sorted(WITHDRAWN))} withdrawn")
@@ -70,6 +71,7 @@ def main():
     else:
         groups = netlists(Path(args.build))
 
+    # Check every netlist
     faults = []
     last_counts = {}
     for level, files in groups.items():
@@ -102,6 +104,7 @@ def main():
         for cell, count in sorted(total.items()):
             print(f"release:   {cell:24s} {count:4d}")
 
+    # Report
     for fault in faults:
         print(f"release: {fault}")
     if faults:
