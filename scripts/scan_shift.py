@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -303,6 +304,17 @@ def newest_stitched(level):
     return max(found, key=lambda path: path.stat().st_mtime)
 
 
+def snapshot(path, folder, name):
+    """Copy of a netlist, so that the trace and the simulation read the same text while the flow rewrites it."""
+    copy = folder / "netlists" / f"{name}.{path.name}"
+    if copy.resolve() == path.resolve():
+        return copy
+    copy.parent.mkdir(exist_ok=True)
+    say(f"copying {path} (written {time.strftime('%H:%M:%S', time.localtime(path.stat().st_mtime))})")
+    shutil.copyfile(path, copy)
+    return copy
+
+
 def flavour_models(folder, flavour, platform):
     """Kit models of one threshold flavour, renamed from the RVT ones."""
     path = folder / f"cells_{flavour}.v"
@@ -474,6 +486,7 @@ def main():
     netlist = args.netlist or newest_stitched(args.level)
     if not netlist.is_file():
         raise CheckError(f"netlist {netlist} not found")
+    netlist = snapshot(netlist, folder, args.level)
     say(f"reading {netlist}")
     modules = read_netlist(netlist)
     if args.level not in modules:
@@ -491,6 +504,7 @@ def main():
         path = Path(path)
         if not path.is_file():
             raise CheckError(f"netlist {path} of {name} not found")
+        path = snapshot(path, folder, name)
         say(f"reading {path} for {name}")
         block_modules = read_netlist(path)
         if name not in block_modules:
