@@ -1,18 +1,24 @@
 # Project checks beyond sign-off
 #
-# check-reset-x   RESET_NETLIST=FILE runs the synthesized top with the slices as RTL
-# check-vt        VT_NETLISTS lists the netlists to judge
-# scan-shift      SCAN_LEVELS lists the levels, each from its newest stitched netlist
+# check-reset-x   the RTL, then each netlist in RESET_NETLISTS with the slices as RTL
+# check-vt        each netlist in VT_NETLISTS
+# scan-shift      each level in SCAN_LEVELS, from its newest stitched netlist
 # flat-timing     FLAT_ESTIMATE=1 times the placed netlists without parasitics, FLAT_ARGS adds options
 
 CHECKS_PYTHON ?= python3
 
 .PHONY: check-reset-x check-vt scan-shift flat-timing
 
-check-reset-x:
-	bash scripts/check_reset_x.sh $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
+RESET_NETLISTS ?= $(wildcard build/kvb_top/synth.v)
 
-VT_NETLISTS ?= build/kvb_slice/synth.v build/kvb_top/synth.v
+check-reset-x:
+	@status=0; bash scripts/check_reset_x.sh || status=1; \
+	for netlist in $(RESET_NETLISTS); do \
+	    bash scripts/check_reset_x.sh --netlist $$netlist --out build/checks/reset_x_netlist || status=1; \
+	done; exit $$status
+
+VT_NETLISTS ?= build/kvb_slice/synth.v build/kvb_top/synth.v \
+    $(wildcard build/signoff/kvb_slice/layout/final.v build/signoff/kvb_top/layout/final.v)
 
 check-vt:
 	@status=0; for netlist in $(VT_NETLISTS); do \
