@@ -572,7 +572,8 @@ def main():
         verdict = "ok" if errors == 0 and measured == length else "FAIL"
         if verdict != "ok":
             failed += 1
-        say(f"chain {chain}: length {length}, first known output after {measured} cycles, "
+        known = "never known" if measured is None else f"first known after {measured} cycles"
+        say(f"chain {chain}: length {length}, output {known}, "
             f"{errors} of {cycles + 1 - length} samples wrong, {verdict}")
 
     seconds = time.time() - started
