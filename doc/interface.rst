@@ -228,7 +228,8 @@ A malformed descriptor is accepted at once, without waiting for the slot it
 names, takes no slot and produces no pair: an
 empty branch mask (``DESC_EMPTY``), a first or last mask with a branch outside
 the branch mask (``DESC_MASK``), or a token count of 0 or above 16
-(``DESC_COUNT``). If it is non-resident, its fill still comes on the stream:
+(``DESC_COUNT``). Each fault sets its own bit, so one descriptor can set
+several. If it is non-resident, its fill still comes on the stream:
 kvb accepts those 64 beats in their turn and discards them, so that later
 blocks land in their own slots.
 
@@ -405,16 +406,19 @@ is not listed reads 0 and ignores writes.
 Idle means that no slot is busy, no pair is in flight and no result is held.
 The counters and sticky errors are kept on ``clk`` and read as held values, so
 every event is counted once whatever its phase against ``reg_clk``. A write to
-COMMAND (with ``axil_wstrb[0]`` set) produces one command, which acts within
-four ``clk`` cycles; counters and errors that an event changes in the same
+COMMAND (with ``axil_wstrb[0]`` set) produces one command, which has acted by
+the fourth ``clk`` cycle after the write response; counters and errors that an event changes in the same
 cycle as a clear keep that event.
 
 Resets
 ------
 
-Both resets are synchronous. After ``rst_n`` or ``reg_rst_n`` is released,
-the logic behind it leaves reset within 8 ``clk`` cycles, and no ready output
-of that domain is high before then.
+Both resets are synchronous and registered at entry, so the ready and valid
+outputs of a domain are low from the second rising edge of its clock after
+its reset is asserted. After ``rst_n`` or ``reg_rst_n`` is released, the logic
+behind it leaves reset within 8 ``clk`` cycles, and no ready output of that
+domain is high before then. Beats dropped after a core reset set no error
+bit.
 
 .. list-table::
    :header-rows: 1
