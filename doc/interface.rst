@@ -418,7 +418,9 @@ outputs of a domain are low from the second rising edge of its clock after
 its reset is asserted. After ``rst_n`` or ``reg_rst_n`` is released, the logic
 behind it leaves reset within 8 ``clk`` cycles, and no ready output of that
 domain is high before then. Beats dropped after a core reset set no error
-bit.
+bit. From the end of reset every valid, ready and last output, the AXI4-Lite
+responses and ``scan_out`` are at 0 or 1, also while the matching valid is
+low.
 
 .. list-table::
    :header-rows: 1
