@@ -166,8 +166,12 @@ module kvb_end_unit
 
   // Multipliers
   // Two of them rescale the accumulators while the next pair runs, and all four apply the reciprocal.
+  // The BF16 factors are registered a cycle ahead, because a select or a long wire in front of the
+  // multiplier recoding missed the clock.
   logic             rescaling;
   logic [3:0][31:0] factors;
+  logic [15:0]      shared_factor;
+  logic [15:0]      recip_factor;
 
   assign rescaling = rescale_valid[2];
 
@@ -179,11 +183,16 @@ module kvb_end_unit
     end
   end
 
+  always_ff @(posedge clk_data) begin
+    shared_factor <= rescale_valid[1] ? rescale_scale : end_recip;
+    recip_factor <= end_recip;
+  end
+
   for (genvar j = 0; j < 4; j++) begin : g_mul
     kvb_fp32_mul #(.STAGES(2)) u_mul (
       .clk     (clk_data),
       .a       (factors[j]),
-      .b       (rescaling ? rescale_scale : end_recip),
+      .b       ((j < 2) ? shared_factor : recip_factor),
       .product (products[j])
     );
   end

@@ -17,6 +17,9 @@ module kvb_lane
   input  logic [7:0]  value_high_byte,
   input  logic        restart,
   input  logic        add_enable,
+  input  logic        tree_mode,
+  input  logic [31:0] tree_a,
+  input  logic [31:0] tree_b,
   output logic [31:0] score_product,
   output logic [31:0] pv_product,
   output logic [31:0] sum
@@ -56,10 +59,24 @@ module kvb_lane
 
   // Block-local sums of dims i and i+8
   // The two sums circulate through the two adder stages in alternate cycles, and adding -0 keeps a sum unchanged.
+  // In dual issue P x V is idle, and the accumulators of seven lanes form the tree of dims 8-15.
+  logic [31:0] add_a;
+  logic [31:0] add_b;
+
+  always_comb begin
+    if (tree_mode) begin
+      add_a = tree_a;
+      add_b = tree_b;
+    end else begin
+      add_a = restart ? FP32_NEG_ZERO : sum;
+      add_b = add_enable ? pv_product : FP32_NEG_ZERO;
+    end
+  end
+
   kvb_fp32_add #(.STAGES(2)) u_accumulator (
     .clk (clk_pv),
-    .a   (restart ? FP32_NEG_ZERO : sum),
-    .b   (add_enable ? pv_product : FP32_NEG_ZERO),
+    .a   (add_a),
+    .b   (add_b),
     .sum (sum)
   );
 

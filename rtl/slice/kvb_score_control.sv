@@ -22,7 +22,7 @@ module kvb_score_control (
   output logic       take_delayed,
   output logic       ps_valid,
   output logic       clock_enable,
-  output logic       dual_clock_enable,
+  output logic       tree_mode,
   output logic       dual_reading
 );
 
@@ -111,6 +111,7 @@ module kvb_score_control (
   end
 
   // Word registered at stage 2, products at 3, trees at 9 and 10, partial at 11 or 12
+  // The lane accumulators serve as the dims 8-15 tree of dual issue while any dual token is in flight.
   assign lane_dual = stage_valid[2] & stage_dual[2];
   assign lane_high = stage_valid[3] & !stage_dual[3];
   assign final_dual = stage_valid[9] & stage_dual[9];
@@ -126,7 +127,7 @@ module kvb_score_control (
   end
 
   assign clock_enable = sc_valid | query_second | query_load_high | active | (|stage_valid);
-  assign dual_clock_enable = dual_reading | (|(stage_valid & stage_dual));
+  assign tree_mode = |(stage_valid & stage_dual);
 
   a_command_spacing: assert property (@(posedge clk) disable iff (!rst_n)
     sc_valid |-> !active && !query_second);

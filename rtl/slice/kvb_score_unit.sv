@@ -2,14 +2,13 @@
 
 module kvb_score_unit (
   input  logic                 clk,
-  input  logic                 clk_dual,
   input  logic                 query_load_low,
   input  logic                 query_load_high,
   input  logic [127:0]         query_word,
   output logic [7:0][15:0]     query_low,
   output logic [7:0][15:0]     query_high,
   input  logic [7:0][31:0]     score_products,
-  input  logic [7:0][31:0]     dual_products,
+  input  logic [31:0]          high_sum,
   input  logic                 final_dual,
   input  logic                 take_direct,
   input  logic                 take_delayed,
@@ -39,15 +38,6 @@ module kvb_score_unit (
   always_ff @(posedge clk) begin
     low_sum_previous <= low_sum;
   end
-
-  // Dims 8-15 in dual issue
-  logic [31:0] high_sum;
-
-  kvb_fp32_tree8 u_tree_high (
-    .clk   (clk_dual),
-    .terms (dual_products),
-    .sum   (high_sum)
-  );
 
   // Token partial
   logic [31:0] total;

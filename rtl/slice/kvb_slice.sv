@@ -209,7 +209,7 @@ module kvb_slice
   logic        take_direct;
   logic        take_delayed;
   logic        score_enable;
-  logic        dual_enable;
+  logic        tree_mode;
   logic        dual_reading;
   logic        v_read_valid;
   logic [7:0]  v_read_address;
@@ -252,7 +252,7 @@ module kvb_slice
     .take_delayed       (take_delayed),
     .ps_valid           (ps_valid),
     .clock_enable       (score_enable),
-    .dual_clock_enable  (dual_enable),
+    .tree_mode          (tree_mode),
     .dual_reading       (dual_reading)
   );
 
@@ -289,9 +289,8 @@ module kvb_slice
     .in_flight       (pv_in_flight)
   );
 
-  // Clock gates for the lanes, the dual-issue tree and the end unit
+  // Clock gates for the lanes and the end unit
   logic score_clk;
-  logic dual_clk;
   logic pv_clk;
   logic end_clk;
   logic end_enable;
@@ -303,16 +302,9 @@ module kvb_slice
     .gated_clk   (score_clk)
   );
 
-  kvb_clock_gate u_dual_gate (
-    .clk         (clk),
-    .enable      (dual_enable | force_clocks),
-    .test_enable (scan_en),
-    .gated_clk   (dual_clk)
-  );
-
   kvb_clock_gate u_pv_gate (
     .clk         (clk),
-    .enable      (pv_enable | dual_enable | force_clocks),
+    .enable      (pv_enable | tree_mode | force_clocks),
     .test_enable (scan_en),
     .gated_clk   (pv_clk)
   );
@@ -425,6 +417,31 @@ module kvb_slice
   logic [7:0][31:0] pv_products;
   logic [7:0][31:0] lane_sums;
 
+  // Dual-issue tree over the lane accumulators
+  // Lanes 0, 2, 4 and 6 add neighbouring products, lanes 1 and 5 add those pairs, and lane 3 adds the halves.
+  logic [7:0]       tree_lane;
+  logic [7:0][31:0] tree_a;
+  logic [7:0][31:0] tree_b;
+  logic [31:0]      high_sum;
+
+  always_comb begin
+    tree_lane = 8'b0111_1111;
+    tree_a = '0;
+    tree_b = '0;
+    for (int k = 0; k < 4; k++) begin
+      tree_a[2*k] = pv_products[2*k];
+      tree_b[2*k] = pv_products[2*k+1];
+    end
+    tree_a[1] = lane_sums[0];
+    tree_b[1] = lane_sums[2];
+    tree_a[5] = lane_sums[4];
+    tree_b[5] = lane_sums[6];
+    tree_a[3] = lane_sums[1];
+    tree_b[3] = lane_sums[5];
+  end
+
+  assign high_sum = lane_sums[3];
+
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     kvb_lane u_lane (
       .clk_score       (score_clk),
@@ -441,6 +458,9 @@ module kvb_slice
       .value_high_byte (v_word[64+8*i +: 8]),
       .restart         (lane_restart),
       .add_enable      (lane_add_enable),
+      .tree_mode       (tree_mode & tree_lane[i]),
+      .tree_a          (tree_a[i]),
+      .tree_b          (tree_b[i]),
       .score_product   (score_products[i]),
       .pv_product      (pv_products[i]),
       .sum             (lane_sums[i])
@@ -450,14 +470,13 @@ module kvb_slice
   // Partial scores
   kvb_score_unit u_score (
     .clk             (score_clk),
-    .clk_dual        (dual_clk),
     .query_load_low  (query_load_low),
     .query_load_high (query_load_high),
     .query_word      (query_word),
     .query_low       (query_low),
     .query_high      (query_high),
     .score_products  (score_products),
-    .dual_products   (pv_products),
+    .high_sum        (high_sum),
     .final_dual      (final_dual),
     .take_direct     (take_direct),
     .take_delayed    (take_delayed),
@@ -564,6 +583,7 @@ module kvb_slice
     .sc_valid        (sc_valid_q),
     .sc_dual         (sc_dual_q),
     .dual_reading    (dual_reading),
+    .tree_mode       (tree_mode),
     .pv_in_flight    (pv_in_flight),
     .qb_write        (qb_write),
     .qb_second       (qb_second),

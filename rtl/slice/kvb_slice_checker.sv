@@ -15,6 +15,7 @@ module kvb_slice_checker (
   input  logic       sc_valid,
   input  logic       sc_dual,
   input  logic       dual_reading,
+  input  logic       tree_mode,
   input  logic       pv_in_flight,
   input  logic       qb_write,
   input  logic       qb_second,
@@ -93,6 +94,9 @@ module kvb_slice_checker (
 
   a_dual_no_fill_after: assert property (@(posedge clk) disable iff (!rst_n)
     fill_k && seen_dual |-> since_dual >= 5'd20);
+
+  a_tree_no_pv: assert property (@(posedge clk) disable iff (!rst_n)
+    tree_mode |-> !pv_in_flight);
 
   a_dual_no_pending_write: assert property (@(posedge clk) disable iff (!rst_n)
     dual_reading |-> !k_write_fire);
