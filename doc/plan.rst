@@ -364,3 +364,38 @@ in every other cycle the register takes ``rs_in`` from the west. The east
 strip therefore receives slice 0 (north) and slice 4 (south) first, then the
 others one a cycle. The top sends ``rs_send`` only with ``rs_ready`` high and
 at least 4 cycles apart.
+
+Slice latencies
+---------------
+
+The slice's latencies are fixed and equal in every slice. A latency of N
+cycles means that an input that is high in cycle n gives its output high in
+cycle n + N, both counted at the slice ports. The slice smoke test measures
+each figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+   * - ``sc_valid`` with ``sc_dual`` low
+     - first ``ps_valid``, then one every two cycles
+     - 15
+   * - ``sc_valid`` with ``sc_dual`` high
+     - first ``ps_valid``, then one a cycle
+     - 14
+   * - ``pv_valid`` of token 15 of a last block, queue empty
+     - ``rs_ready``
+     - 17
+   * - ``rs_send``
+     - ``rs_out_valid``
+     - 2
+   * - ``ld_in_*``, ``rs_in_*``
+     - ``ld_out_*``, ``rs_out_*``
+     - 1
+
+Note that ``rs_ready`` falls one cycle after the ``rs_send`` that empties the
+queue is registered, which the 4-cycle spacing of ``rs_send`` covers. The
+slice registers ``rst_n`` once, so its logic leaves reset one cycle after the
+port does.
