@@ -226,7 +226,7 @@ module kvb_end_unit
   assign pending_branch = end_branch;
 
   a_multiplier_shared: assert property (@(posedge clk) disable iff (!rst_n)
-    !(rescale_valid[2] && group_valid[1]));
+    rescale_valid[2] |-> !group_valid[1]);
 
   a_end_spacing: assert property (@(posedge clk) disable iff (!rst_n)
     end_start |-> !end_active && !writeback_active);
