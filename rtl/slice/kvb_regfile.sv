@@ -24,6 +24,6 @@ module kvb_regfile (
 
   // The library leaves a read of the word being written undefined.
   a_no_collision: assert property (@(posedge clk)
-    !(read_enable && write_enable && read_address == write_address));
+    read_enable && write_enable |-> read_address != write_address);
 
 endmodule
