@@ -98,9 +98,18 @@ module kvb_mask_arbiter (
 
   // ---------------------------------------------------------------- per-branch order
 
-  // Each branch keeps its pending slots in descriptor order, head at entry 0
+  // Each branch keeps its pending slots in descriptor order in a ring
   logic [7:0][15:0][3:0] order;
+  logic [7:0][3:0]       order_read;
+  logic [7:0][3:0]       order_write;
   logic [7:0][4:0]       order_count;
+
+  // Each branch's head slot and its fields, registered for the grant
+  logic [7:0][3:0]       head;
+  logic [7:0]            head_set;
+  logic [7:0]            head_first;
+  logic [7:0]            head_last;
+  logic [7:0][4:0]       head_count;
 
   // ---------------------------------------------------------------- query entries
 
@@ -119,13 +128,11 @@ module kvb_mask_arbiter (
   logic        pick_last;
 
   for (genvar b = 0; b < 8; b++) begin : g_eligible
-    logic [3:0] head;
     logic [3:0] entry;
 
-    assign head = order[b][0];
-    assign entry = {query_set[head], 3'(b)};
-    assign eligible[b] = order_count[b] != 5'd0 && k_done[head] && query_state[entry] == QUERY_LOADED
-                         && (!last_mask[head][b] || credits != 3'd0);
+    assign entry = {head_set[b], 3'(b)};
+    assign eligible[b] = order_count[b] != 5'd0 && k_done[head[b]] && query_state[entry] == QUERY_LOADED
+                         && (!head_last[b] || credits != 3'd0);
   end
 
   // Pick round robin from the branch after the last grant
@@ -139,9 +146,9 @@ module kvb_mask_arbiter (
   end
 
   assign grant_now = run && gap == 5'd0 && softmax_ready && eligible != 8'h00;
-  assign pick_slot = order[pick][0];
-  assign pick_entry = {query_set[pick_slot], pick};
-  assign pick_last = last_mask[pick_slot][pick];
+  assign pick_slot = head[pick];
+  assign pick_entry = {head_set[pick], pick};
+  assign pick_last = head_last[pick];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,14 +170,16 @@ module kvb_mask_arbiter (
     if (grant_now) begin
       grant_slot <= pick_slot;
       grant_branch <= pick;
-      grant_set <= query_set[pick_slot];
-      grant_first <= first_mask[pick_slot][pick];
+      grant_set <= head_set[pick];
+      grant_first <= head_first[pick];
       grant_last <= pick_last;
-      grant_count <= token_count[pick_slot];
+      grant_count <= head_count[pick];
       grant_dual <= inflight == 3'd0 && k_quiet_q;
-      grant_tag <= tag[pick_slot];
     end
   end
+
+  // The egress registers the tag, so it is read from the table
+  assign grant_tag = tag[grant_slot];
 
   // Count pairs from grant to the end of their V reads
   always_ff @(posedge clk) begin
@@ -192,6 +201,10 @@ module kvb_mask_arbiter (
 
   // ---------------------------------------------------------------- table updates
 
+  // The table, the branch lists and the query entries take a grant one cycle
+  // late, from the grant registers, to keep the pick off their enables. The
+  // 32-cycle gap keeps the stale head from being granted in that cycle.
+
   for (genvar s = 0; s < 16; s++) begin : g_slot
     logic write;
     logic granted;
@@ -199,7 +212,7 @@ module kvb_mask_arbiter (
     logic freed;
 
     assign write = desc_accept && desc_slot == 4'(s);
-    assign granted = grant_now && pick_slot == 4'(s);
+    assign granted = grant_valid && grant_slot == 4'(s);
     assign finished = pair_done_valid && pair_done_slot == 4'(s);
     assign freed = busy[s] && pending[s] == 8'h00 && reading[s] == 3'd0 && k_done[s] && v_count[s] == 5'd16;
 
@@ -227,7 +240,7 @@ module kvb_mask_arbiter (
             v_count[s] <= v_count[s] + 5'd1;
           end
           if (granted) begin
-            pending[s][pick] <= 1'b0;
+            pending[s][grant_branch] <= 1'b0;
           end
         end
         reading[s] <= reading[s] + {2'd0, granted} - {2'd0, finished};
@@ -250,31 +263,56 @@ module kvb_mask_arbiter (
   assign pairs_idle = inflight == 3'd0;
 
   for (genvar b = 0; b < 8; b++) begin : g_order
-    logic       push;
-    logic       pop;
-    logic [4:0] push_index;
+    logic push;
+    logic pop;
 
     assign push = desc_accept & desc_mask[b];
-    assign pop = grant_now && pick == 3'(b);
-    assign push_index = order_count[b] - {4'd0, pop};
+    assign pop = grant_valid && grant_branch == 3'(b);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        order_read[b] <= 4'd0;
+        order_write[b] <= 4'd0;
         order_count[b] <= 5'd0;
       end else begin
+        order_read[b] <= order_read[b] + {3'd0, pop};
+        order_write[b] <= order_write[b] + {3'd0, push};
         order_count[b] <= order_count[b] + {4'd0, push} - {4'd0, pop};
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int i = 0; i < 16; i++) begin
-        if (push && push_index == 5'(i)) begin
-          order[b][i] <= desc_slot;
-        end else if (pop && i < 15) begin
-          order[b][i] <= order[b][i+1];
-        end
+      if (push) begin
+        order[b][order_write[b]] <= desc_slot;
       end
     end
+
+    // Find the head after this cycle's pop and push. A push into an empty
+    // ring becomes the head at once, with its fields from the descriptor.
+    logic       push_head;
+    logic [3:0] head_next;
+
+    assign push_head = push && order_count[b] == {4'd0, pop};
+    assign head_next = push_head ? desc_slot : order[b][order_read[b] + {3'd0, pop}];
+
+    always_ff @(posedge clk) begin
+      head[b] <= head_next;
+      if (push_head) begin
+        head_set[b] <= desc_data[34];
+        head_first[b] <= desc_data[12 + b];
+        head_last[b] <= desc_data[20 + b];
+        head_count[b] <= desc_data[32:28];
+      end else begin
+        head_set[b] <= query_set[head_next];
+        head_first[b] <= first_mask[head_next][b];
+        head_last[b] <= last_mask[head_next][b];
+        head_count[b] <= token_count[head_next];
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      order_count[b] != 5'd0 |-> head[b] == order[b][order_read[b]] && head_last[b] == last_mask[head[b]][b]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> order_count[b] != 5'd16 || pop);
   end
 
   for (genvar e = 0; e < 16; e++) begin : g_query
@@ -283,7 +321,7 @@ module kvb_mask_arbiter (
         query_state[e] <= QUERY_FREE;
       end else if (query_release_valid && query_release_entry == 4'(e)) begin
         query_state[e] <= QUERY_FREE;
-      end else if (grant_now && pick_last && pick_entry == 4'(e)) begin
+      end else if (grant_valid && grant_last && {grant_set, grant_branch} == 4'(e)) begin
         query_state[e] <= QUERY_DRAINING;
       end else if (query_done_valid && query_done_entry == 4'(e)) begin
         query_state[e] <= QUERY_LOADED;
@@ -307,6 +345,7 @@ module kvb_mask_arbiter (
   // No score command before every slice holds the slot's K
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_now |-> k_done[pick_slot]);
 
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_valid |-> gap != 5'd0 && order[grant_branch][order_read[grant_branch]] == grant_slot);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) desc_accept |-> !busy[desc_slot]);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) v_written_valid |-> busy[v_written_slot] && v_count[v_written_slot] != 5'd16);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) query_load_q |-> query_state[query_load_entry_q] == QUERY_FREE);
