@@ -67,46 +67,37 @@ module kvb_egress (
   // ---------------------------------------------------------------- result chain
 
   logic       active;
-  logic [1:0] send_gap;
   logic       send_next;
-  logic [1:0] north_index;
-  logic [1:0] south_index;
-  logic [7:0] captured;
+  logic [2:0] arrived;
   logic [2:0] out_beat;
-  logic       arriving;
+  logic       north_now;
+  logic       available;
   logic       load;
+  logic       load_south;
 
-  // Move one result at a time onto the chains
-  // The shown beat is read from the buffer, so the next result waits until
-  // the last beat has left.
-  assign send_next = run && !active && !out_tvalid && !rs_send && rs_ready && send_gap == 2'd0 && info_count != 3'd0;
+  // Move one result at a time onto the chains, once the last one has left
+  assign send_next = run && !active && !out_tvalid && !rs_send && rs_ready && info_count != 3'd0;
 
-  // A beat is offered from the cycle after it reaches the buffer
-  assign arriving = out_beat[2] ? (south_valid && south_index == out_beat[1:0]) : (north_valid && north_index == out_beat[1:0]);
-  assign load = active && (captured[out_beat] || arriving) && (!out_tvalid || out_tready);
+  // Both chains deliver one beat a cycle in the same cycles, north beats 0
+  // to 3 and south beats 4 to 7. A north beat can go out from the chain in
+  // the cycle it arrives, and a south beat once all four are in.
+  assign north_now = north_valid && arrived[1:0] == out_beat[1:0];
+  assign available = out_beat[2] ? arrived[2] : (arrived > out_beat || north_now);
+  assign load = active && available && (!out_tvalid || out_tready);
+  assign load_south = load && out_beat[2];
   assign info_pop = load && out_beat == 3'd7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rs_send <= 1'b0;
       active <= 1'b0;
-      send_gap <= 2'd0;
-      north_index <= 2'd0;
-      south_index <= 2'd0;
-      captured <= 8'h00;
+      arrived <= 3'd0;
       out_beat <= 3'd0;
     end else begin
       rs_send <= send_next;
       if (send_next) begin
-        send_gap <= 2'd3;
-      end else if (send_gap != 2'd0) begin
-        send_gap <= send_gap - 2'd1;
-      end
-      if (send_next) begin
         active <= 1'b1;
-        north_index <= 2'd0;
-        south_index <= 2'd0;
-        captured <= 8'h00;
+        arrived <= 3'd0;
         out_beat <= 3'd0;
       end else begin
         if (info_pop) begin
@@ -116,58 +107,91 @@ module kvb_egress (
           out_beat <= out_beat + 3'd1;
         end
         if (north_valid) begin
-          north_index <= north_index + 2'd1;
-          captured[{1'b0, north_index}] <= 1'b1;
-        end
-        if (south_valid) begin
-          south_index <= south_index + 2'd1;
-          captured[{1'b1, south_index}] <= 1'b1;
+          arrived <= arrived + 3'd1;
         end
       end
     end
   end
 
-  // ---------------------------------------------------------------- result buffer
+  // ---------------------------------------------------------------- beat stores
 
-  logic                 buffer_clk;
-  logic [7:0][255:0]    buffer;
+  // North beats 1 to 3 wait in their own entries. Beat 0 always goes out
+  // from the chain, because a result is sent only with the port empty.
+  logic [3:1][255:0] north_store;
 
-  kvb_clock_gate u_buffer_gate (
+  for (genvar j = 1; j < 4; j++) begin : g_north_store
+    logic store_clk;
+
+    kvb_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (~run | (north_valid & arrived[1:0] == 2'(j))),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      north_store[j] <= north_data;
+    end
+  end
+
+  // South beats shift in from the chain and out toward the port
+  logic             south_clk;
+  logic [3:0][255:0] south_queue;
+
+  kvb_clock_gate u_south_gate (
     .clk         (clk),
-    .enable      (~run | active),
+    .enable      (~run | south_valid | load_south),
     .test_enable (scan_en),
-    .gated_clk   (buffer_clk)
+    .gated_clk   (south_clk)
   );
 
-  always_ff @(posedge buffer_clk) begin
-    if (north_valid) begin
-      buffer[{1'b0, north_index}] <= north_data;
-    end
-    if (south_valid) begin
-      buffer[{1'b1, south_index}] <= south_data;
-    end
-    if (load) begin
-      out_tuser <= info_queue[info_read];
+  always_ff @(posedge south_clk) begin
+    south_queue[3] <= south_data;
+    for (int i = 0; i < 3; i++) begin
+      south_queue[i] <= south_queue[i+1];
     end
   end
 
   // ---------------------------------------------------------------- output
 
-  logic [2:0] shown_beat;
+  logic         port_clk;
+  logic [255:0] next_data;
 
-  assign out_tdata = buffer[shown_beat];
+  always_comb begin
+    if (out_beat[2]) begin
+      next_data = south_queue[0];
+    end else if (north_now) begin
+      next_data = north_data;
+    end else if (out_beat[1:0] == 2'd1) begin
+      next_data = north_store[1];
+    end else if (out_beat[1:0] == 2'd2) begin
+      next_data = north_store[2];
+    end else begin
+      next_data = north_store[3];
+    end
+  end
+
+  kvb_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (~run | load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    out_tdata <= next_data;
+    out_tuser <= info_queue[info_read];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_tvalid <= 1'b0;
       out_tlast <= 1'b0;
-      shown_beat <= 3'd0;
       result_sent <= 1'b0;
     end else begin
       if (load) begin
         out_tvalid <= 1'b1;
         out_tlast <= out_beat == 3'd7;
-        shown_beat <= out_beat;
       end else if (out_tready) begin
         out_tvalid <= 1'b0;
       end
@@ -181,8 +205,14 @@ module kvb_egress (
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_tvalid && !out_tready |=> out_tvalid && $stable(out_tdata) && $stable(out_tlast) && $stable(out_tuser));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send_next |-> !north_valid && !south_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) north_valid |-> active && !captured[{1'b0, north_index}]);
+  // The slices need rs_send at least four cycles apart
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rs_send |-> $past(rs_send, 1) == 1'b0 && $past(rs_send, 2) == 1'b0 && $past(rs_send, 3) == 1'b0);
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) north_valid == south_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send_next |-> !north_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) north_valid |-> active && !arrived[2]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) north_valid && arrived == 3'd0 |-> load);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load_south |-> !south_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) info_push |-> info_count != 3'd4 || info_pop);
 
 endmodule
