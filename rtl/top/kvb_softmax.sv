@@ -86,9 +86,9 @@ module kvb_softmax (
   logic       data_clk;
   logic       data_enable;
   logic [2:0] live;
-  logic [5:0] tail_valid;
+  logic [8:0] tail_valid;
 
-  assign data_enable = ~run | live != 3'd0 | tail_valid != 6'd0;
+  assign data_enable = ~run | live != 3'd0 | tail_valid != 9'd0;
 
   kvb_clock_gate u_data_gate (
     .clk         (clk),
@@ -126,72 +126,126 @@ module kvb_softmax (
 
   // ---------------------------------------------------------------- score phase
 
-  logic [1:0][15:0][31:0] score_buffer;
-  logic [3:0]             score_token;
-  logic                   x_valid;
-  logic                   x_pad;
-  logic [31:0]            x_value;
-  logic [31:0]            block_max;
-  logic [31:0]            block_max_next;
-  logic                   x_greater;
-  logic                   max_greater;
-  logic [31:0]            m_new;
-  logic [7:0][31:0]       m_state;
-  logic [31:0]            m_old;
-  logic [1:0][31:0]       m_old_buffer;
-  logic [1:0][31:0]       m_new_buffer;
-  logic [1:0]             score_full;
-  logic                   score_end;
-  logic [2:0]             score_branch;
+  logic [3:0]  score_token;
+  logic        x_valid;
+  logic        x_pad;
+  logic        score_end;
+  logic [2:0]  score_branch;
+  logic [31:0] block_max;
+  logic [31:0] block_max_next;
+  logic [31:0] m_new;
+  logic [1:0]  score_full;
 
   // Keep the current pair's fields and its branch's m in registers, to keep
   // the record and state lookups off the path from the last score to m_new
   logic [4:0]  score_count;
   logic        score_first;
-  logic [31:0] m_old_held;
+  logic [31:0] m_old;
 
   always_ff @(posedge clk) begin
     score_count <= record_count[score_id];
     score_first <= record_first[score_id];
   end
 
+  logic [7:0][31:0] m_state;
+
   always_ff @(posedge data_clk) begin
-    m_old_held <= m_state[record_branch[score_id]];
+    m_old <= m_state[record_branch[score_id]];
   end
 
   assign x_valid = score_valid[3];
   assign score_branch = record_branch[score_id];
   assign x_pad = {1'b0, score_token} >= score_count;
-  assign x_value = x_pad ? MINUS_INFINITY : scaled;
   assign score_end = x_valid && score_token == 4'd15;
 
-  // Keep the earlier maximum unless a value is strictly greater
-  kvb_fp32_greater u_block_greater (
-    .a       (x_value),
+  // Compare the new score with the block max and the old m at once, and
+  // keep whether the block max is above the old m in a register. A padding
+  // score counts as minus infinity, which is never greater, and token 0 is
+  // never padding.
+  logic x_above_block;
+  logic x_above_old;
+  logic block_above_old;
+  logic take_x;
+  logic above_old;
+
+  kvb_fp32_greater u_x_block (
+    .a       (scaled),
     .b       (block_max),
-    .greater (x_greater)
+    .greater (x_above_block)
   );
 
-  assign block_max_next = (score_token == 4'd0 || x_greater) ? x_value : block_max;
-  assign m_old = m_old_held;
-
-  kvb_fp32_greater u_running_greater (
-    .a       (block_max_next),
+  kvb_fp32_greater u_x_old (
+    .a       (scaled),
     .b       (m_old),
-    .greater (max_greater)
+    .greater (x_above_old)
   );
 
-  assign m_new = (score_first || max_greater) ? block_max_next : m_old;
+  assign take_x = score_token == 4'd0 || (!x_pad && x_above_block);
+  assign block_max_next = take_x ? scaled : block_max;
+  assign above_old = take_x ? x_above_old : block_above_old;
+  assign m_new = (score_first || above_old) ? block_max_next : m_old;
 
   always_ff @(posedge data_clk) begin
     if (x_valid) begin
-      score_buffer[score_id[0]][score_token] <= x_value;
       block_max <= block_max_next;
+      block_above_old <= above_old;
     end
-    if (score_end) begin
-      m_state[score_branch] <= m_new;
-      m_old_buffer[score_id[0]] <= m_old;
-      m_new_buffer[score_id[0]] <= m_new;
+  end
+
+  // Store the scores of pairs n and n+2 in one half of the buffer. Padding
+  // scores are stored as they come, because their probabilities are forced
+  // to zero on the way out.
+  logic [1:0][15:0][31:0] score_buffer;
+
+  for (genvar i = 0; i < 2; i++) begin : g_score_half
+    for (genvar t = 0; t < 16; t++) begin : g_score_word
+      logic word_clk;
+
+      kvb_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (~run | (x_valid & score_id[0] == 1'(i) & score_token == 4'(t))),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        score_buffer[i][t] <= scaled;
+      end
+    end
+  end
+
+  // Keep m of each branch, and m_old and m_new of the last two pairs
+  logic [1:0][31:0] m_old_buffer;
+  logic [1:0][31:0] m_new_buffer;
+
+  for (genvar b = 0; b < 8; b++) begin : g_m_state
+    logic state_clk;
+
+    kvb_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (~run | (score_end & score_branch == 3'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      m_state[b] <= m_new;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_m_buffer
+    logic buffer_clk;
+
+    kvb_clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (~run | (score_end & score_id[0] == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      m_old_buffer[i] <= m_old;
+      m_new_buffer[i] <= m_new;
     end
   end
 
@@ -217,16 +271,29 @@ module kvb_softmax (
 
   // ---------------------------------------------------------------- probability phase
 
-  logic                   prob_active;
-  logic [3:0]             prob_issue;
-  logic                   prob_start;
-  logic [1:0]             prob_free;
-  logic [1:0]             npre;
-  logic [1:0][4:0]        prob_written;
-  logic                   prob_index;
+  // One difference and exponential pipeline serves the rescale factor and
+  // the 16 probabilities of a pair. A pair that is not at a first block
+  // issues its rescale factor one cycle ahead of token 0.
+  logic            prob_active;
+  logic [3:0]      prob_issue;
+  logic            prob_start;
+  logic            prob_index;
+  logic            start_first;
+  logic [1:0]      prob_free;
+  logic [1:0]      npre;
+  logic [1:0][4:0] prob_written;
+  logic            issue_valid;
+  logic            issue_rescale;
+  logic [3:0]      issue_token;
+  logic            issue_last;
 
   assign prob_index = prob_id[0];
+  assign start_first = record_first[prob_id];
   assign prob_start = !prob_active && score_full[prob_index] && prob_free[prob_index];
+  assign issue_valid = prob_start | prob_active;
+  assign issue_rescale = prob_start && !start_first;
+  assign issue_token = prob_start ? 4'd0 : prob_issue;
+  assign issue_last = prob_active && prob_issue == 4'd15;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -237,9 +304,9 @@ module kvb_softmax (
     end else begin
       if (prob_start) begin
         prob_active <= 1'b1;
-        prob_issue <= 4'd1;
+        prob_issue <= start_first ? 4'd1 : 4'd0;
       end else if (prob_active) begin
-        if (prob_issue == 4'd15) begin
+        if (issue_last) begin
           prob_active <= 1'b0;
           prob_id <= prob_id + 2'd1;
         end
@@ -248,35 +315,43 @@ module kvb_softmax (
       for (int i = 0; i < 2; i++) begin
         if (score_end && score_id[0] == 1'(i)) begin
           score_full[i] <= 1'b1;
-        end else if (prob_active && prob_issue == 4'd15 && prob_index == 1'(i)) begin
+        end else if (issue_last && prob_index == 1'(i)) begin
           score_full[i] <= 1'b0;
         end
       end
     end
   end
 
-  // Issue x_0 - m_new straight from the buffer, then each next score from a
-  // register loaded one cycle ahead.
-  logic [31:0] next_score;
-  logic [31:0] difference_a;
+  // Load the operand of the next issue a cycle ahead, so that the adder
+  // starts from a register. Between pairs it holds the first operand of the
+  // pair that starts next, m_old or x_0, and m_old is taken as it is written.
+  logic [31:0] operand;
+  logic        following_index;
+  logic [1:0]  following_id;
+  logic [31:0] following_m_old;
   logic [31:0] negated_m_new;
   logic [31:0] difference;
   logic [15:0] exponential;
 
-  assign negated_m_new = {~m_new_buffer[prob_index][31], m_new_buffer[prob_index][30:0]};
-  assign difference_a = prob_start ? score_buffer[prob_index][0] : next_score;
+  assign following_id = issue_last ? prob_id + 2'd1 : prob_id;
+  assign following_index = following_id[0];
+  assign following_m_old = (score_end && score_id[0] == following_index) ? m_old : m_old_buffer[following_index];
 
   always_ff @(posedge data_clk) begin
-    if (prob_start) begin
-      next_score <= score_buffer[prob_index][1];
-    end else if (prob_active) begin
-      next_score <= score_buffer[prob_index][prob_issue + 4'd1];
+    if (issue_valid && !issue_last) begin
+      operand <= score_buffer[prob_index][issue_rescale ? 4'd0 : issue_token + 4'd1];
+    end else if (record_first[following_id]) begin
+      operand <= score_buffer[following_index][0];
+    end else begin
+      operand <= following_m_old;
     end
   end
 
+  assign negated_m_new = {~m_new_buffer[prob_index][31], m_new_buffer[prob_index][30:0]};
+
   kvb_fp32_add #(.STAGES(2)) u_difference (
     .clk (data_clk),
-    .a   (difference_a),
+    .a   (operand),
     .b   (negated_m_new),
     .sum (difference)
   );
@@ -287,73 +362,59 @@ module kvb_softmax (
     .p   (exponential)
   );
 
-  // Rescale factor on its own unit, so that it lands with p_0
-  logic [31:0] rescale_difference;
-  logic [15:0] rescale_exponential;
-
-  kvb_fp32_add #(.STAGES(2)) u_rescale_difference (
-    .clk (data_clk),
-    .a   (m_old_buffer[prob_index]),
-    .b   (negated_m_new),
-    .sum (rescale_difference)
-  );
-
-  kvb_exp #(.STAGES(2)) u_rescale_exp (
-    .clk (data_clk),
-    .d   (rescale_difference),
-    .p   (rescale_exponential)
-  );
-
   // Tags run beside the four-cycle difference and exponential pipeline
   logic [3:0]      tag_valid;
+  logic [3:0]      tag_rescale;
   logic [3:0][3:0] tag_token;
   logic [3:0][1:0] tag_id;
   logic [3:0]      tag_pad;
-  logic [3:0]      issue_token;
-
-  assign issue_token = prob_start ? 4'd0 : prob_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= 4'd0;
     end else begin
-      tag_valid <= {tag_valid[2:0], prob_start | prob_active};
+      tag_valid <= {tag_valid[2:0], issue_valid};
     end
   end
 
   always_ff @(posedge clk) begin
+    tag_rescale[0] <= issue_rescale;
     tag_token[0] <= issue_token;
     tag_id[0] <= prob_id;
     tag_pad[0] <= {1'b0, issue_token} >= record_count[prob_id];
     for (int i = 1; i < 4; i++) begin
+      tag_rescale[i] <= tag_rescale[i-1];
       tag_token[i] <= tag_token[i-1];
       tag_id[i] <= tag_id[i-1];
       tag_pad[i] <= tag_pad[i-1];
     end
   end
 
-  logic                   out_valid;
-  logic [3:0]             out_token;
-  logic [1:0]             out_id;
-  logic                   out_pad;
-  logic [15:0]            out_prob;
-  logic [15:0]            out_rescale;
-  logic [24:0]            out_fixed;
-  logic [1:0][15:0][15:0] prob_buffer;
-  logic [1:0][15:0]       rescale;
-  logic [28:0]            block_sum;
+  logic        out_valid;
+  logic        rescale_valid;
+  logic [3:0]  out_token;
+  logic [1:0]  out_id;
+  logic        out_pad;
+  logic [15:0] out_prob;
+  logic [24:0] out_fixed;
+  logic [28:0] block_sum;
 
-  assign out_valid = tag_valid[3];
+  assign out_valid = tag_valid[3] & ~tag_rescale[3];
+  assign rescale_valid = tag_valid[3] & tag_rescale[3];
   assign out_token = tag_token[3];
   assign out_id = tag_id[3];
   assign out_pad = tag_pad[3];
   assign out_prob = out_pad ? 16'h0000 : exponential;
-  assign out_rescale = record_first[out_id] ? BF16_ONE : rescale_exponential;
+
+  // Convert before the padding mask, which then stays off the shifter
+  logic [24:0] exponential_fixed;
 
   kvb_bf16_fix24 u_fix (
-    .p   (out_prob),
-    .fix (out_fixed)
+    .p   (exponential),
+    .fix (exponential_fixed)
   );
+
+  assign out_fixed = out_pad ? 25'd0 : exponential_fixed;
 
   // Sum the fixed-point probabilities one cycle behind
   logic        fixed_valid;
@@ -374,37 +435,69 @@ module kvb_softmax (
     if (fixed_valid) begin
       block_sum <= (fixed_first ? 29'd0 : block_sum) + {4'd0, fixed_q};
     end
-    if (out_valid) begin
-      prob_buffer[out_id[0]][out_token] <= out_prob;
-      if (out_token == 4'd0) begin
-        rescale[out_id[0]] <= out_rescale;
+  end
+
+  // Keep the probabilities and the rescale factor until their strobes
+  logic [1:0][15:0][15:0] prob_buffer;
+  logic [1:0][15:0]       rescale;
+
+  for (genvar i = 0; i < 2; i++) begin : g_prob_half
+    logic rescale_clk;
+
+    for (genvar t = 0; t < 16; t++) begin : g_prob_word
+      logic word_clk;
+
+      kvb_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (~run | (out_valid & out_id[0] == 1'(i) & out_token == 4'(t))),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        prob_buffer[i][t] <= out_prob;
       end
+    end
+
+    kvb_clock_gate u_rescale_gate (
+      .clk         (clk),
+      .enable      (~run | (rescale_valid & out_id[0] == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (rescale_clk)
+    );
+
+    always_ff @(posedge rescale_clk) begin
+      rescale[i] <= exponential;
     end
   end
 
   // ---------------------------------------------------------------- running sum and reciprocal
 
-  logic [1:0]  tail_id;
-  logic        last_fixed;
-  logic [1:0]  last_fixed_id;
-  logic [31:0] block_l;
-  logic [31:0] block_l_held;
-  logic [31:0] scaled_l;
-  logic [31:0] summed_l;
-  logic [31:0] l_new;
-  logic [15:0] reciprocal;
+  // The reciprocal is needed only with token 15, at least 15 cycles after
+  // the last probability, so the sum runs with registered operands.
+  logic [1:0]       tail_id;
+  logic             last_fixed;
+  logic [1:0]       last_fixed_id;
+  logic [2:0]       tail_branch;
+  logic [31:0]      l_old;
+  logic [15:0]      tail_rescale;
+  logic [31:0]      block_l;
+  logic [4:0][31:0] block_l_delay;
+  logic [31:0]      scaled_l;
+  logic [31:0]      summed_l;
+  logic [31:0]      l_new;
+  logic [15:0]      reciprocal;
   logic [7:0][31:0] l_state;
   logic [1:0][15:0] reciprocal_buffer;
-  logic [1:0]  reciprocal_ready;
-  logic [2:0]  tail_branch;
+  logic [1:0]       reciprocal_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail_valid <= 6'd0;
+      tail_valid <= 9'd0;
       last_fixed <= 1'b0;
     end else begin
       last_fixed <= out_valid && out_token == 4'd15;
-      tail_valid <= {tail_valid[4:0], fixed_valid && last_fixed};
+      tail_valid <= {tail_valid[7:0], fixed_valid && last_fixed};
     end
   end
 
@@ -417,40 +510,42 @@ module kvb_softmax (
 
   assign tail_branch = record_branch[tail_id];
 
+  always_ff @(posedge data_clk) begin
+    l_old <= l_state[tail_branch];
+    tail_rescale <= rescale[tail_id[0]];
+  end
+
   kvb_fix24_to_fp32 #(.STAGES(1)) u_block_l (
     .clk (data_clk),
     .sum (block_sum),
     .y   (block_l)
   );
 
-  kvb_fp32_mul #(.STAGES(2)) u_l_rescale (
+  kvb_fp32_mul #(.STAGES(3)) u_l_rescale (
     .clk     (data_clk),
-    .a       (l_state[tail_branch]),
-    .b       (rescale[tail_id[0]]),
+    .a       (l_old),
+    .b       (tail_rescale),
     .product (scaled_l)
   );
 
+  // Hold block_l beside the product, and for a first block until the sum
   always_ff @(posedge data_clk) begin
-    block_l_held <= block_l;
+    block_l_delay[0] <= block_l;
+    for (int i = 1; i < 5; i++) begin
+      block_l_delay[i] <= block_l_delay[i-1];
+    end
   end
 
   kvb_fp32_add #(.STAGES(2)) u_l_sum (
     .clk (data_clk),
     .a   (scaled_l),
-    .b   (block_l_held),
+    .b   (block_l_delay[2]),
     .sum (summed_l)
   );
 
-  // Keep block_l for the first-block case until the sum comes out
-  logic [31:0] block_l_late;
-  logic [31:0] block_l_later;
-
   always_ff @(posedge data_clk) begin
-    block_l_late <= block_l_held;
-    block_l_later <= block_l_late;
+    l_new <= record_first[tail_id] ? block_l_delay[4] : summed_l;
   end
-
-  assign l_new = record_first[tail_id] ? block_l_later : summed_l;
 
   kvb_recip #(.STAGES(1)) u_reciprocal (
     .clk (data_clk),
@@ -458,11 +553,23 @@ module kvb_softmax (
     .r   (reciprocal)
   );
 
-  always_ff @(posedge data_clk) begin
-    if (tail_valid[4]) begin
-      l_state[tail_branch] <= l_new;
+  for (genvar b = 0; b < 8; b++) begin : g_l_state
+    logic state_clk;
+
+    kvb_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (~run | (tail_valid[7] & tail_branch == 3'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      l_state[b] <= l_new;
     end
-    if (tail_valid[5]) begin
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (tail_valid[8]) begin
       reciprocal_buffer[tail_id[0]] <= reciprocal;
     end
   end
@@ -473,14 +580,26 @@ module kvb_softmax (
   logic       pv_wait;
   logic       pv_strobe;
   logic       pv_index;
-  logic [3:0] pv_pair_slot;
-  logic       pv_pair_last;
   logic       pv_bypass;
   logic       pv_prob_ready;
 
+  // Copy the fields of the pair in P x V. The copy lags pv_id by a cycle,
+  // which is the cycle after a strobe, when no strobe can follow.
+  logic [3:0] pv_pair_slot;
+  logic [2:0] pv_pair_branch;
+  logic       pv_pair_first;
+  logic       pv_pair_last;
+  logic [4:0] pv_pair_count;
+
+  always_ff @(posedge clk) begin
+    pv_pair_slot <= record_slot[pv_id];
+    pv_pair_branch <= record_branch[pv_id];
+    pv_pair_first <= record_first[pv_id];
+    pv_pair_last <= record_last[pv_id];
+    pv_pair_count <= record_count[pv_id];
+  end
+
   assign pv_index = pv_id[0];
-  assign pv_pair_slot = record_slot[pv_id];
-  assign pv_pair_last = record_last[pv_id];
 
   // Take a probability from the buffer, or straight from the exponential in
   // the cycle that it comes out
@@ -528,7 +647,7 @@ module kvb_softmax (
         // reciprocal lands, so the flag is cleared when the buffer is taken.
         if (prob_start && prob_index == 1'(i)) begin
           reciprocal_ready[i] <= 1'b0;
-        end else if (tail_valid[5] && tail_id[0] == 1'(i)) begin
+        end else if (tail_valid[8] && tail_id[0] == 1'(i)) begin
           reciprocal_ready[i] <= 1'b1;
         end
       end
@@ -538,18 +657,18 @@ module kvb_softmax (
   always_ff @(posedge data_clk) begin
     if (pv_strobe) begin
       pv_token <= pv_next_token;
-      pv_skip <= {1'b0, pv_next_token} >= record_count[pv_id];
+      pv_skip <= {1'b0, pv_next_token} >= pv_pair_count;
       pv_prob <= pv_bypass ? out_prob : prob_buffer[pv_index][pv_next_token];
       if (pv_next_token == 4'd0) begin
-        pv_scale <= pv_bypass ? out_rescale : rescale[pv_index];
+        pv_scale <= pv_pair_first ? BF16_ONE : rescale[pv_index];
       end else if (pv_next_token == 4'd15 && pv_pair_last) begin
         pv_scale <= reciprocal_buffer[pv_index];
       end else begin
         pv_scale <= 16'h0000;
       end
       pv_slot <= pv_pair_slot;
-      pv_branch <= record_branch[pv_id];
-      pv_first <= record_first[pv_id];
+      pv_branch <= pv_pair_branch;
+      pv_first <= pv_pair_first;
       pv_last <= pv_pair_last;
     end
   end
@@ -588,9 +707,16 @@ module kvb_softmax (
   // No P x V token before its V word is written in every slice
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pv_strobe |-> v_count[pv_pair_slot] > {1'b0, pv_next_token});
 
+  // The pair copy is current whenever a strobe goes
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    pv_strobe |-> pv_pair_slot == record_slot[pv_id] && pv_pair_last == record_last[pv_id] && pv_pair_count == record_count[pv_id]);
+
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) x_valid |-> live != 3'd0);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_valid |-> npre <= 2'd1);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) prob_start |-> npre != 2'd0);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) live <= 3'd4);
+
+  // The tail of a pair ends before the next pair's tail starts
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tail_valid[0] |-> tail_valid[8:1] == 8'd0);
 
 endmodule
