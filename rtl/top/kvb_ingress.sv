@@ -4,6 +4,7 @@ module kvb_ingress (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               run,
+  input  logic               scan_en,
 
   input  logic               kv_tvalid,
   output logic               kv_tready,
@@ -271,6 +272,8 @@ module kvb_ingress (
 
   for (genvar row = 0; row < 2; row++) begin : g_row
     logic take;
+    logic hold_clk;
+    logic data_clk;
 
     assign take = kv_keep & (kv_beat[0] == row);
 
@@ -286,16 +289,37 @@ module kvb_ingress (
 
     always_ff @(posedge clk) begin
       if (take) begin
-        ld_data[row] <= kv_tdata[255:0];
-        row_hold[row] <= kv_tdata[511:256];
         ld_half[row] <= 1'b0;
         ld_kind[row] <= kv_beat[5];
         ld_slot[row] <= fill_head[3:0];
         ld_token[row] <= kv_beat[4:1];
       end else if (row_pending[row]) begin
-        ld_data[row] <= row_hold[row];
         ld_half[row] <= 1'b1;
       end
+    end
+
+    // Gate the wide registers, and choose their data by row_pending alone,
+    // so that the fill handshake reaches only the gate enables
+    kvb_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (~run | take),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    kvb_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (~run | take | row_pending[row]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      row_hold[row] <= kv_tdata[511:256];
+    end
+
+    always_ff @(posedge data_clk) begin
+      ld_data[row] <= row_pending[row] ? row_hold[row] : kv_tdata[255:0];
     end
   end
 
@@ -376,19 +400,34 @@ module kvb_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (q_counted) begin
-      q_stage_beat <= q_beat;
-      q_stage_entry <= q_entry;
-      q_stage_data <= q_tdata;
-    end
+  logic q_stage_clk;
+
+  kvb_clock_gate u_query_stage_gate (
+    .clk         (clk),
+    .enable      (~run | q_counted),
+    .test_enable (scan_en),
+    .gated_clk   (q_stage_clk)
+  );
+
+  always_ff @(posedge q_stage_clk) begin
+    q_stage_beat <= q_beat;
+    q_stage_entry <= q_entry;
+    q_stage_data <= q_tdata;
   end
 
   // Stage 2 along the outer strips
   for (genvar row = 0; row < 2; row++) begin : g_query_bus
     logic take;
+    logic bus_clk;
 
     assign take = q_stage_valid & (q_stage_beat[2] == row);
+
+    kvb_clock_gate u_bus_gate (
+      .clk         (clk),
+      .enable      (~run | take),
+      .test_enable (scan_en),
+      .gated_clk   (bus_clk)
+    );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -398,13 +437,11 @@ module kvb_ingress (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (take) begin
-        qb_beat[row] <= q_stage_beat;
-        qb_branch[row] <= q_stage_entry[2:0];
-        qb_set[row] <= q_stage_entry[3];
-        qb_data[row] <= q_stage_data;
-      end
+    always_ff @(posedge bus_clk) begin
+      qb_beat[row] <= q_stage_beat;
+      qb_branch[row] <= q_stage_entry[2:0];
+      qb_set[row] <= q_stage_entry[3];
+      qb_data[row] <= q_stage_data;
     end
   end
 

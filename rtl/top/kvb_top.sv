@@ -235,6 +235,7 @@ module kvb_top (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .run                 (core_run),
+    .scan_en             (scan_en),
     .kv_tvalid           (kv_tvalid),
     .kv_tready           (kv_tready_q),
     .kv_tdata            (kv_tdata),
