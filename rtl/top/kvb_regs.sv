@@ -62,8 +62,16 @@ module kvb_regs (
     command_seen <= command_level;
   end
 
-  assign clear_counters = rst_n & command_level[0] & ~command_seen[0];
-  assign clear_errors = rst_n & command_level[1] & ~command_seen[1];
+  // Register the clears, so that the crossing ends at a flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_counters <= 1'b0;
+      clear_errors <= 1'b0;
+    end else begin
+      clear_counters <= command_level[0] & ~command_seen[0];
+      clear_errors <= command_level[1] & ~command_seen[1];
+    end
+  end
 
   // Count every event, including one in the cycle of a clear
   always_ff @(posedge clk) begin
