@@ -46,15 +46,9 @@ set_input_delay {*}$core -min 0 [get_ports {sc_* pv_* rs_send}]
 set_output_delay {*}$core -max 828 [get_ports {ps_* rs_ready}]
 set_output_delay {*}$core -min 0 [get_ports {ps_* rs_ready}]
 
-# Reset and scan
-set_input_delay {*}$core -max 878 [get_ports {rst_n scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n scan_in*}]
-
-# Slice number strap
-# The top ties slice_id to constants, so it never switches and its paths
-# exist only in the slice. It is given the whole cycle.
-set_input_delay {*}$core -max 0 [get_ports slice_id*]
-set_input_delay {*}$core -min 0 [get_ports slice_id*]
+# Reset, strap and scan
+set_input_delay {*}$core -max 878 [get_ports {rst_n slice_id* scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n slice_id* scan_in*}]
 set_output_delay {*}$core -max 828 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 

@@ -26,12 +26,8 @@ set_output_delay {*}$core -max 828 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Functional inputs
-set_input_delay {*}$core -max 878 [get_ports {ld_in_* rs_in_* qb_* sc_* pv_* rs_send rst_n}]
-set_input_delay {*}$core -min 0 [get_ports {ld_in_* rs_in_* qb_* sc_* pv_* rs_send rst_n}]
-
-# Slice number strap, tied by the top
-set_input_delay {*}$core -max 0 [get_ports slice_id*]
-set_input_delay {*}$core -min 0 [get_ports slice_id*]
+set_input_delay {*}$core -max 878 [get_ports {ld_in_* rs_in_* qb_* sc_* pv_* rs_send rst_n slice_id*}]
+set_input_delay {*}$core -min 0 [get_ports {ld_in_* rs_in_* qb_* sc_* pv_* rs_send rst_n slice_id*}]
 
 # Functional outputs
 set_output_delay {*}$core -max 828 [get_ports {ld_out_* rs_out_* ps_* rs_ready}]
