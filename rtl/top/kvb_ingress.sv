@@ -141,11 +141,19 @@ module kvb_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_hs) begin
-      desc_data <= desc_tdata;
-      desc_malformed <= desc_bad;
-    end
+  // Gate the descriptor register, so that desc_tvalid drives one enable
+  logic desc_clk;
+
+  kvb_clock_gate u_desc_gate (
+    .clk         (clk),
+    .enable      (~run | desc_hs),
+    .test_enable (scan_en),
+    .gated_clk   (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    desc_data <= desc_tdata;
+    desc_malformed <= desc_bad;
   end
 
   // ---------------------------------------------------------------- fill targets
