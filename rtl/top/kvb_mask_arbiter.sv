@@ -190,12 +190,12 @@ module kvb_mask_arbiter (
     end
   end
 
-  // Take a credit for every last-block pair
+  // Take a credit for every last-block pair, a cycle after its grant
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 3'd4;
     end else begin
-      credits <= credits - {2'd0, grant_now & pick_last} + {2'd0, credit_return_q};
+      credits <= credits - {2'd0, grant_valid & grant_last} + {2'd0, credit_return_q};
     end
   end
 
@@ -337,7 +337,7 @@ module kvb_mask_arbiter (
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 3'd4);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_now && pick_last |-> credits != 3'd0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_return_q |-> credits != 3'd4 || (grant_now && pick_last));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_return_q |-> credits != 3'd4 || (grant_valid && grant_last));
 
   // No grant on a query entry that is loading or already released
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_now |-> query_state[pick_entry] == QUERY_LOADED);
