@@ -48,7 +48,7 @@ module kvb_regs (
 
   logic [1:0]  command_level;
   logic [1:0]  command_seen;
-  logic        clear_counters;
+  logic [2:0]  clear_counters;
   logic        clear_errors;
   logic [31:0] pairs;
   logic [31:0] blocks;
@@ -62,13 +62,14 @@ module kvb_regs (
     command_seen <= command_level;
   end
 
-  // Register the clears, so that the crossing ends at a flop
+  // Register the clears, so that the crossing ends at a flop. Each counter
+  // has its own copy of the counter clear, to keep its fan-out at 32.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_counters <= 1'b0;
+      clear_counters <= 3'b000;
       clear_errors <= 1'b0;
     end else begin
-      clear_counters <= command_level[0] & ~command_seen[0];
+      clear_counters <= {3{command_level[0] & ~command_seen[0]}};
       clear_errors <= command_level[1] & ~command_seen[1];
     end
   end
@@ -81,9 +82,9 @@ module kvb_regs (
       results <= 32'd0;
       errors <= 5'd0;
     end else begin
-      pairs <= (clear_counters ? 32'd0 : pairs) + {31'd0, pair_event};
-      blocks <= (clear_counters ? 32'd0 : blocks) + {31'd0, block_event};
-      results <= (clear_counters ? 32'd0 : results) + {31'd0, result_event};
+      pairs <= (clear_counters[0] ? 32'd0 : pairs) + {31'd0, pair_event};
+      blocks <= (clear_counters[1] ? 32'd0 : blocks) + {31'd0, block_event};
+      results <= (clear_counters[2] ? 32'd0 : results) + {31'd0, result_event};
       errors <= (clear_errors ? 5'd0 : errors) | error_event;
     end
   end
