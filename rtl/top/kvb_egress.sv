@@ -8,6 +8,7 @@ module kvb_egress (
 
   input  logic         rs_ready,
   output logic         rs_send,
+  input  logic         last_strobe,
   input  logic         north_valid,
   input  logic [255:0] north_data,
   input  logic         south_valid,
@@ -75,8 +76,26 @@ module kvb_egress (
   logic       load;
   logic       load_south;
 
+  // A slice raises rs_ready 17 cycles after token 15 of a last block. Count
+  // down from that strobe, so that rs_send can rise together with rs_ready
+  // instead of a cycle after it.
+  logic [4:0] due_count;
+  logic       due_now;
+
+  assign due_now = due_count == 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due_count <= 5'd0;
+    end else if (last_strobe) begin
+      due_count <= 5'd16;
+    end else if (due_count != 5'd0) begin
+      due_count <= due_count - 5'd1;
+    end
+  end
+
   // Move one result at a time onto the chains, once the last one has left
-  assign send_next = run && !active && !out_tvalid && !rs_send && rs_ready && info_count != 3'd0;
+  assign send_next = run && !active && !out_tvalid && !rs_send && (rs_ready || due_now) && info_count != 3'd0;
 
   // Both chains deliver one beat a cycle in the same cycles, north beats 0
   // to 3 and south beats 4 to 7. A north beat can go out from the chain in
@@ -205,7 +224,10 @@ module kvb_egress (
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_tvalid && !out_tready |=> out_tvalid && $stable(out_tdata) && $stable(out_tlast) && $stable(out_tuser));
 
-  // The slices need rs_send at least four cycles apart
+  // The slices need rs_send with rs_ready and at least four cycles apart
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rs_send |-> rs_ready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) due_now |=> rs_ready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) last_strobe |-> due_count == 5'd0);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rs_send |-> $past(rs_send, 1) == 1'b0 && $past(rs_send, 2) == 1'b0 && $past(rs_send, 3) == 1'b0);
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) north_valid == south_valid);

@@ -853,6 +853,7 @@ module kvb_top (
     .scan_en     (scan_en),
     .rs_ready    (rs_ready[0]),
     .rs_send     (rs_send),
+    .last_strobe (pv_valid & pv_last & pv_token == 4'd15),
     .north_valid (rs_out_valid[0]),
     .north_data  (rs_out_data[0]),
     .south_valid (rs_out_valid[4]),
