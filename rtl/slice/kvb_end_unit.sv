@@ -129,8 +129,12 @@ module kvb_end_unit
     if (capture_high) begin
       hold[15:8] <= lane_sums;
     end
-    if (group_valid[1] && !end_last) begin
-      hold[4*group_index[1] +: 4] <= sums;
+    // Select the group by constant index, because the netlist reader drops a
+    // variable part-select into a two-dimensional packed array.
+    for (int part = 0; part < 4; part++) begin
+      if (group_valid[1] && !end_last && group_index[1] == 2'(part)) begin
+        hold[4*part +: 4] <= sums;
+      end
     end
   end
 
@@ -147,9 +151,11 @@ module kvb_end_unit
     if (rescale_valid[1]) begin
       acc_word <= acc_read_data;
     end
-    if (rescale_valid[4]) begin
-      scaled[2*rescale_index[4]] <= products[0];
-      scaled[2*rescale_index[4]+1] <= products[1];
+    for (int word = 0; word < 8; word++) begin
+      if (rescale_valid[4] && rescale_index[4] == 3'(word)) begin
+        scaled[2*word] <= products[0];
+        scaled[2*word+1] <= products[1];
+      end
     end
   end
 

@@ -20,9 +20,15 @@ module kvb_result_queue (
   logic [2:0]        count_next;
 
   // Fill the tail entry a group at a time
+  // Constant indices only: the netlist reader drops a variable part-select
+  // into a two-dimensional packed array.
   always_ff @(posedge clk_data) begin
-    if (write) begin
-      entries[tail][64*group +: 64] <= data;
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int part = 0; part < 4; part++) begin
+        if (write && tail == 2'(entry) && group == 2'(part)) begin
+          entries[entry][64*part +: 64] <= data;
+        end
+      end
     end
   end
 
