@@ -278,7 +278,9 @@ every slice output comes from a flop.
      - out
      - as ``ld_in_*``
      - east
-     - load chain out, ``ld_in_*`` delayed by one cycle
+     - load chain out: ``ld_out_valid`` is ``ld_in_valid`` one cycle later,
+       and the other ``ld_out_*`` take ``ld_in_*`` one cycle later in every
+       cycle with ``ld_in_valid`` high (they hold otherwise)
    * - ``rs_in_valid``, ``rs_in_data``
      - in
      - 1, 256
