@@ -4,6 +4,7 @@ module kvb_mask_arbiter (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             run,
+  input  logic             scan_en,
 
   input  logic             desc_valid,
   input  logic [63:0]      desc_data,
@@ -104,12 +105,11 @@ module kvb_mask_arbiter (
   logic [7:0][3:0]       order_write;
   logic [7:0][4:0]       order_count;
 
-  // Each branch's head slot and its fields, registered for the grant
+  // Each branch's head slot and the fields that its eligibility needs
   logic [7:0][3:0]       head;
   logic [7:0]            head_set;
-  logic [7:0]            head_first;
   logic [7:0]            head_last;
-  logic [7:0][4:0]       head_count;
+  logic [7:0]            head_ready;
 
   // ---------------------------------------------------------------- query entries
 
@@ -128,11 +128,7 @@ module kvb_mask_arbiter (
   logic        pick_last;
 
   for (genvar b = 0; b < 8; b++) begin : g_eligible
-    logic [3:0] entry;
-
-    assign entry = {head_set[b], 3'(b)};
-    assign eligible[b] = order_count[b] != 5'd0 && k_done[head[b]] && query_state[entry] == QUERY_LOADED
-                         && (!head_last[b] || credits != 3'd0);
+    assign eligible[b] = order_count[b] != 5'd0 && head_ready[b] && (!head_last[b] || credits != 3'd0);
   end
 
   // Pick round robin from the branch after the last grant
@@ -171,14 +167,15 @@ module kvb_mask_arbiter (
       grant_slot <= pick_slot;
       grant_branch <= pick;
       grant_set <= head_set[pick];
-      grant_first <= head_first[pick];
       grant_last <= pick_last;
-      grant_count <= head_count[pick];
       grant_dual <= inflight == 3'd0 && k_quiet_q;
     end
   end
 
-  // The egress registers the tag, so it is read from the table
+  // The softmax and the egress register these, so they are read from the
+  // table after the grant
+  assign grant_first = first_mask[grant_slot][grant_branch];
+  assign grant_count = token_count[grant_slot];
   assign grant_tag = tag[grant_slot];
 
   // Count pairs from grant to the end of their V reads
@@ -247,13 +244,47 @@ module kvb_mask_arbiter (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write) begin
-        first_mask[s] <= desc_data[19:12];
-        last_mask[s] <= desc_data[27:20];
-        token_count[s] <= desc_data[32:28];
-        query_set[s] <= desc_data[34];
-        tag[s] <= desc_data[63:48];
+    // Gate the fields of the slot, which change only with its descriptor
+    logic field_clk;
+
+    kvb_clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (~run | write),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      first_mask[s] <= desc_data[19:12];
+      last_mask[s] <= desc_data[27:20];
+      token_count[s] <= desc_data[32:28];
+      query_set[s] <= desc_data[34];
+      tag[s] <= desc_data[63:48];
+    end
+  end
+
+  // Next K state of every slot and next loaded state of every query entry,
+  // from which the head registers take their readiness
+  logic [15:0] k_done_next;
+  logic [15:0] query_loaded_next;
+
+  for (genvar s = 0; s < 16; s++) begin : g_k_done_next
+    assign k_done_next[s] = (desc_accept && desc_slot == 4'(s)) ? desc_resident
+                            : k_done[s] | (k_complete_valid && k_complete_slot == 4'(s));
+  end
+
+  for (genvar e = 0; e < 16; e++) begin : g_query_next
+    always_comb begin
+      if (query_release_valid && query_release_entry == 4'(e)) begin
+        query_loaded_next[e] = 1'b0;
+      end else if (grant_valid && grant_last && {grant_set, grant_branch} == 4'(e)) begin
+        query_loaded_next[e] = 1'b0;
+      end else if (query_done_valid && query_done_entry == 4'(e)) begin
+        query_loaded_next[e] = 1'b1;
+      end else if (query_load_q && query_load_entry_q == 4'(e)) begin
+        query_loaded_next[e] = 1'b0;
+      end else begin
+        query_loaded_next[e] = query_state[e] == QUERY_LOADED;
       end
     end
   end
@@ -291,27 +322,22 @@ module kvb_mask_arbiter (
     // ring becomes the head at once, with its fields from the descriptor.
     logic       push_head;
     logic [3:0] head_next;
+    logic       head_set_next;
 
     assign push_head = push && order_count[b] == {4'd0, pop};
     assign head_next = push_head ? desc_slot : order[b][order_read[b] + {3'd0, pop}];
+    assign head_set_next = push_head ? desc_data[34] : query_set[head_next];
 
     always_ff @(posedge clk) begin
       head[b] <= head_next;
-      if (push_head) begin
-        head_set[b] <= desc_data[34];
-        head_first[b] <= desc_data[12 + b];
-        head_last[b] <= desc_data[20 + b];
-        head_count[b] <= desc_data[32:28];
-      end else begin
-        head_set[b] <= query_set[head_next];
-        head_first[b] <= first_mask[head_next][b];
-        head_last[b] <= last_mask[head_next][b];
-        head_count[b] <= token_count[head_next];
-      end
+      head_set[b] <= head_set_next;
+      head_last[b] <= push_head ? desc_data[20 + b] : last_mask[head_next][b];
+      head_ready[b] <= k_done_next[head_next] && query_loaded_next[{head_set_next, 3'(b)}];
     end
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      order_count[b] != 5'd0 |-> head[b] == order[b][order_read[b]] && head_last[b] == last_mask[head[b]][b]);
+      order_count[b] != 5'd0 |-> head[b] == order[b][order_read[b]] && head_last[b] == last_mask[head[b]][b]
+                                 && head_ready[b] == (k_done[head[b]] && query_state[{head_set[b], 3'(b)}] == QUERY_LOADED));
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> order_count[b] != 5'd16 || pop);
   end
 

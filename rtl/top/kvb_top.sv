@@ -768,6 +768,7 @@ module kvb_top (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .run                 (core_run),
+    .scan_en             (scan_en),
     .desc_valid          (desc_valid),
     .desc_data           (desc_data),
     .desc_malformed      (desc_malformed),
