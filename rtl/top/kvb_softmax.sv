@@ -214,22 +214,40 @@ module kvb_softmax (
     end
   end
 
-  // Keep m of each branch, and m_old and m_new of the last two pairs
+  // Keep m_old and m_new of the last two pairs, and m of each branch. The
+  // branch state is written a cycle later from the pair buffer, to keep the
+  // fan-out of m_new low.
   logic [1:0][31:0] m_old_buffer;
   logic [1:0][31:0] m_new_buffer;
+  logic             state_write;
+  logic [2:0]       state_branch;
+  logic             state_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_write <= 1'b0;
+    end else begin
+      state_write <= score_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    state_branch <= score_branch;
+    state_index <= score_id[0];
+  end
 
   for (genvar b = 0; b < 8; b++) begin : g_m_state
     logic state_clk;
 
     kvb_clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (~run | (score_end & score_branch == 3'(b))),
+      .enable      (~run | (state_write & state_branch == 3'(b))),
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
 
     always_ff @(posedge state_clk) begin
-      m_state[b] <= m_new;
+      m_state[b] <= m_new_buffer[state_index];
     end
   end
 
