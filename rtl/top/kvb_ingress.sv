@@ -233,22 +233,54 @@ module kvb_ingress (
   logic [3:0] reserve_count;
   logic [3:0] reserve_next;
   logic       reserve_trigger;
-  logic       k_blocked_next;
 
   assign reserve_trigger = pairs_idle_q && k_idle_next >= 4'd10
                            && ((q_counted && q_beat == 3'd7) || (desc_valid && desc_data[33] && !desc_malformed));
   assign reserve_next = reserve_trigger ? 4'd8 : (grant_seen_q || reserve_count == 4'd0 ? 4'd0 : reserve_count - 4'd1);
-  assign k_blocked_next = hold_active_next | reserve_next != 4'd0;
 
   // K is quiet when no K beat went in for ten cycles and none can go in for
   // the next four, so that the arbiter, two cycles away, sees a safe window.
-  logic in_v_half_next;
-  logic no_target_next;
-  logic blocked_ahead;
+  // It and kv_tready are worked out for both outcomes of the fill handshake,
+  // which then chooses between them, to keep the fill ports off the long
+  // terms.
+  logic [1:0] quiet_case;
+  logic [1:0] ready_case;
+  logic [1:0] fill_ready_case;
 
-  assign in_v_half_next = kv_beat_next >= 6'd32 && kv_beat_next <= 6'd60;
-  assign no_target_next = kv_beat_next == 6'd0 && fill_count_next == 5'd0 && !(desc_hs && !desc_resident) && !desc_tready_next;
-  assign blocked_ahead = hold_next >= 5'd4 || reserve_next >= 4'd4;
+  for (genvar c = 0; c < 2; c++) begin : g_case
+    logic       taken;
+    logic [5:0] beat_next;
+    logic [4:0] count_next;
+    logic       idle_enough;
+    logic       trigger;
+    logic [3:0] reserve;
+    logic       blocked;
+    logic       desc_fits_case;
+    logic       desc_ready_case;
+    logic       in_v_half;
+    logic       no_target;
+
+    assign taken = 1'(c) & ~fill_head[4] & ~kv_beat[5];
+    assign beat_next = kv_beat + 6'(c);
+    assign count_next = fill_count + {4'd0, fill_push} - {4'd0, 1'(c) & (kv_beat == 6'd63)};
+    assign idle_enough = !taken && k_idle >= 4'd9;
+
+    assign trigger = pairs_idle_q && idle_enough
+                     && ((q_counted && q_beat == 3'd7) || (desc_valid && desc_data[33] && !desc_malformed));
+    assign reserve = trigger ? 4'd8 : (grant_seen_q || reserve_count == 4'd0 ? 4'd0 : reserve_count - 4'd1);
+    assign blocked = hold_active_next | reserve != 4'd0;
+
+    assign desc_fits_case = (desc_bad | slot_free_q[desc_slot]) & (desc_resident | count_next != 5'd16);
+    assign desc_ready_case = run & ~desc_hs & (desc_cooldown_next == 3'd0)
+                             & (desc_tvalid ? desc_fits_case : (&slot_free_q & count_next != 5'd16));
+
+    assign in_v_half = beat_next >= 6'd32 && beat_next <= 6'd60;
+    assign no_target = beat_next == 6'd0 && count_next == 5'd0 && !(desc_hs && !desc_resident) && !desc_ready_case;
+
+    assign quiet_case[c] = run & idle_enough & (in_v_half | no_target | hold_next >= 5'd4 | reserve >= 4'd4);
+    assign ready_case[c] = run & (count_next != 5'd0) & ~(blocked & ~beat_next[5]);
+    assign fill_ready_case[c] = count_next != 5'd0 & ~blocked;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -261,16 +293,16 @@ module kvb_ingress (
       k_quiet <= 1'b0;
     end else begin
       if (kv_discard_next) begin
-        kv_tready <= run & ~kv_hs & ((kv_tvalid & ~kv_tuser) | (fill_count_next != 5'd0 & ~k_blocked_next));
+        kv_tready <= run & ~kv_hs & ((kv_tvalid & ~kv_tuser) | fill_ready_case[0]);
       end else begin
-        kv_tready <= run & (fill_count_next != 5'd0) & ~(k_blocked_next & ~kv_beat_next[5]);
+        kv_tready <= kv_counted ? ready_case[1] : ready_case[0];
       end
       kv_discard <= kv_discard_next;
       kv_beat <= kv_beat_next;
       k_idle <= k_idle_next;
       hold_count <= hold_next;
       reserve_count <= reserve_next;
-      k_quiet <= run & (k_idle_next >= 4'd10) & (in_v_half_next | no_target_next | blocked_ahead);
+      k_quiet <= kv_counted ? quiet_case[1] : quiet_case[0];
     end
   end
 
