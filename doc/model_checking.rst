@@ -92,8 +92,11 @@ Result
    * - ``slot_protocol``
      - 19,575,201
      - 79,725,297
-     - 224 s
+     - 225 s
      - no error
+
+The run takes three quarters of the time limit on 4 threads, so a slower
+machine can reach the limit. Cut the model down further before you add to it.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,10 +119,89 @@ The model does not cover cycle timing, dual issue, the softmax state or the
 accumulators (see the pair pipeline model), the register port, or a reset of
 the register domain.
 
-Rules of the slot protocol
---------------------------
+Pair pipeline model
+-------------------
 
-Writing the model forced the following decisions. Each one is a rule of the
+``formal/pair_pipeline.m`` models the pair pipeline of one slice and the
+softmax, one rule firing for each clock cycle. Each cycle the inputs are
+chosen freely: whether the arbiter grants and to which branch, whether the
+pair ends its branch's request, how many V tokens of its block are written at
+grant, whether the next V token is written, and whether a K word of another
+block reaches the slice. The arithmetic is replaced by identities: the
+running max ``m``, the running sum ``l`` and each accumulator word hold the
+number of the pair that wrote them.
+
+The pipeline stages are the scores (reading K on read cycles, or on every
+cycle at dual issue), the softmax up to the block max, a register for a pair
+that waits for its P x V window, the window itself with its token strobes and
+the rescale reads of the accumulators, the holding register and the end unit.
+A pair at a first block reads neither ``m``, ``l`` nor the accumulators. The
+only stalls are those of the plan (a strobe waits for its V token, a window
+starts at least one window after the previous one, grants are one window
+apart) and the grant hold found below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - model (cycles)
+     - design (cycles)
+   * - P x V window and grant spacing
+     - 4, 2 tokens
+     - 32, 16 tokens
+   * - scores, normal and dual issue
+     - 4 and 2
+     - 32 and 16
+   * - last partial score to block max
+     - 1
+     - about 11
+   * - accumulator words written by the end unit
+     - 2, one a cycle, starting 1 cycle after the window
+     - 8 per slice, 4 dims a cycle
+   * - first rescale read, in window cycles
+     - 2
+     - see the rules below
+   * - no K word at the slice before dual issue
+     - 3
+     - 8
+   * - K beats held after dual issue
+     - 3
+     - 20
+   * - pairs
+     - 4, on 2 branches
+     - unbounded
+
+The model checks that a pair that is not at a first block reads ``m``, ``l``
+and every accumulator word as written by the earlier pair of its request and
+branch, that every probability uses the max of its own pair, that the holding
+register is free at the end of each window, that no K word is written while a
+dual-issue pass reads K, and that no P x V strobe falls in a dual-issue pass.
+A cycle in which the pipeline holds a pair, every V token that it waits for
+is written and no stage moves is reported as a deadlock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``pair_pipeline``
+     - 4,986,216
+     - 259,283,232
+     - 143 s
+     - no error
+
+The model leaves out the slot table, the query entries and the credits (see
+the slot protocol model), resets, and every width and value of the data.
+Its cycle counts are shortened, so it checks the order of events and not the
+latency or throughput figures of the design.
+
+Rules
+-----
+
+Writing the models forced the following decisions. Each one is a rule of the
 specification, and the RTL of the slot table and the arbiter must follow it.
 
 Slot table
@@ -157,6 +239,31 @@ Credits and results
 #. A last-block pair takes its credit at grant. The result queue therefore
    never overflows, whatever ``out_tready`` does.
 
+Pair pipeline
+~~~~~~~~~~~~~
+
+#. The arbiter grants only while at most one granted pair has not yet started
+   its P x V window. A V stall otherwise backs pairs up from P x V into the
+   softmax. In the sustained workload this never holds a grant, because the
+   pair granted one window earlier starts its window before the next scores
+   end.
+#. The block max, ``m_new``, ``l`` and the reciprocal travel with the pair,
+   and every probability and result of a pair uses its own copies. The
+   running state of the branch is read only by the block max (``m``) and the
+   window end (``l``) of a later pair that is not at a first block.
+#. The rescale of a pair reads accumulator word ``k`` only after the end unit
+   of the earlier pair of its branch has written it. With the end unit
+   writing 4 dims a cycle, the rescale must read word ``k`` no earlier than
+   window cycle ``d + k/2 + 1``, where ``d`` is the delay from the move into
+   the holding register to the first write. A read in the cycle of the write
+   sees the old word, because ``u_accbuf`` has no bypass.
+#. The end unit must finish within one window, so that the holding register
+   is free when the next window ends.
+#. Dual issue requires that no K word has reached the slice for long enough
+   to drain the two-entry write buffer, and K beats are held for the whole
+   dual-issue read. Without the quiet period a buffered K word is written
+   during the read.
+
 Core reset
 ~~~~~~~~~~
 
@@ -171,9 +278,11 @@ Core reset
 Counterexamples
 ---------------
 
-Each bug below was put into a scratch copy of the model under
+Each bug below was put into a scratch copy of a model under
 ``build/formal/bugs/`` to see the model fail. Each counterexample becomes a
-scenario of the testbench.
+scenario of the testbench. The grant hold was found by the pair pipeline
+model as first written, and it was taken out of a scratch copy again to
+record the counterexample below.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +323,37 @@ scenario of the testbench.
      - ``credits_backpressure``: eight branches end on one block while
        ``out_tready`` is held low for 200 cycles, with the AXI4-Stream
        stability assertion on ``out_``.
+   * - no grant hold (pair pipeline, as first written)
+     - Pair 0 waits in its window for V, pair 1 waits for the window, and
+       pair 2, granted one window later, ends its scores with the softmax
+       still holding pair 1.
+     - 1,280,576
+     - ``v_pause_three_pairs``: three one-block pairs on different branches
+       granted back to back, with the first block's V half paused for 100
+       cycles after its first V beat. All results must match the reference
+       model.
+   * - probabilities formed from the branch's running max
+     - Pair 1 of the same branch reaches its block max while pair 0 still
+       issues probabilities, and pair 0's later probabilities use pair 1's
+       max. With pair 1 at a first block this is the case of DR-6.
+     - 10,043
+     - ``back_to_back_branch``: two requests of one block each on branch 0,
+       the second granted one window after the first, with scores of the
+       second block far above those of the first. The first result must
+       match the reference model.
+   * - rescale reading word 0 in window cycle 0
+     - Two pairs of one branch back to back. The rescale of the second pair
+       reads accumulator words before the end unit of the first has written
+       them.
+     - 25,028
+     - ``same_branch_back_to_back``: a two-block request on one branch with
+       both blocks resident, so that the pairs follow directly. The result
+       must match the reference model.
+   * - dual issue without the K quiet period
+     - A K word of another block reaches the slice in the cycle before a
+       dual-issue grant, and the write buffer writes it while the pass reads
+       K.
+     - 28
+     - ``dual_issue_k_fill``: a one-block resident request whose query
+       arrives while another block's K half is filling, with a bank-port
+       assertion in the slice.
