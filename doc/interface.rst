@@ -214,7 +214,9 @@ Descriptor
      - tag
      - returned in ``out_tuser`` with the result of each branch in the last mask
 
-A descriptor is accepted once its slot is free. A slot is free after reset,
+kvb holds up to 16 non-resident descriptors whose fill has not started
+(malformed ones included); a further one waits with ``desc_tready`` low. A
+descriptor is accepted once its slot is free. A slot is free after reset,
 and again once every branch of its last descriptor has had its pair and that
 pair has finished reading V. While the named slot is busy, ``desc_tready`` stays
 low and the descriptor waits; later descriptors wait behind it.
@@ -275,7 +277,8 @@ A pair uses the oldest query loaded into the entry named by its descriptor's
 query set and its branch. All descriptors of one request on a branch, from its
 first block to its last, must name the same set. A pair that is not at a
 first block, on a branch that has no request open, gives an unspecified
-output.
+output. An entry whose query no last-block pair ever reads stays in use until
+a core reset.
 
 Each branch has two query entries, set 0 and set 1, so that the next request's
 query can load while the current request runs. An entry is in use from the
@@ -433,7 +436,10 @@ low.
        ``desc_tready`` are low and ``out_tvalid`` is low during the reset. A
        transfer cut by the reset is lost whole: afterwards kvb accepts and
        drops ``kv_`` beats, and separately ``q_`` beats, until a beat with its
-       first-beat flag set, which it takes as beat 0. The register port keeps
+       first-beat flag set, which it takes as beat 0. Every request that was
+       open is lost, and so is the data of every slot, so the first
+       descriptor of each slot after the reset must be non-resident. The
+       register port keeps
        working; counters and errors read 0, and commands written during the
        reset are ignored, never carried over.
    * - ``reg_rst_n`` alone
