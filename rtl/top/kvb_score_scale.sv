@@ -3,7 +3,8 @@
 module kvb_score_scale (
   input  logic        clk,
   input  logic [31:0] score,
-  output logic [31:0] scaled
+  output logic [31:0] scaled,
+  output logic [31:0] scaled_copy
 );
 
   // C = 0x3DB504F3 is 1.0110101000001001111001 1 x 2^-4
@@ -50,12 +51,14 @@ module kvb_score_scale (
   assign exponent = {2'b00, exponent_q} - 10'd4 + {9'd0, carry_bit} + {9'd0, rounded[23]};
 
   // Flush a result below the normal range to a zero of its sign
+  logic [31:0] result;
+
+  assign result = (zero_q || exponent[9] || exponent == 10'd0) ? {sign_q, 31'd0} : {sign_q, exponent[7:0], rounded[22:0]};
+
+  // Keep a second copy for the compares, away from the score buffer's load
   always_ff @(posedge clk) begin
-    if (zero_q || exponent[9] || exponent == 10'd0) begin
-      scaled <= {sign_q, 31'd0};
-    end else begin
-      scaled <= {sign_q, exponent[7:0], rounded[22:0]};
-    end
+    scaled <= result;
+    scaled_copy <= result;
   end
 
 endmodule

@@ -101,6 +101,7 @@ module kvb_softmax (
 
   logic [31:0] score;
   logic [31:0] scaled;
+  logic [31:0] x_value;
   logic [3:0]  score_valid;
 
   kvb_fp32_add #(.STAGES(2)) u_centre_add (
@@ -111,9 +112,10 @@ module kvb_softmax (
   );
 
   kvb_score_scale u_scale (
-    .clk    (data_clk),
-    .score  (score),
-    .scaled (scaled)
+    .clk         (data_clk),
+    .score       (score),
+    .scaled      (scaled),
+    .scaled_copy (x_value)
   );
 
   always_ff @(posedge clk) begin
@@ -169,19 +171,19 @@ module kvb_softmax (
   logic above_old;
 
   kvb_fp32_greater u_x_block (
-    .a       (scaled),
+    .a       (x_value),
     .b       (block_max),
     .greater (x_above_block)
   );
 
   kvb_fp32_greater u_x_old (
-    .a       (scaled),
+    .a       (x_value),
     .b       (m_old),
     .greater (x_above_old)
   );
 
   assign take_x = score_token == 4'd0 || (!x_pad && x_above_block);
-  assign block_max_next = take_x ? scaled : block_max;
+  assign block_max_next = take_x ? x_value : block_max;
   assign above_old = take_x ? x_above_old : block_above_old;
   assign m_new = (score_first || above_old) ? block_max_next : m_old;
 
@@ -365,7 +367,16 @@ module kvb_softmax (
     end
   end
 
-  assign negated_m_new = {~m_new_buffer[prob_index][31], m_new_buffer[prob_index][30:0]};
+  // Hold m_new of the issuing pair in its own register in the same way
+  logic [31:0] issue_m_new;
+
+  always_ff @(posedge data_clk) begin
+    if (!issue_valid || issue_last) begin
+      issue_m_new <= (score_end && score_id[0] == following_index) ? m_new : m_new_buffer[following_index];
+    end
+  end
+
+  assign negated_m_new = {~issue_m_new[31], issue_m_new[30:0]};
 
   kvb_fp32_add #(.STAGES(2)) u_difference (
     .clk (data_clk),
