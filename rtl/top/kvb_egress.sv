@@ -139,7 +139,8 @@ module kvb_egress (
   logic [3:1][255:0] north_store;
 
   for (genvar j = 1; j < 4; j++) begin : g_north_store
-    logic store_clk;
+    logic         store_clk;
+    logic [255:0] beat;
 
     kvb_clock_gate u_store_gate (
       .clk         (clk),
@@ -149,8 +150,10 @@ module kvb_egress (
     );
 
     always_ff @(posedge store_clk) begin
-      north_store[j] <= north_data;
+      beat <= north_data;
     end
+
+    assign north_store[j] = beat;
   end
 
   // South beats shift in from the chain and out toward the port

@@ -245,7 +245,7 @@ module kvb_ingress (
   // terms.
   logic [1:0] quiet_case;
   logic [1:0] ready_case;
-  logic [1:0] fill_ready_case;
+  logic       idle_ready;
 
   for (genvar c = 0; c < 2; c++) begin : g_case
     logic       taken;
@@ -279,7 +279,11 @@ module kvb_ingress (
 
     assign quiet_case[c] = run & idle_enough & (in_v_half | no_target | hold_next >= 5'd4 | reserve >= 4'd4);
     assign ready_case[c] = run & (count_next != 5'd0) & ~(blocked & ~beat_next[5]);
-    assign fill_ready_case[c] = count_next != 5'd0 & ~blocked;
+
+    // Ready for a first beat while beats are dropped, where no beat counts
+    if (c == 0) begin : g_idle
+      assign idle_ready = count_next != 5'd0 & ~blocked;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -293,7 +297,7 @@ module kvb_ingress (
       k_quiet <= 1'b0;
     end else begin
       if (kv_discard_next) begin
-        kv_tready <= run & ~kv_hs & ((kv_tvalid & ~kv_tuser) | fill_ready_case[0]);
+        kv_tready <= run & ~kv_hs & ((kv_tvalid & ~kv_tuser) | idle_ready);
       end else begin
         kv_tready <= kv_counted ? ready_case[1] : ready_case[0];
       end
@@ -307,13 +311,14 @@ module kvb_ingress (
   end
 
   // Send each beat to its row as two halves in consecutive cycles
-  logic [1:0]       row_pending;
-  logic [1:0][255:0] row_hold;
+  logic [1:0] row_pending;
 
   for (genvar row = 0; row < 2; row++) begin : g_row
-    logic take;
-    logic hold_clk;
-    logic data_clk;
+    logic         take;
+    logic         hold_clk;
+    logic         data_clk;
+    logic [255:0] row_hold;
+    logic [255:0] row_data;
 
     assign take = kv_keep & (kv_beat[0] == row);
 
@@ -355,12 +360,14 @@ module kvb_ingress (
     );
 
     always_ff @(posedge hold_clk) begin
-      row_hold[row] <= kv_tdata[511:256];
+      row_hold <= kv_tdata[511:256];
     end
 
     always_ff @(posedge data_clk) begin
-      ld_data[row] <= row_pending[row] ? row_hold[row] : kv_tdata[255:0];
+      row_data <= row_pending[row] ? row_hold : kv_tdata[255:0];
     end
+
+    assign ld_data[row] = row_data;
   end
 
   // Report fill progress once the words are written in every slice. A word
@@ -457,8 +464,11 @@ module kvb_ingress (
 
   // Stage 2 along the outer strips
   for (genvar row = 0; row < 2; row++) begin : g_query_bus
-    logic take;
-    logic bus_clk;
+    logic         take;
+    logic         bus_clk;
+    logic [2:0]   bus_beat;
+    logic [3:0]   bus_entry;
+    logic [255:0] bus_data;
 
     assign take = q_stage_valid & (q_stage_beat[2] == row);
 
@@ -478,11 +488,15 @@ module kvb_ingress (
     end
 
     always_ff @(posedge bus_clk) begin
-      qb_beat[row] <= q_stage_beat;
-      qb_branch[row] <= q_stage_entry[2:0];
-      qb_set[row] <= q_stage_entry[3];
-      qb_data[row] <= q_stage_data;
+      bus_beat <= q_stage_beat;
+      bus_entry <= q_stage_entry;
+      bus_data <= q_stage_data;
     end
+
+    assign qb_beat[row] = bus_beat;
+    assign qb_branch[row] = bus_entry[2:0];
+    assign qb_set[row] = bus_entry[3];
+    assign qb_data[row] = bus_data;
   end
 
   // Mark the entry busy at beat 0 and loaded once beat 7 is written

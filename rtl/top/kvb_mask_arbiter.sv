@@ -245,7 +245,8 @@ module kvb_mask_arbiter (
     end
 
     // Gate the fields of the slot, which change only with its descriptor
-    logic field_clk;
+    logic        field_clk;
+    logic [37:0] fields;
 
     kvb_clock_gate u_field_gate (
       .clk         (clk),
@@ -255,12 +256,14 @@ module kvb_mask_arbiter (
     );
 
     always_ff @(posedge field_clk) begin
-      first_mask[s] <= desc_data[19:12];
-      last_mask[s] <= desc_data[27:20];
-      token_count[s] <= desc_data[32:28];
-      query_set[s] <= desc_data[34];
-      tag[s] <= desc_data[63:48];
+      fields <= {desc_data[63:48], desc_data[34], desc_data[32:12]};
     end
+
+    assign first_mask[s] = fields[7:0];
+    assign last_mask[s] = fields[15:8];
+    assign token_count[s] = fields[20:16];
+    assign query_set[s] = fields[21];
+    assign tag[s] = fields[37:22];
   end
 
   // Next K state of every slot and next loaded state of every query entry,

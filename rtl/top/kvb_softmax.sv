@@ -45,7 +45,6 @@ module kvb_softmax (
   output logic [3:0]       query_release_entry
 );
 
-  localparam logic [31:0] MINUS_INFINITY = 32'hFF800000;
   localparam logic [15:0] BF16_ONE = 16'h3F80;
 
   // Score command goes out with the grant
@@ -201,7 +200,8 @@ module kvb_softmax (
 
   for (genvar i = 0; i < 2; i++) begin : g_score_half
     for (genvar t = 0; t < 16; t++) begin : g_score_word
-      logic word_clk;
+      logic        word_clk;
+      logic [31:0] word;
 
       kvb_clock_gate u_word_gate (
         .clk         (clk),
@@ -211,8 +211,10 @@ module kvb_softmax (
       );
 
       always_ff @(posedge word_clk) begin
-        score_buffer[i][t] <= scaled;
+        word <= scaled;
       end
+
+      assign score_buffer[i][t] = word;
     end
   end
 
@@ -239,7 +241,8 @@ module kvb_softmax (
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_m_state
-    logic state_clk;
+    logic        state_clk;
+    logic [31:0] state;
 
     kvb_clock_gate u_state_gate (
       .clk         (clk),
@@ -249,12 +252,16 @@ module kvb_softmax (
     );
 
     always_ff @(posedge state_clk) begin
-      m_state[b] <= m_new_buffer[state_index];
+      state <= m_new_buffer[state_index];
     end
+
+    assign m_state[b] = state;
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_m_buffer
-    logic buffer_clk;
+    logic        buffer_clk;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
 
     kvb_clock_gate u_buffer_gate (
       .clk         (clk),
@@ -264,9 +271,12 @@ module kvb_softmax (
     );
 
     always_ff @(posedge buffer_clk) begin
-      m_old_buffer[i] <= m_old;
-      m_new_buffer[i] <= m_new;
+      old_value <= m_old;
+      new_value <= m_new;
     end
+
+    assign m_old_buffer[i] = old_value;
+    assign m_new_buffer[i] = new_value;
   end
 
   always_ff @(posedge clk) begin
@@ -471,10 +481,12 @@ module kvb_softmax (
   logic [1:0][15:0]       rescale;
 
   for (genvar i = 0; i < 2; i++) begin : g_prob_half
-    logic rescale_clk;
+    logic        rescale_clk;
+    logic [15:0] factor;
 
     for (genvar t = 0; t < 16; t++) begin : g_prob_word
-      logic word_clk;
+      logic        word_clk;
+      logic [15:0] word;
 
       kvb_clock_gate u_word_gate (
         .clk         (clk),
@@ -484,8 +496,10 @@ module kvb_softmax (
       );
 
       always_ff @(posedge word_clk) begin
-        prob_buffer[i][t] <= out_prob;
+        word <= out_prob;
       end
+
+      assign prob_buffer[i][t] = word;
     end
 
     kvb_clock_gate u_rescale_gate (
@@ -496,8 +510,10 @@ module kvb_softmax (
     );
 
     always_ff @(posedge rescale_clk) begin
-      rescale[i] <= exponential;
+      factor <= exponential;
     end
+
+    assign rescale[i] = factor;
   end
 
   // ---------------------------------------------------------------- running sum and reciprocal
@@ -583,7 +599,8 @@ module kvb_softmax (
   );
 
   for (genvar b = 0; b < 8; b++) begin : g_l_state
-    logic state_clk;
+    logic        state_clk;
+    logic [31:0] state;
 
     kvb_clock_gate u_state_gate (
       .clk         (clk),
@@ -593,8 +610,10 @@ module kvb_softmax (
     );
 
     always_ff @(posedge state_clk) begin
-      l_state[b] <= l_new;
+      state <= l_new;
     end
+
+    assign l_state[b] = state;
   end
 
   always_ff @(posedge data_clk) begin
