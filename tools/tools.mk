@@ -40,7 +40,8 @@ $(BUILD_DIR)/synth.stat: $(BUILD_DIR)/synth.v
 EQ_NETLIST ?= $(BUILD_DIR)/synth.v
 EQ_BUDGET ?= 1500
 
-.PHONY: eqcheck
+.PHONY: eqcheck equiv
+equiv: eqcheck
 eqcheck: $(EQ_NETLIST) $(BUILD_DIR)/synth.v
 	@echo "eqcheck: $(EQ_NETLIST) against the RTL of $(BLOCK)"
 	@rm -rf $(BUILD_DIR)/eqcheck
