@@ -124,7 +124,7 @@ ci:
 	$(MAKE) BLOCK=kvb_slice $(SLICE_PLACED_DEF)
 	@echo "ci: PASS slice placement"
 	@echo "ci: [4/7] equivalence of the placed slice with its RTL"
-	$(MAKE) BLOCK=kvb_slice eqcheck
+	$(MAKE) BLOCK=kvb_slice equiv
 	@echo "ci: PASS equivalence"
 	@echo "ci: [5/7] early sign-off at both levels"
 	$(MAKE) early
