@@ -41,6 +41,13 @@ module kvb_mask_arbiter (
   output logic             grant_dual,
   output logic [15:0]      grant_tag,
 
+  // score command, a copy of the grant that drives only the slices
+  output logic             sc_valid,
+  output logic [3:0]       sc_slot,
+  output logic [2:0]       sc_branch,
+  output logic             sc_set,
+  output logic             sc_dual,
+
   output logic [15:0][4:0] v_count,
   output logic [15:0]      busy_slots,
   output logic [2:0]       credits,
@@ -149,10 +156,12 @@ module kvb_mask_arbiter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
+      sc_valid <= 1'b0;
       rr_pointer <= 3'd0;
       gap <= 5'd0;
     end else begin
       grant_valid <= grant_now;
+      sc_valid <= grant_now;
       if (grant_now) begin
         rr_pointer <= pick + 3'd1;
         gap <= 5'd31;
@@ -169,6 +178,10 @@ module kvb_mask_arbiter (
       grant_set <= head_set[pick];
       grant_last <= pick_last;
       grant_dual <= inflight == 3'd0 && k_quiet_q;
+      sc_slot <= pick_slot;
+      sc_branch <= pick;
+      sc_set <= head_set[pick];
+      sc_dual <= inflight == 3'd0 && k_quiet_q;
     end
   end
 

@@ -13,13 +13,6 @@ module kvb_softmax (
   input  logic             grant_first,
   input  logic             grant_last,
   input  logic [4:0]       grant_count,
-  input  logic             grant_dual,
-
-  output logic             sc_valid,
-  output logic [3:0]       sc_slot,
-  output logic [2:0]       sc_branch,
-  output logic             sc_set,
-  output logic             sc_dual,
 
   input  logic             west_valid,
   input  logic [31:0]      west_sum,
@@ -38,6 +31,8 @@ module kvb_softmax (
   output logic             pv_first,
   output logic             pv_last,
 
+  output logic             last_strobe,
+
   output logic             ready,
   output logic             pair_done_valid,
   output logic [3:0]       pair_done_slot,
@@ -46,13 +41,6 @@ module kvb_softmax (
 );
 
   localparam logic [15:0] BF16_ONE = 16'h3F80;
-
-  // Score command goes out with the grant
-  assign sc_valid = grant_valid;
-  assign sc_slot = grant_slot;
-  assign sc_branch = grant_branch;
-  assign sc_set = grant_set;
-  assign sc_dual = grant_dual;
 
   // ---------------------------------------------------------------- pair records
 
@@ -663,6 +651,7 @@ module kvb_softmax (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pv_valid <= 1'b0;
+      last_strobe <= 1'b0;
       pv_wait <= 1'b0;
       pv_next_token <= 4'd0;
       pv_id <= 2'd0;
@@ -671,6 +660,7 @@ module kvb_softmax (
       reciprocal_ready <= 2'b00;
     end else begin
       pv_valid <= pv_strobe;
+      last_strobe <= pv_strobe && pv_next_token == 4'd15 && pv_pair_last;
       pv_wait <= pv_strobe;
       if (pv_strobe) begin
         pv_next_token <= pv_next_token + 4'd1;

@@ -204,6 +204,7 @@ module kvb_top (
   logic [2:0]         pv_branch;
   logic               pv_first;
   logic               pv_last;
+  logic               last_strobe;
 
   logic               west_valid;
   logic [31:0]        west_sum;
@@ -798,6 +799,11 @@ module kvb_top (
     .grant_count         (grant_count),
     .grant_dual          (grant_dual),
     .grant_tag           (grant_tag),
+    .sc_valid            (sc_valid),
+    .sc_slot             (sc_slot),
+    .sc_branch           (sc_branch),
+    .sc_set              (sc_set),
+    .sc_dual             (sc_dual),
     .v_count             (v_count),
     .busy_slots          (busy_slots),
     .credits             (credits),
@@ -818,12 +824,6 @@ module kvb_top (
     .grant_first         (grant_first),
     .grant_last          (grant_last),
     .grant_count         (grant_count),
-    .grant_dual          (grant_dual),
-    .sc_valid            (sc_valid),
-    .sc_slot             (sc_slot),
-    .sc_branch           (sc_branch),
-    .sc_set              (sc_set),
-    .sc_dual             (sc_dual),
     .west_valid          (west_valid),
     .west_sum            (west_sum),
     .east_valid          (east_valid),
@@ -838,6 +838,7 @@ module kvb_top (
     .pv_branch           (pv_branch),
     .pv_first            (pv_first),
     .pv_last             (pv_last),
+    .last_strobe         (last_strobe),
     .ready               (softmax_ready),
     .pair_done_valid     (pair_done_valid),
     .pair_done_slot      (pair_done_slot),
@@ -854,7 +855,7 @@ module kvb_top (
     .scan_en     (scan_en),
     .rs_ready    (rs_ready[0]),
     .rs_send     (rs_send),
-    .last_strobe (pv_valid & pv_last & pv_token == 4'd15),
+    .last_strobe (last_strobe),
     .north_valid (rs_out_valid[0]),
     .north_data  (rs_out_data[0]),
     .south_valid (rs_out_valid[4]),
