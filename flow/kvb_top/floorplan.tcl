@@ -61,6 +61,38 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells kvb_slice -halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
+# Unit places
+# Left alone, the placer pulls the units toward the slices' pins and
+# scatters them along the channels. Each unit is kept to its planned strip.
+set inner_y0 [expr {$channel + $slice_height}]
+set inner_y1 [expr {$inner_y0 + $channel}]
+set centre_x0 [expr {2 * $slice_width + 2 * $channel}]
+set centre_x1 [expr {$centre_x0 + $channel}]
+guide_unit u_ingress [list [list 0 0 $channel $die_height]]
+guide_unit u_egress [list [list [expr {$die_width - $channel}] 0 $die_width $die_height]]
+foreach unit $centre_units {
+  guide_unit $unit [list [list $centre_x0 0 $centre_x1 $die_height] \
+    [list [expr {$centre_x0 - $centre_span}] $inner_y0 [expr {$centre_x1 + $centre_span}] $inner_y1]]
+}
+guide_unit u_regs [list [list [expr {$die_width / 2 - $register_span}] [expr {$die_height - $channel}] [expr {$die_width / 2 + $register_span}] $die_height]]
+
+# Score columns
+# Each column adds the partial scores of one north and one south slice, so
+# it stays in the middle channel between them, found by its inputs.
+set block [ord::get_db_block]
+foreach unit {u_column_0 u_column_1 u_column_2 u_column_3} {
+  set column ""
+  foreach name $north_row {
+    set net [[[$block findInst $name] findITerm "ps_data\[0\]"] getNet]
+    foreach iterm [$net getITerms] {
+      if {[string match "$unit.*" [[$iterm getInst] getName]]} { set column $name }
+    }
+  }
+  if {$column eq ""} { fail "no slice feeds $unit" }
+  set box [[$block findInst $column] getBBox]
+  guide_unit $unit [list [list [ord::dbu_to_microns [$box xMin]] $inner_y0 [ord::dbu_to_microns [$box xMax]] $inner_y1]]
+}
+
 # Streams on the west edge, results on the east edge
 set west [port_bits {desc_* q_* kv_*}]
 set east [port_bits out_*]

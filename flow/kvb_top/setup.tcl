@@ -14,6 +14,9 @@ set core_margin 0.54
 set slice_halo 1.0
 set north_row {u_slice_3 u_slice_2 u_slice_1 u_slice_0}
 set south_row {u_slice_7 u_slice_6 u_slice_5 u_slice_4}
+set centre_units {}
+set centre_span 80.0
+set register_span 60.0
 
 # Placement
 set place_density 0.55

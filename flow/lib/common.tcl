@@ -75,6 +75,26 @@ proc macro_of {name} {
   return [lindex $found 0]
 }
 
+# Keep the cells of one unit inside boxes given in microns
+proc guide_unit {prefix boxes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block "${prefix}_region"]
+  foreach box $boxes {
+    lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region "${prefix}_group"]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match "$prefix.*" [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {!$count} { fail "no cells of unit $prefix" }
+  puts "Unit $prefix: $count cells kept in [llength $boxes] boxes"
+}
+
 # Every macro placed, inside the core, on the grid and apart
 proc check_macros {} {
   set block [ord::get_db_block]
