@@ -5,8 +5,10 @@ set slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_
 set block [ord::get_db_block]
 
 # Core chains through the top's flops, then through chain j of every slice in order
+# The top's part of each chain starts and ends at the north edge, where its
+# scan pins are.
 set chain_number 0
-foreach chain [chains_by_location [dict get $flops clk] 4 [ord::microns_to_dbu 2.16]] {
+foreach chain [chains_by_location [dict get $flops clk] 4 [ord::microns_to_dbu 2.16] 1] {
   set net [port_net "scan_in\[$chain_number\]"]
   foreach flop $chain {
     set inst [lindex $flop 2]

@@ -126,8 +126,8 @@ proc serpentine {flops band axis {reverse 0}} {
   return $order
 }
 
-# Split flops into chains of equal length, each running up its left half and down its right half
-proc chains_by_location {flops count band} {
+# Split flops into chains of equal length, each running up its left half and down its right half, or the other way round from the north
+proc chains_by_location {flops count band {from_north 0}} {
   set flops [lsort -integer -index 0 $flops]
   set total [llength $flops]
   set chains {}
@@ -136,9 +136,9 @@ proc chains_by_location {flops count band} {
     set last [expr {($chain + 1) * $total / $count - 1}]
     set members [lrange $flops $first $last]
     set half [expr {[llength $members] / 2}]
-    set up [serpentine [lrange $members 0 [expr {$half - 1}]] $band 1]
-    set down [serpentine [lrange $members $half end] $band 1 1]
-    lappend chains [concat $up $down]
+    set first [serpentine [lrange $members 0 [expr {$half - 1}]] $band 1 $from_north]
+    set second [serpentine [lrange $members $half end] $band 1 [expr {!$from_north}]]
+    lappend chains [concat $first $second]
   }
   return $chains
 }
