@@ -14,7 +14,7 @@ BLOCK_VIEWS :=
 PICTURE_RESOLUTION := 0.1
 endif
 
-.PHONY: floorplan place views images netlist congestion
+.PHONY: floorplan place views images netlist congestion clock
 
 # Run one stage script, keep its log, print its timing summary
 define run_stage
@@ -81,3 +81,28 @@ $(BUILD_DIR)/images/%.png: $(BUILD_DIR)/%.def flow/picture.tcl
 	    { tail -5 $(FLOW_LOGS)/picture_$*.log; exit 1; }
 
 images: $(BUILD_DIR)/images/1_floorplan.png $(BUILD_DIR)/images/5_detail.png
+
+# Global-route congestion of the placed block, with its heat map
+CONGESTION_STAGE ?= 5_detail
+
+$(BUILD_DIR)/reports/congestion.rpt: $(BUILD_DIR)/$(CONGESTION_STAGE).odb flow/congestion.tcl
+	@mkdir -p $(FLOW_LOGS)
+	@echo "layout: $(BLOCK) congestion of $(CONGESTION_STAGE)"
+	@CONGESTION_STAGE=$(CONGESTION_STAGE) $(PNR_RUN) flow/congestion.tcl > $(FLOW_LOGS)/congestion.log 2>&1 || \
+	    { tail -5 $(FLOW_LOGS)/congestion.log; exit 1; }
+	@grep -E "^Total|^M[0-9]" $(FLOW_LOGS)/congestion.log | tail -10 || true
+
+$(BUILD_DIR)/images/congestion.png: $(BUILD_DIR)/reports/congestion.rpt flow/congestion_map.py
+	@mkdir -p $(@D)
+	@echo "picture: $@"
+	@$(PYTHON) flow/congestion_map.py $(BUILD_DIR)/$(CONGESTION_STAGE).def $< $@ $(if $(BLOCK_VIEWS),$(SLICE_LEF))
+
+congestion: $(BUILD_DIR)/reports/congestion.rpt $(BUILD_DIR)/images/congestion.png
+
+# Clock tree, ahead of timing repair and routing
+$(eval $(call content_stamp,clock,$(FLOW_COMMON) flow/clock.tcl flow/$(BLOCK)/clock.tcl,$(FLOW_SETTINGS)))
+
+$(BUILD_DIR)/6_clock.odb: $(BUILD_DIR)/5_detail.odb $(BUILD_DIR)/stamps/clock.sha
+	$(call run_stage,clock,6_clock)
+
+clock: $(BUILD_DIR)/6_clock.odb
