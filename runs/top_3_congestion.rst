@@ -22,7 +22,10 @@ edges::
   M6              663480        493483           74.38%            14 /  0 / 116265
   M7             3483984        639176           18.35%             0 /  5 /  45256
   Total          8629683       3560812           41.26%            82 / 16 / 468102
-  Tightest area (644.1, 314.6) (646.4, 316.9) um: 2702% of what detailed routing can fill; 13.7% of the die is above 100%.
+
+By the router's summary, 13.7% of the die asks for more tracks than it has,
+and the worst gcell, at (644.1, 314.6) um in the north-east corner, asks for
+27 times its capacity.
 
 .. list-table::
    :header-rows: 1
