@@ -165,6 +165,24 @@ last, the pair is granted at K complete and its scores run under the V half
 (about 78). Without dual issue the query-last order would take about 99
 cycles.
 
+Size
+----
+
+The plan's estimate of 22,000 cells a slice and 16,000 at the top left out
+what the arithmetic costs once every step is an FP32 operation rounded as the
+interface specifies. A pipelined FP32 adder is about 1,100 cells and an FP32 by
+BF16 multiplier about 950. A slice holds 20 adders (two score trees, eight
+P x V accumulators, four in the end unit) and 4 multipliers, and the top 9
+adders, the scale, the exponential, the multiplier for the running sum and the
+reciprocal. The first synthesis gave 53,417 cells for a slice and 46,665 for
+the top's own logic. Sharing the idle lane accumulators as the dual-issue tree
+and reworking the top brought these to about 48,000 and 38,000, so the whole
+unit holds about 420,000 cells rather than 192,000. ``LANES`` stays at 8,
+because 4 misses the latency bound and 16 changes the memory plan (see
+Throughput), so the planned size is corrected rather than the design cut. The
+per-instance counts of every synthesis are in ``build/<level>/synth.stat`` and
+the runs are recorded in runs/.
+
 Clocks and resets
 -----------------
 
