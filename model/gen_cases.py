@@ -413,6 +413,183 @@ def case_oneblock():
     return case
 
 
+def code_block(case, key_codes, count=16):
+    """A block from explicit K codes, with random V codes."""
+    value_codes = to_e4m3(case.rng.standard_normal((kvb.TOKENS, kvb.DIMS)))
+    return np.asarray(key_codes, dtype=np.uint8), value_codes
+
+
+def case_arith():
+    case = Case("arith", 109, "rounding carries, signed zeros, tiny and wide score differences, overflowing padding")
+    E4M3_ONE = 0x38
+    E4M3_TINY = 0x01
+    NEGATIVE = 0x80
+
+    # Each slice partial is 1 - 2^-25 or 1 - 2^-26, which rounds up to 1.0 across the binade
+    query = np.zeros(kvb.DIMS)
+    for base in range(0, kvb.DIMS, kvb.SLICE_DIMS):
+        query[base] = 1.0
+        query[base + 8] = -(2.0 ** -16)
+        query[base + 9] = -(2.0 ** -17)
+    case.query(0, 0, query)
+    keys = np.zeros((kvb.TOKENS, kvb.DIMS), dtype=np.uint8)
+    for token in range(kvb.TOKENS):
+        for base in range(0, kvb.DIMS, kvb.SLICE_DIMS):
+            keys[token, base] = E4M3_ONE
+            pattern = (token + base // kvb.SLICE_DIMS) % 3
+            if pattern == 1:
+                keys[token, base + 8] = E4M3_TINY
+            elif pattern == 2:
+                keys[token, base + 9] = E4M3_TINY
+    keys[0, 8] = 0
+    keys[0, 9] = 0
+    case.describe(0, 0x01, 0x01, 0x01, block=code_block(case, keys))
+
+    # Scores of +0, -0 and about -2^-123 under a max of +0
+    tiny_query = np.full(kvb.DIMS, 2.0 ** -110)
+    case.query(1, 0, tiny_query)
+    keys = np.zeros((kvb.TOKENS, kvb.DIMS), dtype=np.uint8)
+    keys[1, :] = NEGATIVE
+    for token in range(2, kvb.TOKENS):
+        if token % 3 == 0:
+            keys[token, :] = NEGATIVE
+        else:
+            keys[token, token] = NEGATIVE | int(case.rng.randint(1, 4))
+    case.describe(1, 0x02, 0x02, 0x02, block=code_block(case, keys))
+
+    # Tiny scores of both signs, so every difference is below 2^-120
+    case.query(2, 0, tiny_query)
+    keys = np.zeros((kvb.TOKENS, kvb.DIMS), dtype=np.uint8)
+    for token in range(kvb.TOKENS):
+        sign = NEGATIVE if token % 2 else 0
+        keys[token, 3 * token] = sign | int(case.rng.randint(1, 3))
+    case.describe(2, 0x04, 0x04, 0x04, block=code_block(case, keys))
+
+    # Two blocks, the second raising a tiny negative max to a tiny positive one
+    case.query(3, 0, tiny_query)
+    keys = np.zeros((kvb.TOKENS, kvb.DIMS), dtype=np.uint8)
+    for token in range(kvb.TOKENS):
+        keys[token, token] = NEGATIVE | int(case.rng.randint(1, 3))
+    case.describe(3, 0x08, 0x08, 0x00, block=code_block(case, keys))
+    keys = np.zeros((kvb.TOKENS, kvb.DIMS), dtype=np.uint8)
+    keys[5, 7] = E4M3_TINY
+    keys[9, :] = NEGATIVE
+    case.describe(4, 0x08, 0x00, 0x08, block=code_block(case, keys))
+
+    # Differences from 0 down to about -630, across the -87 and -128 limits of E(d)
+    query = np.zeros(kvb.DIMS)
+    query[0] = 8.0
+    query[1] = 1.0
+    case.query(4, 0, query)
+    keys = np.zeros((kvb.TOKENS, kvb.DIMS), dtype=np.uint8)
+    ladder = [0x7E, 0x7D, 0x7C, 0x7B, 0x7A, 0x7A, 0x79, 0x79, 0x78, 0x77, 0x75, 0x70, 0x68, 0x00, 0xF0, 0xFE]
+    for token, code in enumerate(ladder):
+        keys[token, 0] = code
+        keys[token, 1] = int(case.rng.randint(0x30, 0x60))
+    case.describe(5, 0x10, 0x10, 0x10, block=code_block(case, keys))
+
+    # Padding whose products overflow, whose sums overflow and whose infinities cancel
+    huge_query = np.full(kvb.DIMS, 2.0 ** 120)
+    case.query(5, 0, huge_query)
+    count = 6
+    keys = np.zeros((kvb.TOKENS, kvb.DIMS), dtype=np.uint8)
+    for token in range(count):
+        keys[token, :] = case.rng.randint(1, 8, kvb.DIMS) | (case.rng.randint(0, 2, kvb.DIMS) << 7)
+    keys[6, :] = 0x7E
+    keys[7, :] = 0xFE
+    for base in range(0, kvb.DIMS, 4):
+        keys[8, base] = 0x68
+    for base in range(0, kvb.DIMS, 2):
+        keys[9, base] = 0x7E
+        keys[9, base + 1] = 0xFE
+        keys[10, base] = 0xFE
+        keys[10, base + 1] = 0x7E
+    keys[11, 0] = 0x7E
+    keys[12, 127] = 0xFE
+    keys[13:, :] = PAD_NAN
+    block = code_block(case, keys)
+    block[1][count:] = PAD_NAN
+    case.describe(6, 0x20, 0x20, 0x20, count, block=block)
+
+    # Products at the bottom of the normal range whose sums fall below it
+    query = np.zeros(kvb.DIMS)
+    for base in range(0, kvb.DIMS, 2):
+        query[base] = 2.0 ** -117
+        query[base + 1] = -(1.0 + 2.0 ** -7) * 2.0 ** -117
+    case.query(6, 0, query)
+    keys = np.zeros((kvb.TOKENS, kvb.DIMS), dtype=np.uint8)
+    for token in range(kvb.TOKENS):
+        for base in range(0, kvb.DIMS, 2):
+            keys[token, base] = E4M3_TINY
+            if (token + base) % 3:
+                keys[token, base + 1] = E4M3_TINY
+    keys[4, 0] = 0x08
+    case.describe(7, 0x40, 0x40, 0x40, block=code_block(case, keys))
+    return case
+
+
+def case_eightway():
+    case = Case("eightway", 110, "two blocks that each end a one-block request on all eight branches")
+    for query_set in (0, 1):
+        for branch in range(kvb.BRANCHES):
+            case.query(branch, query_set)
+    case.describe(0, 0xFF, 0xFF, 0xFF, query_set=0)
+    case.describe(1, 0xFF, 0xFF, 0xFF, query_set=1)
+    return case
+
+
+def case_vpause():
+    case = Case("vpause", 111, "one-block pairs on branches 0, 1 and 2, two of them on resident blocks")
+
+    # Fill slots 1 and 2 through requests of their own
+    case.query(1, 0)
+    case.query(2, 0)
+    case.describe(1, 0x02, 0x02, 0x02, query_set=0)
+    case.describe(2, 0x04, 0x04, 0x04, query_set=0)
+
+    # Slot 0 is filled under its pair, the others are resident
+    case.query(0, 0)
+    case.query(1, 1)
+    case.query(2, 1)
+    case.describe(0, 0x01, 0x01, 0x01, query_set=0)
+    case.describe(1, 0x02, 0x02, 0x02, resident=True, query_set=1)
+    case.describe(2, 0x04, 0x04, 0x04, resident=True, query_set=1)
+    return case
+
+
+def case_samebranch():
+    case = Case("samebranch", 112, "one-block requests back to back on branch 0, then a two-block request on resident blocks")
+
+    # Fill slots 0 and 1 under a request of branch 3
+    direction = case.rng.standard_normal(kvb.DIMS)
+    case.query(3, 0)
+    case.describe(0, 0x08, 0x08, 0x00, query_set=0)
+    case.describe(1, 0x08, 0x00, 0x08, query_set=0, block=case.block(keys=4.0 * (direction + 0.5 * case.rng.standard_normal((kvb.TOKENS, kvb.DIMS)))))
+
+    # The second request scores slot 1 far above the first request's scores of slot 0
+    case.query(0, 0)
+    case.query(0, 1, 2.0 * direction)
+    case.describe(0, 0x01, 0x01, 0x01, resident=True, query_set=0)
+    case.describe(1, 0x01, 0x01, 0x01, resident=True, query_set=1)
+
+    # Both blocks as one request, so its two pairs follow directly
+    case.query(0, 0)
+    case.describe(0, 0x01, 0x01, 0x00, resident=True, query_set=0)
+    case.describe(1, 0x01, 0x00, 0x01, resident=True, query_set=0)
+    return case
+
+
+def case_dualfill():
+    case = Case("dualfill", 113, "a resident one-block request on branch 2 and a filling one on branch 4")
+    case.query(2, 0)
+    case.query(2, 1)
+    case.query(4, 0)
+    case.describe(5, 0x04, 0x04, 0x04, query_set=0)
+    case.describe(5, 0x04, 0x04, 0x04, resident=True, query_set=1)
+    case.describe(6, 0x10, 0x10, 0x10, query_set=0)
+    return case
+
+
 CASES = [
     case_workload,
     case_latency,
@@ -422,6 +599,11 @@ CASES = [
     case_malformed,
     case_stress,
     case_oneblock,
+    case_arith,
+    case_eightway,
+    case_vpause,
+    case_samebranch,
+    case_dualfill,
 ]
 
 
