@@ -214,6 +214,7 @@ module kvb_tb;
   longint desc_seen [DESC_MAX];
   bit desc_on_rise [DESC_MAX];
   longint kv_seen [FILL_MAX];
+  longint q_seen [QUERY_MAX];
   int blocks_sent = 0;
   int pairs_sent = 0;
 
@@ -241,6 +242,7 @@ module kvb_tb;
       kv_next <= kv_next + 1;
     end
     if (q_tvalid && q_tready === 1'b1) begin
+      q_seen[q_next] <= cycle;
       q_next <= q_next + 1;
     end
   end
@@ -402,6 +404,30 @@ module kvb_tb;
     end
   endtask
 
+  // Append one descriptor, optionally moved to another slot, and one fill block or query.
+  task automatic append_desc(input int from, input int slot);
+    if (desc_total >= DESC_MAX)
+      fail("too many descriptors for the bench memory");
+    desc_mem[desc_total] = desc_mem[from];
+    if (slot >= 0)
+      desc_mem[desc_total][3:0] = 4'(slot);
+    desc_total++;
+  endtask
+
+  task automatic append_block(input int from);
+    if (fill_total + BLOCK_BEATS > FILL_MAX)
+      fail("too many fill beats for the bench memory");
+    copy_fill(from, fill_total, BLOCK_BEATS);
+    fill_total += BLOCK_BEATS;
+  endtask
+
+  task automatic append_query(input int from);
+    if (query_total + QUERY_BEATS > QUERY_MAX)
+      fail("too many query beats for the bench memory");
+    copy_queries(from, query_total, QUERY_BEATS);
+    query_total += QUERY_BEATS;
+  endtask
+
   // result checker
   logic out_ready_q = 1'b1;
   int ready_mode = 0;
@@ -410,6 +436,7 @@ module kvb_tb;
   logic [18:0] out_user_q = '0;
   int results_seen = 0;
   longint result_end [RESULT_MAX * 4];
+  longint branch_end [BRANCHES];
   int unsigned ready_state = 32'h9E37_79B9;
 
   assign out_tready = out_ready_q;
@@ -464,6 +491,7 @@ module kvb_tb;
         fail($sformatf("out_tlast is %b on beat %0d of a result", out_tlast, out_beat));
       if (out_beat == RESULT_BEATS - 1) begin
         result_end[results_seen] <= cycle;
+        branch_end[branch] <= cycle;
         results_seen <= results_seen + 1;
         out_beat <= 0;
       end else begin
@@ -855,6 +883,286 @@ module kvb_tb;
              what, last_cycle - first_cycle, first_cycle, last_pairs - first_pairs, beats);
   endtask
 
+  // scenarios on the blocks of case latency, loaded at index 0
+  // Requests A, B and C are descriptors 0 to 2, queries 0 to 2 and results 0 to 2, and A and C fill blocks 0 and 1.
+
+  // Release C's K fill at each offset around B's last query beat, so that some K beats meet a dual-issue grant.
+  task automatic dual_issue_k_fill();
+    for (int offset = -16; offset <= 16; offset++) begin
+      int fill_base;
+      int results_before;
+      longint start;
+      string what;
+      what = $sformatf("dual_issue_k_fill at offset %0d", offset);
+      fill_base = fill_total;
+      results_before = results_seen;
+      append_desc(1, -1);
+      append_desc(2, -1);
+      append_block(BLOCK_BEATS);
+      append_query(2 * QUERY_BEATS);
+      append_query(QUERY_BEATS);
+      expect_results(1, 1);
+      expect_results(2, 1);
+
+      // Queue both descriptors and C's query, and stop B's query before its last beat
+      send_to(desc_total, fill_base, query_total - 1);
+      wait_index(0, desc_total, 5000, what);
+      wait_index(2, query_total - 1, 5000, what);
+      wait_cycles(40);
+
+      // Release the last query beat and the fill in either order
+      if (offset < 0) begin
+        kv_limit = fill_total;
+        wait_cycles(-offset);
+      end
+      if (q_tready !== 1'b1)
+        fail($sformatf("%s: q_tready is low in the middle of a query", what));
+      start = cycle;
+      q_limit = query_total;
+      if (offset >= 0) begin
+        wait_cycles(offset);
+        kv_limit = fill_total;
+      end
+      wait_done(5000, what);
+      $display("%s: latency of B %0d cycles", what, result_end[results_before] - start);
+    end
+  endtask
+
+  // Offer B's descriptor last and release C's K fill at each offset from its transfer, with C on
+  // another branch so that its descriptor can wait in the fill order ahead of B's.
+  task automatic dual_issue_desc_last();
+    int desc_base;
+    int fill_base;
+    int query_base;
+    int result_base;
+    load_case("dualfill");
+    if (case_descs != 3 || case_beats != 2 * BLOCK_BEATS || case_queries != 3 * QUERY_BEATS || case_results != 3)
+      fail("case dualfill must hold requests A, B and C");
+    desc_base = desc_total - case_descs;
+    fill_base = fill_total - case_beats;
+    query_base = query_total - case_queries;
+    result_base = case_result_base;
+
+    // Put C ahead of B in the descriptor and query streams
+    begin
+      logic [63:0] descriptor;
+      descriptor = desc_mem[desc_base + 1];
+      desc_mem[desc_base + 1] = desc_mem[desc_base + 2];
+      desc_mem[desc_base + 2] = descriptor;
+      for (int i = 0; i < QUERY_BEATS; i++) begin
+        logic [263:0] beat;
+        beat = query_mem[query_base + QUERY_BEATS + i];
+        query_mem[query_base + QUERY_BEATS + i] = query_mem[query_base + 2 * QUERY_BEATS + i];
+        query_mem[query_base + 2 * QUERY_BEATS + i] = beat;
+      end
+    end
+
+    // Fill slot 5 with A
+    expect_results(result_base, 1);
+    send_to(desc_base + 1, fill_base + BLOCK_BEATS, query_base + QUERY_BEATS);
+    wait_done(5000, "dual_issue_desc_last, request A");
+
+    for (int offset = -8; offset <= 16; offset++) begin
+      string what;
+      what = $sformatf("dual_issue_desc_last at offset %0d", offset);
+      if (offset > -8) begin
+        append_desc(desc_base + 1, -1);
+        append_desc(desc_base + 2, -1);
+        append_block(fill_base + BLOCK_BEATS);
+        append_query(query_base + QUERY_BEATS);
+        append_query(query_base + 2 * QUERY_BEATS);
+      end
+      expect_results(result_base + 1, 2);
+
+      // Queue C's descriptor and both queries, then offer B's descriptor
+      send_to(desc_total - 1, fill_total - BLOCK_BEATS, query_total);
+      wait_index(0, desc_total - 1, 5000, what);
+      wait_index(2, query_total, 5000, what);
+      wait_cycles(40);
+      if (offset < 0) begin
+        kv_limit = fill_total;
+        wait_cycles(-offset);
+      end
+      desc_limit = desc_total;
+      wait_index(0, desc_total, 1000, what);
+      if (offset >= 0) begin
+        wait_cycles(offset);
+        kv_limit = fill_total;
+      end
+      wait_done(5000, what);
+      $display("%s: latency of B %0d cycles", what, branch_end[2] - desc_seen[desc_total - 1]);
+    end
+  endtask
+
+  // Pause A's fill after its first V beat, with C's block waiting for the same slot.
+  task automatic slot_reuse_v_pause();
+    int fill_base;
+    string what;
+    what = "slot_reuse_v_pause";
+    fill_base = fill_total;
+    append_desc(0, -1);
+    append_desc(2, 5);
+    append_block(0);
+    append_block(BLOCK_BEATS);
+    append_query(0);
+    append_query(2 * QUERY_BEATS);
+    expect_results(0, 1);
+    expect_results(2, 1);
+
+    // Send A up to its first V beat, then offer C and hold the fill for 60 cycles
+    send_to(desc_total - 1, fill_base + BLOCK_BEATS / 2 + 1, query_total);
+    wait_index(1, fill_base + BLOCK_BEATS / 2 + 1, 5000, what);
+    desc_limit = desc_total;
+    wait_cycles(60);
+    if (desc_next == desc_total)
+      fail($sformatf("%s: the descriptor for slot 5 was taken while A's pair waits for V", what));
+    kv_limit = fill_total;
+    wait_index(0, desc_total, 5000, what);
+    if (desc_seen[desc_total - 1] <= kv_seen[fill_base + BLOCK_BEATS - 1])
+      fail($sformatf("%s: the descriptor for slot 5 was taken at cycle %0d, before A's last V beat at cycle %0d",
+                     what, desc_seen[desc_total - 1], kv_seen[fill_base + BLOCK_BEATS - 1]));
+    wait_done(10000, what);
+  endtask
+
+  // Send A and C on one query entry at once, so that C's query waits while A's pair scores.
+  task automatic query_reload_same_set();
+    int fill_base;
+    int query_base;
+    string what;
+    what = "query_reload_same_set";
+    fill_base = fill_total;
+    query_base = query_total;
+    append_desc(0, -1);
+    append_desc(2, -1);
+    append_block(0);
+    append_block(BLOCK_BEATS);
+    append_query(0);
+    append_query(2 * QUERY_BEATS);
+    expect_results(0, 1);
+    expect_results(2, 1);
+    send_all();
+    wait_done(10000, what);
+    if (q_seen[query_base + QUERY_BEATS] <= kv_seen[fill_base + BLOCK_BEATS / 2 - 1])
+      fail($sformatf("%s: C's query was taken at cycle %0d, before A's K half was complete at cycle %0d",
+                     what, q_seen[query_base + QUERY_BEATS], kv_seen[fill_base + BLOCK_BEATS / 2 - 1]));
+  endtask
+
+  // Cut a fill at beat 20 with a core reset, finish the cut block, send a malformed
+  // non-resident descriptor with its fill, then request A.
+  task automatic reset_mid_fill();
+    int fill_base;
+    string what;
+    what = "reset_mid_fill";
+    fill_base = fill_total;
+    append_desc(0, -1);
+    append_block(0);
+    send_to(desc_total, fill_base + 20, query_total);
+    wait_index(1, fill_base + 20, 5000, what);
+    core_reset(12);
+
+    desc_mem[desc_total] = {16'h0DD2, 13'd0, 1'b0, 1'b0, 5'd17, 8'h04, 8'h04, 8'h04, 4'd5};
+    desc_total++;
+    append_block(BLOCK_BEATS);
+    append_desc(0, -1);
+    append_block(0);
+    append_query(0);
+    expect_results(0, 1);
+    send_all();
+    wait_done(10000, what);
+    reg_expect(ADDR_ERRORS, 32'h4, 32'h1F, {what, ", ERRORS"});
+    expect_counters(2, 1, 1, what);
+  endtask
+
+  task automatic run_more(input string name);
+    load_case(name);
+    expect_results(case_result_base, case_results);
+    send_all();
+    wait_done(100000, name);
+  endtask
+
+  // Pause the V half of slot 0 after its first beat while two pairs on resident blocks queue behind it.
+  task automatic v_pause_three_pairs();
+    int desc_base;
+    int fill_base;
+    int query_base;
+    int results_before;
+    logic [31:0] pairs_before;
+    logic [31:0] pairs_after;
+    string what;
+    what = "v_pause_three_pairs";
+    load_case("vpause");
+    if (case_descs != 5 || case_beats != 3 * BLOCK_BEATS || case_queries != 5 * QUERY_BEATS || case_results != 5)
+      fail("case vpause must hold two filling requests and three one-block pairs");
+    desc_base = desc_total - case_descs;
+    fill_base = fill_total - case_beats;
+    query_base = query_total - case_queries;
+
+    // Fill slots 1 and 2
+    expect_results(case_result_base, 2);
+    send_to(desc_base + 2, fill_base + 2 * BLOCK_BEATS, query_base + 2 * QUERY_BEATS);
+    wait_done(10000, {what, ", slots 1 and 2"});
+    expect_results(case_result_base + 2, 3);
+
+    // Slot 0 up to its first V beat, then the resident pairs during a pause of 100 cycles
+    reg_read(ADDR_PAIRS, pairs_before);
+    results_before = results_seen;
+    send_to(desc_base + 3, fill_base + 2 * BLOCK_BEATS + BLOCK_BEATS / 2 + 1, query_base + 3 * QUERY_BEATS);
+    wait_index(1, fill_base + 2 * BLOCK_BEATS + BLOCK_BEATS / 2 + 1, 5000, what);
+    desc_limit = desc_total;
+    q_limit = query_total;
+    wait_cycles(100);
+    reg_read(ADDR_PAIRS, pairs_after);
+    if (pairs_after - pairs_before < 2)
+      fail($sformatf("%s: only %0d pairs granted during the pause", what, pairs_after - pairs_before));
+    if (results_seen != results_before)
+      fail($sformatf("%s: a result left ahead of the pair that waits for V", what));
+    kv_limit = fill_total;
+    wait_done(10000, what);
+    $display("%s: %0d pairs granted during the pause", what, pairs_after - pairs_before);
+  endtask
+
+  // Run the branch 0 requests of case samebranch on resident blocks, queries first.
+  task automatic same_branch_back_to_back();
+    int desc_base;
+    int query_base;
+    string what;
+    what = "same_branch_back_to_back";
+    load_case("samebranch");
+    if (case_descs != 6 || case_beats != 2 * BLOCK_BEATS || case_queries != 4 * QUERY_BEATS || case_results != 4)
+      fail("case samebranch must hold a filling request and three requests on resident blocks");
+    desc_base = desc_total - case_descs;
+    query_base = query_total - case_queries;
+
+    expect_results(case_result_base, 1);
+    send_to(desc_base + 2, fill_total, query_base + QUERY_BEATS);
+    wait_done(10000, {what, ", slots 0 and 1"});
+    expect_results(case_result_base + 1, 3);
+    send_to(desc_base + 2, fill_total, query_total);
+    wait_index(2, query_base + 3 * QUERY_BEATS, 5000, what);
+    wait_cycles(16);
+    desc_limit = desc_total;
+    wait_done(10000, what);
+  endtask
+
+  // Hold out_tready low while two blocks each end eight one-block requests.
+  task automatic credits_backpressure();
+    logic [31:0] pairs_before;
+    string what;
+    what = "credits_backpressure";
+    reg_read(ADDR_PAIRS, pairs_before);
+    ready_mode = 1;
+    load_case("eightway");
+    expect_results(case_result_base, case_results);
+    send_all();
+    wait_index(1, fill_total, 5000, what);
+    wait_cycles(200);
+    reg_expect(ADDR_PAIRS, pairs_before + 4, 32'hFFFF_FFFF, {what, ", PAIRS with out_tready low"});
+    reg_expect(ADDR_STATUS, 32'h0, 32'h0007_0000, {what, ", free output credits with out_tready low"});
+    ready_mode = 0;
+    wait_done(10000, what);
+    reg_expect(ADDR_PAIRS, pairs_before + 16, 32'hFFFF_FFFF, {what, ", PAIRS at the end"});
+  endtask
+
   // runs
   task automatic run_workload();
     logic [31:0] id;
@@ -942,6 +1250,15 @@ module kvb_tb;
     latency = result_end[measured - 1] - start;
     send_all();
     wait_done(10000, "latency");
+
+    case (order)
+      0: dual_issue_k_fill();
+      1: begin
+        slot_reuse_v_pause();
+        dual_issue_desc_last();
+      end
+      default: query_reload_same_set();
+    endcase
     $display("FIGURE latency_cycles %0d", latency);
   endtask
 
@@ -967,6 +1284,7 @@ module kvb_tb;
     end
     wait_done(100000, "backtoback");
     $display("backtoback: queries waited %0d cycles at the ingress", waits);
+    same_branch_back_to_back();
   endtask
 
   // Spoil the framing of one fill block and one query of the current copy.
@@ -1233,6 +1551,7 @@ module kvb_tb;
     q_limit = query_total;
     wait_done(5000, "request A after a reset between transfers");
     expect_counters(1, 1, 1, "after a reset between transfers");
+    reset_mid_fill();
   endtask
 
   task automatic run_reg_reset();
@@ -1315,6 +1634,7 @@ module kvb_tb;
     end
     random_holds = 1'b0;
     wait_done(10000, "stress");
+    credits_backpressure();
   endtask
 
   // run selection
@@ -1332,8 +1652,14 @@ module kvb_tb;
       "latency_query_last": run_latency(0);
       "latency_desc_last": run_latency(1);
       "latency_fill_last": run_latency(2);
-      "trie": run_case("trie");
-      "partial": run_case("partial");
+      "trie": begin
+        run_case("trie");
+        v_pause_three_pairs();
+      end
+      "partial": begin
+        run_case("partial");
+        run_more("arith");
+      end
       "backtoback": run_backtoback();
       "malformed": run_malformed();
       "registers": run_registers();

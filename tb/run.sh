@@ -3,7 +3,7 @@
 set -uo pipefail
 
 usage() {
-    echo "usage: tb/run.sh [--simulator verilator|four-state] [--test NAME]" >&2
+    echo "usage: tb/run.sh [--simulator verilator|four-state] [--test NAME] [--out DIR]" >&2
     exit 2
 }
 
@@ -27,6 +27,11 @@ while [ $# -gt 0 ]; do
             [ $# -ge 2 ] || usage
             echo " $tests " | grep -q " $2 " || { echo "run.sh: no run named $2" >&2; exit 2; }
             tests="$2"
+            shift 2
+            ;;
+        --out)
+            [ $# -ge 2 ] || usage
+            out="$2"
             shift 2
             ;;
         *)
