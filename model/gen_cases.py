@@ -419,6 +419,39 @@ def code_block(case, key_codes, count=16):
     return np.asarray(key_codes, dtype=np.uint8), value_codes
 
 
+def score_for_probability(target):
+    """A score S whose scaled value x gives E(-|x|) equal to the BF16 target."""
+    low, high = 0.0, 128.0
+    for _ in range(200):
+        middle = (low + high) / 2
+        value = int(kvb.exp_bf16(np.float32(-middle)))
+        if value == target:
+            break
+        if value > target:
+            low = middle
+        else:
+            high = middle
+    else:
+        raise GenerationError(f"no difference gives E = 0x{target:04x}")
+    start = np.float32(middle / float(kvb.SCALE))
+    for step in range(200):
+        for score in (start, -start):
+            x = kvb.fp32_mul(score, kvb.SCALE)
+            if int(kvb.exp_bf16(-np.abs(x))) == target:
+                return float(abs(score))
+        start = np.nextafter(start, np.float32(np.inf))
+    raise GenerationError(f"no score gives E = 0x{target:04x}")
+
+
+def split_score(score):
+    """Three BF16 values without overlapping bits that add up to an FP32 score exactly."""
+    bits = int(kvb.fp32_bits(score))
+    exponent = ((bits >> 23) & 0xFF) - 150
+    significand = (bits & 0x7FFFFF) | 0x800000
+    sign = -1.0 if bits >> 31 else 1.0
+    return [sign * float((significand >> shift & 0xFF) << shift) * 2.0 ** exponent for shift in (16, 8, 0)]
+
+
 def case_arith():
     case = Case("arith", 109, "rounding carries, signed zeros, tiny and wide score differences, overflowing padding")
     E4M3_ONE = 0x38
@@ -525,6 +558,35 @@ def case_arith():
                 keys[token, base + 1] = E4M3_TINY
     keys[4, 0] = 0x08
     case.describe(7, 0x40, 0x40, 0x40, block=code_block(case, keys))
+
+    # A block sum l and rescale factor a whose product l x a rounds up to 2^1
+    multiplier = 129
+    block_total = 2 * 16647160
+    chunks = []
+    rest = block_total - (1 << 24)
+    while rest:
+        shift = max(rest.bit_length() - 8, 0)
+        chunks.append((rest >> shift) << shift)
+        rest -= chunks[-1]
+    query = np.zeros(kvb.DIMS)
+    keys = np.zeros((kvb.TOKENS, kvb.DIMS), dtype=np.uint8)
+    for token, chunk in enumerate(chunks, start=1):
+        significand = chunk >> max(chunk.bit_length() - 8, 0)
+        power = chunk.bit_length() - 1 - 24
+        target = (power + 127) << 7 | (significand << (8 - significand.bit_length()) & 0x7F)
+        parts = split_score(-score_for_probability(target))
+        for part, value in enumerate(parts):
+            query[3 * token + part] = value
+            keys[token, 3 * token + part] = E4M3_ONE
+    count = len(chunks) + 1
+    case.describe(8, 0x80, 0x80, 0x00, count, block=code_block(case, keys))
+    keys = np.zeros((kvb.TOKENS, kvb.DIMS), dtype=np.uint8)
+    parts = split_score(score_for_probability(126 << 7 | (multiplier - 128)))
+    for part, value in enumerate(parts):
+        query[60 + part] = value
+        keys[0, 60 + part] = E4M3_ONE
+    case.query(7, 0, query)
+    case.describe(9, 0x80, 0x00, 0x80, 1, block=code_block(case, keys))
     return case
 
 
