@@ -121,10 +121,36 @@ module kvb_ingress (
   // one, five cycles after its transfer, so that its slot reads busy.
   assign desc_cooldown_next = desc_hs ? 3'd5 : (desc_cooldown != 3'd0 ? desc_cooldown - 3'd1 : 3'd0);
 
+  // Decode a waiting descriptor a cycle ahead of its ready, so that the
+  // descriptor port reaches only registers. A descriptor offered into a high
+  // ready is taken at once, so only one that waits goes through this stage,
+  // and the stream holds it stable meanwhile.
+  logic       offer_seen;
+  logic       offer_bad;
+  logic [3:0] offer_slot;
+  logic       offer_resident;
+  logic       offer_slot_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_seen <= 1'b0;
+    end else begin
+      offer_seen <= desc_tvalid & ~desc_hs;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_bad <= desc_bad;
+    offer_slot <= desc_slot;
+    offer_resident <= desc_resident;
+  end
+
+  assign offer_slot_free = slot_free_q[offer_slot];
+
   logic [4:0] fill_count;
   logic [4:0] fill_count_next;
 
-  assign desc_fits = (desc_bad | slot_free_q[desc_slot]) & (desc_resident | fill_count_next != 5'd16);
+  assign desc_fits = offer_seen & (offer_bad | offer_slot_free) & (offer_resident | fill_count_next != 5'd16);
   // With nothing on offer, stay ready only if any descriptor would fit
   assign desc_tready_next = run & ~desc_hs & (desc_cooldown_next == 3'd0)
                             & (desc_tvalid ? desc_fits : (&slot_free_q & fill_count_next != 5'd16));
@@ -158,14 +184,19 @@ module kvb_ingress (
 
   // ---------------------------------------------------------------- fill targets
 
-  logic [4:0] fill_queue [16];
-  logic [3:0] fill_read;
-  logic [3:0] fill_write;
-  logic       fill_push;
-  logic       fill_pop;
-  logic [4:0] fill_head;
+  logic [4:0]  fill_queue [16];
+  logic [3:0]  fill_read;
+  logic [3:0]  fill_write;
+  logic        fill_push;
+  logic        fill_push_next;
+  logic        fill_pop;
+  logic [4:0]  fill_head;
+  logic [15:0] fill_entry_write;
+  logic [4:0]  fill_entry;
 
-  assign fill_push = desc_valid & ~desc_data[33];
+  // Push a cycle after the descriptor register, from a write flag for each
+  // entry, so that desc_valid drives 16 flags rather than the entire queue
+  assign fill_push_next = desc_valid & ~desc_data[33];
   assign fill_head = fill_queue[fill_read];
   assign fill_count_next = fill_count + {4'd0, fill_push} - {4'd0, fill_pop};
 
@@ -174,17 +205,29 @@ module kvb_ingress (
       fill_read <= 4'd0;
       fill_write <= 4'd0;
       fill_count <= 5'd0;
+      fill_push <= 1'b0;
+      fill_entry_write <= 16'd0;
     end else begin
       fill_read <= fill_read + {3'd0, fill_pop};
       fill_write <= fill_write + {3'd0, fill_push};
       fill_count <= fill_count_next;
+      fill_push <= fill_push_next;
+      for (int i = 0; i < 16; i++) begin
+        fill_entry_write[i] <= fill_push_next & (fill_write == 4'(i));
+      end
     end
   end
 
   // Queue the slot, or a drop mark for a malformed descriptor
   always_ff @(posedge clk) begin
-    if (fill_push) begin
-      fill_queue[fill_write] <= {desc_malformed, desc_data[3:0]};
+    fill_entry <= {desc_malformed, desc_data[3:0]};
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_fill_entry
+    always_ff @(posedge clk) begin
+      if (fill_entry_write[i]) begin
+        fill_queue[i] <= fill_entry;
+      end
     end
   end
 
@@ -244,6 +287,8 @@ module kvb_ingress (
   // which then chooses between them, to keep the fill ports off the long
   // terms.
   logic [1:0] quiet_case;
+  logic [1:0] quiet_filling;
+  logic       fill_announced;
   logic [1:0] ready_case;
   logic       idle_ready;
 
@@ -270,14 +315,15 @@ module kvb_ingress (
     assign reserve = trigger ? 4'd8 : (grant_seen_q || reserve_count == 4'd0 ? 4'd0 : reserve_count - 4'd1);
     assign blocked = hold_active_next | reserve != 4'd0;
 
-    assign desc_fits_case = (desc_bad | slot_free_q[desc_slot]) & (desc_resident | count_next != 5'd16);
+    assign desc_fits_case = offer_seen & (offer_bad | offer_slot_free) & (offer_resident | count_next != 5'd16);
     assign desc_ready_case = run & ~desc_hs & (desc_cooldown_next == 3'd0)
                              & (desc_tvalid ? desc_fits_case : (&slot_free_q & count_next != 5'd16));
 
     assign in_v_half = beat_next >= 6'd32 && beat_next <= 6'd60;
-    assign no_target = beat_next == 6'd0 && count_next == 5'd0 && !(desc_hs && !desc_resident) && !desc_ready_case;
+    assign no_target = beat_next == 6'd0 && count_next == 5'd0 && !fill_push_next && !desc_ready_case;
 
     assign quiet_case[c] = run & idle_enough & (in_v_half | no_target | hold_next >= 5'd4 | reserve >= 4'd4);
+    assign quiet_filling[c] = run & idle_enough & (in_v_half | hold_next >= 5'd4 | reserve >= 4'd4);
     assign ready_case[c] = run & (count_next != 5'd0) & ~(blocked & ~beat_next[5]);
 
     // Ready for a first beat while beats are dropped, where no beat counts
@@ -285,6 +331,10 @@ module kvb_ingress (
       assign idle_ready = count_next != 5'd0 & ~blocked;
     end
   end
+
+  // A non-resident descriptor in transfer chooses last, like the fill
+  // handshake, so that the descriptor port meets only the final select
+  assign fill_announced = desc_hs & ~desc_resident;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -306,7 +356,11 @@ module kvb_ingress (
       k_idle <= k_idle_next;
       hold_count <= hold_next;
       reserve_count <= reserve_next;
-      k_quiet <= kv_counted ? quiet_case[1] : quiet_case[0];
+      if (fill_announced) begin
+        k_quiet <= kv_counted ? quiet_filling[1] : quiet_filling[0];
+      end else begin
+        k_quiet <= kv_counted ? quiet_case[1] : quiet_case[0];
+      end
     end
   end
 

@@ -74,6 +74,27 @@ module kvb_regs (
     end
   end
 
+  // Register the events beside the counters. They come from the west strip,
+  // the centre and the east strip, too far to reach an adder in the same cycle.
+  logic       pair_seen;
+  logic       block_seen;
+  logic       result_seen;
+  logic [4:0] error_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_seen <= 1'b0;
+      block_seen <= 1'b0;
+      result_seen <= 1'b0;
+      error_seen <= 5'd0;
+    end else begin
+      pair_seen <= pair_event;
+      block_seen <= block_event;
+      result_seen <= result_event;
+      error_seen <= error_event;
+    end
+  end
+
   // Count every event, including one in the cycle of a clear
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,10 +103,10 @@ module kvb_regs (
       results <= 32'd0;
       errors <= 5'd0;
     end else begin
-      pairs <= (clear_counters[0] ? 32'd0 : pairs) + {31'd0, pair_event};
-      blocks <= (clear_counters[1] ? 32'd0 : blocks) + {31'd0, block_event};
-      results <= (clear_counters[2] ? 32'd0 : results) + {31'd0, result_event};
-      errors <= (clear_errors ? 5'd0 : errors) | error_event;
+      pairs <= (clear_counters[0] ? 32'd0 : pairs) + {31'd0, pair_seen};
+      blocks <= (clear_counters[1] ? 32'd0 : blocks) + {31'd0, block_seen};
+      results <= (clear_counters[2] ? 32'd0 : results) + {31'd0, result_seen};
+      errors <= (clear_errors ? 5'd0 : errors) | error_seen;
     end
   end
 

@@ -91,6 +91,38 @@ module kvb_top (
     .rst_n_out (core_run)
   );
 
+  // Copy the entry flop for each stream's handshake outputs. Every copy has
+  // one load, so it is placed beside its port instead of at the centre of the
+  // core reset's fan-out.
+  logic kv_entry_n;
+  logic q_entry_n;
+  logic desc_entry_n;
+  logic out_entry_n;
+
+  kvb_reset_pipeline #(.DEPTH(1)) u_kv_reset_entry (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (kv_entry_n)
+  );
+
+  kvb_reset_pipeline #(.DEPTH(1)) u_q_reset_entry (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (q_entry_n)
+  );
+
+  kvb_reset_pipeline #(.DEPTH(1)) u_desc_reset_entry (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (desc_entry_n)
+  );
+
+  kvb_reset_pipeline #(.DEPTH(1)) u_out_reset_entry (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (out_entry_n)
+  );
+
   // The register port leaves reset four reg_clk cycles after the release
   kvb_reset_pipeline #(.DEPTH(1)) u_reg_reset_entry (
     .clk       (reg_clk),
@@ -220,10 +252,10 @@ module kvb_top (
 
   // Hold every ready and valid low from the cycle after the reset enters,
   // before the registered reset reaches the units behind them.
-  assign kv_tready = kv_tready_q & core_entry_n;
-  assign q_tready = q_tready_q & core_entry_n;
-  assign desc_tready = desc_tready_q & core_entry_n;
-  assign out_tvalid = out_tvalid_q & core_entry_n;
+  assign kv_tready = kv_tready_q & kv_entry_n;
+  assign q_tready = q_tready_q & q_entry_n;
+  assign desc_tready = desc_tready_q & desc_entry_n;
+  assign out_tvalid = out_tvalid_q & out_entry_n;
   assign axil_awready = axil_awready_q & reg_entry_n;
   assign axil_wready = axil_wready_q & reg_entry_n;
   assign axil_bvalid = axil_bvalid_q & reg_entry_n;
@@ -864,7 +896,7 @@ module kvb_top (
     .info_branch (grant_branch),
     .info_tag    (grant_tag),
     .out_tvalid  (out_tvalid_q),
-    .out_tready  (out_tready & core_entry_n),
+    .out_tready  (out_tready & out_entry_n),
     .out_tdata   (out_tdata),
     .out_tlast   (out_tlast),
     .out_tuser   (out_tuser),
