@@ -318,7 +318,8 @@ every slice output comes from a flop.
      - out
      - 1
      - inner
-     - the result queue holds at least one result
+     - the result queue holds at least one result, or writes the last part
+       of one in this cycle
    * - ``qb_valid``, ``qb_beat``, ``qb_branch``, ``qb_set``, ``qb_data``
      - in
      - 1, 3, 3, 1, 256
@@ -407,7 +408,10 @@ each figure.
      - 14
    * - ``pv_valid`` of token 15 of a last block, queue empty
      - ``rs_ready``
-     - 17
+     - 15
+   * - ``pv_valid`` of token 15 of a block that is both first and last, queue empty
+     - ``rs_ready``
+     - 14
    * - ``rs_send``
      - ``rs_out_valid``
      - 2
@@ -415,7 +419,11 @@ each figure.
      - ``ld_out_*``, ``rs_out_*``
      - 1
 
-Note that ``rs_ready`` falls one cycle after the ``rs_send`` that empties the
+A block that is both first and last skips the end unit's adders, because its
+accumulators equal its block-local sums. ``rs_ready`` rises in the cycle that
+the last quarter of a result is written, which is safe because ``rs_send`` is
+registered at the slice input before it reads the queue. Note that
+``rs_ready`` falls one cycle after the ``rs_send`` that empties the
 queue is registered, which the 4-cycle spacing of ``rs_send`` covers. The
 slice registers ``rst_n`` once, so its logic leaves reset one cycle after the
 port does.

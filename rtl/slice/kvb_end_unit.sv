@@ -170,6 +170,28 @@ module kvb_end_unit
     );
   end
 
+  // Take a first and last block's sums straight to the multipliers
+  // Its accumulators equal its block-local sums, so the adders are skipped
+  // and its result is written a cycle earlier.
+  logic             direct;
+  logic [3:0][31:0] direct_sums;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      direct <= 1'b0;
+    end else begin
+      direct <= end_active & end_first & end_last;
+    end
+  end
+
+  always_ff @(posedge clk_data) begin
+    if (end_active) begin
+      for (int j = 0; j < 4; j++) begin
+        direct_sums[j] <= hold[4*end_group+j];
+      end
+    end
+  end
+
   // Multipliers
   // Two of them rescale the accumulators while the next pair runs, and all four apply the reciprocal.
   // The BF16 factors are registered a cycle ahead, because a select or a long wire in front of the
@@ -182,7 +204,7 @@ module kvb_end_unit
   assign rescaling = rescale_valid[2];
 
   always_comb begin
-    factors = sums;
+    factors = direct ? direct_sums : sums;
     if (rescaling) begin
       factors[0] = acc_word[31:0];
       factors[1] = acc_word[63:32];
@@ -211,9 +233,9 @@ module kvb_end_unit
     );
   end
 
-  assign result_write = group_valid[3] & end_last;
-  assign result_group = group_index[3];
-  assign result_push = result_write & (group_index[3] == 2'd3);
+  assign result_write = end_last & (end_first ? group_valid[2] : group_valid[3]);
+  assign result_group = end_first ? group_index[2] : group_index[3];
+  assign result_push = result_write & (result_group == 2'd3);
 
   // Branch whose accumulators are still being written
   logic end_pending;
@@ -233,6 +255,9 @@ module kvb_end_unit
 
   a_multiplier_shared: assert property (@(posedge clk) disable iff (!rst_n)
     rescale_valid[2] |-> !group_valid[1]);
+
+  a_direct_shared: assert property (@(posedge clk) disable iff (!rst_n)
+    rescale_valid[2] |-> !direct);
 
   a_end_spacing: assert property (@(posedge clk) disable iff (!rst_n)
     end_start |-> !end_active && !writeback_active);

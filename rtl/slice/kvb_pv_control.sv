@@ -35,7 +35,9 @@ module kvb_pv_control (
 
   // Start the rescale late enough that the previous pair of the same branch has written its accumulators back.
   localparam logic [4:0] RESCALE_DELAY = 5'd18;
-  localparam logic [2:0] END_DELAY = 3'd7;
+  // Start the end sequence once the low half of the holding register is
+  // written, also for a last strobe held over a write slot.
+  localparam logic [2:0] END_DELAY = 3'd6;
   localparam int DEPTH = 6;
 
   // Hold a strobe that arrives on a write slot

@@ -32,6 +32,8 @@ module kvb_result_queue (
     end
   end
 
+  // Raise ready in the cycle of the last group's write. A send is registered
+  // at the slice input, so its pop reads the entry a cycle later, complete.
   assign head_data = entries[head];
   assign count_next = count + 3'(push) - 3'(pop);
 
@@ -49,7 +51,7 @@ module kvb_result_queue (
         head <= head + 2'd1;
       end
       count <= count_next;
-      ready <= count_next != 3'd0;
+      ready <= count_next != 3'd0 || (write && group == 2'd2);
     end
   end
 

@@ -9,6 +9,7 @@ module kvb_egress (
   input  logic         rs_ready,
   output logic         rs_send,
   input  logic         last_strobe,
+  input  logic         last_first,
   input  logic         north_valid,
   input  logic [255:0] north_data,
   input  logic         south_valid,
@@ -76,9 +77,9 @@ module kvb_egress (
   logic       load;
   logic       load_south;
 
-  // A slice raises rs_ready 17 cycles after token 15 of a last block. Count
-  // down from that strobe, so that rs_send can rise together with rs_ready
-  // instead of a cycle after it.
+  // A slice raises rs_ready 15 cycles after token 15 of a last block, or 14
+  // when the block is also the first. Count down from that strobe, so that
+  // rs_send can rise together with rs_ready instead of a cycle after it.
   logic [4:0] due_count;
   logic       due_now;
 
@@ -88,7 +89,7 @@ module kvb_egress (
     if (!rst_n) begin
       due_count <= 5'd0;
     end else if (last_strobe) begin
-      due_count <= 5'd16;
+      due_count <= last_first ? 5'd13 : 5'd14;
     end else if (due_count != 5'd0) begin
       due_count <= due_count - 5'd1;
     end

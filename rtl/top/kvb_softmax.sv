@@ -32,6 +32,7 @@ module kvb_softmax (
   output logic             pv_last,
 
   output logic             last_strobe,
+  output logic             last_first,
 
   output logic             ready,
   output logic             pair_done_valid,
@@ -652,6 +653,7 @@ module kvb_softmax (
     if (!rst_n) begin
       pv_valid <= 1'b0;
       last_strobe <= 1'b0;
+      last_first <= 1'b0;
       pv_wait <= 1'b0;
       pv_next_token <= 4'd0;
       pv_id <= 2'd0;
@@ -661,6 +663,7 @@ module kvb_softmax (
     end else begin
       pv_valid <= pv_strobe;
       last_strobe <= pv_strobe && pv_next_token == 4'd15 && pv_pair_last;
+      last_first <= pv_pair_first;
       pv_wait <= pv_strobe;
       if (pv_strobe) begin
         pv_next_token <= pv_next_token + 4'd1;

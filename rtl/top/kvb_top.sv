@@ -237,6 +237,7 @@ module kvb_top (
   logic               pv_first;
   logic               pv_last;
   logic               last_strobe;
+  logic               last_first;
 
   logic               west_valid;
   logic [31:0]        west_sum;
@@ -871,6 +872,7 @@ module kvb_top (
     .pv_first            (pv_first),
     .pv_last             (pv_last),
     .last_strobe         (last_strobe),
+    .last_first          (last_first),
     .ready               (softmax_ready),
     .pair_done_valid     (pair_done_valid),
     .pair_done_slot      (pair_done_slot),
@@ -888,6 +890,7 @@ module kvb_top (
     .rs_ready    (rs_ready[0]),
     .rs_send     (rs_send),
     .last_strobe (last_strobe),
+    .last_first  (last_first),
     .north_valid (rs_out_valid[0]),
     .north_data  (rs_out_data[0]),
     .south_valid (rs_out_valid[4]),

@@ -3,7 +3,7 @@
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
-out="$root/build/fp"
+out="${OUT:-$root/build/fp}"
 seed="${SEED:-1}"
 cd "$root"
 mkdir -p "$out"

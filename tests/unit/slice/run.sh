@@ -3,7 +3,7 @@
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
-out="$root/build/slice_rtl/test"
+out="${OUT:-$root/build/slice_rtl/test}"
 seed="${SEED:-1}"
 cd "$root"
 mkdir -p "$out"
