@@ -618,7 +618,6 @@ module kvb_softmax (
   logic       pv_strobe;
   logic       pv_index;
   logic       pv_bypass;
-  logic       pv_prob_ready;
 
   // Copy the fields of the pair in P x V. The copy lags pv_id by a cycle,
   // which is the cycle after a strobe, when no strobe can follow.
@@ -641,13 +640,58 @@ module kvb_softmax (
   // Take a probability from the buffer, or straight from the exponential in
   // the cycle that it comes out
   assign pv_bypass = out_valid && out_id == pv_id && out_token == pv_next_token;
-  assign pv_prob_ready = prob_written[pv_index] > {1'b0, pv_next_token} || pv_bypass;
+
+  // Work out the strobe conditions a cycle ahead, with one copy for the
+  // strobe registers and one for the sequence state, so that each group is
+  // driven by flags placed beside it. Every strobe is followed by a wait
+  // cycle, in which the token and the pair move on, so the flags are current
+  // whenever a strobe can go. Only the V count is seen a cycle late, which
+  // can hold a strobe back by one cycle while the fill catches up.
+  logic [1:0] v_ready;
+  logic [1:0] prob_ready;
+  logic [1:0] bypass_ready;
+  logic [1:0] reciprocal_ok;
+  logic [1:0] strobe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      v_ready <= 2'b00;
+      prob_ready <= 2'b00;
+      bypass_ready <= 2'b00;
+      reciprocal_ok <= 2'b00;
+    end else begin
+      for (int copy = 0; copy < 2; copy++) begin
+        v_ready[copy] <= v_count[record_slot[pv_id]] > {1'b0, pv_next_token};
+        prob_ready[copy] <= prob_written[pv_index] > {1'b0, pv_next_token} || pv_bypass;
+        bypass_ready[copy] <= tag_valid[2] && !tag_rescale[2] && tag_id[2] == pv_id && tag_token[2] == pv_next_token;
+        reciprocal_ok[copy] <= pv_next_token != 4'd15 || !record_last[pv_id] || reciprocal_ready[pv_index]
+                               || (tail_valid[8] && tail_id[0] == pv_index);
+      end
+    end
+  end
 
   // Send token t once its probability is ready and V word t is written
-  assign pv_strobe = !pv_wait
-                     && pv_prob_ready
-                     && v_count[pv_pair_slot] > {1'b0, pv_next_token}
-                     && (pv_next_token != 4'd15 || !pv_pair_last || reciprocal_ready[pv_index]);
+  for (genvar copy = 0; copy < 2; copy++) begin : g_strobe
+    assign strobe[copy] = !pv_wait && v_ready[copy] && reciprocal_ok[copy] && (prob_ready[copy] || bypass_ready[copy]);
+  end
+
+  assign pv_strobe = strobe[1];
+
+  // Keep a copy of the token and buffer half for the probability select
+  logic [3:0] select_token;
+  logic       select_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_token <= 4'd0;
+      select_index <= 1'b0;
+    end else if (strobe[0]) begin
+      select_token <= select_token + 4'd1;
+      if (select_token == 4'd15) begin
+        select_index <= ~select_index;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -661,8 +705,8 @@ module kvb_softmax (
       prob_written <= '0;
       reciprocal_ready <= 2'b00;
     end else begin
-      pv_valid <= pv_strobe;
-      last_strobe <= pv_strobe && pv_next_token == 4'd15 && pv_pair_last;
+      pv_valid <= strobe[0];
+      last_strobe <= strobe[0] && select_token == 4'd15 && pv_pair_last;
       last_first <= pv_pair_first;
       pv_wait <= pv_strobe;
       if (pv_strobe) begin
@@ -696,14 +740,14 @@ module kvb_softmax (
   end
 
   always_ff @(posedge data_clk) begin
-    if (pv_strobe) begin
-      pv_token <= pv_next_token;
-      pv_skip <= {1'b0, pv_next_token} >= pv_pair_count;
-      pv_prob <= pv_bypass ? out_prob : prob_buffer[pv_index][pv_next_token];
-      if (pv_next_token == 4'd0) begin
-        pv_scale <= pv_pair_first ? BF16_ONE : rescale[pv_index];
-      end else if (pv_next_token == 4'd15 && pv_pair_last) begin
-        pv_scale <= reciprocal_buffer[pv_index];
+    if (strobe[0]) begin
+      pv_token <= select_token;
+      pv_skip <= {1'b0, select_token} >= pv_pair_count;
+      pv_prob <= bypass_ready[0] ? out_prob : prob_buffer[select_index][select_token];
+      if (select_token == 4'd0) begin
+        pv_scale <= pv_pair_first ? BF16_ONE : rescale[select_index];
+      end else if (select_token == 4'd15 && pv_pair_last) begin
+        pv_scale <= reciprocal_buffer[select_index];
       end else begin
         pv_scale <= 16'h0000;
       end
@@ -747,6 +791,10 @@ module kvb_softmax (
 
   // No P x V token before its V word is written in every slice
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pv_strobe |-> v_count[pv_pair_slot] > {1'b0, pv_next_token});
+
+  // The copies agree whenever a strobe goes
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !pv_wait |-> strobe[0] == strobe[1] && select_token == pv_next_token && select_index == pv_index);
 
   // The pair copy is current whenever a strobe goes
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
