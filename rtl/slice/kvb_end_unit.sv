@@ -172,15 +172,16 @@ module kvb_end_unit
 
   // Take a first and last block's sums straight to the multipliers
   // Its accumulators equal its block-local sums, so the adders are skipped
-  // and its result is written a cycle earlier.
-  logic             direct;
+  // and its result is written a cycle earlier. Each multiplier has its own
+  // copy of the select, because one flop driving 128 selects missed the clock.
+  logic [3:0]       direct;
   logic [3:0][31:0] direct_sums;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      direct <= 1'b0;
+      direct <= 4'b0000;
     end else begin
-      direct <= end_active & end_first & end_last;
+      direct <= {4{end_active & end_first & end_last}};
     end
   end
 
@@ -204,7 +205,9 @@ module kvb_end_unit
   assign rescaling = rescale_valid[2];
 
   always_comb begin
-    factors = direct ? direct_sums : sums;
+    for (int j = 0; j < 4; j++) begin
+      factors[j] = direct[j] ? direct_sums[j] : sums[j];
+    end
     if (rescaling) begin
       factors[0] = acc_word[31:0];
       factors[1] = acc_word[63:32];
@@ -257,7 +260,7 @@ module kvb_end_unit
     rescale_valid[2] |-> !group_valid[1]);
 
   a_direct_shared: assert property (@(posedge clk) disable iff (!rst_n)
-    rescale_valid[2] |-> !direct);
+    rescale_valid[2] |-> direct == 4'b0000);
 
   a_end_spacing: assert property (@(posedge clk) disable iff (!rst_n)
     end_start |-> !end_active && !writeback_active);
