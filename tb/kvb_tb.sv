@@ -18,6 +18,9 @@ module kvb_tb;
   localparam int CORE_READY_HOLD = 8;
   localparam int REG_READY_HOLD = 4;
 
+  // Latency bound of a one-block, one-branch request, last input beat to last output beat
+  localparam int LATENCY_BOUND = 104;
+
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_COMMAND = 8'h04;
   localparam logic [7:0] ADDR_STATUS = 8'h08;
@@ -1142,6 +1145,7 @@ module kvb_tb;
     wait_cycles(16);
     desc_limit = desc_total;
     wait_done(10000, what);
+    $display("%s: back_to_back_branch and the two-block request on resident blocks checked", what);
   endtask
 
   // Hold out_tready low while two blocks each end eight one-block requests.
@@ -1248,6 +1252,8 @@ module kvb_tb;
 
     wait_results(measured, 5000, "measured request");
     latency = result_end[measured - 1] - start;
+    if (latency > LATENCY_BOUND)
+      fail($sformatf("latency of %0d cycles, over the bound of %0d", latency, LATENCY_BOUND));
     send_all();
     wait_done(10000, "latency");
 
