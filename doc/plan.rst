@@ -165,6 +165,18 @@ last, the pair is granted at K complete and its scores run under the V half
 (about 78). Without dual issue the query-last order would take about 99
 cycles.
 
+The built pipeline is deeper than this budget, because every addition and
+multiplication is an FP32 operation of two pipeline stages. A slice partial
+goes through four adder levels (8 cycles) after the K read, the score
+reduction through three more (6 cycles) and the scale multiplier (2 cycles),
+and a pair's end step through the accumulate, the end unit's adder and the
+reciprocal multiplier. The slice's measured latencies are in "Slice
+latencies" below. The testbench measures 100 cycles with the query last, 100
+with the descriptor last (the block resident in both) and 34 with the fill
+last, so the bound of 104 holds with 4 cycles to spare. The fill-last order is
+short because the pair's scores are done before the V half of its block has
+arrived, and only P x V follows the last beat.
+
 Size
 ----
 
