@@ -42,11 +42,11 @@ on ``reg_clk``).
 Data flow
 ---------
 
-A fill beat enters the ingress and goes to one row of slices: even beats
-(dims 0 to 63) to the north row, odd beats (dims 64 to 127) to the south row,
-each as two 256-bit halves in consecutive cycles on the row's load chain. The
-load chain passes through every slice of the row with one register stage, and
-each slice takes its own 128 bits. A query beat ``j`` holds dims ``16j`` to
+A fill beat enters the ingress, is registered beside the west pins and goes
+to one row of slices: even beats (dims 0 to 63) to the north row, odd beats
+(dims 64 to 127) to the south row, each as two 256-bit halves in consecutive
+cycles on the row's load chain. The load chain passes through every slice of
+the row with one register stage, and each slice takes its own 128 bits. A query beat ``j`` holds dims ``16j`` to
 ``16j+15`` and goes on its row's query bus to slice ``j``.
 
 A descriptor enters the table. For every branch in its mask a block-branch
@@ -162,8 +162,8 @@ made them.
 
 The descriptor last adds its FIFO and table write (about 85). With the fill
 last, the pair is granted at K complete and its scores run under the V half
-(about 78). Without dual issue the query-last order would take about 99
-cycles.
+(about 78, plus one cycle for the fill's port register). Without dual issue
+the query-last order would take about 99 cycles.
 
 The built pipeline is deeper than this budget, because every addition and
 multiplication is an FP32 operation of two pipeline stages. A slice partial
@@ -172,8 +172,9 @@ reduction through three more (6 cycles) and the scale multiplier (2 cycles),
 and a pair's end step through the accumulate, the end unit's adder and the
 reciprocal multiplier. The slice's measured latencies are in "Slice
 latencies" below. The testbench measures 100 cycles with the query last, 100
-with the descriptor last (the block resident in both) and 34 with the fill
-last, so the bound of 104 holds with 4 cycles to spare. The fill-last order is
+with the descriptor last (the block resident in both) and 35 with the fill
+last, so the bound of 104 holds with 4 cycles to spare. The fill-last figure
+includes the cycle of the fill's port register. The fill-last order is
 short because the pair's scores are done before the V half of its block has
 arrived, and only P x V follows the last beat.
 

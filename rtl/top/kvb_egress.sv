@@ -3,6 +3,7 @@
 module kvb_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         run,
   input  logic         scan_en,
 
@@ -69,6 +70,8 @@ module kvb_egress (
   // ---------------------------------------------------------------- result chain
 
   logic       active;
+  logic       offer_valid;
+  logic       offer_last;
   logic       send_next;
   logic [2:0] arrived;
   logic [2:0] out_beat;
@@ -96,14 +99,14 @@ module kvb_egress (
   end
 
   // Move one result at a time onto the chains, once the last one has left
-  assign send_next = run && !active && !out_tvalid && !rs_send && (rs_ready || due_now) && info_count != 3'd0;
+  assign send_next = run && !active && !offer_valid && !rs_send && (rs_ready || due_now) && info_count != 3'd0;
 
   // Both chains deliver one beat a cycle in the same cycles, north beats 0
   // to 3 and south beats 4 to 7. A north beat can go out from the chain in
   // the cycle it arrives, and a south beat once all four are in.
   assign north_now = north_valid && arrived[1:0] == out_beat[1:0];
   assign available = out_beat[2] ? arrived[2] : (arrived > out_beat || north_now);
-  assign load = active && available && (!out_tvalid || out_tready);
+  assign load = active && available && (!offer_valid || out_tready);
   assign load_south = load && out_beat[2];
   assign info_pop = load && out_beat == 3'd7;
 
@@ -208,17 +211,38 @@ module kvb_egress (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_tvalid <= 1'b0;
-      out_tlast <= 1'b0;
+      offer_valid <= 1'b0;
+      offer_last <= 1'b0;
       result_sent <= 1'b0;
     end else begin
       if (load) begin
-        out_tvalid <= 1'b1;
-        out_tlast <= out_beat == 3'd7;
+        offer_valid <= 1'b1;
+        offer_last <= out_beat == 3'd7;
       end else if (out_tready) begin
-        out_tvalid <= 1'b0;
+        offer_valid <= 1'b0;
       end
-      result_sent <= out_tvalid & out_tready & out_tlast;
+      result_sent <= offer_valid & out_tready & offer_last;
+    end
+  end
+
+  // Drive out_tvalid and out_tlast from copies that load only their pins, so
+  // that they are placed beside them. The valid copy also clears on the port's
+  // own reset entry, a cycle before the core reset reaches the egress.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      out_tvalid <= 1'b0;
+    end else if (load) begin
+      out_tvalid <= 1'b1;
+    end else if (out_tready) begin
+      out_tvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_tlast <= 1'b0;
+    end else if (load) begin
+      out_tlast <= out_beat == 3'd7;
     end
   end
 
@@ -227,6 +251,10 @@ module kvb_egress (
   // AXI4-Stream: a beat on offer holds until it is taken
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_tvalid && !out_tready |=> out_tvalid && $stable(out_tdata) && $stable(out_tlast) && $stable(out_tuser));
+
+  // The port copies follow the internal ones outside reset
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1)
+    out_tvalid == offer_valid && out_tlast == offer_last);
 
   // The slices need rs_send with rs_ready and at least four cycles apart
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rs_send |-> rs_ready);

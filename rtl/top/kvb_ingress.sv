@@ -277,12 +277,13 @@ module kvb_ingress (
   logic [3:0] reserve_next;
   logic       reserve_trigger;
 
-  assign reserve_trigger = pairs_idle_q && k_idle_next >= 4'd10
+  assign reserve_trigger = pairs_idle_q && k_idle_next >= 4'd11
                            && ((q_counted && q_beat == 3'd7) || (desc_valid && desc_data[33] && !desc_malformed));
   assign reserve_next = reserve_trigger ? 4'd8 : (grant_seen_q || reserve_count == 4'd0 ? 4'd0 : reserve_count - 4'd1);
 
-  // K is quiet when no K beat went in for ten cycles and none can go in for
+  // K is quiet when no K beat went in for eleven cycles and none can go in for
   // the next four, so that the arbiter, two cycles away, sees a safe window.
+  // The eleventh cycle covers the port stage.
   // It and kv_tready are worked out for both outcomes of the fill handshake,
   // which then chooses between them, to keep the fill ports off the long
   // terms.
@@ -308,7 +309,7 @@ module kvb_ingress (
     assign taken = 1'(c) & ~fill_head[4] & ~kv_beat[5];
     assign beat_next = kv_beat + 6'(c);
     assign count_next = fill_count + {4'd0, fill_push} - {4'd0, 1'(c) & (kv_beat == 6'd63)};
-    assign idle_enough = !taken && k_idle >= 4'd9;
+    assign idle_enough = !taken && k_idle >= 4'd10;
 
     assign trigger = pairs_idle_q && idle_enough
                      && ((q_counted && q_beat == 3'd7) || (desc_valid && desc_data[33] && !desc_malformed));
@@ -364,6 +365,36 @@ module kvb_ingress (
     end
   end
 
+  // Register each kept beat beside the west pins, so that the long wires to
+  // the two rows start from flops. This costs one cycle on the fill path.
+  logic         port_clk;
+  logic [1:0]   port_take;
+  logic [5:0]   port_beat;
+  logic [3:0]   port_slot;
+  logic [511:0] port_data;
+
+  kvb_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (~run | kv_keep),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_take <= 2'b00;
+    end else begin
+      port_take[0] <= kv_keep & ~kv_beat[0];
+      port_take[1] <= kv_keep & kv_beat[0];
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    port_beat <= kv_beat;
+    port_slot <= fill_head[3:0];
+    port_data <= kv_tdata;
+  end
+
   // Send each beat to its row as two halves in consecutive cycles
   logic [1:0] row_pending;
 
@@ -374,7 +405,7 @@ module kvb_ingress (
     logic [255:0] row_hold;
     logic [255:0] row_data;
 
-    assign take = kv_keep & (kv_beat[0] == row);
+    assign take = port_take[row];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -389,16 +420,16 @@ module kvb_ingress (
     always_ff @(posedge clk) begin
       if (take) begin
         ld_half[row] <= 1'b0;
-        ld_kind[row] <= kv_beat[5];
-        ld_slot[row] <= fill_head[3:0];
-        ld_token[row] <= kv_beat[4:1];
+        ld_kind[row] <= port_beat[5];
+        ld_slot[row] <= port_slot;
+        ld_token[row] <= port_beat[4:1];
       end else if (row_pending[row]) begin
         ld_half[row] <= 1'b1;
       end
     end
 
     // Gate the wide registers, and choose their data by row_pending alone,
-    // so that the fill handshake reaches only the gate enables
+    // so that the port stage reaches only the gate enables
     kvb_clock_gate u_hold_gate (
       .clk         (clk),
       .enable      (~run | take),
@@ -414,21 +445,22 @@ module kvb_ingress (
     );
 
     always_ff @(posedge hold_clk) begin
-      row_hold <= kv_tdata[511:256];
+      row_hold <= port_data[511:256];
     end
 
     always_ff @(posedge data_clk) begin
-      row_data <= row_pending[row] ? row_hold : kv_tdata[255:0];
+      row_data <= row_pending[row] ? row_hold : port_data[255:0];
     end
 
     assign ld_data[row] = row_data;
   end
 
   // Report fill progress once the words are written in every slice. A word
-  // of a south beat reaches slice 4 three cycles after slice 7 and is written
-  // four cycles later. K complete waits three cycles more, so that a pair
-  // granted at once also finds the K half quiet enough for dual issue.
-  kvb_event_delay #(.WIDTH(4), .DEPTH(10)) u_k_complete_delay (
+  // of a south beat leaves the port stage a cycle after its transfer, reaches
+  // slice 4 three cycles after slice 7 and is written four cycles later. K
+  // complete waits three cycles more, so that a pair granted at once also
+  // finds the K half quiet enough for dual issue.
+  kvb_event_delay #(.WIDTH(4), .DEPTH(11)) u_k_complete_delay (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (kv_keep & (kv_beat == 6'd31)),
@@ -437,7 +469,7 @@ module kvb_ingress (
     .out_data  (k_complete_slot)
   );
 
-  kvb_event_delay #(.WIDTH(4), .DEPTH(7)) u_v_written_delay (
+  kvb_event_delay #(.WIDTH(4), .DEPTH(8)) u_v_written_delay (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (kv_keep & kv_beat[5] & kv_beat[0]),
@@ -593,7 +625,8 @@ module kvb_ingress (
   // ---------------------------------------------------------------- checks
 
   // A row never takes a new beat while its second half is still waiting
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) kv_keep |-> !row_pending[kv_beat[0]]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) port_take[0] |-> !row_pending[0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) port_take[1] |-> !row_pending[1]);
 
   // A kept beat always has a target
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) kv_counted |-> fill_count != 5'd0);

@@ -141,7 +141,6 @@ module kvb_top (
   logic               kv_tready_q;
   logic               q_tready_q;
   logic               desc_tready_q;
-  logic               out_tvalid_q;
   logic               axil_awready_q;
   logic               axil_wready_q;
   logic               axil_bvalid_q;
@@ -251,12 +250,12 @@ module kvb_top (
 
   // ---------------------------------------------------------------- ports in reset
 
-  // Hold every ready and valid low from the cycle after the reset enters,
-  // before the registered reset reaches the units behind them.
+  // Hold every ready low from the cycle after the reset enters, before the
+  // registered reset reaches the units behind them. The egress clears
+  // out_tvalid from out_entry_n itself, so that the port comes from a flop.
   assign kv_tready = kv_tready_q & kv_entry_n;
   assign q_tready = q_tready_q & q_entry_n;
   assign desc_tready = desc_tready_q & desc_entry_n;
-  assign out_tvalid = out_tvalid_q & out_entry_n;
   assign axil_awready = axil_awready_q & reg_entry_n;
   assign axil_wready = axil_wready_q & reg_entry_n;
   assign axil_bvalid = axil_bvalid_q & reg_entry_n;
@@ -885,6 +884,7 @@ module kvb_top (
   kvb_egress u_egress (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .port_rst_n  (out_entry_n),
     .run         (core_run),
     .scan_en     (scan_en),
     .rs_ready    (rs_ready[0]),
@@ -898,7 +898,7 @@ module kvb_top (
     .info_valid  (grant_valid & grant_last),
     .info_branch (grant_branch),
     .info_tag    (grant_tag),
-    .out_tvalid  (out_tvalid_q),
+    .out_tvalid  (out_tvalid),
     .out_tready  (out_tready & out_entry_n),
     .out_tdata   (out_tdata),
     .out_tlast   (out_tlast),
