@@ -9,7 +9,7 @@ module kvb_exp #(
 );
 
   localparam int EXTRA = (STAGES > 3) ? STAGES - 3 : 0;
-  localparam logic signed [17:0] LOG2E = 18'sd94548;
+  localparam logic [17:0] LOG2E = 18'd94548;
 
   // Convert to fixed point with 16 fraction bits
   logic [7:0]  shift_full;
@@ -30,26 +30,26 @@ module kvb_exp #(
     end
   end
 
-  logic signed [24:0] fixed_d;
-  logic signed [24:0] fixed_q;
-
-  assign fixed_d = -$signed({1'b0, magnitude});
+  logic [23:0] magnitude_q;
 
   if (STAGES >= 3) begin : g_fixed_reg
     always_ff @(posedge clk) begin
-      fixed_q <= fixed_d;
+      magnitude_q <= magnitude;
     end
   end else begin : g_fixed_wire
-    assign fixed_q = fixed_d;
+    assign magnitude_q = magnitude;
   end
 
   // Scale by log2(e)
-  logic signed [42:0] scaled;
-  logic [17:0]        scaled_top_d;
-  logic [17:0]        scaled_top_q;
+  // The input is negative, so floor(-M x C / 2^24) is taken as the complement
+  // of (M x C - 1) / 2^24. The decrement joins the product's adder tree, and
+  // no negation stands in front of the multiplier.
+  logic [41:0] scaled;
+  logic [17:0] scaled_top_d;
+  logic [17:0] scaled_top_q;
 
-  assign scaled = fixed_q * LOG2E;
-  assign scaled_top_d = scaled[41:24];
+  assign scaled = {18'd0, magnitude_q} * {24'd0, LOG2E} - 42'd1;
+  assign scaled_top_d = ~scaled[41:24];
 
   if (STAGES >= 2) begin : g_scaled_reg
     always_ff @(posedge clk) begin
