@@ -290,8 +290,11 @@ query before, or while, its blocks are described; a pair waits for its query.
 Dual issue
 ~~~~~~~~~~
 
-When no other pair is in flight and no K fill is being written, a pair scores
-its block at one token a cycle. While such a pair reads K, kvb holds K beats
+When no other pair is in flight, no K fill is being written and no accepted
+descriptor is waiting for its fill, a pair scores its block at one token a
+cycle. Otherwise it scores at one token every two cycles, which adds 16
+cycles to its latency (this is the contended case, outside the latency
+bound). While such a pair reads K, kvb holds K beats
 of the fill stream (``kv_tready`` low for at most 20 cycles). V beats are never
 held for this reason. Dual issue changes only timing, never a result.
 
