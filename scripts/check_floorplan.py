@@ -126,6 +126,12 @@ def read_def(path):
         wire_layers.update(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d)\b", body))
     design["nets"] = nets
     design["wire_layers"] = wire_layers
+    section = re.search(r"^REGIONS\s+\d+\s*;(.*?)^END REGIONS", text, re.S | re.M)
+    regions = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)((?:\s+\(\s*-?\d+\s+-?\d+\s*\)\s+\(\s*-?\d+\s+-?\d+\s*\))+)", section.group(1) if section else "", re.M):
+        corners = [int(value) / units for value in re.findall(r"-?\d+", match.group(2))]
+        regions[match.group(1)] = [corners[index:index + 4] for index in range(0, len(corners), 4)]
+    design["regions"] = regions
     if not components or not pins or not rows and "u_slice_0" not in components:
         raise ValueError(f"{path}: components, pins or rows missing")
     return design
@@ -411,6 +417,26 @@ def check_top(report, design, cells):
     report.item(not wrong and order, "top slice rows", "north 3 2 1 0 upright, south 7 6 5 4 mirrored, inner edges facing the middle channel" + (f", wrong: {', '.join(wrong)}" if wrong else ""))
 
 
+# Every cell of a unit with a region lies inside that region
+def check_regions(report, design, cells):
+    if not design["regions"]:
+        report.item(False, "top unit regions", "no regions in the DEF")
+        return
+    for region, boxes in sorted(design["regions"].items()):
+        unit = region.removesuffix("_region")
+        inside = outside = 0
+        for name, component in design["components"].items():
+            if not name.startswith(unit + ".") or component["x"] is None:
+                continue
+            size = cells.get(component["master"], {"width": 0.0, "height": 0.0})
+            x, y = component["x"] + size["width"] / 2, component["y"] + size["height"] / 2
+            if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes):
+                inside += 1
+            else:
+                outside += 1
+        report.item(inside > 0 and outside == 0, f"top region of {unit}", f"{inside} cells inside, {outside} outside")
+
+
 def planned_top(report, slice_size, settings):
     width, height = slice_size
     channel = float(settings["channel"])
@@ -426,7 +452,7 @@ def main():
     parser.add_argument("--slice", default="build/kvb_slice/5_detail.def", help="placed slice DEF")
     parser.add_argument("--top", default="build/kvb_top/5_detail.def", help="placed top DEF, if the top is placed")
     parser.add_argument("--slice-lef", default="build/kvb_slice/kvb_slice.lef", help="slice abstract for the top")
-    parser.add_argument("--only", default="outline,pins,scan,layers", help="groups to check: outline, pins, scan, layers")
+    parser.add_argument("--only", default="outline,pins,scan,layers,regions", help="groups to check: outline, pins, scan, layers, regions")
     arguments = parser.parse_args()
     groups = set(arguments.only.split(","))
     os.chdir(ROOT)
@@ -464,6 +490,8 @@ def main():
             top = read_def(arguments.top)
             if "outline" in groups:
                 check_top(report, top, cells)
+            if "regions" in groups:
+                check_regions(report, top, cells)
             if "pins" in groups:
                 check_pins(report, top, TOP_SIDES, "top")
             if "scan" in groups:

@@ -36,8 +36,14 @@ proc swap_scan_flops {} {
       set iterm [$inst findITerm $pin]
       lappend connections $pin [$iterm getNet]
     }
+
+    # Carry the placement group over to the twin
+    # A new instance belongs to no group, so without this every swapped
+    # flop would leave its unit's region.
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} { $group addInst $scan }
     foreach {pin net} $connections {
       if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
     }

@@ -15,3 +15,17 @@ if ! echo "$output" | grep -q "^FAIL slice pin sides: .*qb_valid on the south ed
     exit 1
 fi
 echo "PASS: the bad case fails on its misplaced pin"
+
+echo "check_floorplan: an ingress cell outside its region must fail"
+output=$(python3 scripts/check_floorplan.py --slice tests/cases/floorplan/slice_pin_wrong_edge.def --top tests/cases/floorplan/top_cell_outside_region.def --only regions)
+status=$?
+echo "$output"
+if [ $status -ne 1 ]; then
+    echo "FAIL: the check exited $status on the bad case"
+    exit 1
+fi
+if ! echo "$output" | grep -q "^FAIL top region of u_ingress: .* 1 outside"; then
+    echo "FAIL: the check did not count the cell outside its region"
+    exit 1
+fi
+echo "PASS: the bad case fails on its cell outside the region"
