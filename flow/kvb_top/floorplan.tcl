@@ -93,11 +93,45 @@ foreach unit {u_column_0 u_column_1 u_column_2 u_column_3} {
   guide_unit $unit [list [list [ord::dbu_to_microns [$box xMin]] $inner_y0 [ord::dbu_to_microns [$box xMax]] $inner_y1]]
 }
 
+# Band between the two load-chain inputs
+# Every fill and query bit feeds both rows, so the stream pins stand midway
+# between the load-chain pins of the west slices. Each row then draws its
+# 256 fill and 264 query wires from the middle of the west strip, and the
+# results leave the east edge next to the result-chain ends.
+set chain_top {}
+foreach name [list [lindex $north_row 0] [lindex $south_row 0]] {
+  set heights {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![string match ld_in_* [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    lappend heights [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lappend chain_top [tcl::mathfunc::min {*}$heights] [tcl::mathfunc::max {*}$heights]
+}
+set band_y0 [expr {[lindex $chain_top 3] + $pin_band_margin}]
+set band_y1 [expr {[lindex $chain_top 0] - $pin_band_margin}]
+puts [format "Stream pins between %.1f and %.1f um" $band_y0 $band_y1]
+
+# Interleave the stream ports, each spread over the whole band
+proc interleave {groups} {
+  set keyed {}
+  foreach group $groups {
+    set bits [port_bits $group]
+    set count [llength $bits]
+    set index 0
+    foreach bit $bits {
+      lappend keyed [list [expr {($index + 0.5) / $count}] $bit]
+      incr index
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
+}
+
 # Streams on the west edge, results on the east edge
-set west [port_bits {desc_* q_* kv_*}]
+set west [interleave {kv_* q_* desc_*}]
 set east [port_bits out_*]
-place_edge_pins $west west M4 [spread_positions [free_tracks M4 2.0 [expr {$die_height - 2.0}]] [llength $west]]
-place_edge_pins $east east M4 [spread_positions [free_tracks M4 2.0 [expr {$die_height - 2.0}]] [llength $east]]
+place_edge_pins $west west M4 [spread_positions [free_tracks M4 $band_y0 $band_y1] [llength $west]]
+place_edge_pins $east east M4 [spread_positions [free_tracks M4 $band_y0 $band_y1] [llength $east]]
 
 # Clocks in the middle of the north edge
 set middle [expr {$die_width / 2}]

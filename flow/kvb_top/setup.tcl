@@ -17,6 +17,7 @@ set south_row {u_slice_7 u_slice_6 u_slice_5 u_slice_4}
 set centre_units {}
 set centre_span 80.0
 set register_span 60.0
+set pin_band_margin 5.0
 
 # Placement
 set place_density 0.55
@@ -28,3 +29,7 @@ set scan_enable_fanout 24
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+# The router takes out the rails, straps and via stacks by itself, so the
+# adjustment only reserves room for pin access on M2 and M3 and for via
+# landings on the upper layers.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
