@@ -85,7 +85,7 @@ images: $(BUILD_DIR)/images/1_floorplan.png $(BUILD_DIR)/images/5_detail.png
 # Global-route congestion of the placed block, with its heat map
 CONGESTION_STAGE ?= 5_detail
 
-$(BUILD_DIR)/reports/congestion.rpt: $(BUILD_DIR)/$(CONGESTION_STAGE).odb flow/congestion.tcl
+$(BUILD_DIR)/reports/congestion.rpt: $(BUILD_DIR)/$(CONGESTION_STAGE).odb flow/congestion.tcl flow/route_budget.tcl $(FLOW_SETUP)
 	@mkdir -p $(FLOW_LOGS)
 	@echo "layout: $(BLOCK) congestion of $(CONGESTION_STAGE)"
 	@CONGESTION_STAGE=$(CONGESTION_STAGE) $(PNR_RUN) flow/congestion.tcl > $(FLOW_LOGS)/congestion.log 2>&1 || \
@@ -97,7 +97,17 @@ $(BUILD_DIR)/images/congestion.png: $(BUILD_DIR)/reports/congestion.rpt flow/con
 	@echo "picture: $@"
 	@$(PYTHON) flow/congestion_map.py $(BUILD_DIR)/$(CONGESTION_STAGE).def $< $@ $(if $(BLOCK_VIEWS),$(SLICE_LEF))
 
+# Router wires along each strip of the top, against its usable tracks
+$(BUILD_DIR)/reports/route_usage.rpt: $(BUILD_DIR)/reports/congestion.rpt flow/route_usage.py
+	@$(PYTHON) flow/route_usage.py $(BUILD_DIR)/$(CONGESTION_STAGE).def $(BUILD_DIR)/route.guide \
+	    $(SLICE_LEF) $(BUILD_DIR)/reports/route_budget.rpt $@
+	@grep -E " all " $@
+
+ifeq ($(BLOCK),kvb_top)
+congestion: $(BUILD_DIR)/reports/congestion.rpt $(BUILD_DIR)/images/congestion.png $(BUILD_DIR)/reports/route_usage.rpt
+else
 congestion: $(BUILD_DIR)/reports/congestion.rpt $(BUILD_DIR)/images/congestion.png
+endif
 
 # Clock tree, ahead of timing repair and routing
 $(eval $(call content_stamp,clock,$(FLOW_COMMON) flow/clock.tcl flow/$(BLOCK)/clock.tcl,$(FLOW_SETTINGS)))
