@@ -65,6 +65,16 @@ given.
      - not run
      - not routed
      - 47.0%
+   * - slice 6
+     - ``slice_4_current_rtl.rst``
+     - 48,105
+     - 5_detail
+     - -183.8 / -2,968
+     - -78.6 / -155
+     - not run
+     - 51
+     - not routed
+     - 47.8%
    * - top 1
      - ``top_1_unit_regions.rst``
      - 46,665
@@ -115,3 +125,73 @@ given.
      - not run
      - not routed
      - 8,454 um2 repaired
+   * - top 7
+     - ``top_4_routing_budget.rst``
+     - 36,673
+     - global route
+     - -4230.7 / -286,213
+     - -694.2 / -123,009
+     - not run
+     - 506,065
+     - not routed
+     - not measured
+   * - top 8
+     - ``top_4_routing_budget.rst``
+     - 36,673
+     - global route
+     - -1156.0 / -93,262
+     - -703.4 / -84,310
+     - not run
+     - 131,489
+     - not routed
+     - not measured
+   * - top 9
+     - ``top_4_routing_budget.rst``
+     - 36,673
+     - global route
+     - -947.9 / -127,817
+     - -540.0 / -36,073
+     - not run
+     - 124,566
+     - not routed
+     - not measured
+   * - top 10
+     - ``top_4_routing_budget.rst``
+     - 36,673
+     - global route
+     - -1031.1 / -75,478
+     - -268.2 / -74,110
+     - not run
+     - 135,891
+     - not routed
+     - not measured
+   * - top 11
+     - ``top_4_routing_budget.rst``
+     - 36,673
+     - global route
+     - -820.5 / -409,731
+     - -222.2 / -13,303
+     - not run
+     - 228,885
+     - not routed
+     - not measured
+   * - top 12
+     - ``top_4_routing_budget.rst``
+     - 36,673
+     - global route
+     - as top 9
+     - as top 9
+     - not run
+     - 97,064
+     - not routed
+     - not measured
+   * - top 13
+     - ``top_4_routing_budget.rst``
+     - 37,927
+     - global route
+     - -1030.1 / -144,313
+     - -282.9 / -33,864
+     - not run
+     - 105,967
+     - not routed
+     - not measured
