@@ -57,11 +57,15 @@ place: $(BUILD_DIR)/5_detail.odb
 netlist: $(BUILD_DIR)/5_detail.v
 
 # Slice views for the top, one corner a session
+# They come from the routed slice. VIEW_STAGE=5_detail gives early views
+# from the placement.
+VIEW_STAGE ?= 10_final
+
 ifeq ($(BLOCK),kvb_slice)
-$(BUILD_DIR)/kvb_slice_%.lib: $(BUILD_DIR)/5_detail.odb flow/views.tcl $(FUNC_SDC)
+$(BUILD_DIR)/kvb_slice_%.lib: $(BUILD_DIR)/$(VIEW_STAGE).odb flow/views.tcl $(FUNC_SDC)
 	@mkdir -p $(FLOW_LOGS)
-	@echo "layout: kvb_slice $* view"
-	@VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || \
+	@echo "layout: kvb_slice $* view from $(VIEW_STAGE)"
+	@VIEW_CORNER=$* VIEW_STAGE=$(VIEW_STAGE) $(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || \
 	    { tail -5 $(FLOW_LOGS)/views_$*.log; exit 1; }
 
 $(SLICE_LEF): $(SLICE_LIB_SS) ;
@@ -116,3 +120,53 @@ $(BUILD_DIR)/6_clock.odb: $(BUILD_DIR)/5_detail.odb $(BUILD_DIR)/stamps/clock.sh
 	$(call run_stage,clock,6_clock)
 
 clock: $(BUILD_DIR)/6_clock.odb
+
+# Repair after the tree
+$(eval $(call content_stamp,repair,$(FLOW_COMMON) flow/tree_repair.tcl $(FLOW_SETUP),$(FLOW_SETTINGS)))
+
+$(BUILD_DIR)/7_repair.odb: $(BUILD_DIR)/6_clock.odb $(BUILD_DIR)/stamps/repair.sha
+	$(call run_stage,tree_repair,7_repair)
+
+repair: $(BUILD_DIR)/7_repair.odb
+.PHONY: repair
+
+# Routing
+$(eval $(call content_stamp,global_route,$(FLOW_COMMON) flow/global_route.tcl $(FLOW_SETUP),$(FLOW_SETTINGS)))
+$(eval $(call content_stamp,route,$(FLOW_COMMON) flow/detail_route.tcl $(FLOW_SETUP),$(FLOW_SETTINGS)))
+
+$(BUILD_DIR)/8_global_route.odb: $(BUILD_DIR)/7_repair.odb $(BUILD_DIR)/stamps/global_route.sha
+	$(call run_stage,global_route,8_global_route)
+
+$(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/8_global_route.odb $(BUILD_DIR)/stamps/route.sha
+	$(call run_stage,detail_route,9_route)
+	@grep -E "^\[INFO DRT-0198\]|violation" $(FLOW_LOGS)/9_route.log | tail -3 || true
+
+# Fill, final database, netlist and GDS
+$(eval $(call content_stamp,final,$(FLOW_COMMON) flow/final.tcl $(FLOW_SETUP),$(FLOW_SETTINGS)))
+
+$(BUILD_DIR)/10_final.odb: $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/stamps/final.sha
+	$(call run_stage,final,10_final)
+
+$(BUILD_DIR)/10_final.v $(BUILD_DIR)/10_final.spef: $(BUILD_DIR)/10_final.odb ;
+
+# The SRAM releases ship no layout, so their cells stay empty.
+GDS_ALLOW_EMPTY := fake.*
+
+$(BUILD_DIR)/10_final.gds: $(BUILD_DIR)/10_final.def flow/gds_merge.py
+	@echo "gds: $(BLOCK)"
+	@$(PYTHON) flow/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(if $(BLOCK_VIEWS),$(SLICE_LEF)) \
+	    --gds $(SC_GDS) $(if $(BLOCK_VIEWS),$(SLICE_GDS)) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
+	    > $(FLOW_LOGS)/gds.log 2>&1 || { tail -5 $(FLOW_LOGS)/gds.log; exit 1; }
+	@tail -2 $(FLOW_LOGS)/gds.log
+
+ifeq ($(BLOCK),kvb_slice)
+$(SLICE_GDS): $(BUILD_DIR)/10_final.gds
+	cp $< $@
+endif
+
+global_route: $(BUILD_DIR)/8_global_route.odb
+route: $(BUILD_DIR)/9_route.odb
+final: $(BUILD_DIR)/10_final.odb
+gds: $(BUILD_DIR)/10_final.gds $(if $(filter kvb_slice,$(BLOCK)),$(SLICE_GDS))
+.PHONY: global_route route final gds

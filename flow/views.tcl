@@ -6,7 +6,7 @@ source flow/$::env(BLOCK)/setup.tcl
 # One corner a session, so that each view keeps its own corner's delays
 set corner $::env(VIEW_CORNER)
 load_libraries $corner
-load_stage 5_detail
+load_stage $::env(VIEW_STAGE)
 
 # Constraints without the port drivers
 # The timing model would otherwise count the driver of the clock port into
@@ -19,8 +19,17 @@ foreach line [split $text \n] {
   if {![string match "set_driving_cell*" [string trim $line]]} { puts $filtered $line }
 }
 close $filtered
+# A stage after the tree is timed with its propagated clocks, and a routed
+# one from its extracted wires.
+scan $::env(VIEW_STAGE) {%d_} stage_number
+if {$stage_number >= 6} { set ::clock_tree_built 1 }
 read_constraints [build_path views.sdc]
-estimate_parasitics -placement
+if {$stage_number >= 6} { set_propagated_clock [all_clocks] }
+if {$stage_number >= 9} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # Timing model of this corner
 write_timing_model -library_name $::env(BLOCK)_$corner [build_path $::env(BLOCK)_$corner.lib]

@@ -16,15 +16,18 @@ set centre_x [expr {($core_x0 + $core_x1) / 2}]
 
 # KV banks
 # Both stacks stand flush with the core edges and centred in height, pin
-# edges facing the lanes. The west stack is mirrored for that.
+# edges facing the lanes. The west stack is mirrored for that. The two banks
+# of a stack stand a small gap apart, because the lowest pin of the upper
+# bank is too close to the lower bank's obstruction for the router when
+# they abut.
 set sram [[ord::get_db] findMaster fakeram_256x64]
 set sram_width [ord::dbu_to_microns [$sram getWidth]]
 set sram_height [ord::dbu_to_microns [$sram getHeight]]
-set stack_y0 [expr {floor((($core_y0 + $core_y1) / 2 - $sram_height) / 0.27) * 0.27}]
+set stack_y0 [expr {floor((($core_y0 + $core_y1 - $bank_gap) / 2 - $sram_height) / 0.27) * 0.27}]
 place_macro -macro_name [macro_of u_kbank_0] -location [list $core_x0 $stack_y0] -orientation MY
-place_macro -macro_name [macro_of u_kbank_1] -location [list $core_x0 [expr {$stack_y0 + $sram_height}]] -orientation MY
+place_macro -macro_name [macro_of u_kbank_1] -location [list $core_x0 [expr {$stack_y0 + $sram_height + $bank_gap}]] -orientation MY
 place_macro -macro_name [macro_of u_vbank_0] -location [list [expr {$core_x1 - $sram_width}] $stack_y0] -orientation R0
-place_macro -macro_name [macro_of u_vbank_1] -location [list [expr {$core_x1 - $sram_width}] [expr {$stack_y0 + $sram_height}]] -orientation R0
+place_macro -macro_name [macro_of u_vbank_1] -location [list [expr {$core_x1 - $sram_width}] [expr {$stack_y0 + $sram_height + $bank_gap}]] -orientation R0
 
 # Query and accumulator buffers
 # The query buffers stand at the outer edge with their pins facing each

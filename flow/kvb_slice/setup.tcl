@@ -11,8 +11,9 @@ set die_width 150.0
 set die_height 147.0
 set core_margin 0.54
 set macro_halo 2.0
+set bank_gap 0.54
 set hold_strip 4.0
-set query_channel 12.0
+set query_channel 16.0
 
 # Placement
 set place_density 0.62
@@ -21,6 +22,17 @@ set place_seed 1
 # Scan
 set scan_enable_fanout 24
 
+# Clock tree
+set clock_max_skew 30
+
+# Repair after the tree
+set setup_margin 0
+set hold_margin 5
+
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set route_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.15 M6 0.1}
+
+# Finishing
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

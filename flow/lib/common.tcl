@@ -166,3 +166,51 @@ proc report_stage_timing {stage} {
   report_tns > [report_path $stage.tns.rpt]
   report_design_area > [report_path $stage.area.rpt]
 }
+
+# Read technology, cells and macros with one timing corner for each name
+# The fast view of the XOR and XNOR cells has a non-unate arc beside the two
+# unate ones that the slow view has. The timer drops the extra arc and warns
+# (STA-1122), which read_constraints would take for a bad constraint.
+proc load_corners {corners} {
+  set_thread_count $::env(THREADS)
+  suppress_message STA 1122
+  define_corners {*}$corners
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(SC_LEF) { read_lef $lef }
+  foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+  foreach lef $::block_lefs { read_lef $lef }
+  foreach corner $corners {
+    set upper [string toupper $corner]
+    foreach lib $::env(LIB_$upper) { read_liberty -corner $corner $lib }
+    foreach lib $::env(MACRO_LIBS_$upper) { read_liberty -corner $corner $lib }
+    foreach lib [dict get $::block_libs $corner] { read_liberty -corner $corner $lib }
+  }
+}
+
+# Setup and hold at every corner, from the parasitics at hand
+proc report_stage_slack {stage} {
+  set file [open [report_path $stage.summary.rpt] w]
+  foreach {check type} {setup max hold min} {
+    foreach corner [sta::corners] {
+      set name [$corner name]
+      with_output_to_variable text { report_checks -path_delay $type -scenes $name -format slack_only }
+      set worst ""
+      foreach {match value} [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)\s*$} $text] {
+        if {$worst eq "" || $value < $worst} { set worst $value }
+      }
+      if {$worst eq ""} { fail "no $check slack at $name in $stage" }
+      set line [format "%s: %s %s WNS %.1f ps" $stage $name $check $worst]
+      puts $line
+      puts $file $line
+    }
+    with_output_to_variable total { report_tns -$type -digits 1 }
+    set line [format "%s: %s TNS %s ps" $stage $check [lindex $total end]]
+    puts $line
+    puts $file $line
+  }
+  close $file
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > [report_path $stage.setup.rpt]
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > [report_path $stage.hold.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path $stage.limits.rpt]
+  report_design_area > [report_path $stage.area.rpt]
+}

@@ -1,0 +1,57 @@
+# Global route stage
+
+source flow/lib/common.tcl
+source flow/$::env(BLOCK)/setup.tcl
+
+load_corners {ss ff}
+load_stage 7_repair
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Route and stop on any overflow
+# A later call only updates the routes it finds and prints no total when it
+# leaves no overflow, so its congestion report is read as well.
+proc route_without_overflow {report {first 0}} {
+  file delete $report
+  with_output_to_variable messages { global_route -congestion_report_file $report -verbose }
+  puts -nonewline $messages
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages]
+  if {$first && ![llength $totals]} { fail "global route printed no congestion total" }
+  set overflow [expr {[llength $totals] ? [lindex $totals end] : 0}]
+  if {[file exists $report]} {
+    set file [open $report]
+    incr overflow [regexp -all {violation type} [read $file]]
+    close $file
+  }
+  if {$overflow} { fail "global route overflows ($overflow)" }
+  puts "Global route without overflow"
+}
+
+# Constraints with the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Route
+route_without_overflow [report_path 8_global_route.congestion.rpt] 1
+
+# Repair setup and hold on the routes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Route again around the repaired cells
+route_without_overflow [report_path 8_global_route.congestion.rpt]
+
+# Time the routes
+estimate_parasitics -global_routing
+report_stage_slack 8_global_route
+write_guides [build_path 8_global_route.guide]
+
+save_stage 8_global_route

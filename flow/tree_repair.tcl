@@ -1,0 +1,31 @@
+# Repair stage after the clock tree
+
+source flow/lib/common.tcl
+source flow/$::env(BLOCK)/setup.tcl
+
+load_corners {ss ff}
+load_stage 6_clock
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Budget the ports from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair limits and setup
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Repair hold with margin at every corner
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Time the result
+estimate_parasitics -placement
+report_stage_slack 7_repair
+check_supplies
+
+save_stage 7_repair
