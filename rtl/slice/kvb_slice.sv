@@ -127,7 +127,7 @@ module kvb_slice
   logic [2:0]   qb_branch_q;
   logic [255:0] qb_data_q;
 
-  assign qb_mine = qb_valid & (qb_beat == slice_id);
+  assign qb_mine = qb_valid & (qb_beat == slice_id_q);
 
   kvb_clock_gate u_query_gate (
     .clk         (clk),
