@@ -195,3 +195,13 @@ given.
      - 105,967
      - not routed
      - not measured
+   * - slice 7
+     - ``slice_5_signoff.rst``
+     - 48,105
+     - 10_final, sign-off
+     - -134.9 / -1,572
+     - -288.4 after the tree (SS, estimated)
+     - -6.1 ps at SS (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 49.6%

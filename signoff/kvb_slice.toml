@@ -5,8 +5,8 @@ design = "designs/kvb_slice.json"
 
 [files]
 synth = "build/kvb_slice/synth.v"
-def = "build/kvb_slice/6_final.def"
-gds = "build/kvb_slice/6_final.gds"
+def = "build/kvb_slice/10_final.def"
+gds = "build/kvb_slice/10_final.gds"
 
 # Port budgets
 # A boundary path between the slice and its neighbour leaves 0.878 ns outside the slice at its inputs
