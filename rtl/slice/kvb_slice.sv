@@ -80,15 +80,8 @@ module kvb_slice
   end
 
   // Load chain
-  logic load_clk;
-
-  kvb_clock_gate u_load_gate (
-    .clk         (clk),
-    .enable      (ld_in_valid | force_clocks),
-    .test_enable (scan_en),
-    .gated_clk   (load_clk)
-  );
-
+  // The chain registers load every cycle, because an input port has too
+  // little of the cycle left inside the slice to enable a clock gate.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ld_out_valid <= 1'b0;
@@ -97,7 +90,7 @@ module kvb_slice
     end
   end
 
-  always_ff @(posedge load_clk) begin
+  always_ff @(posedge clk) begin
     ld_out_half <= ld_in_half;
     ld_out_kind <= ld_in_kind;
     ld_out_slot <= ld_in_slot;
@@ -119,37 +112,57 @@ module kvb_slice
   assign fill_word = slice_id_q[0] ? ld_out_data[255:128] : ld_out_data[127:0];
 
   // Query bus
-  logic         query_clk;
-  logic         qb_mine;
-  logic         qb_write;
-  logic         qb_second;
+  // Every query input is registered at the boundary before the match, for
+  // the same reason as the load chain. The upper half of a beat is then held
+  // for the second write.
+  logic         qb_valid_q;
+  logic [2:0]   qb_beat_q;
   logic         qb_set_q;
   logic [2:0]   qb_branch_q;
   logic [255:0] qb_data_q;
-
-  assign qb_mine = qb_valid & (qb_beat == slice_id_q);
-
-  kvb_clock_gate u_query_gate (
-    .clk         (clk),
-    .enable      (qb_mine | force_clocks),
-    .test_enable (scan_en),
-    .gated_clk   (query_clk)
-  );
+  logic         qb_write;
+  logic         qb_second;
+  logic         query_clk;
+  logic         qb_held_set;
+  logic [2:0]   qb_held_branch;
+  logic [127:0] qb_held_data;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      qb_write <= 1'b0;
+      qb_valid_q <= 1'b0;
+    end else begin
+      qb_valid_q <= qb_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    qb_beat_q <= qb_beat;
+    qb_set_q <= qb_set;
+    qb_branch_q <= qb_branch;
+    qb_data_q <= qb_data;
+  end
+
+  assign qb_write = qb_valid_q & (qb_beat_q == slice_id_q);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       qb_second <= 1'b0;
     end else begin
-      qb_write <= qb_mine;
       qb_second <= qb_write;
     end
   end
 
+  kvb_clock_gate u_query_gate (
+    .clk         (clk),
+    .enable      (qb_write | force_clocks),
+    .test_enable (scan_en),
+    .gated_clk   (query_clk)
+  );
+
   always_ff @(posedge query_clk) begin
-    qb_set_q <= qb_set;
-    qb_branch_q <= qb_branch;
-    qb_data_q <= qb_data;
+    qb_held_set <= qb_set_q;
+    qb_held_branch <= qb_branch_q;
+    qb_held_data <= qb_data_q[255:128];
   end
 
   // Score command and P x V strobe
@@ -388,7 +401,7 @@ module kvb_slice
   logic [127:0] query_word;
   logic [5:0]   query_write_address;
 
-  assign query_write_address = {1'b0, qb_set_q, qb_branch_q, qb_second};
+  assign query_write_address = qb_second ? {1'b0, qb_held_set, qb_held_branch, 1'b1} : {1'b0, qb_set_q, qb_branch_q, 1'b0};
 
   kvb_regfile u_qbuf_0 (
     .clk           (clk),
@@ -397,7 +410,7 @@ module kvb_slice
     .read_data     (query_word[63:0]),
     .write_enable  (qb_write | qb_second),
     .write_address (query_write_address),
-    .write_data    (qb_second ? qb_data_q[191:128] : qb_data_q[63:0])
+    .write_data    (qb_second ? qb_held_data[63:0] : qb_data_q[63:0])
   );
 
   kvb_regfile u_qbuf_1 (
@@ -407,7 +420,7 @@ module kvb_slice
     .read_data     (query_word[127:64]),
     .write_enable  (qb_write | qb_second),
     .write_address (query_write_address),
-    .write_data    (qb_second ? qb_data_q[255:192] : qb_data_q[127:64])
+    .write_data    (qb_second ? qb_held_data[127:64] : qb_data_q[127:64])
   );
 
   // Lanes
