@@ -31,11 +31,11 @@ module kvb_ingress (
   output logic [1:0][255:0]  ld_data,
 
   // row query buses, index 0 is the north row
-  output logic [1:0]         qb_valid,
-  output logic [1:0][2:0]    qb_beat,
-  output logic [1:0][2:0]    qb_branch,
-  output logic [1:0]         qb_set,
-  output logic [1:0][255:0]  qb_data,
+  output logic               qb_valid,
+  output logic [2:0]         qb_beat,
+  output logic [2:0]         qb_branch,
+  output logic               qb_set,
+  output logic [255:0]       qb_data,
 
   output logic               desc_valid,
   output logic [63:0]        desc_data,
@@ -548,42 +548,37 @@ module kvb_ingress (
     q_stage_data <= q_tdata;
   end
 
-  // Stage 2 along the outer strips
-  for (genvar row = 0; row < 2; row++) begin : g_query_bus
-    logic         take;
-    logic         bus_clk;
-    logic [2:0]   bus_beat;
-    logic [3:0]   bus_entry;
-    logic [255:0] bus_data;
+  // Stage 2 into the middle channel, one bus for both rows
+  logic         bus_clk;
+  logic [2:0]   bus_beat;
+  logic [3:0]   bus_entry;
+  logic [255:0] bus_data;
 
-    assign take = q_stage_valid & (q_stage_beat[2] == row);
+  kvb_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (~run | q_stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
+  );
 
-    kvb_clock_gate u_bus_gate (
-      .clk         (clk),
-      .enable      (~run | take),
-      .test_enable (scan_en),
-      .gated_clk   (bus_clk)
-    );
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        qb_valid[row] <= 1'b0;
-      end else begin
-        qb_valid[row] <= take;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      qb_valid <= 1'b0;
+    end else begin
+      qb_valid <= q_stage_valid;
     end
-
-    always_ff @(posedge bus_clk) begin
-      bus_beat <= q_stage_beat;
-      bus_entry <= q_stage_entry;
-      bus_data <= q_stage_data;
-    end
-
-    assign qb_beat[row] = bus_beat;
-    assign qb_branch[row] = bus_entry[2:0];
-    assign qb_set[row] = bus_entry[3];
-    assign qb_data[row] = bus_data;
   end
+
+  always_ff @(posedge bus_clk) begin
+    bus_beat <= q_stage_beat;
+    bus_entry <= q_stage_entry;
+    bus_data <= q_stage_data;
+  end
+
+  assign qb_beat = bus_beat;
+  assign qb_branch = bus_entry[2:0];
+  assign qb_set = bus_entry[3];
+  assign qb_data = bus_data;
 
   // Mark the entry busy at beat 0 and loaded once beat 7 is written
   always_ff @(posedge clk) begin
