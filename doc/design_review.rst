@@ -204,3 +204,48 @@ Second review
        rising edge. The core's edge-detect flop keeps sampling during core
        reset, with commands disabled.
      - ``reg_reset`` and ``core_reset`` (command before the reset acts once)
+
+Findings from layout
+--------------------
+
+The first layouts of both levels found two faults in the plan. Each change
+below was checked against the latency budget and the bench before it was
+taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - Every fill and query bit feeds both rows. With each row's query bus in
+       its outer strip, any cut across the west strip between the two rows'
+       inputs carries one row's fill and query traffic (531 wires) and the
+       ingress's own nets, against 572 usable tracks in an 11.9 um channel.
+       Global route overflowed by about 106,000 tracks, nearly all in the
+       west strip.
+     - high
+     - One query bus for both rows, in the middle channel, with the slices'
+       query pins on their inner edge. The west strip then carries one
+       row's fill (267 wires) on each side of the middle. Query beats reach
+       the slices in the same cycle as before.
+     - top global route (``runs/top_5_query_bus.rst``), ``latency_query_last``
+       (100 cycles, as before)
+   * - L-2
+     - ``ld_in_valid`` and the query beat match enabled clock gates in the
+       slice. A gate stands early in the slice's clock tree (about 160 ps at
+       SS against 350 ps for the flops), and an input arrives 878 ps after
+       the edge, so after the tree the load gate missed setup by 211 ps and
+       the query gate by 221 ps.
+     - high
+     - Every slice input goes straight to a flop on the free-running clock.
+       The load-chain registers load every cycle. The query inputs are
+       registered before the beat match, and the upper half of a beat is
+       held in a gated register for the second write. The write cycles do
+       not change.
+     - slice clock tree and repair (``runs/slice_6_inputs.rst``), every bench
+       run

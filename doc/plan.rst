@@ -46,8 +46,10 @@ A fill beat enters the ingress, is registered beside the west pins and goes
 to one row of slices: even beats (dims 0 to 63) to the north row, odd beats
 (dims 64 to 127) to the south row, each as two 256-bit halves in consecutive
 cycles on the row's load chain. The load chain passes through every slice of
-the row with one register stage, and each slice takes its own 128 bits. A query beat ``j`` holds dims ``16j`` to
-``16j+15`` and goes on its row's query bus to slice ``j``.
+the row with one register stage, and each slice takes its own 128 bits. A
+query beat ``j`` holds dims ``16j`` to ``16j+15`` and goes on the query bus
+to slice ``j``. One bus serves both rows: it runs along the middle channel,
+past the inner edges of all eight slices.
 
 A descriptor enters the table. For every branch in its mask a block-branch
 pair waits in descriptor order. The arbiter grants one pair in a cycle; the
@@ -242,17 +244,18 @@ gap at 12 um the top is (4w + 60) by (2h + 36), and a 2:1 top needs slices
 * Every gap between two slices, or between a slice and the die edge, is at
   most 12 um. The west strip holds the ingress and the east strip the egress.
   The score columns stand in the middle channel between their two slices, and
-  the arbiter and softmax in the central column gap. The north and south
-  strips carry each row's query bus, and the north strip holds the registers.
+  the arbiter and softmax in the central column gap. The query bus runs along
+  the middle channel too, and the north strip holds the registers. The north
+  and south strips are left for the top's power grid and the clock.
 * In a slice the four ``fakeram_256x64`` stand in two stacks of two (16.72 x
   84 um) on the west and east sides, their pin edges facing the lanes in the
   centre, with room for about five hold buffers on each macro input. The query
-  buffers sit near the outer edge and the accumulator buffer near the inner
-  edge.
+  buffers sit near the outer edge, and the accumulator buffer near the inner
+  edge, lifted 5.4 um off it so that the inner pins' wires can pass beneath.
 * Chain pins stand at the same height on the west and east edges of a slice,
   so each hop is a straight wire across a channel. The inner edge has scores,
-  probabilities, commands, clock, reset and scan; the outer edge has the query
-  bus. At the top, ``kv_``, ``q_`` and ``desc_`` are on the west edge, ``out_``
+  probabilities, commands, clock, reset and scan in its middle, and the query
+  bus on both sides of them. At the top, ``kv_``, ``q_`` and ``desc_`` are on the west edge, ``out_``
   on the east edge, and ``axil_``, clocks, resets and scan on the north edge.
 * Slices route signals on M1 to M6 and the top on M1 to M7; M8 and M9 carry
   power only.
@@ -274,8 +277,13 @@ The slice is a slave of the top. Every scheduling decision (which pair runs,
 when K and V may be read, when a result moves) is made in the top, and the
 eight slices execute the same commands in the same cycle, so that their
 partial scores reach the column adders together and their results line up on
-the result chains. Every slice input is registered at the slice boundary, and
-every slice output comes from a flop.
+the result chains. Every slice input goes straight to a flop on the free
+running clock, and every slice output comes from a flop. The 1,078 ps of a
+cycle after setup uncertainty are shared out as 250 ps from the clock edge to
+a slice output pin, 628 ps in the top's channel and 200 ps from a slice input
+pin to its flop. No input may enable a clock gate, because a gate stands
+early in the slice's clock tree (about 160 ps against 350 ps for the flops at
+SS), so its enable would have under 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +344,7 @@ every slice output comes from a flop.
    * - ``qb_valid``, ``qb_beat``, ``qb_branch``, ``qb_set``, ``qb_data``
      - in
      - 1, 3, 3, 1, 256
-     - outer
+     - inner
      - query bus: one query beat (16 BF16 dims)
    * - ``sc_valid``, ``sc_slot``, ``sc_branch``, ``sc_set``, ``sc_dual``
      - in
