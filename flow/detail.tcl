@@ -9,7 +9,8 @@ read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Legalize, then repair
+# Buffer every port, legalize, then repair
+buffer_ports -inputs -outputs
 detailed_placement
 estimate_parasitics -placement
 source flow/$::env(BLOCK)/eco.tcl

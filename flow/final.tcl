@@ -4,7 +4,7 @@ source flow/lib/common.tcl
 source flow/$::env(BLOCK)/setup.tcl
 
 load_corners {ss ff}
-load_stage 9_route
+load_stage 9_eco
 
 # Fill the rows
 filler_placement $fill_cells
@@ -18,10 +18,10 @@ save_stage 10_final
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] [build_path 10_final.v]
 
 # Time the extracted layout
+# The constraints are read after extraction, as in the repair stage.
+extract_routes [build_path 10_final.spef]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage_slack 10_final
 report_clock_skew > [report_path 10_final.skew.rpt]
-write_spef [build_path 10_final.spef]

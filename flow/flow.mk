@@ -141,10 +141,17 @@ $(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/8_global_route.odb $(BUILD_DIR)/stamps/ro
 	$(call run_stage,detail_route,9_route)
 	@grep -E "^\[INFO DRT-0198\]|violation" $(FLOW_LOGS)/9_route.log | tail -3 || true
 
+# Repair on the extracted routes
+$(eval $(call content_stamp,route_eco,$(FLOW_COMMON) flow/route_eco.tcl $(FLOW_SETUP),$(FLOW_SETTINGS)))
+
+$(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/stamps/route_eco.sha
+	$(call run_stage,route_eco,9_eco)
+	@grep -E "^Nets rerouted|^\[INFO DRT-0198\]" $(FLOW_LOGS)/9_eco.log | tail -2 || true
+
 # Fill, final database, netlist and GDS
 $(eval $(call content_stamp,final,$(FLOW_COMMON) flow/final.tcl $(FLOW_SETUP),$(FLOW_SETTINGS)))
 
-$(BUILD_DIR)/10_final.odb: $(BUILD_DIR)/9_route.odb $(BUILD_DIR)/stamps/final.sha
+$(BUILD_DIR)/10_final.odb: $(BUILD_DIR)/9_eco.odb $(BUILD_DIR)/stamps/final.sha
 	$(call run_stage,final,10_final)
 
 $(BUILD_DIR)/10_final.v $(BUILD_DIR)/10_final.spef: $(BUILD_DIR)/10_final.odb ;
@@ -167,6 +174,7 @@ endif
 
 global_route: $(BUILD_DIR)/8_global_route.odb
 route: $(BUILD_DIR)/9_route.odb
+eco: $(BUILD_DIR)/9_eco.odb
 final: $(BUILD_DIR)/10_final.odb
 gds: $(BUILD_DIR)/10_final.gds $(if $(filter kvb_slice,$(BLOCK)),$(SLICE_GDS))
-.PHONY: global_route route final gds
+.PHONY: global_route route eco final gds

@@ -149,7 +149,7 @@ proc net_bus {net} {
     set pin [[$iterm getMTerm] getName]
     set row [expr {[string range [$inst getName] 8 end] < 4 ? "north" : "south"}]
     switch -glob $pin {
-      qb_*     { return "query bus $row" }
+      qb_*     { return "query bus" }
       ld_in_*  { return "fill chain $row" }
       ld_*     { return "load chain hop" }
       rs_in_*  { return "result chain" }

@@ -16,10 +16,12 @@ estimate_parasitics -placement
 
 # Repair limits and setup
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
 # Repair hold with margin at every corner
-repair_timing -hold -hold_margin $hold_margin
+# An input that misses hold may take setup slack, which the repair on the
+# global routes wins back.
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 check_placement -verbose
 

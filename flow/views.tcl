@@ -22,14 +22,15 @@ close $filtered
 # A stage after the tree is timed with its propagated clocks, and a routed
 # one from its extracted wires.
 scan $::env(VIEW_STAGE) {%d_} stage_number
+if {$stage_number >= 9} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef [build_path views_$corner.spef]
+  read_spef [build_path views_$corner.spef]
+}
 if {$stage_number >= 6} { set ::clock_tree_built 1 }
 read_constraints [build_path views.sdc]
 if {$stage_number >= 6} { set_propagated_clock [all_clocks] }
-if {$stage_number >= 9} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
+if {$stage_number < 9} { estimate_parasitics -placement }
 
 # Timing model of this corner
 write_timing_model -library_name $::env(BLOCK)_$corner [build_path $::env(BLOCK)_$corner.lib]

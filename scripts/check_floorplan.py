@@ -12,7 +12,7 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 SLICE_SIDES = [
     ("ld_in_", "west"), ("rs_in_", "west"), ("ld_out_", "east"), ("rs_out_", "east"),
-    ("qb_", "north"), ("", "south"),
+    ("", "south"),
 ]
 TOP_SIDES = [
     ("kv_", "west"), ("q_", "west"), ("desc_", "west"), ("out_", "east"), ("", "north"),

@@ -32,14 +32,16 @@ place_macro -macro_name [macro_of u_vbank_1] -location [list [expr {$core_x1 - $
 # Query and accumulator buffers
 # The query buffers stand at the outer edge with their pins facing each
 # other across a channel for the query write logic. The accumulator buffer
-# stands at the inner edge just west of the middle, pins facing east.
+# stands near the inner edge just west of the middle, pins facing east,
+# lifted off the edge so that the wires from the inner pins can pass
+# beneath it on M2 to M4 instead of crowding M6 above it.
 set regfile [[ord::get_db] findMaster fakeregfile_64x64]
 set regfile_width [ord::dbu_to_microns [$regfile getWidth]]
 set regfile_height [ord::dbu_to_microns [$regfile getHeight]]
 set top_y [expr {$core_y1 - $regfile_height - 0.1}]
 place_macro -macro_name [macro_of u_qbuf_0] -location [list [expr {$centre_x - $query_channel / 2 - $regfile_width}] $top_y] -orientation MY
 place_macro -macro_name [macro_of u_qbuf_1] -location [list [expr {$centre_x + $query_channel / 2}] $top_y] -orientation R0
-place_macro -macro_name [macro_of u_accbuf] -location [list [expr {$centre_x - $regfile_width - 1.0}] $core_y0] -orientation MY
+place_macro -macro_name [macro_of u_accbuf] -location [list [expr {$centre_x - $regfile_width - 1.0}] [expr {$core_y0 + $accbuf_lift}]] -orientation MY
 
 # Room for hold buffers
 # A soft blockage in front of each macro's pin edge keeps the placer out of
@@ -102,10 +104,6 @@ set heights [spread_positions [free_tracks M6 [expr {$core_y0 + 1.0}] [expr {$sp
 place_edge_pins $result_in west M6 $heights
 place_edge_pins $result_out east M6 $heights
 
-# Query bus on the outer edge
-set query [port_bits {qb_valid qb_beat qb_branch qb_set qb_data}]
-place_edge_pins $query north M5 [spread_positions [free_tracks M5 [expr {$core_x0 + 1.0}] [expr {$core_x1 - 1.0}]] [llength $query]]
-
 # Scan pins on the inner edge
 # Chain j is stitched within the j-th quarter of the slice, so its two pins
 # stand at the middle of that quarter.
@@ -122,7 +120,31 @@ for {set chain 0} {$chain < 4} {incr chain} {
 place_edge_pins clk south M5 [spread_positions [free_tracks M5 [expr {$centre_x - 0.3}] [expr {$centre_x + 0.3}]] 1]
 lappend windows [list [expr {$centre_x - 1.0}] [expr {$centre_x + 1.0}]]
 
-# Commands, scores and control on the inner edge
-set inner [port_bits {ps_valid ps_data sc_valid sc_slot sc_branch sc_set sc_dual rst_n scan_en slice_id rs_send rs_ready pv_valid pv_token pv_skip pv_prob pv_scale pv_slot pv_branch pv_first pv_last}]
-set span [expr {0.3 * ($core_x1 - $core_x0)}]
-place_edge_pins $inner south M5 [spread_positions [free_tracks M5 [expr {$centre_x - $span}] [expr {$centre_x + $span}] $windows] [llength $inner]]
+# Keep pins off the accumulator buffer
+# A pin over the macro can leave it only on M6, which crowded the edge.
+set box [[[ord::get_db_block] findInst [macro_of u_accbuf]] getBBox]
+lappend windows [list [expr {[ord::dbu_to_microns [$box xMin]] - 1.0}] [expr {[ord::dbu_to_microns [$box xMax]] + 1.0}]]
+
+# Commands, scores, control and the query bus on the inner edge
+# The two groups are interleaved over the whole edge, because the query bus
+# alone is 264 pins and crowded the rows along the edge when it was kept to
+# the two ends.
+proc interleave {groups} {
+  set keyed {}
+  foreach group $groups {
+    set bits [port_bits $group]
+    set count [llength $bits]
+    set index 0
+    foreach bit $bits {
+      lappend keyed [list [expr {($index + 0.5) / $count}] $bit]
+      incr index
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
+}
+
+set inner [interleave {
+  {ps_valid ps_data sc_valid sc_slot sc_branch sc_set sc_dual rst_n scan_en slice_id rs_send rs_ready pv_valid pv_token pv_skip pv_prob pv_scale pv_slot pv_branch pv_first pv_last}
+  {qb_valid qb_beat qb_branch qb_set qb_data}
+}]
+place_edge_pins $inner south M5 [spread_positions [free_tracks M5 [expr {$core_x0 + 1.0}] [expr {$core_x1 - 1.0}] $windows] [llength $inner]]

@@ -14,6 +14,7 @@ set macro_halo 2.0
 set bank_gap 0.54
 set hold_strip 4.0
 set query_channel 16.0
+set accbuf_lift 5.4
 
 # Placement
 set place_density 0.62
@@ -27,7 +28,7 @@ set clock_max_skew 30
 
 # Repair after the tree
 set setup_margin 0
-set hold_margin 5
+set hold_margin 6
 
 # Routing
 set signal_layers M2-M6

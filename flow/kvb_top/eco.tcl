@@ -4,4 +4,6 @@
 repair_design
 
 # Repair setup
-repair_timing -setup -repair_tns 100
+# Swap no pins, so that no cone of logic is rebuilt across registers, which
+# sign-off pairs by name.
+repair_timing -setup -repair_tns 100 -skip_pin_swap

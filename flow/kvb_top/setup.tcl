@@ -33,3 +33,10 @@ set clock_layers M4-M7
 # adjustment only reserves room for pin access on M2 and M3 and for via
 # landings on the upper layers.
 set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+
+# Repair after the tree
+set setup_margin 0
+set hold_margin 6
+
+# Finishing
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

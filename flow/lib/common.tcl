@@ -214,3 +214,12 @@ proc report_stage_slack {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path $stage.limits.rpt]
   report_design_area > [report_path $stage.area.rpt]
 }
+
+# Extract the routed wires and time with them at every corner
+proc extract_routes {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+}

@@ -6,7 +6,7 @@ import sys
 
 source = sys.argv[1] if len(sys.argv) > 1 else "build/kvb_slice/5_detail.def"
 target = sys.argv[2] if len(sys.argv) > 2 else "tests/cases/floorplan/slice_pin_wrong_edge.def"
-moved = "qb_valid"
+moved = "ld_in_valid"
 
 with open(source) as handle:
     text = handle.read()
@@ -23,7 +23,7 @@ text = re.sub(r"^GCELLGRID .*?\n", "", text, flags=re.M)
 die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
 bottom = int(die.group(2))
 
-# Move one query bus pin from the outer (north) edge to the inner (south) edge
+# Move one load chain input from the west edge to the inner (south) edge
 pattern = re.compile(r"(- " + re.escape(moved) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \) )(\w+)", re.S)
 match = pattern.search(text)
 if not match:

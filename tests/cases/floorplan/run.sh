@@ -2,7 +2,7 @@
 # Floorplan check on a bad case
 cd "$(dirname "$0")/../../.." || exit 1
 
-echo "check_floorplan: a query bus pin on the inner edge must fail"
+echo "check_floorplan: a load chain input on the inner edge must fail"
 output=$(python3 scripts/check_floorplan.py --slice tests/cases/floorplan/slice_pin_wrong_edge.def --top /nonexistent --only pins)
 status=$?
 echo "$output"
@@ -10,7 +10,7 @@ if [ $status -ne 1 ]; then
     echo "FAIL: the check exited $status on the bad case"
     exit 1
 fi
-if ! echo "$output" | grep -q "^FAIL slice pin sides: .*qb_valid on the south edge"; then
+if ! echo "$output" | grep -q "^FAIL slice pin sides: .*ld_in_valid on the south edge"; then
     echo "FAIL: the check did not name the misplaced pin"
     exit 1
 fi
