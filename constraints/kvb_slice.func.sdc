@@ -20,26 +20,26 @@ set_load 4 [all_outputs]
 # on a chain, or a top flop in a channel) crosses one boundary. The 1078 ps
 # left after setup uncertainty are shared out as:
 #   250 ps  clock edge to the slice's output pin (clock-to-Q and pin wire)
-#   628 ps  the top's channel (chain hop, query and command broadcast, column adders)
-#   200 ps  slice input pin to the capture flop, setup included
-# An input then arrives 250 + 628 = 878 ps after the edge, and an output
-# must leave 628 + 200 = 828 ps before the next one. Hold budgets are 0, so
+#   598 ps  the top's channel (chain hop, query and command broadcast, column adders)
+#   230 ps  slice input pin to the capture flop, setup included
+# An input then arrives 1078 - 230 = 848 ps after the edge, and an output
+# must leave 1078 - 250 = 828 ps before the next one. Hold budgets are 0, so
 # the slice meets hold at its own inputs whatever the top adds.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Load and result chains
-set_input_delay {*}$core -max 878 [get_ports {ld_in_* rs_in_*}]
+set_input_delay {*}$core -max 848 [get_ports {ld_in_* rs_in_*}]
 set_input_delay {*}$core -min 0 [get_ports {ld_in_* rs_in_*}]
 set_output_delay {*}$core -max 828 [get_ports {ld_out_* rs_out_*}]
 set_output_delay {*}$core -min 0 [get_ports {ld_out_* rs_out_*}]
 
 # Query bus
-set_input_delay {*}$core -max 878 [get_ports qb_*]
+set_input_delay {*}$core -max 848 [get_ports qb_*]
 set_input_delay {*}$core -min 0 [get_ports qb_*]
 
 # Score and P x V commands
-set_input_delay {*}$core -max 878 [get_ports {sc_* pv_* rs_send}]
+set_input_delay {*}$core -max 848 [get_ports {sc_* pv_* rs_send}]
 set_input_delay {*}$core -min 0 [get_ports {sc_* pv_* rs_send}]
 
 # Partial scores and result ready
@@ -47,7 +47,7 @@ set_output_delay {*}$core -max 828 [get_ports {ps_* rs_ready}]
 set_output_delay {*}$core -min 0 [get_ports {ps_* rs_ready}]
 
 # Reset, strap and scan
-set_input_delay {*}$core -max 878 [get_ports {rst_n slice_id* scan_in*}]
+set_input_delay {*}$core -max 848 [get_ports {rst_n slice_id* scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {rst_n slice_id* scan_in*}]
 set_output_delay {*}$core -max 828 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -15,18 +15,18 @@ set_load 4 [all_outputs]
 
 # Port budgets
 # The functional split of the slowest path between slices is kept in ps:
-# 878 ps before an input is sampled and 828 ps after an output leaves.
+# 848 ps before an input is sampled and 828 ps after an output leaves.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Scan chains
-set_input_delay {*}$core -max 878 [get_ports scan_in*]
+set_input_delay {*}$core -max 848 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 828 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Functional inputs
-set_input_delay {*}$core -max 878 [get_ports {ld_in_* rs_in_* qb_* sc_* pv_* rs_send rst_n slice_id*}]
+set_input_delay {*}$core -max 848 [get_ports {ld_in_* rs_in_* qb_* sc_* pv_* rs_send rst_n slice_id*}]
 set_input_delay {*}$core -min 0 [get_ports {ld_in_* rs_in_* qb_* sc_* pv_* rs_send rst_n slice_id*}]
 
 # Functional outputs

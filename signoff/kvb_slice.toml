@@ -9,7 +9,7 @@ def = "build/kvb_slice/10_final.def"
 gds = "build/kvb_slice/10_final.gds"
 
 # Port budgets
-# A boundary path between the slice and its neighbour leaves 0.878 ns outside the slice at its inputs
+# A boundary path between the slice and its neighbour leaves 0.848 ns outside the slice at its inputs
 # and 0.828 ns at its outputs, in both modes.
 [[timing.port]]
 name = "clk"
@@ -18,7 +18,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.878]
+input_ns = [0.0, 0.848]
 output_ns = [0.0, 0.828]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
