@@ -29,6 +29,7 @@
     "rtl/top/kvb_event_delay.sv",
     "rtl/top/kvb_ingress.sv",
     "rtl/top/kvb_mask_arbiter.sv",
+    "rtl/top/kvb_query_stage.sv",
     "rtl/top/kvb_regs.sv",
     "rtl/top/kvb_reset_pipeline.sv",
     "rtl/top/kvb_score_column.sv",

@@ -230,15 +230,17 @@ taken.
        west strip.
      - high
      - One query bus for both rows, in the middle channel, with the slices'
-       query pins on their inner edge. The west strip then carries one
-       row's fill (267 wires) on each side of the middle. Query beats reach
-       the slices in the same cycle as before.
+       query pins on their inner edge and a register stage in each gap
+       between slice columns. The west strip then carries one row's fill
+       (267 wires) on each side of the middle. Column ``c`` gets its beats
+       ``c`` cycles later, but they still come before beat 7 reaches column
+       0, so a complete query is not delayed.
      - top global route (``runs/top_5_query_bus.rst``), ``latency_query_last``
        (100 cycles, as before)
    * - L-2
      - ``ld_in_valid`` and the query beat match enabled clock gates in the
        slice. A gate stands early in the slice's clock tree (about 160 ps at
-       SS against 350 ps for the flops), and an input arrives 878 ps after
+       SS against 350 ps for the flops), and an input arrived 878 ps after
        the edge, so after the tree the load gate missed setup by 211 ps and
        the query gate by 221 ps.
      - high

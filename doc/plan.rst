@@ -49,7 +49,11 @@ cycles on the row's load chain. The load chain passes through every slice of
 the row with one register stage, and each slice takes its own 128 bits. A
 query beat ``j`` holds dims ``16j`` to ``16j+15`` and goes on the query bus
 to slice ``j``. One bus serves both rows: it runs along the middle channel,
-past the inner edges of all eight slices.
+past the inner edges of all eight slices, with a register stage in each gap
+between slice columns. Column ``c`` (slices ``3-c`` and ``7-c``) therefore
+sees a beat ``c`` cycles after column 0. Its beats come at least ``3-c``
+cycles ahead of beat 7, which column 0 takes, so the stages do not delay a
+complete query.
 
 A descriptor enters the table. For every branch in its mask a block-branch
 pair waits in descriptor order. The arbiter grants one pair in a cycle; the
@@ -280,7 +284,7 @@ partial scores reach the column adders together and their results line up on
 the result chains. Every slice input goes straight to a flop on the free
 running clock, and every slice output comes from a flop. The 1,078 ps of a
 cycle after setup uncertainty are shared out as 250 ps from the clock edge to
-a slice output pin, 628 ps in the top's channel and 200 ps from a slice input
+a slice output pin, 598 ps in the top's channel and 230 ps from a slice input
 pin to its flop. No input may enable a clock gate, because a gate stands
 early in the slice's clock tree (about 160 ps against 350 ps for the flops at
 SS), so its enable would have under 50 ps.

@@ -159,6 +159,11 @@ module kvb_top (
   logic [2:0]         qb_branch;
   logic               qb_set;
   logic [255:0]       qb_data;
+  logic [3:0]         qb_column_valid;
+  logic [3:0][2:0]    qb_column_beat;
+  logic [3:0][2:0]    qb_column_branch;
+  logic [3:0]         qb_column_set;
+  logic [3:0][255:0]  qb_column_data;
 
   logic [7:0]         ld_in_valid;
   logic [7:0]         ld_in_half;
@@ -355,6 +360,35 @@ module kvb_top (
 
   // ---------------------------------------------------------------- slices
 
+  // Query bus, one stage a slice column
+  // Column c (slices 3 - c and 7 - c) sees the bus c cycles late. Its beats
+  // come at least 3 - c cycles ahead of beat 7, which column 0 takes at
+  // once, so no stage delays a complete query.
+  assign qb_column_valid[0] = qb_valid;
+  assign qb_column_beat[0] = qb_beat;
+  assign qb_column_branch[0] = qb_branch;
+  assign qb_column_set[0] = qb_set;
+  assign qb_column_data[0] = qb_data;
+
+  for (genvar c = 1; c < 4; c++) begin : g_query_column
+    kvb_query_stage u_stage (
+      .clk        (clk),
+      .rst_n      (core_rst_n),
+      .run        (core_run),
+      .scan_en    (scan_en),
+      .in_valid   (qb_column_valid[c-1]),
+      .in_beat    (qb_column_beat[c-1]),
+      .in_branch  (qb_column_branch[c-1]),
+      .in_set     (qb_column_set[c-1]),
+      .in_data    (qb_column_data[c-1]),
+      .out_valid  (qb_column_valid[c]),
+      .out_beat   (qb_column_beat[c]),
+      .out_branch (qb_column_branch[c]),
+      .out_set    (qb_column_set[c]),
+      .out_data   (qb_column_data[c])
+    );
+  end
+
   kvb_slice u_slice_0 (
     .clk          (clk),
     .rst_n        (slice_rst_n[0]),
@@ -380,11 +414,11 @@ module kvb_top (
     .rs_out_data  (rs_out_data[0]),
     .rs_send      (rs_send),
     .rs_ready     (rs_ready[0]),
-    .qb_valid     (qb_valid),
-    .qb_beat      (qb_beat),
-    .qb_branch    (qb_branch),
-    .qb_set       (qb_set),
-    .qb_data      (qb_data),
+    .qb_valid     (qb_column_valid[3]),
+    .qb_beat      (qb_column_beat[3]),
+    .qb_branch    (qb_column_branch[3]),
+    .qb_set       (qb_column_set[3]),
+    .qb_data      (qb_column_data[3]),
     .sc_valid     (sc_valid),
     .sc_slot      (sc_slot),
     .sc_branch    (sc_branch),
@@ -428,11 +462,11 @@ module kvb_top (
     .rs_out_data  (rs_out_data[1]),
     .rs_send      (rs_send),
     .rs_ready     (rs_ready[1]),
-    .qb_valid     (qb_valid),
-    .qb_beat      (qb_beat),
-    .qb_branch    (qb_branch),
-    .qb_set       (qb_set),
-    .qb_data      (qb_data),
+    .qb_valid     (qb_column_valid[2]),
+    .qb_beat      (qb_column_beat[2]),
+    .qb_branch    (qb_column_branch[2]),
+    .qb_set       (qb_column_set[2]),
+    .qb_data      (qb_column_data[2]),
     .sc_valid     (sc_valid),
     .sc_slot      (sc_slot),
     .sc_branch    (sc_branch),
@@ -476,11 +510,11 @@ module kvb_top (
     .rs_out_data  (rs_out_data[2]),
     .rs_send      (rs_send),
     .rs_ready     (rs_ready[2]),
-    .qb_valid     (qb_valid),
-    .qb_beat      (qb_beat),
-    .qb_branch    (qb_branch),
-    .qb_set       (qb_set),
-    .qb_data      (qb_data),
+    .qb_valid     (qb_column_valid[1]),
+    .qb_beat      (qb_column_beat[1]),
+    .qb_branch    (qb_column_branch[1]),
+    .qb_set       (qb_column_set[1]),
+    .qb_data      (qb_column_data[1]),
     .sc_valid     (sc_valid),
     .sc_slot      (sc_slot),
     .sc_branch    (sc_branch),
@@ -524,11 +558,11 @@ module kvb_top (
     .rs_out_data  (rs_out_data[3]),
     .rs_send      (rs_send),
     .rs_ready     (rs_ready[3]),
-    .qb_valid     (qb_valid),
-    .qb_beat      (qb_beat),
-    .qb_branch    (qb_branch),
-    .qb_set       (qb_set),
-    .qb_data      (qb_data),
+    .qb_valid     (qb_column_valid[0]),
+    .qb_beat      (qb_column_beat[0]),
+    .qb_branch    (qb_column_branch[0]),
+    .qb_set       (qb_column_set[0]),
+    .qb_data      (qb_column_data[0]),
     .sc_valid     (sc_valid),
     .sc_slot      (sc_slot),
     .sc_branch    (sc_branch),
@@ -572,11 +606,11 @@ module kvb_top (
     .rs_out_data  (rs_out_data[4]),
     .rs_send      (rs_send),
     .rs_ready     (rs_ready[4]),
-    .qb_valid     (qb_valid),
-    .qb_beat      (qb_beat),
-    .qb_branch    (qb_branch),
-    .qb_set       (qb_set),
-    .qb_data      (qb_data),
+    .qb_valid     (qb_column_valid[3]),
+    .qb_beat      (qb_column_beat[3]),
+    .qb_branch    (qb_column_branch[3]),
+    .qb_set       (qb_column_set[3]),
+    .qb_data      (qb_column_data[3]),
     .sc_valid     (sc_valid),
     .sc_slot      (sc_slot),
     .sc_branch    (sc_branch),
@@ -620,11 +654,11 @@ module kvb_top (
     .rs_out_data  (rs_out_data[5]),
     .rs_send      (rs_send),
     .rs_ready     (rs_ready[5]),
-    .qb_valid     (qb_valid),
-    .qb_beat      (qb_beat),
-    .qb_branch    (qb_branch),
-    .qb_set       (qb_set),
-    .qb_data      (qb_data),
+    .qb_valid     (qb_column_valid[2]),
+    .qb_beat      (qb_column_beat[2]),
+    .qb_branch    (qb_column_branch[2]),
+    .qb_set       (qb_column_set[2]),
+    .qb_data      (qb_column_data[2]),
     .sc_valid     (sc_valid),
     .sc_slot      (sc_slot),
     .sc_branch    (sc_branch),
@@ -668,11 +702,11 @@ module kvb_top (
     .rs_out_data  (rs_out_data[6]),
     .rs_send      (rs_send),
     .rs_ready     (rs_ready[6]),
-    .qb_valid     (qb_valid),
-    .qb_beat      (qb_beat),
-    .qb_branch    (qb_branch),
-    .qb_set       (qb_set),
-    .qb_data      (qb_data),
+    .qb_valid     (qb_column_valid[1]),
+    .qb_beat      (qb_column_beat[1]),
+    .qb_branch    (qb_column_branch[1]),
+    .qb_set       (qb_column_set[1]),
+    .qb_data      (qb_column_data[1]),
     .sc_valid     (sc_valid),
     .sc_slot      (sc_slot),
     .sc_branch    (sc_branch),
@@ -716,11 +750,11 @@ module kvb_top (
     .rs_out_data  (rs_out_data[7]),
     .rs_send      (rs_send),
     .rs_ready     (rs_ready[7]),
-    .qb_valid     (qb_valid),
-    .qb_beat      (qb_beat),
-    .qb_branch    (qb_branch),
-    .qb_set       (qb_set),
-    .qb_data      (qb_data),
+    .qb_valid     (qb_column_valid[0]),
+    .qb_beat      (qb_column_beat[0]),
+    .qb_branch    (qb_column_branch[0]),
+    .qb_set       (qb_column_set[0]),
+    .qb_data      (qb_column_data[0]),
     .sc_valid     (sc_valid),
     .sc_slot      (sc_slot),
     .sc_branch    (sc_branch),
