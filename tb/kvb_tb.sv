@@ -840,12 +840,16 @@ module kvb_tb;
     core_release_now();
   endtask
 
+  // Keep assertions off until the release, because the reset pipelines power
+  // up at random values and a unit's checks would otherwise run before its reset.
   task automatic power_up();
+    $assertoff;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     mute = 1'b1;
     wait_cycles(16);
     reg_edge();
+    $asserton;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     mute = 1'b0;
