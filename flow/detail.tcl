@@ -11,7 +11,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Buffer every port, legalize, then repair
 buffer_ports -inputs -outputs
-detailed_placement
+keep_port_buffers_in_regions
+# The top's stream buffers stand in the band between the load-chain inputs,
+# where the ingress is densest, so they may move along the strip.
+detailed_placement -max_displacement {20 160}
 estimate_parasitics -placement
 source flow/$::env(BLOCK)/eco.tcl
 detailed_placement

@@ -73,7 +73,7 @@ $(SLICE_LEF): $(SLICE_LIB_SS) ;
 views: $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
 else
 $(BLOCK_VIEWS) &: FORCE
-	$(MAKE) BLOCK=kvb_slice views
+	$(MAKE) BLOCK=kvb_slice views gds
 endif
 
 # Pictures of the floorplan and the placement

@@ -41,7 +41,7 @@ route_without_overflow [report_path 8_global_route.congestion.rpt] 1
 # Repair setup and hold on the routes
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

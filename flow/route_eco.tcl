@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 # Repair setup, then hold, on the extracted wires
 # Hold may not take setup slack here, since no later stage wins it back.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize the new and resized cells alone

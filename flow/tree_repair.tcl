@@ -16,7 +16,7 @@ estimate_parasitics -placement
 
 # Repair limits and setup
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 
 # Repair hold with margin at every corner
 # An input that misses hold may take setup slack, which the repair on the

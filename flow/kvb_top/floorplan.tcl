@@ -76,6 +76,22 @@ foreach unit $centre_units {
 }
 guide_unit u_regs [list [list [expr {$die_width / 2 - $register_span}] [expr {$die_height - $channel}] [expr {$die_width / 2 + $register_span}] $die_height]]
 
+# Centre adder
+# The adder sums the two halves' column chains in one cycle, so its cells
+# are kept together in the central gap, just north of its crossing with the
+# middle channel. The score columns' regions take the rest of the channel.
+guide_unit u_softmax.u_centre_add [list [list $centre_x0 $inner_y1 $centre_x1 [expr {$inner_y1 + $centre_adder_span}]]]
+
+# Query bus stages
+# Stage c stands where the middle channel crosses the gap west of column c,
+# so every hop of the bus is one slice long.
+for {set column 1} {$column < 4} {incr column} {
+  set x0 [expr {$column * ($slice_width + $channel)}]
+  set y0 [expr {$column == 2 ? $inner_y0 - $query_stage_span : $inner_y0 - $query_stage_span / 2}]
+  set y1 [expr {$column == 2 ? $inner_y1 : $inner_y1 + $query_stage_span / 2}]
+  guide_unit "g_query_column\[$column\].u_stage" [list [list $x0 $y0 [expr {$x0 + $channel}] $y1]]
+}
+
 # Score columns
 # Each column adds the partial scores of one north and one south slice, so
 # it stays in the middle channel between them, found by its inputs.

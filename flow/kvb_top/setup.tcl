@@ -17,9 +17,14 @@ set south_row {u_slice_7 u_slice_6 u_slice_5 u_slice_4}
 set centre_units {}
 set centre_span 80.0
 set register_span 60.0
+set centre_adder_span 40.0
+set query_stage_span 30.0
 set pin_band_margin 5.0
 
 # Placement
+# Most top nets cross a channel or more and are routed on M4 to M7, so
+# their wires are estimated with M5's resistance, not the platform's mix.
+set signal_wire_layer M5
 set place_density 0.55
 set place_seed 1
 

@@ -33,10 +33,17 @@ proc read_constraints {{sdc ""}} {
   puts "Reading constraints $sdc"
   with_output_to_variable messages { read_sdc $sdc }
   puts -nonewline $messages
-  if {[regexp -line {^.*(not found|WARNING STA|ERROR).*$} $messages line]} {
-    fail "constraints $sdc: $line"
+  # A slice's strapped and tied inputs (STA-3793) are expected at the top.
+  foreach line [split $messages \n] {
+    if {[string match "*STA-3793*" $line]} continue
+    if {[regexp {not found|WARNING STA|ERROR} $line]} {
+      fail "constraints $sdc: $line"
+    }
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::signal_wire_layer]} {
+    set_wire_rc -signal -layer $::signal_wire_layer
+  }
 }
 
 # Fail on unconstrained endpoints and other holes in the constraints
@@ -85,8 +92,9 @@ proc guide_unit {prefix boxes} {
   }
   set group [odb::dbGroup_create $region "${prefix}_group"]
   set count 0
+  set pattern "[string map {\[ \\\[ \] \\\]} $prefix].*"
   foreach inst [$block getInsts] {
-    if {[string match "$prefix.*" [$inst getName]]} {
+    if {[string match $pattern [$inst getName]]} {
       $group addInst $inst
       incr count
     }
@@ -222,4 +230,35 @@ proc extract_routes {spef} {
   foreach corner [sta::corners] {
     read_spef -corner [$corner name] $spef
   }
+}
+
+# Put each port buffer into the placement group whose region holds its pin
+# The detailed placer keeps cells of no group out of every region, so a
+# buffer at a pin inside a unit's region would otherwise have no place.
+proc keep_port_buffers_in_regions {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} continue
+    set group "NULL"
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set group [$block findGroup [string map {_region _group} [$region getName]]]
+        }
+      }
+    }
+    if {$group eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(input|output)\d+$} [$inst getName]] && [$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
+  puts "Port buffers kept in their pins' regions: $count"
 }

@@ -165,6 +165,29 @@ proc stitch_chain {input_net flops output_port} {
   connect_output $net $output_port
 }
 
+# Remove a net that drives nothing, with the tie cells and buffers behind it
+# Synthesis drives a constant output through a buffer from a tie cell. Left
+# in place, that buffer keeps the port's name and fights the chain's output.
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads]} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq ""} return
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} return
+    set next "NULL"
+    set input [$driver findITerm A]
+    if {$input ne "NULL"} { set next [$input getNet] }
+    odb::dbInst_destroy $driver
+    set net $next
+  }
+}
+
 # Drive an output port from a net, taking it off its old driver
 proc connect_output {net port} {
   set block [ord::get_db_block]
@@ -172,14 +195,7 @@ proc connect_output {net port} {
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-        break
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+    remove_dead_driver $old
   }
   if {[llength [$net getBTerms]]} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${port}_buffer"]
