@@ -587,6 +587,25 @@ def case_arith():
         keys[0, 60 + part] = E4M3_ONE
     case.query(7, 0, query)
     case.describe(9, 0x80, 0x00, 0x80, 1, block=code_block(case, keys))
+
+    # A carry decided by sticky bits alone, on dim 7 with every other V zero
+    # Dim 7 adds 1, -15 x 2^-24 and 16.125 x 2^-24, which round up to 1 + 2^-23
+    # only through the sticky bits. A last 2^-8 leaves that bit alone above a
+    # BF16 tie, and l stays below 1 + 2^-8, so r is 1.0 and the output shows it.
+    count = 4
+    query = np.zeros(kvb.DIMS)
+    keys = np.zeros((kvb.TOKENS, kvb.DIMS), dtype=np.uint8)
+    for token, target in enumerate((0x3500, 0x3981, 0x3780), start=1):
+        parts = split_score(-score_for_probability(target))
+        for part, value in enumerate(parts):
+            query[3 * token + part] = value
+            keys[token, 3 * token + part] = E4M3_ONE
+    values = np.zeros((kvb.TOKENS, kvb.DIMS), dtype=np.uint8)
+    values[:count, 7] = (E4M3_ONE, NEGATIVE | 0x3F, 0x02, 0x78)
+    keys[count:, :] = PAD_NAN
+    values[count:, :] = PAD_NAN
+    case.query(0, 1, query)
+    case.describe(10, 0x01, 0x01, 0x01, count, query_set=1, block=(keys, values))
     return case
 
 
