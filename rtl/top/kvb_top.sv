@@ -192,6 +192,9 @@ module kvb_top (
   logic               desc_valid;
   logic [63:0]        desc_data;
   logic               desc_malformed;
+  logic               table_desc_valid;
+  logic [63:0]        table_desc_data;
+  logic               table_desc_malformed;
   logic [15:0]        slot_free;
   logic               k_complete_valid;
   logic [3:0]         k_complete_slot;
@@ -217,6 +220,9 @@ module kvb_top (
   logic [4:0]         grant_count;
   logic               grant_dual;
   logic [15:0]        grant_tag;
+  logic               info_valid;
+  logic [2:0]         info_branch;
+  logic [15:0]        info_tag;
   logic [15:0][4:0]   v_count;
   logic [15:0]        busy_slots;
   logic [2:0]         credits;
@@ -831,14 +837,30 @@ module kvb_top (
 
   // ---------------------------------------------------------------- arbiter
 
+  // Descriptor stage on the way to the table
+  // The ingress stands at the west edge and the table at the centre. The
+  // ingress waits five cycles between descriptors, which leaves a cycle in
+  // hand after this stage before it reads the slot state again.
+  kvb_event_delay #(
+    .WIDTH (65),
+    .DEPTH (1)
+  ) u_desc_stage (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (desc_valid),
+    .in_data   ({desc_malformed, desc_data}),
+    .out_valid (table_desc_valid),
+    .out_data  ({table_desc_malformed, table_desc_data})
+  );
+
   kvb_mask_arbiter u_mask_arbiter (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .run                 (core_run),
     .scan_en             (scan_en),
-    .desc_valid          (desc_valid),
-    .desc_data           (desc_data),
-    .desc_malformed      (desc_malformed),
+    .desc_valid          (table_desc_valid),
+    .desc_data           (table_desc_data),
+    .desc_malformed      (table_desc_malformed),
     .slot_free           (slot_free),
     .k_complete_valid    (k_complete_valid),
     .k_complete_slot     (k_complete_slot),
@@ -915,6 +937,21 @@ module kvb_top (
 
   // ---------------------------------------------------------------- egress
 
+  // Result order stage beside the arbiter
+  // The branch and tag of a granted last pair leave the table's read logic
+  // from a register, because the egress stands across the die.
+  kvb_event_delay #(
+    .WIDTH (19),
+    .DEPTH (1)
+  ) u_info_stage (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (grant_valid & grant_last),
+    .in_data   ({grant_tag, grant_branch}),
+    .out_valid (info_valid),
+    .out_data  ({info_tag, info_branch})
+  );
+
   kvb_egress u_egress (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -929,9 +966,9 @@ module kvb_top (
     .north_data  (rs_out_data[0]),
     .south_valid (rs_out_valid[4]),
     .south_data  (rs_out_data[4]),
-    .info_valid  (grant_valid & grant_last),
-    .info_branch (grant_branch),
-    .info_tag    (grant_tag),
+    .info_valid  (info_valid),
+    .info_branch (info_branch),
+    .info_tag    (info_tag),
     .out_tvalid  (out_tvalid),
     .out_tready  (out_tready & out_entry_n),
     .out_tdata   (out_tdata),
