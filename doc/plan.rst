@@ -55,7 +55,9 @@ sees a beat ``c`` cycles after column 0. Its beats come at least ``3-c``
 cycles ahead of beat 7, which column 0 takes, so the stages do not delay a
 complete query.
 
-A descriptor enters the table. For every branch in its mask a block-branch
+A descriptor crosses to the table through one register stage, since the
+ingress stands at the west edge and the table at the centre. For every
+branch in its mask a block-branch
 pair waits in descriptor order. The arbiter grants one pair in a cycle; the
 pair is sent to all eight slices at once as a score command. Each slice
 multiplies its 16 query dims by the 16 K dims of each token and returns one
@@ -177,10 +179,11 @@ goes through four adder levels (8 cycles) after the K read, the score
 reduction through three more (6 cycles) and the scale multiplier (2 cycles),
 and a pair's end step through the accumulate, the end unit's adder and the
 reciprocal multiplier. The slice's measured latencies are in "Slice
-latencies" below. The testbench measures 100 cycles with the query last, 100
+latencies" below. The testbench measures 100 cycles with the query last, 101
 with the descriptor last (the block resident in both) and 35 with the fill
-last, so the bound of 104 holds with 4 cycles to spare. The fill-last figure
-includes the cycle of the fill's port register. The fill-last order is
+last, so the bound of 104 holds with 3 cycles to spare. The fill-last figure
+includes the cycle of the fill's port register, and the descriptor-last
+figure the register stage between the ingress and the table. The fill-last order is
 short because the pair's scores are done before the V half of its block has
 arrived, and only P x V follows the last beat.
 
