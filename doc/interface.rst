@@ -304,9 +304,9 @@ Arithmetic
 Every result is defined bit for bit by the steps below, and the reference model
 (``model/kvb_model.py``) computes them the same way. Unless stated, an FP32
 operation is an IEEE 754 binary32 addition, subtraction (the addition of the
-negated operand) or multiplication with round to nearest even, after which a subnormal result is replaced by a zero of its sign.
-Inputs that hold a NaN or an infinity in a valid position, or whose scores or
-sums leave the FP32 range, give unspecified outputs.
+negated operand) or multiplication with round to nearest even, after which a
+subnormal result is replaced by a zero of its sign. Infinities and NaN are
+covered under Special values.
 
 Let slice ``s`` own dims ``16s`` to ``16s+15`` and write ``q_i`` and ``k_i`` for
 the query and key of dim ``16s+i``.
@@ -359,6 +359,38 @@ The softmax state of a branch (``m``, ``l``) and its accumulators carry from
 one pair to the next pair of the same branch, in descriptor order. A pair at a
 first block starts afresh, so a request that follows another on the same
 branch never sees the earlier request's state, however closely the two follow.
+
+Special values
+~~~~~~~~~~~~~~
+
+Infinities and NaN follow IEEE 754 in the steps above. Every NaN that kvb
+produces is the positive quiet NaN (``0x7FC00000`` in FP32, ``0x7FC0`` in
+BF16), whatever the sign of its source. The two cases below are specified, and
+one request can contain both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - outcome
+   * - E4M3 NaN (``0x7F`` or ``0xFF``) in dim ``d`` of V of a valid token
+     - ``b`` and ``acc`` of dim ``d`` are NaN from this block to the last
+       block of the request, also when ``p_t`` is 0. Output dim ``d`` is
+       ``0x7FC0`` in the result of every branch whose request contains the
+       block. Other dims, ``m``, ``l`` and other requests are not affected.
+   * - score ``S`` of ``-inf`` for a valid token, from a product or a sum
+       that overflows below the FP32 range
+     - ``x = -inf`` and ``p_t = +0``, so the token never raises ``m``.
+       Unlike a padding token, it still adds ``p_t x v`` in step 12, which is
+       a zero with the sign of ``v``, or NaN for a NaN in V.
+
+The result of a request on a branch is unspecified when a valid token of one
+of its blocks has a score of ``+inf`` or NaN on that branch, or when no valid
+token of its first block has a finite score. This includes every request whose
+query holds an infinity or a NaN, and every NaN in K of a valid token. Such a
+result still leaves with its usual beats, tag and order, and the results of
+other branches and requests are not affected. No other value can overflow,
+because every ``p_t`` is at most 1.
 
 Registers
 ---------

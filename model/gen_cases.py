@@ -453,7 +453,7 @@ def split_score(score):
 
 
 def case_arith():
-    case = Case("arith", 109, "rounding carries, signed zeros, tiny and wide score differences, overflowing padding")
+    case = Case("arith", 109, "rounding carries, signed zeros, tiny and wide score differences, overflowing padding, NaN in V and -inf scores")
     E4M3_ONE = 0x38
     E4M3_TINY = 0x01
     NEGATIVE = 0x80
@@ -606,6 +606,26 @@ def case_arith():
     values[count:, :] = PAD_NAN
     case.query(0, 1, query)
     case.describe(10, 0x01, 0x01, 0x01, count, query_set=1, block=(keys, values))
+
+    # NaN in V and scores that overflow to -inf, in one block scored twice on branch 1
+    # Dims 46 and 79 are dims 14 and 15 of slices 2 and 4, whose products meet
+    # last in the slice tree, and every other token has a zero key there. The
+    # resident second pass waits for slot 11 until the first pair has read V,
+    # so it is scored alone, in dual issue.
+    query = case.rng.standard_normal(kvb.DIMS)
+    query[46] = 2.0 ** 120
+    query[79] = -(2.0 ** 120)
+    case.query(1, 1, query)
+    keys, values = case.block()
+    keys[:, [46, 79]] = 0
+    keys[3, 46] = NEGATIVE | 0x7E
+    keys[7, 79] = 0x7E
+    values[3, 100] = NEGATIVE | PAD_NAN
+    values[5, 21] = PAD_NAN
+    values[6, 127] = NEGATIVE | PAD_NAN
+    values[12, 58] = PAD_NAN
+    case.describe(11, 0x02, 0x02, 0x00, query_set=1, block=(keys, values))
+    case.describe(11, 0x02, 0x00, 0x02, 9, resident=True, query_set=1)
     return case
 
 

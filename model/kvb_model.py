@@ -20,6 +20,7 @@ RESULT_BEATS = 8
 SCALE_BITS = 0x3DB504F3
 LOG2E_Q16 = 94548
 BF16_ONE = 0x3F80
+BF16_NAN = 0x7FC0
 MIN_NORMAL = np.float32(2.0 ** -126)
 
 
@@ -101,7 +102,7 @@ def fp32_to_bf16(value):
     bits = fp32_bits(value).astype(np.uint64)
     nan = np.isnan(fp32(value))
     rounded = (bits + 0x7FFF + ((bits >> 16) & 1)) >> 16
-    rounded = np.where(nan, (bits >> 16) | 0x40, rounded) & 0xFFFF
+    rounded = np.where(nan, BF16_NAN, rounded) & 0xFFFF
     subnormal = (rounded & 0x7F80) == 0
     rounded = np.where(subnormal, rounded & 0x8000, rounded)
     return rounded.astype(np.uint16)
@@ -222,6 +223,14 @@ def block_max(x, count):
     return fp32(best)
 
 
+def check_scores(x, first):
+    """Refuse valid scores whose result is unspecified."""
+    if np.any(np.isnan(x) | (x == np.inf)):
+        raise ModelError("a valid token scores NaN or +inf, which leaves the result unspecified")
+    if first and not np.any(np.isfinite(x)):
+        raise ModelError("no valid token of a first block has a finite score, which leaves the result unspecified")
+
+
 def pv_sums(probabilities, values, count):
     """b_i over the valid tokens, in token order, starting from -0."""
     total = np.full(DIMS, -0.0, dtype=np.float32)
@@ -251,6 +260,7 @@ def process_pair(state, query_bits, key_codes, value_codes, count, first, last):
 
     # Score and block max
     x = scaled_scores(query, keys, count)
+    check_scores(x[:count], first)
     mb = block_max(x, count)
 
     # Running max and rescale

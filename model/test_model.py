@@ -302,6 +302,89 @@ def test_padding_ignored():
     expect_close("padded block", kvb.bf16_to_fp32(out), want, bf16_tolerance(want))
 
 
+def run_request(query, blocks):
+    state = None
+    for index, (keys, values, count) in enumerate(blocks):
+        state, out = kvb.process_pair(state, query, keys, values, count, index == 0, index == len(blocks) - 1)
+    return out
+
+
+def test_nan_value():
+    rng = np.random.RandomState(15)
+    query = random_query(rng)
+    first_keys, first_values = random_block(rng)
+    second_keys, second_values = random_block(rng)
+    blocks = [(first_keys, first_values, 16), (second_keys, second_values, 12)]
+    clean = run_request(query, blocks)
+
+    # A NaN of either sign in the first block stays in its dim to the end
+    first_values[4, 9] = 0xFF
+    out = run_request(query, blocks)
+    expect_hex("dim 9", out[9], 0x7FC0)
+    others = np.arange(kvb.DIMS) != 9
+    assert np.array_equal(out[others], clean[others]), "a NaN in V changed another dim"
+
+
+def test_minus_inf_score():
+    rng = np.random.RandomState(16)
+    query = random_query(rng)
+    keys, values = random_block(rng)
+    query[0] = kvb.fp32_to_bf16(np.float32(2.0 ** 120))
+    keys[:, 0] = 0
+
+    # Token 5 overflows to -inf and counts like padding, but its NaN in V still reaches dim 3
+    keys[5, 0] = 0xFE
+    padded = run_request(query, [(keys, values, 5)])
+    out = run_request(query, [(keys, values, 6)])
+    assert np.array_equal(out, padded), "a -inf score did not give a zero probability"
+    values[5, 3] = 0x7F
+    out = run_request(query, [(keys, values, 6)])
+    expect_hex("dim 3", out[3], 0x7FC0)
+
+    # A later block may hold nothing but -inf scores
+    later_keys = keys.copy()
+    later_keys[:, 0] = 0xFE
+    out = run_request(query, [(keys, values, 5), (later_keys, values, 16)])
+    expect_hex("dim 3 after the later block", out[3], 0x7FC0)
+    others = np.arange(kvb.DIMS) != 3
+    assert np.array_equal(out[others], padded[others]), "an all -inf block changed the result"
+
+
+def expect_refused(name, query, blocks):
+    try:
+        run_request(query, blocks)
+    except kvb.ModelError:
+        return
+    raise AssertionError(f"{name} was accepted")
+
+
+def test_unspecified_scores():
+    rng = np.random.RandomState(17)
+    query = random_query(rng)
+    keys, values = random_block(rng)
+    query[0] = kvb.fp32_to_bf16(np.float32(2.0 ** 120))
+    keys[:, 0] = 0
+
+    plus_inf = keys.copy()
+    plus_inf[2, 0] = 0x7E
+    expect_refused("a +inf score", query, [(plus_inf, values, 16)])
+
+    nan_key = keys.copy()
+    nan_key[2, 7] = 0x7F
+    expect_refused("a NaN in K", query, [(keys, values, 16), (nan_key, values, 16)])
+
+    all_minus_inf = keys.copy()
+    all_minus_inf[:, 0] = 0xFE
+    expect_refused("a first block without a finite score", query, [(all_minus_inf, values, 16)])
+
+    infinite_query = query.copy()
+    infinite_query[1] = 0xFF80
+    expect_refused("an infinite query dim", infinite_query, [(keys, values, 16)])
+
+    # Padding may hold anything
+    run_request(query, [(plus_inf, values, 2)])
+
+
 # Streams
 
 def descriptor(slot, branches, first, last, count=16, resident=False, query_set=0, tag=0):
@@ -432,6 +515,9 @@ TESTS = [
     test_two_block_softmax,
     test_rescale_on_new_max,
     test_padding_ignored,
+    test_nan_value,
+    test_minus_inf_score,
+    test_unspecified_scores,
     test_descriptor_fields,
     test_fill_layout,
     test_query_layout,
