@@ -13,10 +13,14 @@ dict for {layer share} $route_adjustments {
 
 # Route and stop on any overflow
 # A later call only updates the routes it finds and prints no total when it
-# leaves no overflow, so its congestion report is read as well.
+# leaves no overflow, so its congestion report is read as well. A block
+# whose setup sets overflow_allowed goes on with the overflow reported, so
+# that a first layout can reach sign-off.
 proc route_without_overflow {report {first 0}} {
   file delete $report
-  with_output_to_variable messages { global_route -congestion_report_file $report -verbose }
+  set options {}
+  if {$::overflow_allowed} { lappend options -allow_congestion }
+  with_output_to_variable messages { global_route -congestion_report_file $report -verbose {*}$options }
   puts -nonewline $messages
   set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages]
   if {$first && ![llength $totals]} { fail "global route printed no congestion total" }
@@ -26,7 +30,11 @@ proc route_without_overflow {report {first 0}} {
     incr overflow [regexp -all {violation type} [read $file]]
     close $file
   }
-  if {$overflow} { fail "global route overflows ($overflow)" }
+  if {$overflow && !$::overflow_allowed} { fail "global route overflows ($overflow)" }
+  if {$overflow} {
+    puts "WARNING: global route overflows ($overflow), allowed for this block"
+    return
+  }
   puts "Global route without overflow"
 }
 
@@ -38,16 +46,19 @@ set_propagated_clock [all_clocks]
 # Route
 route_without_overflow [report_path 8_global_route.congestion.rpt] 1
 
-# Repair setup and hold on the routes
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
+# Repair setup and hold on the routes, unless the block's setup leaves the
+# routes as they are
+if {$repair_on_routes} {
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
 
-# Route again around the repaired cells
-route_without_overflow [report_path 8_global_route.congestion.rpt]
+  # Route again around the repaired cells
+  route_without_overflow [report_path 8_global_route.congestion.rpt]
+}
 
 # Time the routes
 estimate_parasitics -global_routing

@@ -8,8 +8,8 @@ related_clocks = [["core_clk", "reg_clk"]]
 
 [files]
 synth = "build/kvb_top/synth.v"
-def = "build/kvb_top/6_final.def"
-gds = "build/kvb_top/6_final.gds"
+def = "build/kvb_top/10_final.def"
+gds = "build/kvb_top/10_final.gds"
 
 # Port budgets beyond the specification's
 # Resets and scan are timed against the clock of their domain with half its period outside.

@@ -84,8 +84,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+# Each macro gets M5 straps of its own at half the core pitch, because the
+# two or three core straps across a register file left its supply pins with
+# too few vias (1.1% drop on VDD at u_qbuf_1 and 1.3% on VSS at u_accbuf).
 define_pdn_grid -name srams -voltage_domains CORE -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 
 # Chain pins

@@ -27,10 +27,12 @@ set scan_enable_fanout 24
 set clock_max_skew 30
 
 # Repair after the tree
-set setup_margin 0
+set setup_margin 10
 set hold_margin 6
 
 # Routing
+set repair_on_routes 1
+set overflow_allowed 0
 set signal_layers M2-M6
 set clock_layers M4-M6
 set route_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.15 M6 0.1}

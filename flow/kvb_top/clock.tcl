@@ -4,5 +4,9 @@
 set_wire_rc -clock -layer M5
 
 # Build the trees of core_clk and reg_clk
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+# The skew is bounded, because the tree builder otherwise spends it on
+# timing, which gave 988 ps between the top's flops.
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R \
+  -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+  -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]

@@ -83,13 +83,12 @@ guide_unit u_regs [list [list [expr {$die_width / 2 - $register_span}] [expr {$d
 guide_unit u_softmax.u_centre_add [list [list $centre_x0 $inner_y1 $centre_x1 [expr {$inner_y1 + $centre_adder_span}]]]
 
 # Query bus stages
-# Stage c stands where the middle channel crosses the gap west of column c,
-# so every hop of the bus is one slice long.
+# Stage c stands in the middle channel on both sides of the gap west of
+# column c. Placed in the gap itself, its wires crowded the gap's crossing.
 for {set column 1} {$column < 4} {incr column} {
-  set x0 [expr {$column * ($slice_width + $channel)}]
-  set y0 [expr {$column == 2 ? $inner_y0 - $query_stage_span : $inner_y0 - $query_stage_span / 2}]
-  set y1 [expr {$column == 2 ? $inner_y1 : $inner_y1 + $query_stage_span / 2}]
-  guide_unit "g_query_column\[$column\].u_stage" [list [list $x0 $y0 [expr {$x0 + $channel}] $y1]]
+  set x0 [expr {$column * ($slice_width + $channel) - $query_stage_span}]
+  set x1 [expr {$column * ($slice_width + $channel) + $channel + $query_stage_span}]
+  guide_unit "g_query_column\[$column\].u_stage" [list [list $x0 $inner_y0 $x1 $inner_y1]]
 }
 
 # Score columns
@@ -106,7 +105,7 @@ foreach unit {u_column_0 u_column_1 u_column_2 u_column_3} {
   }
   if {$column eq ""} { fail "no slice feeds $unit" }
   set box [[$block findInst $column] getBBox]
-  guide_unit $unit [list [list [ord::dbu_to_microns [$box xMin]] $inner_y0 [ord::dbu_to_microns [$box xMax]] $inner_y1]]
+  guide_unit $unit [list [list [expr {[ord::dbu_to_microns [$box xMin]] + $query_stage_span}] $inner_y0 [expr {[ord::dbu_to_microns [$box xMax]] - $query_stage_span}] $inner_y1]]
 }
 
 # Band between the two load-chain inputs
@@ -153,7 +152,18 @@ place_edge_pins $east east M4 [spread_positions [free_tracks M4 $band_y0 $band_y
 set middle [expr {$die_width / 2}]
 place_edge_pins {clk reg_clk} north M5 [spread_positions [free_tracks M5 [expr {$middle - 0.6}] [expr {$middle + 0.6}]] 2]
 
-# Register port, resets and scan on the north edge
-set north [port_bits {rst_n reg_rst_n scan_en scan_in scan_out axil_*}]
+# Scan pins of each core chain above its quarter of the die
+# The chains take the top's flops by quarters from west to east and start
+# and end at the north edge, so each pair stands over its quarter.
+set windows [list [list [expr {$middle - 1.5}] [expr {$middle + 1.5}]]]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set centre [expr {$die_width * (2 * $chain + 1) / 8.0}]
+  set spots [spread_positions [free_tracks M5 [expr {$centre - 1.0}] [expr {$centre + 1.0}]] 2]
+  place_edge_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] north M5 $spots
+  lappend windows [list [expr {$centre - 1.5}] [expr {$centre + 1.5}]]
+}
+
+# Register port, resets and the register chain's scan pins on the north edge
+set north [port_bits {rst_n reg_rst_n scan_en {scan_in\[4\]} {scan_out\[4\]} axil_*}]
 set span [expr {0.25 * $die_width}]
-place_edge_pins $north north M5 [spread_positions [free_tracks M5 [expr {$middle - $span}] [expr {$middle + $span}] [list [list [expr {$middle - 1.5}] [expr {$middle + 1.5}]]]] [llength $north]]
+place_edge_pins $north north M5 [spread_positions [free_tracks M5 [expr {$middle - $span}] [expr {$middle + $span}] $windows] [llength $north]]

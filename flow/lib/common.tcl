@@ -33,9 +33,10 @@ proc read_constraints {{sdc ""}} {
   puts "Reading constraints $sdc"
   with_output_to_variable messages { read_sdc $sdc }
   puts -nonewline $messages
-  # A slice's strapped and tied inputs (STA-3793) are expected at the top.
+  # At the top, a slice's strapped and tied inputs (STA-3793) and a scan
+  # input on a functional net (STA-3792) are expected.
   foreach line [split $messages \n] {
-    if {[string match "*STA-3793*" $line]} continue
+    if {[regexp {STA-379[23]} $line]} continue
     if {[regexp {not found|WARNING STA|ERROR} $line]} {
       fail "constraints $sdc: $line"
     }
@@ -92,9 +93,11 @@ proc guide_unit {prefix boxes} {
   }
   set group [odb::dbGroup_create $region "${prefix}_group"]
   set count 0
-  set pattern "[string map {\[ \\\[ \] \\\]} $prefix].*"
+  # Names keep the netlist's escapes (g\[1\].u), so compare them without. A
+  # cell already kept by a unit inside this one stays with it.
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
+    if {[$inst getGroup] ne "NULL"} continue
+    if {[string first "$prefix." [string map {\\ {}} [$inst getName]]] == 0} {
       $group addInst $inst
       incr count
     }
