@@ -334,7 +334,7 @@ def trace_chains(design, cells, count):
             for load, load_pin in loads.get(net, []):
                 if load_pin == "SI" or (load == "PIN" and load_pin.startswith("scan_out")) or load_pin.startswith("scan_in"):
                     return net
-            if depth < 16:
+            if depth < 64:
                 found = through_buffers([(load, "Y") for load, load_pin in loads.get(net, []) if load_pin == "A" and load != "PIN" and master(load).startswith(("BUF", "HB", "INV"))], depth + 1)
                 if found:
                     return found
@@ -495,8 +495,9 @@ def main():
             if "pins" in groups:
                 check_pins(report, top, TOP_SIDES, "top")
             if "scan" in groups:
-                slices = [f"u_slice_{number}" for number in range(8)]
-                check_scan(report, top, cells, [("clk", slices)] * 4 + [("reg_clk", [])], "top")
+                west = [f"u_slice_{number}" for number in (3, 2, 1, 0, 4, 5, 6, 7)]
+                east = [f"u_slice_{number}" for number in (0, 1, 2, 3, 7, 6, 5, 4)]
+                check_scan(report, top, cells, [("clk", west)] * 2 + [("clk", east)] * 2 + [("reg_clk", [])], "top")
             if "layers" in groups:
                 check_layers(report, top, "M7", "M9", "top", top_settings)
     except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:
