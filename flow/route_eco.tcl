@@ -11,6 +11,12 @@ dict for {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
+# A block that leaves its routes unrepaired passes them on as they are
+if {!$repair_on_routes} {
+  save_stage 9_eco
+  exit
+}
+
 # Time the extracted routes
 # The port budgets take the register nearest the tree's mean arrival as their
 # reference, so the constraints are read after extraction, as sign-off does.
@@ -27,53 +33,53 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-if {$repair_on_routes} {
-  # Repair setup, then hold, on the extracted wires
-  # Hold may not take setup slack here, since no later stage wins it back.
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin
+# Repair setup, then hold, on the extracted wires
+# Hold may not take setup slack here, since no later stage wins it back.
+# Setup aims 10 ps past the block's margin, because sign-off's extraction
+# read the slice's input paths about 5 ps worse than this stage's.
+global_route -start_incremental
+repair_timing -setup -setup_margin [expr {$setup_margin + 10}] -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
 
-  # Legalize the new and resized cells alone
-  # Every cell that the repair left as it was is locked, so only new and
-  # resized cells move.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-
-  # Take the wires off every net whose pins changed or moved
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set touched [$net getName] $net
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "Nets rerouted after the repair: [dict size $touched]"
-
-  # Route the touched nets again
-  set options {}
-  if {$overflow_allowed} { lappend options -allow_congestion }
-  global_route -end_incremental -congestion_report_file [report_path 9_eco.congestion.rpt] {*}$options
-  detailed_route -output_drc [report_path 9_eco.drc.rpt] -verbose 1
+# Legalize the new and resized cells alone
+# Every cell that the repair left as it was is locked, so only new and
+# resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "Nets rerouted after the repair: [dict size $touched]"
+
+# Route the touched nets again
+set options {}
+if {$overflow_allowed} { lappend options -allow_congestion }
+global_route -end_incremental -congestion_report_file [report_path 9_eco.congestion.rpt] {*}$options
+detailed_route -output_drc [report_path 9_eco.drc.rpt] -verbose 1
 
 # Time the result
 extract_routes [build_path 9_eco.spef]
