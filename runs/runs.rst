@@ -205,3 +205,63 @@ given.
      - 0
      - 0 router, 0 DRC
      - 49.6%
+   * - slice 8
+     - ``slice_6_inputs.rst``
+     - 48,135
+     - 8_global_route
+     - not kept
+     - -220.9 after the tree (SS, estimated)
+     - -33.5 ps at SS (estimated)
+     - 4 to 8
+     - not routed
+     - not measured
+   * - slice 13
+     - ``slice_6_inputs.rst``
+     - 48,413
+     - 10_final, sign-off
+     - +41.2 / 0
+     - -0.1 routed (SS, extracted)
+     - +8.3 ps at FF (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 50.8%
+   * - slice 14
+     - ``slice_6_inputs.rst``
+     - 48,413
+     - 10_final, SIGNOFF PASS
+     - +41.5 / 0 (5_detail)
+     - +1.7 routed (SS, sign-off)
+     - +3.8 ps at FF (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 50.4%
+   * - top 14
+     - ``top_5_query_bus.rst``
+     - 38,118
+     - 5_detail
+     - -1464.4 / -133,619
+     - -638.1 / -84,703
+     - not run
+     - not run
+     - not routed
+     - not measured
+   * - top 19
+     - ``top_5_query_bus.rst``
+     - 39,157
+     - 8_global_route
+     - -1029.8 / -53,913
+     - -585.6 / -31,727; -762.9 after the tree
+     - -34.5 ps at FF after the tree (estimated)
+     - 208,474
+     - not routed
+     - not measured
+   * - top 20
+     - ``top_5_query_bus.rst``
+     - 39,157
+     - 9_route
+     - as top 19
+     - -1374.8 at global route, unrepaired
+     - -246.6 ps at FF at global route
+     - 228,474
+     - 274,791 router violations
+     - not measured

@@ -1,9 +1,8 @@
-Slice runs 8 to 14: registered inputs, repair on the routes and a nearly clean sign-off
-======================================================================================
+Slice runs 8 to 14: registered inputs, repair on the routes and SIGNOFF PASS
+============================================================================
 
 Runs 8 to 14 took the slice from the sign-off of run 7 (``slice_5_signoff.rst``)
-to a layout that fails sign-off by 6.8 ps of setup, by the drop at two
-register files and by the mutant score. All runs used 8 threads. The whole
+to a layout whose whole sign-off passes. All runs used 8 threads. The whole
 flow, from synthesis to GDS and the three timing views, takes about six
 minutes, so each change below was judged on a routed and extracted layout.
 
@@ -117,9 +116,47 @@ worse than the flow. The slice's repair now aims 10 ps past zero. The drop
 sits at the register files, which the core straps cross only two or three
 times, so each macro now gets M5 straps of its own at half the pitch.
 
+Run 14 and its sign-off
+-----------------------
+
+Run 14 added the macro straps, a repair aim of 10 ps past zero before the
+routes and 20 ps on them, and the specified special values, which let a
+test reach one more mutant (26 of 30). A margin of 20 ps before the routes
+was tried once and came out 9 ps worse at the final stage, so it was not
+kept. The whole sign-off took 26 minutes with 6 jobs and ended::
+
+  SIGNOFF PASS kvb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup slack, func (ps)
+     - +1.7
+     - +76.3
+     - +112.2
+   * - hold slack (ps)
+     - +16.5
+     - +8.6
+     - +3.8
+
+Other figures: 55,814 placed cells, utilization 50.4%, 390,691 um of wire,
+router violations 0, DRC 0 (19,277 markers in rules that stock blocks
+break), clock latency 291 ps at SS, skew 26 ps, port skew 17 ps, clock slew
+28 ps, power 62.9 mW of which 44.4 mW in the macros, drop 0.63% (4.4 mV),
+lines 98.7% and branches 99.1% covered, mutants 26 of 30 and control
+mutants 19 of 20. ``runs/signoff.csv`` holds the run's recorded figures.
+
 Not checked
 -----------
 
-Run 13's sign-off used the RTL before the descriptor and result-order
-stages of the top, which do not touch the slice. The power and drop figures
-rest on the macros' stated power, so they are estimates.
+The power and drop figures rest on the macros' stated power and the timing
+through the macros on their typical views, so they are estimates. The
+kit has no antenna rules, so the antenna check had nothing to judge. The
+margin of 10 ps on the routes was chosen from one sign-off that read the
+input paths 5 ps worse than the flow, and the final slack of 1.7 ps leaves
+little for the 4 to 6 ps by which flat timing has read hold inside a block
+worse than the block alone.
