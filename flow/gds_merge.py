@@ -15,6 +15,67 @@ def macro_names(lef_files):
     return names
 
 
+def block_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        with open(path) as lef:
+            text = lef.read()
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+            if re.search(r"^\s*CLASS\s+BLOCK", body, re.M):
+                size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)", body, re.M)
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def place_blocks(layout, top, def_file, sizes):
+    """Set each mirrored or rotated block instance to its DEF placement.
+
+    The DEF reader puts such an instance at its DEF location without the
+    offset that the flip needs, which left the mirrored slices of the top
+    one slice height below their places."""
+    with open(def_file) as handle:
+        text = handle.read()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    placed = {}
+    pattern = r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)"
+    for name, master, x, y, orient in re.findall(pattern, text, re.M):
+        if master in sizes:
+            placed[(master, int(x), int(y))] = orient
+    scale = 1.0 / (units * layout.dbu)
+    moves = {
+        "N": lambda w, h: db.Trans(db.Trans.R0, db.Vector(0, 0)),
+        "FS": lambda w, h: db.Trans(db.Trans.M0, db.Vector(0, h)),
+        "FN": lambda w, h: db.Trans(db.Trans.M90, db.Vector(w, 0)),
+        "S": lambda w, h: db.Trans(db.Trans.R180, db.Vector(w, h)),
+    }
+    fixed = 0
+    for instance in list(top.each_inst()):
+        master = instance.cell.name
+        if master not in sizes or (instance.trans.rot == 0 and not instance.trans.is_mirror()):
+            continue
+        width = round(sizes[master][0] / layout.dbu)
+        height = round(sizes[master][1] / layout.dbu)
+        key = None
+        for (name, x, y), orient in placed.items():
+            x0, y0 = round(x * scale), round(y * scale)
+            if name == master and instance.trans.disp.x in (x0, x0 + width) and instance.trans.disp.y in (y0, y0 + height):
+                key = (name, x, y)
+        if key is None:
+            print(f"gds: FAIL, no DEF placement for an instance of {master} at {instance.trans}")
+            return False
+        orient = placed[key]
+        if orient not in moves:
+            print(f"gds: FAIL, orientation {orient} of {master} is not handled")
+            return False
+        move = moves[orient](width, height)
+        wanted = db.Trans(db.Vector(round(key[1] * scale), round(key[2] * scale))) * move
+        if instance.trans != wanted:
+            instance.trans = wanted
+            fixed += 1
+    print(f"gds: {fixed} block instances set to their DEF orientation")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -61,6 +122,9 @@ def main():
         return 1
     empty = [cell.name for cell in layout.each_cell() if cell.name in cells and cell.is_empty()]
     print(f"gds: {used} cells from their layouts, {len(empty)} left empty: {' '.join(sorted(empty))}")
+
+    if not place_blocks(layout, top, args.def_file, block_sizes(args.lef[1:])):
+        return 1
 
     layout.write(args.out)
     print(f"gds: wrote {args.out}")
