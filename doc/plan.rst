@@ -239,6 +239,10 @@ Floorplan
 
 The sizes below are the plan's estimates; the first synthesis corrects them
 in runs/, and the outline is frozen from the placed, scan-stitched slice.
+The RTL is not frozen yet. The slice signs off at 150 x 147 um (50.4%
+utilization routed), but the top's first layout shows that the softmax and
+the arbiter cannot stay within a usable span in 12 um channels, so the top's
+RTL and floorplan must change before the freeze.
 
 A slice core holds about 3,930 um2 of cells (with scan flops and hold buffers)
 and 3,511 um2 of macros, so 52% utilization needs about 14,300 um2. With every
