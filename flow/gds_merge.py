@@ -126,7 +126,10 @@ def main():
     if not place_blocks(layout, top, args.def_file, block_sizes(args.lef[1:])):
         return 1
 
-    layout.write(args.out)
+    # Write no date, so that an unchanged layout gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: wrote {args.out}")
     return 0
 

@@ -265,3 +265,13 @@ given.
      - 228,474
      - 274,791 router violations
      - not measured
+   * - top 21
+     - ``top_5_query_bus.rst``
+     - 39,157
+     - 10_final, sign-off
+     - -1198.9 / -69,697
+     - -525.4 / -27,703; -619.3 after the tree
+     - -187.4 ps at SS after the tree (estimated)
+     - 192,496
+     - 235,214 router violations
+     - not measured

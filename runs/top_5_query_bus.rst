@@ -95,6 +95,10 @@ Clock tree
      - as run 18, query stages in the middle channel
      - 411 to 972
      - 560
+   * - 21
+     - as run 19, on the signed-off slice
+     - 378 to 948
+     - 570
 
 The tree builder reports that its limit holds, but the registers of the
 ingress behind their clock gates are clocked up to a nanosecond after the
@@ -116,5 +120,88 @@ and in run 19 the softmax and arbiter cells took their place there::
   3138 150,100     gap 1 under the middle channel
   1895   0,150     west strip, middle
 
-Run 20 leaves the routes unrepaired and routes with the overflow, so that
-the top reaches GDS and its first whole sign-off.
+First routed top
+----------------
+
+Runs 20 and 21 leave the routes unrepaired and route with the overflow, so
+that the top reaches GDS and its first whole sign-off. Run 21 is run 20 on
+the slice views of slice run 14, which signs off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 20
+     - run 21
+   * - WNS after placement repair (ps)
+     - -585.6
+     - -525.4
+   * - WNS / hold after the tree and repair, SS (ps)
+     - -762.9 / -20.1
+     - -619.3 / -187.4
+   * - WNS / hold at global route, SS (ps)
+     - -1374.8 / -236.7
+     - -1000.9 / -338.7
+   * - global route overflow (tracks)
+     - 228,474
+     - 192,496
+   * - router violations after detailed route
+     - 274,791
+     - 235,214
+
+The routed layout has faults that extraction refuses (RCX-0577, 22,933 in
+run 20), so the flow's final stage writes the DEF, netlist and GDS without
+timing them.
+
+Sign-off of run 20
+------------------
+
+The whole run took 21 minutes and ended ``SIGNOFF FAIL``. Lock, size,
+design, bench, coverage (lines and branches over 90%) and mutants (26 of 30,
+control 16 of 20) passed. Sign-off's own extraction wrote a SPEF that its
+timer could not read (STA-1670, a syntax error at line 3,334,954), so every
+timing, clock, electrical, power and drop check ended in error. LVS and DRC
+found the four mirrored slices one slice height below their places in the
+GDS::
+
+  fail gds/cells: 8 cells differ between the GDS and the database: u_slice_4 (kvb_slice) is not at its place in the GDS, ...
+  fail opens: 2015 of 75088 signal nets open: scan_en (rebuffer2/A on M1 at 324.945 260.415 um does not reach port scan_en), ...
+
+The DEF reader of the GDS merge placed a flipped instance at its DEF location
+without the flip's offset. The merge now sets every flipped or rotated block
+instance from the DEF, and the slice's own GDS did not change. Sign-off also
+listed the register port's constant OKAY responses and the reserved
+descriptor bits, which are now allowed with their reasons, and the slices'
+scan inputs, which scan insertion rewires.
+
+Sign-off of run 21
+------------------
+
+The whole run took 46 minutes with 10 jobs, most of it in DRC on 621 of the
+die's 3,102 windows, and ended::
+
+  SIGNOFF FAIL kvb_top (not signed off): 7 passed; failed: gatesim, structure, crossings, placement, macros, grid, antenna, sdc, constrained, exceptions, levels; open: equiv, rtl, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical
+
+Gate-level simulation, structure, crossings, placement, macros, grid and
+antenna now pass, and failed only on pending rows of run 20 under which
+nothing failed. The slices stand at their places, and LVS now traces the
+layout: 932 shorts and 1,899 open nets, from the unclosed route. The SPEF
+is still unreadable, so every timing check ends in error as before::
+
+  fail shorts: 932 shorts: VDD to VSS to _00014_ to _00015_, axil_rdata[17] to clknet_leaf_6_reg_clk, ...
+  fail opens: 1899 of 75090 nets open: scan_en (rebuffer2/A on M1 at 324.954 260.478 um does not reach port scan_en), ...
+
+An entry that named the slices' scan inputs as rewired is not accepted,
+because ``[[inserted]]`` takes only the top's ports, so those 32 pins stay
+open as a fault of the command's configuration ('tool:' row in the pending
+list), with the scan shift simulation through every chain standing in. The
+levels check failed because the slice's GDS had been written again, with a
+new date, after its own run. The GDS merge now writes no date, and the slice
+was signed off again on that GDS.
+
+Not checked
+-----------
+
+No timing of the routed top exists, so flat timing across the hierarchy
+(``make flat-timing``) cannot run and fails for want of the top's SPEF.
+The top's power and drop were not measured.

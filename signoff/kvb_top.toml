@@ -94,7 +94,7 @@ macro_mw = { fakeram_256x64 = 4.0, fakeregfile_64x64 = 1.0 }
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
 

@@ -15,16 +15,16 @@ release.
 models, constraints and the flow to GDS exist at full size for both levels.
 The slice's whole sign-off ends SIGNOFF PASS (runs/slice_6_inputs.rst,
 figures in runs/signoff.csv). The top reaches GDS only as a first, unrepaired
-layout: its clock tree, timing
-and routing are far from closed (runs/top_5_query_bus.rst). Every open item
+layout: its clock tree, timing and routing are far from closed, and its
+whole sign-off ends SIGNOFF FAIL (runs/top_5_query_bus.rst, top run 21). Every open item
 is listed in `signoff/pending` and below. The RTL is not frozen.
 
 ## Targets and measured results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +1.7 ps routed in sign-off (+76.3 TT, +112.2 FF); top -585.6 ps after placement and repair, -762.9 ps after the tree | runs/slice_6_inputs.rst (slice 14), runs/top_5_query_bus.rst (top 19) |
-| hold, also at FF | slack >= 0 | slice +3.8 ps at FF routed in sign-off; top -34.5 ps after the tree (estimated) | as above |
+| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +1.7 ps routed in sign-off (+76.3 TT, +112.2 FF); top -525.4 ps after placement and repair, -619.3 ps after the tree; the routed top cannot be extracted | runs/slice_6_inputs.rst (slice 14), runs/top_5_query_bus.rst (top 21) |
+| hold, also at FF | slack >= 0 | slice +3.8 ps at FF routed in sign-off; top -187.4 ps after the tree (estimated) | as above |
 | throughput: `pair_cycles` x `lanes` | <= 256 | 32 x 8 = 256 | bench `workload`, sign-off bench check |
 | block fill at full rate | <= 64 cycles | 64 | bench `workload` |
 | latency, last input beat to last output beat | <= 104 cycles | 100 query last, 101 descriptor last, 35 fill last | bench `latency_*` |
@@ -88,14 +88,14 @@ protocol models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 ## Open items
 
 - The top does not close. After placement and repair it misses setup by
-  585.6 ps, its clock tree spreads the registers' clock over 411 to 972 ps,
-  and its global route overflows by about 208,000 tracks, now under the
+  525.4 ps, its clock tree spreads the registers' clock over 378 to
+  948 ps, and its global route overflows by about 190,000 tracks, now under the
   middle channel in the central gap and gap 1, where the softmax and arbiter
   cells land once the channel holds the score columns and query stages. The
   softmax (13,164 cells) and the arbiter (5,852) spread over half the die in
   12 um channels, so no tree from one root reaches all their registers with
   a usable skew, and their own paths cross the die. The first routed top has
-  274,791 router violations and cannot be extracted, so its sign-off
+  235,214 router violations and cannot be extracted, so its sign-off
   measures nothing after routing (runs/top_5_query_bus.rst). The remedy
   needs an architecture change: the softmax and arbiter as a hardened
   partition of their own in the centre, with 12 um gaps on both sides, and a
