@@ -199,6 +199,19 @@ levels check failed because the slice's GDS had been written again, with a
 new date, after its own run. The GDS merge now writes no date, and the slice
 was signed off again on that GDS.
 
+Project checks
+--------------
+
+The project's own checks ran on the layouts of slice run 14 and top run 20::
+
+  release: PASS                                      32 fakeram_256x64, 24 fakeregfile_64x64
+  check-vt: PASS kvb_top SLVT 0.00% of 69131 cells (limit 32%)
+  check-reset-x: PASS 0 of 2600 control output samples unknown after reset
+  scan-shift: PASS kvb_slice 4 of 4 chains shift, longest 1750 flops (2 s)
+  scan-shift: PASS kvb_top 5 of 5 chains shift, longest 16825 flops (8 s)
+  check_floorplan: 37 passed, 0 failed
+  flat-timing: FAIL top parasitics build/signoff/kvb_top/parasitics/slow.spef not found
+
 Not checked
 -----------
 
