@@ -204,7 +204,9 @@ Project checks
 
 The project's own checks ran on the layouts of slice run 14 and top run 20::
 
-  release: PASS                                      32 fakeram_256x64, 24 fakeregfile_64x64
+  release:   fakeram_256x64             32
+  release:   fakeregfile_64x64          24
+  release: PASS
   check-vt: PASS kvb_top SLVT 0.00% of 69131 cells (limit 32%)
   check-reset-x: PASS 0 of 2600 control output samples unknown after reset
   scan-shift: PASS kvb_slice 4 of 4 chains shift, longest 1750 flops (2 s)
