@@ -149,6 +149,10 @@ break), clock latency 291 ps at SS, skew 26 ps, port skew 17 ps, clock slew
 28 ps, power 62.9 mW of which 44.4 mW in the macros, drop 0.63% (4.4 mV),
 lines 98.7% and branches 99.1% covered, mutants 26 of 30 and control
 mutants 19 of 20. ``runs/signoff.csv`` holds the run's recorded figures.
+The slice's GDS was later written again without a date (a fix of the merge
+for the top's mirrored slices left the slice's layout as it was), and a
+second whole run on that GDS ended SIGNOFF PASS with the same figures in 14
+minutes with 12 jobs.
 
 Not checked
 -----------
