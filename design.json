@@ -25,6 +25,7 @@
     "rtl/slice/kvb_score_unit.sv",
     "rtl/slice/kvb_slice.sv",
     "rtl/slice/kvb_slice_checker.sv",
+    "rtl/top/kvb_centre.sv",
     "rtl/top/kvb_egress.sv",
     "rtl/top/kvb_event_delay.sv",
     "rtl/top/kvb_ingress.sv",

@@ -42,6 +42,7 @@
   "bench": {
     "top": "kvb_tb",
     "files": [
+      "rtl/top/kvb_centre.sv",
       "rtl/top/kvb_egress.sv",
       "rtl/top/kvb_event_delay.sv",
       "rtl/top/kvb_ingress.sv",

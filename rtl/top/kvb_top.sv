@@ -178,6 +178,23 @@ module kvb_top (
   logic [7:0][3:0]    ld_out_token;
   logic [7:0][255:0]  ld_out_data;
 
+  logic [1:0]         centre_ld_in_valid;
+  logic [1:0]         centre_ld_in_half;
+  logic [1:0]         centre_ld_in_kind;
+  logic [1:0][3:0]    centre_ld_in_slot;
+  logic [1:0][3:0]    centre_ld_in_token;
+  logic [1:0][255:0]  centre_ld_in_data;
+  logic [1:0]         centre_ld_out_valid;
+  logic [1:0]         centre_ld_out_half;
+  logic [1:0]         centre_ld_out_kind;
+  logic [1:0][3:0]    centre_ld_out_slot;
+  logic [1:0][3:0]    centre_ld_out_token;
+  logic [1:0][255:0]  centre_ld_out_data;
+  logic [1:0]         centre_rs_in_valid;
+  logic [1:0][255:0]  centre_rs_in_data;
+  logic [1:0]         centre_rs_out_valid;
+  logic [1:0][255:0]  centre_rs_out_data;
+
   logic [7:0]         rs_in_valid;
   logic [7:0][255:0]  rs_in_data;
   logic [7:0]         rs_out_valid;
@@ -188,13 +205,11 @@ module kvb_top (
   logic [7:0]         ps_valid;
   logic [7:0][31:0]   ps_data;
   logic [7:0][3:0]    slice_scan_out;
+  logic [3:0]         centre_scan_out;
 
   logic               desc_valid;
   logic [63:0]        desc_data;
   logic               desc_malformed;
-  logic               table_desc_valid;
-  logic [63:0]        table_desc_data;
-  logic               table_desc_malformed;
   logic [15:0]        slot_free;
   logic               k_complete_valid;
   logic [3:0]         k_complete_slot;
@@ -205,47 +220,34 @@ module kvb_top (
   logic [3:0]         query_load_entry;
   logic               query_done_valid;
   logic [3:0]         query_done_entry;
-  logic               query_release_valid;
-  logic [3:0]         query_release_entry;
   logic [15:0]        query_busy;
   logic               block_event;
   logic [4:0]         error_event;
 
   logic               grant_valid;
-  logic [3:0]         grant_slot;
-  logic [2:0]         grant_branch;
-  logic               grant_set;
-  logic               grant_first;
-  logic               grant_last;
-  logic [4:0]         grant_count;
   logic               grant_dual;
-  logic [15:0]        grant_tag;
   logic               info_valid;
   logic [2:0]         info_branch;
   logic [15:0]        info_tag;
-  logic [15:0][4:0]   v_count;
   logic [15:0]        busy_slots;
   logic [2:0]         credits;
   logic               pairs_idle;
-  logic               softmax_ready;
-  logic               pair_done_valid;
-  logic [3:0]         pair_done_slot;
   logic               result_sent;
 
-  logic               sc_valid;
-  logic [3:0]         sc_slot;
-  logic [2:0]         sc_branch;
-  logic               sc_set;
-  logic               sc_dual;
-  logic               pv_valid;
-  logic [3:0]         pv_token;
-  logic               pv_skip;
-  logic [15:0]        pv_prob;
-  logic [15:0]        pv_scale;
-  logic [3:0]         pv_slot;
-  logic [2:0]         pv_branch;
-  logic               pv_first;
-  logic               pv_last;
+  logic [1:0]         sc_valid;
+  logic [1:0][3:0]    sc_slot;
+  logic [1:0][2:0]    sc_branch;
+  logic [1:0]         sc_set;
+  logic [1:0]         sc_dual;
+  logic [1:0]         pv_valid;
+  logic [1:0][3:0]    pv_token;
+  logic [1:0]         pv_skip;
+  logic [1:0][15:0]   pv_prob;
+  logic [1:0][15:0]   pv_scale;
+  logic [1:0][3:0]    pv_slot;
+  logic [1:0][2:0]    pv_branch;
+  logic [1:0]         pv_first;
+  logic [1:0]         pv_last;
   logic               last_strobe;
   logic               last_first;
 
@@ -341,8 +343,24 @@ module kvb_top (
   assign ld_in_token[7] = ingress_ld_token[1];
   assign ld_in_data[7] = ingress_ld_data[1];
 
+  // The hops from slice 2 to slice 1 and from slice 6 to slice 5 pass
+  // through the centre.
+  assign centre_ld_in_valid = {ld_out_valid[6], ld_out_valid[2]};
+  assign centre_ld_in_half = {ld_out_half[6], ld_out_half[2]};
+  assign centre_ld_in_kind = {ld_out_kind[6], ld_out_kind[2]};
+  assign centre_ld_in_slot = {ld_out_slot[6], ld_out_slot[2]};
+  assign centre_ld_in_token = {ld_out_token[6], ld_out_token[2]};
+  assign centre_ld_in_data = {ld_out_data[6], ld_out_data[2]};
+
   for (genvar s = 0; s < 8; s++) begin : g_load_chain
-    if (s != 3 && s != 7) begin : g_link
+    if (s == 1 || s == 5) begin : g_centre
+      assign ld_in_valid[s] = centre_ld_out_valid[s/4];
+      assign ld_in_half[s] = centre_ld_out_half[s/4];
+      assign ld_in_kind[s] = centre_ld_out_kind[s/4];
+      assign ld_in_slot[s] = centre_ld_out_slot[s/4];
+      assign ld_in_token[s] = centre_ld_out_token[s/4];
+      assign ld_in_data[s] = centre_ld_out_data[s/4];
+    end else if (s != 3 && s != 7) begin : g_link
       assign ld_in_valid[s] = ld_out_valid[s+1];
       assign ld_in_half[s] = ld_out_half[s+1];
       assign ld_in_kind[s] = ld_out_kind[s+1];
@@ -354,10 +372,16 @@ module kvb_top (
 
   // ---------------------------------------------------------------- result chains
 
+  assign centre_rs_in_valid = {rs_out_valid[6], rs_out_valid[2]};
+  assign centre_rs_in_data = {rs_out_data[6], rs_out_data[2]};
+
   for (genvar s = 0; s < 8; s++) begin : g_result_chain
     if (s == 3 || s == 7) begin : g_first
       assign rs_in_valid[s] = 1'b0;
       assign rs_in_data[s] = 256'd0;
+    end else if (s == 1 || s == 5) begin : g_centre
+      assign rs_in_valid[s] = centre_rs_out_valid[s/4];
+      assign rs_in_data[s] = centre_rs_out_data[s/4];
     end else begin : g_link
       assign rs_in_valid[s] = rs_out_valid[s+1];
       assign rs_in_data[s] = rs_out_data[s+1];
@@ -376,7 +400,8 @@ module kvb_top (
   assign qb_column_set[0] = qb_set;
   assign qb_column_data[0] = qb_data;
 
-  for (genvar c = 1; c < 4; c++) begin : g_query_column
+  // The stage of the central gap stands in the centre partition.
+  for (genvar c = 1; c < 4; c += 2) begin : g_query_column
     kvb_query_stage u_stage (
       .clk        (clk),
       .rst_n      (core_rst_n),
@@ -425,22 +450,22 @@ module kvb_top (
     .qb_branch    (qb_column_branch[3]),
     .qb_set       (qb_column_set[3]),
     .qb_data      (qb_column_data[3]),
-    .sc_valid     (sc_valid),
-    .sc_slot      (sc_slot),
-    .sc_branch    (sc_branch),
-    .sc_set       (sc_set),
-    .sc_dual      (sc_dual),
+    .sc_valid     (sc_valid[1]),
+    .sc_slot      (sc_slot[1]),
+    .sc_branch    (sc_branch[1]),
+    .sc_set       (sc_set[1]),
+    .sc_dual      (sc_dual[1]),
     .ps_valid     (ps_valid[0]),
     .ps_data      (ps_data[0]),
-    .pv_valid     (pv_valid),
-    .pv_token     (pv_token),
-    .pv_skip      (pv_skip),
-    .pv_prob      (pv_prob),
-    .pv_scale     (pv_scale),
-    .pv_slot      (pv_slot),
-    .pv_branch    (pv_branch),
-    .pv_first     (pv_first),
-    .pv_last      (pv_last)
+    .pv_valid     (pv_valid[1]),
+    .pv_token     (pv_token[1]),
+    .pv_skip      (pv_skip[1]),
+    .pv_prob      (pv_prob[1]),
+    .pv_scale     (pv_scale[1]),
+    .pv_slot      (pv_slot[1]),
+    .pv_branch    (pv_branch[1]),
+    .pv_first     (pv_first[1]),
+    .pv_last      (pv_last[1])
   );
 
   kvb_slice u_slice_1 (
@@ -473,22 +498,22 @@ module kvb_top (
     .qb_branch    (qb_column_branch[2]),
     .qb_set       (qb_column_set[2]),
     .qb_data      (qb_column_data[2]),
-    .sc_valid     (sc_valid),
-    .sc_slot      (sc_slot),
-    .sc_branch    (sc_branch),
-    .sc_set       (sc_set),
-    .sc_dual      (sc_dual),
+    .sc_valid     (sc_valid[1]),
+    .sc_slot      (sc_slot[1]),
+    .sc_branch    (sc_branch[1]),
+    .sc_set       (sc_set[1]),
+    .sc_dual      (sc_dual[1]),
     .ps_valid     (ps_valid[1]),
     .ps_data      (ps_data[1]),
-    .pv_valid     (pv_valid),
-    .pv_token     (pv_token),
-    .pv_skip      (pv_skip),
-    .pv_prob      (pv_prob),
-    .pv_scale     (pv_scale),
-    .pv_slot      (pv_slot),
-    .pv_branch    (pv_branch),
-    .pv_first     (pv_first),
-    .pv_last      (pv_last)
+    .pv_valid     (pv_valid[1]),
+    .pv_token     (pv_token[1]),
+    .pv_skip      (pv_skip[1]),
+    .pv_prob      (pv_prob[1]),
+    .pv_scale     (pv_scale[1]),
+    .pv_slot      (pv_slot[1]),
+    .pv_branch    (pv_branch[1]),
+    .pv_first     (pv_first[1]),
+    .pv_last      (pv_last[1])
   );
 
   kvb_slice u_slice_2 (
@@ -521,22 +546,22 @@ module kvb_top (
     .qb_branch    (qb_column_branch[1]),
     .qb_set       (qb_column_set[1]),
     .qb_data      (qb_column_data[1]),
-    .sc_valid     (sc_valid),
-    .sc_slot      (sc_slot),
-    .sc_branch    (sc_branch),
-    .sc_set       (sc_set),
-    .sc_dual      (sc_dual),
+    .sc_valid     (sc_valid[0]),
+    .sc_slot      (sc_slot[0]),
+    .sc_branch    (sc_branch[0]),
+    .sc_set       (sc_set[0]),
+    .sc_dual      (sc_dual[0]),
     .ps_valid     (ps_valid[2]),
     .ps_data      (ps_data[2]),
-    .pv_valid     (pv_valid),
-    .pv_token     (pv_token),
-    .pv_skip      (pv_skip),
-    .pv_prob      (pv_prob),
-    .pv_scale     (pv_scale),
-    .pv_slot      (pv_slot),
-    .pv_branch    (pv_branch),
-    .pv_first     (pv_first),
-    .pv_last      (pv_last)
+    .pv_valid     (pv_valid[0]),
+    .pv_token     (pv_token[0]),
+    .pv_skip      (pv_skip[0]),
+    .pv_prob      (pv_prob[0]),
+    .pv_scale     (pv_scale[0]),
+    .pv_slot      (pv_slot[0]),
+    .pv_branch    (pv_branch[0]),
+    .pv_first     (pv_first[0]),
+    .pv_last      (pv_last[0])
   );
 
   kvb_slice u_slice_3 (
@@ -569,22 +594,22 @@ module kvb_top (
     .qb_branch    (qb_column_branch[0]),
     .qb_set       (qb_column_set[0]),
     .qb_data      (qb_column_data[0]),
-    .sc_valid     (sc_valid),
-    .sc_slot      (sc_slot),
-    .sc_branch    (sc_branch),
-    .sc_set       (sc_set),
-    .sc_dual      (sc_dual),
+    .sc_valid     (sc_valid[0]),
+    .sc_slot      (sc_slot[0]),
+    .sc_branch    (sc_branch[0]),
+    .sc_set       (sc_set[0]),
+    .sc_dual      (sc_dual[0]),
     .ps_valid     (ps_valid[3]),
     .ps_data      (ps_data[3]),
-    .pv_valid     (pv_valid),
-    .pv_token     (pv_token),
-    .pv_skip      (pv_skip),
-    .pv_prob      (pv_prob),
-    .pv_scale     (pv_scale),
-    .pv_slot      (pv_slot),
-    .pv_branch    (pv_branch),
-    .pv_first     (pv_first),
-    .pv_last      (pv_last)
+    .pv_valid     (pv_valid[0]),
+    .pv_token     (pv_token[0]),
+    .pv_skip      (pv_skip[0]),
+    .pv_prob      (pv_prob[0]),
+    .pv_scale     (pv_scale[0]),
+    .pv_slot      (pv_slot[0]),
+    .pv_branch    (pv_branch[0]),
+    .pv_first     (pv_first[0]),
+    .pv_last      (pv_last[0])
   );
 
   kvb_slice u_slice_4 (
@@ -617,22 +642,22 @@ module kvb_top (
     .qb_branch    (qb_column_branch[3]),
     .qb_set       (qb_column_set[3]),
     .qb_data      (qb_column_data[3]),
-    .sc_valid     (sc_valid),
-    .sc_slot      (sc_slot),
-    .sc_branch    (sc_branch),
-    .sc_set       (sc_set),
-    .sc_dual      (sc_dual),
+    .sc_valid     (sc_valid[1]),
+    .sc_slot      (sc_slot[1]),
+    .sc_branch    (sc_branch[1]),
+    .sc_set       (sc_set[1]),
+    .sc_dual      (sc_dual[1]),
     .ps_valid     (ps_valid[4]),
     .ps_data      (ps_data[4]),
-    .pv_valid     (pv_valid),
-    .pv_token     (pv_token),
-    .pv_skip      (pv_skip),
-    .pv_prob      (pv_prob),
-    .pv_scale     (pv_scale),
-    .pv_slot      (pv_slot),
-    .pv_branch    (pv_branch),
-    .pv_first     (pv_first),
-    .pv_last      (pv_last)
+    .pv_valid     (pv_valid[1]),
+    .pv_token     (pv_token[1]),
+    .pv_skip      (pv_skip[1]),
+    .pv_prob      (pv_prob[1]),
+    .pv_scale     (pv_scale[1]),
+    .pv_slot      (pv_slot[1]),
+    .pv_branch    (pv_branch[1]),
+    .pv_first     (pv_first[1]),
+    .pv_last      (pv_last[1])
   );
 
   kvb_slice u_slice_5 (
@@ -665,22 +690,22 @@ module kvb_top (
     .qb_branch    (qb_column_branch[2]),
     .qb_set       (qb_column_set[2]),
     .qb_data      (qb_column_data[2]),
-    .sc_valid     (sc_valid),
-    .sc_slot      (sc_slot),
-    .sc_branch    (sc_branch),
-    .sc_set       (sc_set),
-    .sc_dual      (sc_dual),
+    .sc_valid     (sc_valid[1]),
+    .sc_slot      (sc_slot[1]),
+    .sc_branch    (sc_branch[1]),
+    .sc_set       (sc_set[1]),
+    .sc_dual      (sc_dual[1]),
     .ps_valid     (ps_valid[5]),
     .ps_data      (ps_data[5]),
-    .pv_valid     (pv_valid),
-    .pv_token     (pv_token),
-    .pv_skip      (pv_skip),
-    .pv_prob      (pv_prob),
-    .pv_scale     (pv_scale),
-    .pv_slot      (pv_slot),
-    .pv_branch    (pv_branch),
-    .pv_first     (pv_first),
-    .pv_last      (pv_last)
+    .pv_valid     (pv_valid[1]),
+    .pv_token     (pv_token[1]),
+    .pv_skip      (pv_skip[1]),
+    .pv_prob      (pv_prob[1]),
+    .pv_scale     (pv_scale[1]),
+    .pv_slot      (pv_slot[1]),
+    .pv_branch    (pv_branch[1]),
+    .pv_first     (pv_first[1]),
+    .pv_last      (pv_last[1])
   );
 
   kvb_slice u_slice_6 (
@@ -713,22 +738,22 @@ module kvb_top (
     .qb_branch    (qb_column_branch[1]),
     .qb_set       (qb_column_set[1]),
     .qb_data      (qb_column_data[1]),
-    .sc_valid     (sc_valid),
-    .sc_slot      (sc_slot),
-    .sc_branch    (sc_branch),
-    .sc_set       (sc_set),
-    .sc_dual      (sc_dual),
+    .sc_valid     (sc_valid[0]),
+    .sc_slot      (sc_slot[0]),
+    .sc_branch    (sc_branch[0]),
+    .sc_set       (sc_set[0]),
+    .sc_dual      (sc_dual[0]),
     .ps_valid     (ps_valid[6]),
     .ps_data      (ps_data[6]),
-    .pv_valid     (pv_valid),
-    .pv_token     (pv_token),
-    .pv_skip      (pv_skip),
-    .pv_prob      (pv_prob),
-    .pv_scale     (pv_scale),
-    .pv_slot      (pv_slot),
-    .pv_branch    (pv_branch),
-    .pv_first     (pv_first),
-    .pv_last      (pv_last)
+    .pv_valid     (pv_valid[0]),
+    .pv_token     (pv_token[0]),
+    .pv_skip      (pv_skip[0]),
+    .pv_prob      (pv_prob[0]),
+    .pv_scale     (pv_scale[0]),
+    .pv_slot      (pv_slot[0]),
+    .pv_branch    (pv_branch[0]),
+    .pv_first     (pv_first[0]),
+    .pv_last      (pv_last[0])
   );
 
   kvb_slice u_slice_7 (
@@ -761,22 +786,22 @@ module kvb_top (
     .qb_branch    (qb_column_branch[0]),
     .qb_set       (qb_column_set[0]),
     .qb_data      (qb_column_data[0]),
-    .sc_valid     (sc_valid),
-    .sc_slot      (sc_slot),
-    .sc_branch    (sc_branch),
-    .sc_set       (sc_set),
-    .sc_dual      (sc_dual),
+    .sc_valid     (sc_valid[0]),
+    .sc_slot      (sc_slot[0]),
+    .sc_branch    (sc_branch[0]),
+    .sc_set       (sc_set[0]),
+    .sc_dual      (sc_dual[0]),
     .ps_valid     (ps_valid[7]),
     .ps_data      (ps_data[7]),
-    .pv_valid     (pv_valid),
-    .pv_token     (pv_token),
-    .pv_skip      (pv_skip),
-    .pv_prob      (pv_prob),
-    .pv_scale     (pv_scale),
-    .pv_slot      (pv_slot),
-    .pv_branch    (pv_branch),
-    .pv_first     (pv_first),
-    .pv_last      (pv_last)
+    .pv_valid     (pv_valid[0]),
+    .pv_token     (pv_token[0]),
+    .pv_skip      (pv_skip[0]),
+    .pv_prob      (pv_prob[0]),
+    .pv_scale     (pv_scale[0]),
+    .pv_slot      (pv_slot[0]),
+    .pv_branch    (pv_branch[0]),
+    .pv_first     (pv_first[0]),
+    .pv_last      (pv_last[0])
   );
 
   // ---------------------------------------------------------------- score columns
@@ -835,122 +860,90 @@ module kvb_top (
     .sum           (east_sum)
   );
 
-  // ---------------------------------------------------------------- arbiter
+  // ---------------------------------------------------------------- centre
 
-  // Descriptor stage on the way to the table
-  // The ingress stands at the west edge and the table at the centre. The
-  // ingress waits five cycles between descriptors, which leaves a cycle in
-  // hand after this stage before it reads the slot state again.
-  kvb_event_delay #(
-    .WIDTH (65),
-    .DEPTH (1)
-  ) u_desc_stage (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (desc_valid),
-    .in_data   ({desc_malformed, desc_data}),
-    .out_valid (table_desc_valid),
-    .out_data  ({table_desc_malformed, table_desc_data})
-  );
-
-  kvb_mask_arbiter u_mask_arbiter (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .run                 (core_run),
-    .scan_en             (scan_en),
-    .desc_valid          (table_desc_valid),
-    .desc_data           (table_desc_data),
-    .desc_malformed      (table_desc_malformed),
-    .slot_free           (slot_free),
-    .k_complete_valid    (k_complete_valid),
-    .k_complete_slot     (k_complete_slot),
-    .v_written_valid     (v_written_valid),
-    .v_written_slot      (v_written_slot),
-    .k_quiet             (k_quiet),
-    .query_load_valid    (query_load_valid),
-    .query_load_entry    (query_load_entry),
-    .query_done_valid    (query_done_valid),
-    .query_done_entry    (query_done_entry),
-    .query_release_valid (query_release_valid),
-    .query_release_entry (query_release_entry),
-    .query_busy          (query_busy),
-    .softmax_ready       (softmax_ready),
-    .pair_done_valid     (pair_done_valid),
-    .pair_done_slot      (pair_done_slot),
-    .credit_return       (result_sent),
-    .grant_valid         (grant_valid),
-    .grant_slot          (grant_slot),
-    .grant_branch        (grant_branch),
-    .grant_set           (grant_set),
-    .grant_first         (grant_first),
-    .grant_last          (grant_last),
-    .grant_count         (grant_count),
-    .grant_dual          (grant_dual),
-    .grant_tag           (grant_tag),
-    .sc_valid            (sc_valid),
-    .sc_slot             (sc_slot),
-    .sc_branch           (sc_branch),
-    .sc_set              (sc_set),
-    .sc_dual             (sc_dual),
-    .v_count             (v_count),
-    .busy_slots          (busy_slots),
-    .credits             (credits),
-    .pairs_idle          (pairs_idle)
-  );
-
-  // ---------------------------------------------------------------- softmax
-
-  kvb_softmax u_softmax (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .run                 (core_run),
-    .scan_en             (scan_en),
-    .grant_valid         (grant_valid),
-    .grant_slot          (grant_slot),
-    .grant_branch        (grant_branch),
-    .grant_set           (grant_set),
-    .grant_first         (grant_first),
-    .grant_last          (grant_last),
-    .grant_count         (grant_count),
-    .west_valid          (west_valid),
-    .west_sum            (west_sum),
-    .east_valid          (east_valid),
-    .east_sum            (east_sum),
-    .v_count             (v_count),
-    .pv_valid            (pv_valid),
-    .pv_token            (pv_token),
-    .pv_skip             (pv_skip),
-    .pv_prob             (pv_prob),
-    .pv_scale            (pv_scale),
-    .pv_slot             (pv_slot),
-    .pv_branch           (pv_branch),
-    .pv_first            (pv_first),
-    .pv_last             (pv_last),
-    .last_strobe         (last_strobe),
-    .last_first          (last_first),
-    .ready               (softmax_ready),
-    .pair_done_valid     (pair_done_valid),
-    .pair_done_slot      (pair_done_slot),
-    .query_release_valid (query_release_valid),
-    .query_release_entry (query_release_entry)
+  // The descriptor stage, the table and arbiter, the column sum stages, the
+  // softmax, the result order stage and the central gap's query bus stage
+  // form the centre partition.
+  kvb_centre u_centre (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .run              (core_run),
+    .scan_en          (scan_en),
+    .scan_in          (4'd0),
+    .scan_out         (centre_scan_out),
+    .desc_valid       (desc_valid),
+    .desc_data        (desc_data),
+    .desc_malformed   (desc_malformed),
+    .slot_free        (slot_free),
+    .k_complete_valid (k_complete_valid),
+    .k_complete_slot  (k_complete_slot),
+    .v_written_valid  (v_written_valid),
+    .v_written_slot   (v_written_slot),
+    .k_quiet          (k_quiet),
+    .query_load_valid (query_load_valid),
+    .query_load_entry (query_load_entry),
+    .query_done_valid (query_done_valid),
+    .query_done_entry (query_done_entry),
+    .query_busy       (query_busy),
+    .credit_return    (result_sent),
+    .grant_valid      (grant_valid),
+    .grant_dual       (grant_dual),
+    .busy_slots       (busy_slots),
+    .credits          (credits),
+    .pairs_idle       (pairs_idle),
+    .sc_valid         (sc_valid),
+    .sc_slot          (sc_slot),
+    .sc_branch        (sc_branch),
+    .sc_set           (sc_set),
+    .sc_dual          (sc_dual),
+    .west_valid       (west_valid),
+    .west_sum         (west_sum),
+    .east_valid       (east_valid),
+    .east_sum         (east_sum),
+    .pv_valid         (pv_valid),
+    .pv_token         (pv_token),
+    .pv_skip          (pv_skip),
+    .pv_prob          (pv_prob),
+    .pv_scale         (pv_scale),
+    .pv_slot          (pv_slot),
+    .pv_branch        (pv_branch),
+    .pv_first         (pv_first),
+    .pv_last          (pv_last),
+    .last_strobe      (last_strobe),
+    .last_first       (last_first),
+    .info_valid       (info_valid),
+    .info_branch      (info_branch),
+    .info_tag         (info_tag),
+    .ld_in_valid      (centre_ld_in_valid),
+    .ld_in_half       (centre_ld_in_half),
+    .ld_in_kind       (centre_ld_in_kind),
+    .ld_in_slot       (centre_ld_in_slot),
+    .ld_in_token      (centre_ld_in_token),
+    .ld_in_data       (centre_ld_in_data),
+    .ld_out_valid     (centre_ld_out_valid),
+    .ld_out_half      (centre_ld_out_half),
+    .ld_out_kind      (centre_ld_out_kind),
+    .ld_out_slot      (centre_ld_out_slot),
+    .ld_out_token     (centre_ld_out_token),
+    .ld_out_data      (centre_ld_out_data),
+    .rs_in_valid      (centre_rs_in_valid),
+    .rs_in_data       (centre_rs_in_data),
+    .rs_out_valid     (centre_rs_out_valid),
+    .rs_out_data      (centre_rs_out_data),
+    .qb_in_valid      (qb_column_valid[1]),
+    .qb_in_beat       (qb_column_beat[1]),
+    .qb_in_branch     (qb_column_branch[1]),
+    .qb_in_set        (qb_column_set[1]),
+    .qb_in_data       (qb_column_data[1]),
+    .qb_out_valid     (qb_column_valid[2]),
+    .qb_out_beat      (qb_column_beat[2]),
+    .qb_out_branch    (qb_column_branch[2]),
+    .qb_out_set       (qb_column_set[2]),
+    .qb_out_data      (qb_column_data[2])
   );
 
   // ---------------------------------------------------------------- egress
-
-  // Result order stage beside the arbiter
-  // The branch and tag of a granted last pair leave the table's read logic
-  // from a register, because the egress stands across the die.
-  kvb_event_delay #(
-    .WIDTH (19),
-    .DEPTH (1)
-  ) u_info_stage (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (grant_valid & grant_last),
-    .in_data   ({grant_tag, grant_branch}),
-    .out_valid (info_valid),
-    .out_data  ({info_tag, info_branch})
-  );
 
   kvb_egress u_egress (
     .clk         (clk),
