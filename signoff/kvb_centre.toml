@@ -1,0 +1,52 @@
+# kvb_centre sign-off
+
+include = "signoff/kvb_centre.limits.toml"
+design = "designs/kvb_centre.json"
+
+[files]
+synth = "build/kvb_centre/synth.v"
+def = "build/kvb_centre/10_final.def"
+gds = "build/kvb_centre/10_final.gds"
+
+# Port budgets
+# Outputs leave 0.828 ns before the next edge, as the slice's do. Inputs arrive 0.6 ns after the edge.
+# The chain hops through the centre arrive 0.35 ns after the edge and leave 0.33 ns before the next.
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ld_*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.33]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rs_*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.33]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.828]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kvb_centre.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvb_centre.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
