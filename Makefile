@@ -1,10 +1,11 @@
 # kvb build
 #
-# Every stage gets BLOCK (kvb_slice or kvb_top), BUILD_DIR (build/$(BLOCK), relative) and THREADS.
+# Every stage gets BLOCK (kvb_slice, kvb_centre or kvb_top), BUILD_DIR (build/$(BLOCK), relative) and THREADS.
 # $(eval $(call content_stamp,NAME,FILES,SETTINGS)) keeps $(BUILD_DIR)/stamps/NAME.sha, the sha256
 # of the files' contents and of the settings, rewritten only when it changes. A stage that depends on
 # the stamp is redone when its inputs change in content, never for a newer date alone.
-# Slice views for the top: $(SLICE_LEF), $(SLICE_GDS), $(SLICE_LIB_SS), $(SLICE_LIB_TT), $(SLICE_LIB_FF).
+# Partition views for the top: $(SLICE_LEF), $(SLICE_GDS), $(SLICE_LIB_SS), $(SLICE_LIB_TT), $(SLICE_LIB_FF)
+# and the same for the centre (CENTRE_*).
 
 BLOCK ?= kvb_slice
 BUILD_DIR := build/$(BLOCK)
@@ -15,7 +16,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
-LEVELS := kvb_slice kvb_top
+LEVELS := kvb_slice kvb_centre kvb_top
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
@@ -37,6 +38,9 @@ rtl_files = $(filter %_pkg.sv,$(sort $(wildcard $(1)/*.sv))) $(filter-out %_pkg.
 RTL_COMMON := $(call rtl_files,rtl/common)
 RTL_SLICE := $(call rtl_files,rtl/slice)
 RTL_TOP := $(call rtl_files,rtl/top)
+# The centre partition's own modules, and the top modules that it shares
+RTL_CENTRE_OWN := rtl/top/kvb_centre.sv rtl/top/kvb_mask_arbiter.sv rtl/top/kvb_score_scale.sv rtl/top/kvb_softmax.sv
+RTL_CENTRE := $(RTL_CENTRE_OWN) rtl/top/kvb_event_delay.sv rtl/top/kvb_query_stage.sv
 
 SLICE_DIR := build/kvb_slice
 SLICE_LEF := $(SLICE_DIR)/kvb_slice.lef
@@ -46,20 +50,38 @@ SLICE_LIB_TT := $(SLICE_DIR)/kvb_slice_tt.lib
 SLICE_LIB_FF := $(SLICE_DIR)/kvb_slice_ff.lib
 export SLICE_LEF SLICE_GDS SLICE_LIB_SS SLICE_LIB_TT SLICE_LIB_FF
 
+CENTRE_DIR := build/kvb_centre
+CENTRE_LEF := $(CENTRE_DIR)/kvb_centre.lef
+CENTRE_GDS := $(CENTRE_DIR)/kvb_centre.gds
+CENTRE_LIB_SS := $(CENTRE_DIR)/kvb_centre_ss.lib
+CENTRE_LIB_TT := $(CENTRE_DIR)/kvb_centre_tt.lib
+CENTRE_LIB_FF := $(CENTRE_DIR)/kvb_centre_ff.lib
+export CENTRE_LEF CENTRE_GDS CENTRE_LIB_SS CENTRE_LIB_TT CENTRE_LIB_FF
+
 ifeq ($(BLOCK),kvb_slice)
 SYNTH_RTL := $(RTL_COMMON) $(RTL_SLICE)
+SYNTH_RESETS := rst_n
+CLOCK_PORTS := clk
+else ifeq ($(BLOCK),kvb_centre)
+SYNTH_RTL := $(RTL_COMMON) $(RTL_CENTRE)
 SYNTH_RESETS := rst_n
 CLOCK_PORTS := clk
 else ifeq ($(BLOCK),kvb_top)
 SYNTH_RESETS := rst_n reg_rst_n
 CLOCK_PORTS := clk reg_clk
-# Take the slice as a timed cell once its layout has written one, else as its RTL ports.
+# Take each partition as a timed cell once its layout has written one, else as its RTL ports.
+SYNTH_RTL := $(RTL_COMMON) $(filter-out $(RTL_CENTRE_OWN),$(RTL_TOP))
 ifneq ($(wildcard $(SLICE_LIB_SS)),)
-SYNTH_RTL := $(RTL_COMMON) $(RTL_TOP)
-SYNTH_BLOCK_LIBS := $(SLICE_LIB_SS)
+SYNTH_BLOCK_LIBS += $(SLICE_LIB_SS)
 else
-SYNTH_RTL := $(RTL_COMMON) $(RTL_TOP) rtl/slice/kvb_slice.sv
-SYNTH_BLACKBOXES := kvb_slice
+SYNTH_RTL += rtl/slice/kvb_slice.sv
+SYNTH_BLACKBOXES += kvb_slice
+endif
+ifneq ($(wildcard $(CENTRE_LIB_SS)),)
+SYNTH_BLOCK_LIBS += $(CENTRE_LIB_SS)
+else
+SYNTH_RTL += rtl/top/kvb_centre.sv
+SYNTH_BLACKBOXES += kvb_centre
 endif
 else
 $(error BLOCK must be one of $(LEVELS))
@@ -100,22 +122,25 @@ release-check:
 	$(PYTHON) scripts/check_release.py build
 
 # Early sign-off on every level
-# The slice is judged on its placed DEF, the top on its synthesized netlist.
+# The slice is judged on its placed DEF, the centre and the top on their synthesized netlists.
 SLICE_PLACED_DEF ?= build/kvb_slice/5_detail.def
 
 early:
 	$(MAKE) BLOCK=kvb_slice $(SLICE_PLACED_DEF)
+	$(MAKE) BLOCK=kvb_centre synth
 	$(MAKE) BLOCK=kvb_top synth
 	$(SIGNOFF_RUN) signoff/kvb_slice.toml --early $(SLICE_PLACED_DEF)
+	$(SIGNOFF_RUN) signoff/kvb_centre.toml --early build/kvb_centre/synth.v
 	$(SIGNOFF_RUN) signoff/kvb_top.toml --early build/kvb_top/synth.v
 
 # CI sequence
 # Each step stops the run on its first failure. Partial sign-off runs write to folders of their own.
 
 ci:
-	@echo "ci: [1/7] sign-off lock, design and bench at both levels"
+	@echo "ci: [1/7] sign-off lock, design and bench at every level"
 	$(SIGNOFF_RUN) signoff/kvb_top.toml --only lock,design,bench --out build/signoff/ci_kvb_top
 	$(SIGNOFF_RUN) signoff/kvb_slice.toml --only lock,design,bench --out build/signoff/ci_kvb_slice
+	$(SIGNOFF_RUN) signoff/kvb_centre.toml --only lock,design,bench --out build/signoff/ci_kvb_centre
 	@echo "ci: PASS sign-off lock, design and bench"
 	@echo "ci: [2/7] mutants at the top"
 	$(SIGNOFF_RUN) signoff/kvb_top.toml --only mutants --out build/signoff/ci_kvb_top_mutants
@@ -126,7 +151,7 @@ ci:
 	@echo "ci: [4/7] equivalence of the placed slice with its RTL"
 	$(MAKE) BLOCK=kvb_slice equiv
 	@echo "ci: PASS equivalence"
-	@echo "ci: [5/7] early sign-off at both levels"
+	@echo "ci: [5/7] early sign-off at every level"
 	$(MAKE) early
 	@echo "ci: PASS early sign-off"
 	@echo "ci: [6/7] released macros"
@@ -141,8 +166,10 @@ signoff:
 	@echo "signoff: every level to GDS, then the full runs"
 	@$(MAKE) -n BLOCK=kvb_slice gds > /dev/null 2>&1 || \
 	    { echo "signoff: FAIL, the layout flow has no GDS stage yet, so no level can be signed off"; exit 1; }
-	$(MAKE) BLOCK=kvb_slice gds
+	$(MAKE) BLOCK=kvb_slice gds views
 	$(SIGNOFF_RUN) signoff/kvb_slice.toml
+	$(MAKE) BLOCK=kvb_centre gds views
+	$(SIGNOFF_RUN) signoff/kvb_centre.toml
 	$(MAKE) BLOCK=kvb_top gds
 	$(SIGNOFF_RUN) signoff/kvb_top.toml
 	@echo "signoff: the project's own checks"

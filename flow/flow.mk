@@ -6,13 +6,30 @@ FLOW_SETUP := flow/$(BLOCK)/setup.tcl
 FLOW_SETTINGS := $(THREADS) $(DONT_USE_CELLS) $(VT_FLAVOURS)
 EQ_NETLIST ?= $(BUILD_DIR)/5_detail.v
 
+SLICE_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
+CENTRE_VIEWS := $(CENTRE_LEF) $(CENTRE_LIB_SS) $(CENTRE_LIB_TT) $(CENTRE_LIB_FF)
+
+# The top reads both partitions' views. The centre reads the slice's
+# abstract for the heights of the chain pins that it passes through.
 ifeq ($(BLOCK),kvb_top)
-BLOCK_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
+BLOCK_VIEWS := $(SLICE_VIEWS) $(CENTRE_VIEWS)
+BLOCK_LEFS := $(SLICE_LEF) $(CENTRE_LEF)
+BLOCK_GDS := $(SLICE_GDS) $(CENTRE_GDS)
 PICTURE_RESOLUTION := 0.2
+else ifeq ($(BLOCK),kvb_centre)
+BLOCK_VIEWS := $(SLICE_LEF)
+BLOCK_LEFS :=
+BLOCK_GDS :=
+PICTURE_RESOLUTION := 0.1
 else
 BLOCK_VIEWS :=
+BLOCK_LEFS :=
+BLOCK_GDS :=
 PICTURE_RESOLUTION := 0.1
 endif
+
+# The partitions, whose views the top reads
+PARTITIONS := kvb_slice kvb_centre
 
 .PHONY: floorplan place views images netlist congestion clock
 
@@ -61,26 +78,33 @@ netlist: $(BUILD_DIR)/5_detail.v
 # from the placement.
 VIEW_STAGE ?= 10_final
 
-ifeq ($(BLOCK),kvb_slice)
-$(BUILD_DIR)/kvb_slice_%.lib: $(BUILD_DIR)/$(VIEW_STAGE).odb flow/views.tcl $(FUNC_SDC)
+ifneq ($(filter $(BLOCK),$(PARTITIONS)),)
+$(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/$(VIEW_STAGE).odb flow/views.tcl $(FUNC_SDC)
 	@mkdir -p $(FLOW_LOGS)
-	@echo "layout: kvb_slice $* view from $(VIEW_STAGE)"
+	@echo "layout: $(BLOCK) $* view from $(VIEW_STAGE)"
 	@VIEW_CORNER=$* VIEW_STAGE=$(VIEW_STAGE) $(PNR_RUN) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || \
 	    { tail -5 $(FLOW_LOGS)/views_$*.log; exit 1; }
 
-$(SLICE_LEF): $(SLICE_LIB_SS) ;
+$(BUILD_DIR)/$(BLOCK).lef: $(BUILD_DIR)/$(BLOCK)_ss.lib ;
 
-views: $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
-else
-$(BLOCK_VIEWS) &: FORCE
+views: $(BUILD_DIR)/$(BLOCK).lef $(BUILD_DIR)/$(BLOCK)_ss.lib $(BUILD_DIR)/$(BLOCK)_tt.lib $(BUILD_DIR)/$(BLOCK)_ff.lib
+endif
+
+ifneq ($(BLOCK),kvb_slice)
+$(SLICE_VIEWS) &: FORCE
 	$(MAKE) BLOCK=kvb_slice views gds
+endif
+
+ifeq ($(BLOCK),kvb_top)
+$(CENTRE_VIEWS) &: FORCE
+	$(MAKE) BLOCK=kvb_centre views gds
 endif
 
 # Pictures of the floorplan and the placement
 $(BUILD_DIR)/images/%.png: $(BUILD_DIR)/%.def flow/picture.tcl
 	@mkdir -p $(@D)
 	@echo "picture: $@"
-	@PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) BLOCK_LEFS="$(if $(BLOCK_VIEWS),$(SLICE_LEF))" \
+	@PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) BLOCK_LEFS="$(BLOCK_LEFS)" \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(FLOW_LOGS)/picture_$*.log 2>&1 || \
 	    { tail -5 $(FLOW_LOGS)/picture_$*.log; exit 1; }
 
@@ -99,7 +123,7 @@ $(BUILD_DIR)/reports/congestion.rpt: $(BUILD_DIR)/$(CONGESTION_STAGE).odb flow/c
 $(BUILD_DIR)/images/congestion.png: $(BUILD_DIR)/reports/congestion.rpt flow/congestion_map.py
 	@mkdir -p $(@D)
 	@echo "picture: $@"
-	@$(PYTHON) flow/congestion_map.py $(BUILD_DIR)/$(CONGESTION_STAGE).def $< $@ $(if $(BLOCK_VIEWS),$(SLICE_LEF))
+	@$(PYTHON) flow/congestion_map.py $(BUILD_DIR)/$(CONGESTION_STAGE).def $< $@ $(BLOCK_LEFS)
 
 # Router wires along each strip of the top, against its usable tracks
 $(BUILD_DIR)/reports/route_usage.rpt: $(BUILD_DIR)/reports/congestion.rpt flow/route_usage.py
@@ -162,13 +186,13 @@ GDS_ALLOW_EMPTY := fake.*
 $(BUILD_DIR)/10_final.gds: $(BUILD_DIR)/10_final.def flow/gds_merge.py
 	@echo "gds: $(BLOCK)"
 	@$(PYTHON) flow/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(if $(BLOCK_VIEWS),$(SLICE_LEF)) \
-	    --gds $(SC_GDS) $(if $(BLOCK_VIEWS),$(SLICE_GDS)) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
+	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(BLOCK_LEFS) \
+	    --gds $(SC_GDS) $(BLOCK_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
 	    > $(FLOW_LOGS)/gds.log 2>&1 || { tail -5 $(FLOW_LOGS)/gds.log; exit 1; }
 	@tail -2 $(FLOW_LOGS)/gds.log
 
-ifeq ($(BLOCK),kvb_slice)
-$(SLICE_GDS): $(BUILD_DIR)/10_final.gds
+ifneq ($(filter $(BLOCK),$(PARTITIONS)),)
+$(BUILD_DIR)/$(BLOCK).gds: $(BUILD_DIR)/10_final.gds
 	cp $< $@
 endif
 
@@ -176,5 +200,5 @@ global_route: $(BUILD_DIR)/8_global_route.odb
 route: $(BUILD_DIR)/9_route.odb
 eco: $(BUILD_DIR)/9_eco.odb
 final: $(BUILD_DIR)/10_final.odb
-gds: $(BUILD_DIR)/10_final.gds $(if $(filter kvb_slice,$(BLOCK)),$(SLICE_GDS))
+gds: $(BUILD_DIR)/10_final.gds $(if $(filter $(BLOCK),$(PARTITIONS)),$(BUILD_DIR)/$(BLOCK).gds)
 .PHONY: global_route route eco final gds

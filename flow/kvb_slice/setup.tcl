@@ -7,8 +7,8 @@ set block_lefs {}
 set block_libs {ss {} ff {} tt {}}
 
 # Floorplan
-set die_width 150.0
-set die_height 147.0
+set die_width 144.0
+set die_height 153.0
 set core_margin 0.54
 set macro_halo 2.0
 set bank_gap 0.54

@@ -2,31 +2,51 @@
 
 suppress_message PPL 70
 
-# Die from the slice outline
-# Every gap between slices, and between a slice and the die edge, is one
-# channel wide, so the die is four slices and five channels across and two
-# slices and three channels high.
+# Die from the partitions' outlines
+# Every gap between two partitions, and between a slice and the die edge,
+# is one channel wide. The die is four slices, the centre and six channels
+# across, and two slices and three channels high; the centre spans both
+# rows and the middle channel between them.
 set slice [[ord::get_db] findMaster kvb_slice]
 set slice_width [ord::dbu_to_microns [$slice getWidth]]
 set slice_height [ord::dbu_to_microns [$slice getHeight]]
-set die_width [expr {4 * $slice_width + 5 * $channel}]
+set centre [[ord::get_db] findMaster kvb_centre]
+set centre_width [ord::dbu_to_microns [$centre getWidth]]
+set centre_height [ord::dbu_to_microns [$centre getHeight]]
+if {abs($centre_height - (2 * $slice_height + $channel)) > 0.01} {
+  fail [format "the centre is %.3f um high, not two slices and a channel (%.3f um)" $centre_height [expr {2 * $slice_height + $channel}]]
+}
+set die_width [expr {4 * $slice_width + $centre_width + 6 * $channel}]
 set die_height [expr {2 * $slice_height + 3 * $channel}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts [format "Die %.3f x %.3f um from %.3f x %.3f um slices" $die_width $die_height $slice_width $slice_height]
+puts [format "Die %.3f x %.3f um from %.3f x %.3f um slices and a %.3f um wide centre" $die_width $die_height $slice_width $slice_height $centre_width]
+
+# Left edge of slice column c (0 to 3, west to east)
+proc column_x {column} {
+  global channel slice_width centre_width
+  set x [expr {$channel + $column * ($slice_width + $channel)}]
+  if {$column >= 2} { set x [expr {$x + $centre_width + $channel}] }
+  return $x
+}
 
 # Slices
 # The south row is mirrored so that every slice's inner edge faces the
 # middle channel.
 set column 0
 foreach north $north_row south $south_row {
-  set x [expr {$channel + $column * ($slice_width + $channel)}]
+  set x [column_x $column]
   place_macro -macro_name $north -location [list $x [expr {$die_height - $channel - $slice_height}]] -orientation R0
   place_macro -macro_name $south -location [list $x $channel] -orientation MX
   incr column
 }
+
+# Centre, between the two middle columns
+set centre_x0 [expr {[column_x 1] + $slice_width + $channel}]
+set centre_x1 [expr {$centre_x0 + $centre_width}]
+place_macro -macro_name u_centre -location [list $centre_x0 $channel] -orientation R0
 
 # Taps
 tapcell -distance 25 \
@@ -57,7 +77,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells kvb_slice -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells {kvb_slice kvb_centre} -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
@@ -66,29 +86,17 @@ pdngen
 # scatters them along the channels. Each unit is kept to its planned strip.
 set inner_y0 [expr {$channel + $slice_height}]
 set inner_y1 [expr {$inner_y0 + $channel}]
-set centre_x0 [expr {2 * $slice_width + 2 * $channel}]
-set centre_x1 [expr {$centre_x0 + $channel}]
 guide_unit u_ingress [list [list 0 0 $channel $die_height]]
 guide_unit u_egress [list [list [expr {$die_width - $channel}] 0 $die_width $die_height]]
-foreach unit $centre_units {
-  guide_unit $unit [list [list $centre_x0 0 $centre_x1 $die_height] \
-    [list [expr {$centre_x0 - $centre_span}] $inner_y0 [expr {$centre_x1 + $centre_span}] $inner_y1]]
-}
 guide_unit u_regs [list [list [expr {$die_width / 2 - $register_span}] [expr {$die_height - $channel}] [expr {$die_width / 2 + $register_span}] $die_height]]
 
-# Centre adder
-# The adder sums the two halves' column chains in one cycle, so its cells
-# are kept together in the central gap, just north of its crossing with the
-# middle channel. The score columns' regions take the rest of the channel.
-guide_unit u_softmax.u_centre_add [list [list $centre_x0 $inner_y1 $centre_x1 [expr {$inner_y1 + $centre_adder_span}]]]
-
 # Query bus stages
-# Stage c stands in the middle channel on both sides of the gap west of
-# column c. Placed in the gap itself, its wires crowded the gap's crossing.
-for {set column 1} {$column < 4} {incr column} {
-  set x0 [expr {$column * ($slice_width + $channel) - $query_stage_span}]
-  set x1 [expr {$column * ($slice_width + $channel) + $channel + $query_stage_span}]
-  guide_unit "g_query_column\[$column\].u_stage" [list [list $x0 $inner_y0 $x1 $inner_y1]]
+# The stages of gaps 1 and 3 stand in the middle channel on both sides of
+# their gap; the central gap's stage is inside the centre.
+foreach column {1 3} {
+  set gap_x1 [column_x $column]
+  set gap_x0 [expr {$gap_x1 - $channel}]
+  guide_unit "g_query_column\[$column\].u_stage" [list [list [expr {$gap_x0 - $query_stage_span}] $inner_y0 [expr {$gap_x1 + $query_stage_span}] $inner_y1]]
 }
 
 # Score columns
@@ -157,10 +165,10 @@ place_edge_pins {clk reg_clk} north M5 [spread_positions [free_tracks M5 [expr {
 # and end at the north edge, so each pair stands over its quarter.
 set windows [list [list [expr {$middle - 1.5}] [expr {$middle + 1.5}]]]
 for {set chain 0} {$chain < 4} {incr chain} {
-  set centre [expr {$die_width * (2 * $chain + 1) / 8.0}]
-  set spots [spread_positions [free_tracks M5 [expr {$centre - 1.0}] [expr {$centre + 1.0}]] 2]
+  set spot [expr {$die_width * (2 * $chain + 1) / 8.0}]
+  set spots [spread_positions [free_tracks M5 [expr {$spot - 1.0}] [expr {$spot + 1.0}]] 2]
   place_edge_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] north M5 $spots
-  lappend windows [list [expr {$centre - 1.5}] [expr {$centre + 1.5}]]
+  lappend windows [list [expr {$spot - 1.5}] [expr {$spot + 1.5}]]
 }
 
 # Register port, resets and the register chain's scan pins on the north edge

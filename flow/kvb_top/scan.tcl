@@ -3,20 +3,21 @@
 set flops [scan_flops_by_clock]
 set block [ord::get_db_block]
 
-# Core chains through the top's flops and chain j of every slice
+# Core chains through the top's flops and chain j of every partition
 # Chain j takes the j-th quarter of the top's flops from west to east. It
 # runs down the west half of its quarter from the north edge, where its scan
-# pins are, through the eight slices along the middle channel, and up the
-# east half of its quarter back to the north edge. The slices are taken from
-# the end of the rows nearest the quarter, so that every hop between slices
-# is one slice long.
+# pins are, through the eight slices and the centre along the middle
+# channel, and up the east half of its quarter back to the north edge. The
+# slices are taken from the end of the rows nearest the quarter, so that
+# every hop between partitions is one slice long, and the centre where the
+# chain passes it.
 set chain_number 0
 foreach chain [chains_by_location [dict get $flops clk] 4 [ord::microns_to_dbu 2.16] 1] {
   set half [expr {[llength $chain] / 2}]
   if {$chain_number < 2} {
-    set order {u_slice_3 u_slice_2 u_slice_1 u_slice_0 u_slice_4 u_slice_5 u_slice_6 u_slice_7}
+    set order {u_slice_3 u_slice_2 u_centre u_slice_1 u_slice_0 u_slice_4 u_slice_5 u_slice_6 u_slice_7}
   } else {
-    set order {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_7 u_slice_6 u_slice_5 u_slice_4}
+    set order {u_slice_0 u_slice_1 u_centre u_slice_2 u_slice_3 u_slice_7 u_slice_6 u_slice_5 u_slice_4}
   }
   set net [port_net "scan_in\[$chain_number\]"]
   foreach flop [lrange $chain 0 [expr {$half - 1}]] {
@@ -37,7 +38,7 @@ foreach chain [chains_by_location [dict get $flops clk] 4 [ord::microns_to_dbu 2
     set net [[$inst findITerm QN] getNet]
   }
   connect_output $net "scan_out\[$chain_number\]"
-  puts "Chain $chain_number: [llength $chain] top flops and 8 slices"
+  puts "Chain $chain_number: [llength $chain] top flops, 8 slices and the centre"
   incr chain_number
 }
 

@@ -3,8 +3,8 @@
 # Views
 set block_sdc constraints/kvb_top.func.sdc
 set shift_sdc constraints/kvb_top.shift.sdc
-set block_lefs [list $::env(SLICE_LEF)]
-set block_libs [dict create ss [list $::env(SLICE_LIB_SS)] ff [list $::env(SLICE_LIB_FF)] tt [list $::env(SLICE_LIB_TT)]]
+set block_lefs [list $::env(SLICE_LEF) $::env(CENTRE_LEF)]
+set block_libs [dict create ss [list $::env(SLICE_LIB_SS) $::env(CENTRE_LIB_SS)] ff [list $::env(SLICE_LIB_FF) $::env(CENTRE_LIB_FF)] tt [list $::env(SLICE_LIB_TT) $::env(CENTRE_LIB_TT)]]
 
 # Floorplan
 # One grid step under the 12 um limit, because the slices snap onto the
@@ -14,10 +14,7 @@ set core_margin 0.54
 set slice_halo 1.0
 set north_row {u_slice_3 u_slice_2 u_slice_1 u_slice_0}
 set south_row {u_slice_7 u_slice_6 u_slice_5 u_slice_4}
-set centre_units {}
-set centre_span 80.0
 set register_span 60.0
-set centre_adder_span 40.0
 set query_stage_span 20.0
 set pin_band_margin 5.0
 
