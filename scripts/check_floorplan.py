@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of the placed slice and top."""
+"""Floorplan and scan check of the placed slice, centre and top."""
 
 import argparse
 import glob
@@ -14,6 +14,13 @@ SLICE_SIDES = [
     ("ld_in_", "west"), ("rs_in_", "west"), ("ld_out_", "east"), ("rs_out_", "east"),
     ("", "south"),
 ]
+CENTRE_SIDES = [
+    ("qb_out_", "east"), ("credit_return", "east"), ("east_", "east"), ("last_", "east"), ("info_", "east"),
+    ("ld_out_", "east"), ("rs_out_", "east"),
+    ("qb_in_", "west"), ("", "west"),
+]
+# The centre's command ports come in two copies, bit halves 0 (west) and 1 (east)
+CENTRE_COMMANDS = ("sc_", "pv_")
 TOP_SIDES = [
     ("kv_", "west"), ("q_", "west"), ("desc_", "west"), ("out_", "east"), ("", "north"),
 ]
@@ -169,6 +176,37 @@ def check_pins(report, design, sides, label):
         if side != expected_side(name, sides):
             wrong.append(f"{name} on the {side} edge")
     report.item(not wrong, f"{label} pin sides", f"{count} signal pins, {len(wrong)} misplaced" + (f" ({', '.join(wrong[:4])})" if wrong else ""))
+
+
+def check_centre_pins(report, design):
+    widths = {}
+    for name in design["pins"]:
+        match = re.match(r"(\w+)\[(\d+)\]$", name)
+        if match and match.group(1).startswith(CENTRE_COMMANDS):
+            widths[match.group(1)] = max(widths.get(match.group(1), 0), int(match.group(2)) + 1)
+    sides = list(CENTRE_SIDES)
+    wrong = []
+    count = 0
+    for name, shapes in design["pins"].items():
+        if shapes[0]["use"] in ("POWER", "GROUND"):
+            continue
+        shape = shapes[0]
+        if shape["x"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        count += 1
+        match = re.match(r"(\w+)\[(\d+)\]$", name)
+        base = match.group(1) if match else name
+        if base in widths:
+            want = "west" if int(match.group(2)) < widths[base] // 2 else "east"
+        elif base.startswith(CENTRE_COMMANDS):
+            want = None
+        else:
+            want = expected_side(name, sides)
+        side = die_edge(design, shape["x"], shape["y"])
+        if side != want:
+            wrong.append(f"{name} on the {side} edge")
+    report.item(count > 0 and not wrong, "centre pin sides", f"{count} signal pins, {len(wrong)} misplaced" + (f" ({', '.join(wrong[:4])})" if wrong else ""))
 
 
 def check_layers(report, design, signal_top, supply_top, label, settings):
@@ -399,18 +437,23 @@ def check_top(report, design, cells):
     ratio = width / height
     report.item(abs(ratio - 2.0) <= 0.02, "top outline", f"{width:.3f} x {height:.3f} um, {ratio:.4f}:1, limit 2:1 within 1%")
     boxes = {}
-    for name in NORTH_ROW + SOUTH_ROW:
+    for name in NORTH_ROW + SOUTH_ROW + ["u_centre"]:
         if name not in design["components"]:
-            raise ValueError(f"no slice instance {name}")
+            raise ValueError(f"no partition instance {name}")
         boxes[name] = macro_box(design, cells, name)
+    # Each row runs west to east with the centre between its second and third slices
     gaps = []
     for row in (NORTH_ROW, SOUTH_ROW):
-        gaps.append(boxes[row[0]][0] - x0)
-        gaps.extend(boxes[east][0] - boxes[west][2] for west, east in zip(row, row[1:]))
-        gaps.append(x1 - boxes[row[-1]][2])
+        order = row[:2] + ["u_centre"] + row[2:]
+        gaps.append(boxes[order[0]][0] - x0)
+        gaps.extend(boxes[east][0] - boxes[west][2] for west, east in zip(order, order[1:]))
+        gaps.append(x1 - boxes[order[-1]][2])
     for north, south in zip(NORTH_ROW, SOUTH_ROW):
         gaps.extend([y1 - boxes[north][3], boxes[north][1] - boxes[south][3], boxes[south][1] - y0])
+    gaps.extend([y1 - boxes["u_centre"][3], boxes["u_centre"][1] - y0])
     report.item(max(gaps) <= 12.0 and min(gaps) >= 0.0, "top channels and edge gaps", f"{min(gaps):.3f} to {max(gaps):.3f} um, limit 12 um")
+    centre_rows = boxes["u_centre"][1] <= min(boxes[name][1] for name in SOUTH_ROW) + 0.001 and boxes["u_centre"][3] >= max(boxes[name][3] for name in NORTH_ROW) - 0.001
+    report.item(centre_rows and design["components"]["u_centre"]["orient"] == "N", "top centre", "upright, spanning both rows and the middle channel" if centre_rows else "does not span both rows")
     wrong = [name for name in NORTH_ROW if design["components"][name]["orient"] != "N"]
     wrong += [name for name in SOUTH_ROW if design["components"][name]["orient"] != "FS"]
     order = all(boxes[a][0] < boxes[b][0] for row in (NORTH_ROW, SOUTH_ROW) for a, b in zip(row, row[1:]))
@@ -437,10 +480,10 @@ def check_regions(report, design, cells):
         report.item(inside > 0 and outside == 0, f"top region of {unit}", f"{inside} cells inside, {outside} outside")
 
 
-def planned_top(report, slice_size, settings):
+def planned_top(report, slice_size, settings, centre_width):
     width, height = slice_size
     channel = float(settings["channel"])
-    die_width = 4 * width + 5 * channel
+    die_width = 4 * width + centre_width + 6 * channel
     die_height = 2 * height + 3 * channel
     ratio = die_width / die_height
     report.item(abs(ratio - 2.0) <= 0.02, "top outline (planned)", f"{die_width:.3f} x {die_height:.3f} um, {ratio:.4f}:1, limit 2:1 within 1%")
@@ -450,8 +493,10 @@ def planned_top(report, slice_size, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice", default="build/kvb_slice/5_detail.def", help="placed slice DEF")
+    parser.add_argument("--centre", default="build/kvb_centre/5_detail.def", help="placed centre DEF, if the centre is placed")
     parser.add_argument("--top", default="build/kvb_top/5_detail.def", help="placed top DEF, if the top is placed")
     parser.add_argument("--slice-lef", default="build/kvb_slice/kvb_slice.lef", help="slice abstract for the top")
+    parser.add_argument("--centre-lef", default="build/kvb_centre/kvb_centre.lef", help="centre abstract for the top")
     parser.add_argument("--only", default="outline,pins,scan,layers,regions", help="groups to check: outline, pins, scan, layers, regions")
     arguments = parser.parse_args()
     groups = set(arguments.only.split(","))
@@ -478,16 +523,42 @@ def main():
         if "layers" in groups:
             check_layers(report, design, "M6", "M6", "slice", settings)
 
+        # Centre, placed or planned
+        centre_settings = read_settings("kvb_centre")
+        centre_width = float(centre_settings["die_width"])
+        centre_height = float(centre_settings["die_height"])
+        top_channel = float(read_settings("kvb_top")["channel"])
+        if "outline" in groups:
+            want = 2 * (y1 - y0) + top_channel
+            report.item(abs(centre_height - want) <= 0.01, "centre outline (planned)", f"{centre_width:.3f} x {centre_height:.3f} um, two slice heights and a channel: {want:.3f} um")
+        if not os.path.exists(arguments.centre):
+            print(f"No placed centre at {arguments.centre}: its pins, chains and layers are not checked", flush=True)
+        else:
+            print(f"Reading {arguments.centre}", flush=True)
+            centre = read_def(arguments.centre)
+            if "outline" in groups:
+                cx0, cy0, cx1, cy1 = centre["die"]
+                ok = abs(cx1 - cx0 - centre_width) <= 0.01 and abs(cy1 - cy0 - centre_height) <= 0.01
+                report.item(ok, "centre outline", f"{cx1 - cx0:.3f} x {cy1 - cy0:.3f} um, settings {centre_width:.3f} x {centre_height:.3f} um")
+            if "pins" in groups:
+                check_centre_pins(report, centre)
+            if "scan" in groups:
+                check_scan(report, centre, cells, [("clk", [])] * 4, "centre")
+            if "layers" in groups:
+                check_layers(report, centre, "M6", "M6", "centre", centre_settings)
+
         # Top, placed or planned
         top_settings = read_settings("kvb_top")
         if not os.path.exists(arguments.top):
-            print(f"No placed top at {arguments.top}: its outline and gaps follow from the flow's settings and the slice, and its pins, chains and layers are not checked", flush=True)
+            print(f"No placed top at {arguments.top}: its outline and gaps follow from the flow's settings and the partitions, and its pins, chains and layers are not checked", flush=True)
             if "outline" in groups:
-                planned_top(report, (x1 - x0, y1 - y0), top_settings)
+                planned_top(report, (x1 - x0, y1 - y0), top_settings, centre_width)
         else:
             print(f"Reading {arguments.top}", flush=True)
-            cells.update(read_lefs([arguments.slice_lef]))
             top = read_def(arguments.top)
+            # Each partition that the top places needs its abstract; a missing one is an error.
+            masters = {component["master"] for component in top["components"].values()}
+            cells.update(read_lefs([lef for master, lef in (("kvb_slice", arguments.slice_lef), ("kvb_centre", arguments.centre_lef)) if master in masters]))
             if "outline" in groups:
                 check_top(report, top, cells)
             if "regions" in groups:
@@ -495,8 +566,8 @@ def main():
             if "pins" in groups:
                 check_pins(report, top, TOP_SIDES, "top")
             if "scan" in groups:
-                west = [f"u_slice_{number}" for number in (3, 2, 1, 0, 4, 5, 6, 7)]
-                east = [f"u_slice_{number}" for number in (0, 1, 2, 3, 7, 6, 5, 4)]
+                west = ["u_slice_3", "u_slice_2", "u_centre"] + [f"u_slice_{number}" for number in (1, 0, 4, 5, 6, 7)]
+                east = ["u_slice_0", "u_slice_1", "u_centre"] + [f"u_slice_{number}" for number in (2, 3, 7, 6, 5, 4)]
                 check_scan(report, top, cells, [("clk", west)] * 2 + [("clk", east)] * 2 + [("reg_clk", [])], "top")
             if "layers" in groups:
                 check_layers(report, top, "M7", "M9", "top", top_settings)

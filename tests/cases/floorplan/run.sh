@@ -3,7 +3,7 @@
 cd "$(dirname "$0")/../../.." || exit 1
 
 echo "check_floorplan: a load chain input on the inner edge must fail"
-output=$(python3 scripts/check_floorplan.py --slice tests/cases/floorplan/slice_pin_wrong_edge.def --top /nonexistent --only pins)
+output=$(python3 scripts/check_floorplan.py --slice tests/cases/floorplan/slice_pin_wrong_edge.def --centre /nonexistent --top /nonexistent --only pins)
 status=$?
 echo "$output"
 if [ $status -ne 1 ]; then
@@ -17,7 +17,7 @@ fi
 echo "PASS: the bad case fails on its misplaced pin"
 
 echo "check_floorplan: an ingress cell outside its region must fail"
-output=$(python3 scripts/check_floorplan.py --slice tests/cases/floorplan/slice_pin_wrong_edge.def --top tests/cases/floorplan/top_cell_outside_region.def --only regions)
+output=$(python3 scripts/check_floorplan.py --slice tests/cases/floorplan/slice_pin_wrong_edge.def --centre /nonexistent --top tests/cases/floorplan/top_cell_outside_region.def --only regions)
 status=$?
 echo "$output"
 if [ $status -ne 1 ]; then
