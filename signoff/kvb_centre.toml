@@ -45,6 +45,17 @@ sdc = ["constraints/kvb_centre.func.sdc"]
 name = "shift"
 sdc = ["constraints/kvb_centre.shift.sdc"]
 
+# Memories of the slices
+# The centre holds no memory. The bench runs the whole unit, slices too, so the
+# slices' memories simulate with the project's own models.
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

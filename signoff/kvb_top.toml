@@ -88,6 +88,13 @@ lef = "build/kvb_slice/kvb_slice.lef"
 gds = "build/kvb_slice/kvb_slice.gds"
 lib = { slow = "build/kvb_slice/kvb_slice_ss.lib", typical = "build/kvb_slice/kvb_slice_tt.lib", fast = "build/kvb_slice/kvb_slice_ff.lib" }
 
+# Hardened centre, placed once between the middle slice columns
+[[macro]]
+name = "kvb_centre"
+lef = "build/kvb_centre/kvb_centre.lef"
+gds = "build/kvb_centre/kvb_centre.gds"
+lib = { slow = "build/kvb_centre/kvb_centre_ss.lib", typical = "build/kvb_centre/kvb_centre_tt.lib", fast = "build/kvb_centre/kvb_centre_ff.lib" }
+
 # SRAM power at 4 mW per 16 kbit of active array
 [power]
 macro_mw = { fakeram_256x64 = 4.0, fakeregfile_64x64 = 1.0 }
