@@ -53,7 +53,7 @@ eqcheck: $(EQ_NETLIST) $(BUILD_DIR)/synth.v
 	@cp -r $(BUILD_DIR)/synth_stages $(BUILD_DIR)/eqcheck/in/stages
 	@python3 tools/equiv_job.py --netlist $(EQ_NETLIST) --top $(BLOCK) \
 	    --folder $$(realpath $(BUILD_DIR))/eqcheck --clocks "$(CLOCK_PORTS)" --remove-port scan_out \
-	    --hold scan_en=0 --libs "$(LIB_SS) $(SYNTH_MACRO_LIBS)" --threads $(THREADS) --budget $(EQ_BUDGET)
+	    --hold scan_en=0 --libs "$(LIB_SS) $(REPAIR_LIB_SS) $(SYNTH_MACRO_LIBS)" --threads $(THREADS) --budget $(EQ_BUDGET)
 	@cd $$(realpath $(BUILD_DIR))/eqcheck && $(EQUIV) job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -15 eqcheck.log; \
 	    if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status, only 0 passes)"; exit 1; fi
