@@ -42,6 +42,7 @@
   "bench": {
     "top": "kvb_tb",
     "files": [
+      "rtl/common/kvb_gated_register.sv",
       "rtl/top/kvb_centre.sv",
       "rtl/top/kvb_egress.sv",
       "rtl/top/kvb_event_delay.sv",

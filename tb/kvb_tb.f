@@ -8,6 +8,7 @@ rtl/common/kvb_fp32_add.sv
 rtl/common/kvb_fp32_greater.sv
 rtl/common/kvb_fp32_mul.sv
 rtl/common/kvb_fp32_to_bf16.sv
+rtl/common/kvb_gated_register.sv
 rtl/common/kvb_mul_bf16_e4m3.sv
 rtl/common/kvb_recip.sv
 rtl/common/kvb_recip_table.sv

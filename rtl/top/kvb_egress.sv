@@ -143,39 +143,29 @@ module kvb_egress (
   logic [3:1][255:0] north_store;
 
   for (genvar j = 1; j < 4; j++) begin : g_north_store
-    logic         store_clk;
-    logic [255:0] beat;
-
-    kvb_clock_gate u_store_gate (
+    kvb_gated_register #(.WIDTH(256)) u_beat (
       .clk         (clk),
       .enable      (~run | (north_valid & arrived[1:0] == 2'(j))),
       .test_enable (scan_en),
-      .gated_clk   (store_clk)
+      .d           (north_data),
+      .q           (north_store[j])
     );
-
-    always_ff @(posedge store_clk) begin
-      beat <= north_data;
-    end
-
-    assign north_store[j] = beat;
   end
 
   // South beats shift in from the chain and out toward the port
-  logic             south_clk;
   logic [3:0][255:0] south_queue;
+  logic [3:0][255:0] south_next;
 
-  kvb_clock_gate u_south_gate (
-    .clk         (clk),
-    .enable      (~run | south_valid | load_south),
-    .test_enable (scan_en),
-    .gated_clk   (south_clk)
-  );
+  assign south_next = {south_data, south_queue[3:1]};
 
-  always_ff @(posedge south_clk) begin
-    south_queue[3] <= south_data;
-    for (int i = 0; i < 3; i++) begin
-      south_queue[i] <= south_queue[i+1];
-    end
+  for (genvar i = 0; i < 4; i++) begin : g_south_queue
+    kvb_gated_register #(.WIDTH(256)) u_beat (
+      .clk         (clk),
+      .enable      (~run | south_valid | load_south),
+      .test_enable (scan_en),
+      .d           (south_next[i]),
+      .q           (south_queue[i])
+    );
   end
 
   // ---------------------------------------------------------------- output
@@ -205,9 +195,16 @@ module kvb_egress (
   );
 
   always_ff @(posedge port_clk) begin
-    out_tdata <= next_data;
     out_tuser <= info_queue[info_read];
   end
+
+  kvb_gated_register #(.WIDTH(256)) u_out_tdata (
+    .clk         (clk),
+    .enable      (~run | load),
+    .test_enable (scan_en),
+    .d           (next_data),
+    .q           (out_tdata)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

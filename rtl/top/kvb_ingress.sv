@@ -392,16 +392,22 @@ module kvb_ingress (
   always_ff @(posedge port_clk) begin
     port_beat <= kv_beat;
     port_slot <= fill_head[3:0];
-    port_data <= kv_tdata;
   end
+
+  // The wide data register has gates of its own, each beside its bits
+  kvb_gated_register #(.WIDTH(512)) u_port_data (
+    .clk         (clk),
+    .enable      (~run | kv_keep),
+    .test_enable (scan_en),
+    .d           (kv_tdata),
+    .q           (port_data)
+  );
 
   // Send each beat to its row as two halves in consecutive cycles
   logic [1:0] row_pending;
 
   for (genvar row = 0; row < 2; row++) begin : g_row
     logic         take;
-    logic         hold_clk;
-    logic         data_clk;
     logic [255:0] row_hold;
     logic [255:0] row_data;
 
@@ -430,27 +436,25 @@ module kvb_ingress (
 
     // Gate the wide registers, and choose their data by row_pending alone,
     // so that the port stage reaches only the gate enables
-    kvb_clock_gate u_hold_gate (
+    logic [255:0] row_next;
+
+    assign row_next = row_pending[row] ? row_hold : port_data[255:0];
+
+    kvb_gated_register #(.WIDTH(256)) u_hold (
       .clk         (clk),
       .enable      (~run | take),
       .test_enable (scan_en),
-      .gated_clk   (hold_clk)
+      .d           (port_data[511:256]),
+      .q           (row_hold)
     );
 
-    kvb_clock_gate u_data_gate (
+    kvb_gated_register #(.WIDTH(256)) u_data (
       .clk         (clk),
       .enable      (~run | take | row_pending[row]),
       .test_enable (scan_en),
-      .gated_clk   (data_clk)
+      .d           (row_next),
+      .q           (row_data)
     );
-
-    always_ff @(posedge hold_clk) begin
-      row_hold <= port_data[511:256];
-    end
-
-    always_ff @(posedge data_clk) begin
-      row_data <= row_pending[row] ? row_hold : port_data[255:0];
-    end
 
     assign ld_data[row] = row_data;
   end
@@ -545,8 +549,15 @@ module kvb_ingress (
   always_ff @(posedge q_stage_clk) begin
     q_stage_beat <= q_beat;
     q_stage_entry <= q_entry;
-    q_stage_data <= q_tdata;
   end
+
+  kvb_gated_register #(.WIDTH(256)) u_q_stage_data (
+    .clk         (clk),
+    .enable      (~run | q_counted),
+    .test_enable (scan_en),
+    .d           (q_tdata),
+    .q           (q_stage_data)
+  );
 
   // Stage 2 into the middle channel, one bus for both rows
   logic         bus_clk;
@@ -572,8 +583,15 @@ module kvb_ingress (
   always_ff @(posedge bus_clk) begin
     bus_beat <= q_stage_beat;
     bus_entry <= q_stage_entry;
-    bus_data <= q_stage_data;
   end
+
+  kvb_gated_register #(.WIDTH(256)) u_bus_data (
+    .clk         (clk),
+    .enable      (~run | q_stage_valid),
+    .test_enable (scan_en),
+    .d           (q_stage_data),
+    .q           (bus_data)
+  );
 
   assign qb_beat = bus_beat;
   assign qb_branch = bus_entry[2:0];

@@ -38,7 +38,15 @@ module kvb_query_stage (
     out_beat <= in_beat;
     out_branch <= in_branch;
     out_set <= in_set;
-    out_data <= in_data;
   end
+
+  // The data bits have gates of their own, each beside its bits
+  kvb_gated_register #(.WIDTH(256)) u_data (
+    .clk         (clk),
+    .enable      (~run | in_valid),
+    .test_enable (scan_en),
+    .d           (in_data),
+    .q           (out_data)
+  );
 
 endmodule
