@@ -6,7 +6,7 @@ source flow/$::env(BLOCK)/setup.tcl
 load_libraries ss
 load_stage 4_scan_stitch
 read_constraints
-set_dont_use $::env(DONT_USE_CELLS)
+apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Buffer every port, legalize, then repair

@@ -5,7 +5,7 @@ source flow/$::env(BLOCK)/setup.tcl
 
 load_corners {ss ff}
 load_stage 8_global_route
-set_dont_use $::env(DONT_USE_CELLS)
+apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_guides [build_path 8_global_route.guide]
 

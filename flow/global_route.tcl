@@ -5,7 +5,7 @@ source flow/$::env(BLOCK)/setup.tcl
 
 load_corners {ss ff}
 load_stage 7_repair
-set_dont_use $::env(DONT_USE_CELLS)
+apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share

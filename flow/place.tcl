@@ -7,7 +7,7 @@ load_libraries ss
 load_stage 2_scan_swap
 read_constraints
 check_constraints 3_place
-set_dont_use $::env(DONT_USE_CELLS)
+apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place the cells

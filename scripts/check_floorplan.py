@@ -15,8 +15,11 @@ SLICE_SIDES = [
     ("", "south"),
 ]
 CENTRE_SIDES = [
-    ("qb_out_", "east"), ("credit_return", "east"), ("east_", "east"), ("last_", "east"), ("info_", "east"),
-    ("ld_out_", "east"), ("rs_out_", "east"),
+    ("qb_out_", "east"), ("east_", "east"), ("ld_out_", "east"), ("rs_out_", "east"),
+    ("desc_", "south"), ("slot_free", "south"), ("k_complete_", "south"), ("v_written_", "south"),
+    ("k_quiet", "south"), ("query_load_", "south"), ("query_done_", "south"), ("query_busy", "south"),
+    ("grant_", "south"), ("busy_slots", "south"), ("credits", "south"), ("pairs_idle", "south"),
+    ("credit_return", "south"), ("last_", "south"), ("info_", "south"), ("scan_in", "south"), ("scan_out", "south"),
     ("qb_in_", "west"), ("", "west"),
 ]
 # The centre's command ports come in two copies, bit halves 0 (west) and 1 (east)

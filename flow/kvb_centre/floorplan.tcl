@@ -70,11 +70,40 @@ proc interleave_lists {lists} {
 set commands {sc_valid sc_slot sc_branch sc_set sc_dual pv_valid pv_token pv_skip pv_prob pv_scale pv_slot pv_branch pv_first pv_last}
 set west [interleave_lists [list \
   [port_bits {qb_in_*}] \
-  [concat [port_bits {desc_* slot_free k_complete_* v_written_* k_quiet query_load_* query_done_* query_busy grant_valid grant_dual busy_slots credits pairs_idle west_*}] [side_bits $commands 0]] \
-  [port_bits {clk rst_n run scan_en scan_in scan_out}]]]
+  [concat [port_bits {west_*}] [side_bits $commands 0]] \
+  [port_bits {clk rst_n run scan_en}]]]
 set east [interleave_lists [list \
   [port_bits {qb_out_*}] \
-  [concat [port_bits {credit_return east_* last_strobe last_first info_*}] [side_bits $commands 1]]]]
+  [concat [port_bits {east_*}] [side_bits $commands 1]]]]
+
+# Ports to the ingress, the egress and the registers
+# The middle channel's west half carries the query bus, both halves' column
+# sums and the commands to four slices, and its horizontal tracks
+# overflowed between gap 1 and the centre in top run 24. The descriptors,
+# the slot and query events and their answers, the registers' figures, and
+# the result order and credits for the egress leave the south edge instead,
+# for the empty south strip. The registers' figures come from the same
+# table registers as the slot answers, so they leave beside them: with them
+# on the north edge, 318 um away, the registers missed both outputs' budgets
+# by up to 165 ps after placement.
+set south [port_bits {desc_* slot_free k_complete_* v_written_* k_quiet query_load_* query_done_* query_busy grant_valid grant_dual busy_slots credits pairs_idle credit_return last_strobe last_first info_*}]
+set x0 [expr {$core_margin + 1.0}]
+set x1 [expr {$die_width - $core_margin - 1.0}]
+
+# Scan pins on the south edge
+# Each chain takes a quarter of the centre's width and starts and ends at
+# its south end, so its two pins stand below that quarter, in windows that
+# the other south pins leave free.
+set windows {}
+set quarter [expr {($x1 - $x0) / 4}]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set spot [expr {$x0 + ($chain + 0.5) * $quarter}]
+  set spots [spread_positions [free_tracks M5 [expr {$spot - 0.6}] [expr {$spot + 0.6}]] 2]
+  place_edge_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] south M5 $spots
+  lappend windows [list [expr {$spot - 0.9}] [expr {$spot + 0.9}]]
+}
+place_edge_pins $south south M5 [spread_positions [free_tracks M5 $x0 $x1 $windows] [llength $south]]
+puts [format "Pins: %d south and 8 scan pins" [llength $south]]
 set lo [expr {$middle - $pin_reach}]
 set hi [expr {$middle + $pin_reach}]
 place_edge_pins $west west M4 [spread_positions [free_tracks M4 $lo $hi] [llength $west]]

@@ -10,3 +10,180 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R \
   -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
   -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+
+# Move the clock gates up the tree
+# The tree builder hangs each clock gate where its leaf buffers end, and
+# then builds a tree of one or two buffers behind the gate. The gated
+# registers (the wide port, row, query and result registers) came out up to
+# 330 ps after the others in top runs 27 to 29, which cost hold at the
+# stream inputs (8,866 hold buffers) and setup into the partitions (-219 ps
+# from the descriptor register into the centre). Each gate whose registers
+# come later than the middle of the ungated registers is taken off its leaf
+# net and put on the net of an earlier buffer of its own branch, the one
+# that takes back most of the lateness without going past it.
+estimate_parasitics -placement
+
+proc clock_arrival {iterm} {
+  set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  set time [get_property $pin arrival_max_rise]
+  if {$time eq "" || $time eq "INF"} { return "" }
+  return $time
+}
+
+# Register clock pins behind a net, through buffers and gates
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$master getName]
+    if {[string match BUF* $name] || [string match ICG* $name]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[register_clock_pins [$output getNet]]
+        }
+      }
+    } elseif {[$master isSequential]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+set block [ord::get_db_block]
+set root [[$block findBTerm clk] getNet]
+set ungated {}
+foreach iterm [register_clock_pins $root] {
+  set gated 0
+  # A register is gated when a gate stands on its way from the root
+  set net [$iterm getNet]
+  while {$net ne $root} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} { set gated 1; break }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} break
+  }
+  if {!$gated} {
+    set time [clock_arrival $iterm]
+    if {$time ne ""} { lappend ungated $time }
+  }
+}
+if {![llength $ungated]} { fail "no ungated register of core_clk found" }
+set ungated [lsort -real $ungated]
+set middle [lindex $ungated [expr {[llength $ungated] / 2}]]
+puts [format "Ungated registers of core_clk: %d, middle arrival %.1f ps" [llength $ungated] $middle]
+
+# The stream ports' budgets count from the mean arrival of all registers,
+# so registers that take a port's data come no later than that, less
+# port_margin for their hold time.
+set all_times {}
+foreach iterm [register_clock_pins $root] {
+  set time [clock_arrival $iterm]
+  if {$time ne ""} { lappend all_times $time }
+}
+set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$all_times]] / [llength $all_times]}]
+set port_margin 30.0
+puts [format "All registers of core_clk: %d, mean arrival %.1f ps" [llength $all_times] $mean]
+
+# A register takes a port's data when its D pin's driver reads a port's net
+proc takes_port {clock_iterm} {
+  set data [[$clock_iterm getInst] findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} { return 0 }
+  set driver [[$data getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} { return 1 }
+  }
+  return 0
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set times {}
+  set aim $middle
+  foreach iterm [register_clock_pins $gated_net] {
+    set time [clock_arrival $iterm]
+    if {$time ne ""} { lappend times $time }
+    if {[takes_port $iterm]} { set aim [expr {min($middle, $mean - $port_margin)}] }
+  }
+  if {![llength $times]} continue
+  set late [expr {[tcl::mathfunc::max {*}$times] - $aim}]
+  if {$late < 15.0} continue
+  # Walk up the gate's branch toward the root, on core_clk only
+  set here [clock_arrival $clock_pin]
+  if {$here eq ""} continue
+  set best ""
+  set net [$clock_pin getNet]
+  while {$net ne "NULL" && $net ne $root} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL"} break
+    set time [clock_arrival $input]
+    if {$time eq ""} break
+    if {$here - $time > $late} break
+    set best $net
+  }
+  if {$best eq "" || [$best getFirstOutput] eq "NULL"} continue
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr moved
+}
+puts "Clock gates moved up the tree: $moved"
+estimate_parasitics -placement
+
+# Match reg_clk's insertion to core_clk's at the registers
+# reg_clk is core_clk divided by two outside the block and its paths to and
+# from core_clk registers in kvb_regs are timed as one clock. Its tree is
+# small (75 registers, 126 ps), core_clk's reaches kvb_regs some 640 ps
+# later (top run 30), so a chain of buffers at the reg_clk port delays its
+# tree until its registers' middle arrival comes within 10 ps of that of the
+# core_clk registers in kvb_regs.
+proc middle_arrival {pins} {
+  set times {}
+  foreach iterm $pins {
+    set time [clock_arrival $iterm]
+    if {$time ne ""} { lappend times $time }
+  }
+  if {![llength $times]} { fail "no clock arrival at the registers" }
+  set times [lsort -real $times]
+  return [lindex $times [expr {[llength $times] / 2}]]
+}
+set reg_root [[$block findBTerm reg_clk] getNet]
+set core_regs {}
+foreach iterm [register_clock_pins $root] {
+  if {[string match u_regs.* [string map {\\ {}} [[$iterm getInst] getName]]]} { lappend core_regs $iterm }
+}
+set reg_regs [register_clock_pins $reg_root]
+set target [middle_arrival $core_regs]
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set pin_x [[[$block findBTerm reg_clk] getBBox] xMin]
+set pin_y [[[$block findBTerm reg_clk] getBBox] yMin]
+set added 0
+while {[middle_arrival $reg_regs] < $target - 10.0} {
+  if {$added >= 80} { fail "reg_clk's delay chain needs more than 80 buffers" }
+  # The new buffer takes the port's net and drives the old one
+  set old_net $reg_root
+  set buffer [odb::dbInst_create $block $master "reg_clk_delay_$added"]
+  set new_net [odb::dbNet_create $block "reg_clk_delay_net_$added"]
+  $new_net setSigType CLOCK
+  set port [$block findBTerm reg_clk]
+  $port connect $new_net
+  [$buffer findITerm A] connect $new_net
+  [$buffer findITerm Y] connect $old_net
+  $buffer setLocation $pin_x [expr {$pin_y - [ord::microns_to_dbu 2.0]}]
+  $buffer setPlacementStatus PLACED
+  set reg_root $new_net
+  incr added
+  estimate_parasitics -placement
+}
+puts [format "reg_clk delay chain: %d buffers, registers at %.1f ps against %.1f ps of core_clk in kvb_regs" $added [middle_arrival $reg_regs] $target]
+global_connect

@@ -86,7 +86,6 @@ pdngen
 # scatters them along the channels. Each unit is kept to its planned strip.
 set inner_y0 [expr {$channel + $slice_height}]
 set inner_y1 [expr {$inner_y0 + $channel}]
-guide_unit u_ingress [list [list 0 0 $channel $die_height]]
 guide_unit u_egress [list [list [expr {$die_width - $channel}] 0 $die_width $die_height]]
 guide_unit u_regs [list [list [expr {$die_width / 2 - $register_span}] [expr {$die_height - $channel}] [expr {$die_width / 2 + $register_span}] $die_height]]
 
@@ -135,6 +134,14 @@ set band_y0 [expr {[lindex $chain_top 3] + $pin_band_margin}]
 set band_y1 [expr {[lindex $chain_top 0] - $pin_band_margin}]
 puts [format "Stream pins between %.1f and %.1f um" $band_y0 $band_y1]
 
+# Ingress around the band
+# The port stage takes all 512 fill bits and both rows' registers read it,
+# so the ingress stays beside its pins and only the rows' load-chain wires
+# leave the band. Spread over the whole strip (top run 22), its wires used
+# the strip's vertical tracks to 517 of 572 on average.
+guide_unit u_ingress [list [list 0 [expr {$band_y0 - $ingress_margin}] $channel [expr {$band_y1 + $ingress_margin}]]]
+adopt_glue_cells
+
 # Interleave the stream ports, each spread over the whole band
 proc interleave {groups} {
   set keyed {}
@@ -151,7 +158,24 @@ proc interleave {groups} {
 }
 
 # Streams on the west edge, results on the east edge
-set west [interleave {kv_* q_* desc_*}]
+# The port stage registers all 512 fill bits, and word bit j of both rows'
+# load registers reads fill bits j and j + 256, so those two pins stand side
+# by side and the logic of one load bit stays in one place. Its two wires
+# then run to the rows' load-chain pins, north and south, across the middle
+# of the band wherever the pair stands. The query bits only turn east into
+# the middle channel, so their pins take the middle of the band, and the
+# descriptor bits, which leave down the strip for the centre's south edge,
+# its foot. In top run 24, with the fill halves apart and the query spread
+# over the whole band, the strip's vertical tracks overflowed by 12,952.
+set words [port_bits kv_tdata]
+set width [expr {[llength $words] / 2}]
+set fill {}
+for {set bit 0} {$bit < $width} {incr bit} {
+  lappend fill [lindex $words $bit] [lindex $words [expr {$bit + $width}]]
+}
+set half [expr {[llength $fill] / 2}]
+set control [lmap name [port_bits kv_*] { expr {$name in $words ? [continue] : $name} }]
+set west [concat [port_bits desc_*] [lrange $fill 0 [expr {$half - 1}]] [interleave [list q_* $control]] [lrange $fill $half end]]
 set east [port_bits out_*]
 place_edge_pins $west west M4 [spread_positions [free_tracks M4 $band_y0 $band_y1] [llength $west]]
 place_edge_pins $east east M4 [spread_positions [free_tracks M4 $band_y0 $band_y1] [llength $east]]

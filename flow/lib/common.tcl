@@ -23,8 +23,18 @@ proc load_libraries {corner} {
   foreach lef $::env(MACRO_LEFS) { read_lef $lef }
   foreach lef $::block_lefs { read_lef $lef }
   foreach lib $::env(LIB_$upper) { read_liberty $lib }
+  foreach lib $::env(REPAIR_LIB_$upper) { read_liberty $lib }
   foreach lib $::env(MACRO_LIBS_$upper) { read_liberty $lib }
   foreach lib [dict get $::block_libs $corner] { read_liberty $lib }
+}
+
+# Cells kept out of mapping and repair, less the hold cells that the block
+# frees for hold repair
+proc apply_dont_use {} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {[string trim $::env(HOLD_CELLS)] ne ""} {
+    unset_dont_use $::env(HOLD_CELLS)
+  }
 }
 
 # Read the constraints and refuse any that match nothing
@@ -104,6 +114,43 @@ proc guide_unit {prefix boxes} {
   }
   if {!$count} { fail "no cells of unit $prefix" }
   puts "Unit $prefix: $count cells kept in [llength $boxes] boxes"
+}
+
+# Glue cells join their unit
+# Synthesis leaves some cells of a unit at the top level, such as the
+# inverter between a unit's register and an output port. A top-level cell
+# whose other cells all belong to one unit's group joins that group, so that
+# the placer keeps it beside them (top run 22: such an inverter stood 150 um
+# from its unit's strip and cost its port path 118 ps).
+proc adopt_glue_cells {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
+    if {[[$inst getMaster] isBlock]} continue
+    if {[string first . [string map {\\ {}} [$inst getName]]] >= 0} continue
+    set groups {}
+    set free 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        set group [$neighbour getGroup]
+        if {$group eq "NULL"} {
+          incr free
+        } elseif {[lsearch -exact $groups [$group getName]] < 0} {
+          lappend groups [$group getName]
+        }
+      }
+    }
+    if {[llength $groups] == 1 && !$free} {
+      [$block findGroup [lindex $groups 0]] addInst $inst
+      incr count
+    }
+  }
+  puts "Glue cells joined to their unit: $count"
 }
 
 # Every macro placed, inside the core, on the grid and apart
