@@ -8,8 +8,8 @@ import re
 import sys
 from pathlib import Path
 
-LEVELS = ("kvb_slice", "kvb_top")
-PARTITIONS = {"kvb_slice"}
+LEVELS = ("kvb_slice", "kvb_centre", "kvb_top")
+PARTITIONS = {"kvb_slice": 8, "kvb_centre": 1}
 WITHDRAWN = {"fakeram7_64x256"}
 MEMORY = re.compile(r"fake(ram|regfile)\w*")
 STANDARD_CELL = re.compile(r"\w+_ASAP7_75t_(R|L|SL|SRAM)")
@@ -87,20 +87,27 @@ def main():
                     faults.append(f"{path}: {shapes[cell]} x {cell}, withdrawn from the release")
                 elif cell not in released and cell not in PARTITIONS:
                     faults.append(f"{path}: {shapes[cell]} x {cell}, not a macro of the current release")
+            if level == "kvb_top":
+                for partition, planned in PARTITIONS.items():
+                    if shapes.get(partition, 0) != planned:
+                        faults.append(f"{path}: {shapes.get(partition, 0)} x {partition}, not {planned}")
             listed = ", ".join(f"{count} x {cell}" for cell, count in sorted(shapes.items())) or "no macros"
             print(f"release: {path}: {listed}")
             last_counts[level] = shapes
 
-    # Count the shapes of the whole design, each slice's macros once per placed slice
-    if "kvb_slice" in last_counts and "kvb_top" in last_counts:
+    # Count the shapes of the whole design, each partition's macros once per placed instance
+    if all(level in last_counts for level in LEVELS):
         total = collections.Counter()
-        slices = last_counts["kvb_top"].get("kvb_slice", 0)
-        for cell, count in last_counts["kvb_slice"].items():
-            total[cell] += count * slices
+        placed = []
+        for partition in PARTITIONS:
+            copies = last_counts["kvb_top"].get(partition, 0)
+            placed.append(f"{copies} x {partition}")
+            for cell, count in last_counts[partition].items():
+                total[cell] += count * copies
         for cell, count in last_counts["kvb_top"].items():
             if cell not in PARTITIONS:
                 total[cell] += count
-        print(f"release: shapes of the whole design ({slices} slices)")
+        print(f"release: shapes of the whole design ({', '.join(placed)})")
         for cell, count in sorted(total.items()):
             print(f"release:   {cell:24s} {count:4d}")
 

@@ -47,11 +47,15 @@ if [ -n "$design" ]; then
     lists=(-f "$design" -f "$bench")
 elif [ -n "$netlist" ]; then
     [ -f "$netlist" ] || fail "netlist $netlist not found"
-    label="$netlist with the slices as RTL"
+    label="$netlist with the slices and the centre as RTL"
     {
         list_folder rtl/common
         list_folder rtl/models
         list_folder rtl/slice
+        for name in kvb_centre kvb_mask_arbiter kvb_score_scale kvb_softmax kvb_event_delay kvb_query_stage; do
+            [ -f "rtl/top/$name.sv" ] || fail "centre RTL rtl/top/$name.sv not found"
+            echo "rtl/top/$name.sv"
+        done
         for name in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do
             echo "$cells/asap7sc7p5t_$name.v"
         done

@@ -78,7 +78,7 @@ def main():
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--top", help="top module (default: the one no other module instantiates)")
     parser.add_argument("--limit", type=float, default=32.0, help="largest SLVT share in percent")
-    parser.add_argument("--block", action="append", default=["kvb_slice"],
+    parser.add_argument("--block", action="append", default=["kvb_slice", "kvb_centre"],
                         help="hardened block to leave out when its netlist is not in the file")
     args = parser.parse_args()
 

@@ -7,7 +7,7 @@
 
 CHECKS_PYTHON ?= python3
 
-.PHONY: check-reset-x check-vt scan-shift flat-timing
+.PHONY: check-reset-x check-vt scan-shift flat-timing flat-timing-sessions
 
 RESET_NETLISTS ?= $(wildcard build/kvb_top/synth.v)
 
@@ -17,15 +17,16 @@ check-reset-x:
 	    bash scripts/check_reset_x.sh --netlist $$netlist --out build/checks/reset_x_netlist || status=1; \
 	done; exit $$status
 
-VT_NETLISTS ?= build/kvb_slice/synth.v build/kvb_top/synth.v \
-    $(wildcard build/signoff/kvb_slice/layout/final.v build/signoff/kvb_top/layout/final.v)
+VT_NETLISTS ?= build/kvb_slice/synth.v build/kvb_centre/synth.v build/kvb_top/synth.v \
+    $(wildcard build/signoff/kvb_slice/layout/final.v build/signoff/kvb_centre/layout/final.v \
+    build/signoff/kvb_top/layout/final.v)
 
 check-vt:
 	@status=0; for netlist in $(VT_NETLISTS); do \
 	    $(CHECKS_PYTHON) scripts/check_vt.py $$netlist || status=1; \
 	done; exit $$status
 
-SCAN_LEVELS ?= kvb_slice kvb_top
+SCAN_LEVELS ?= kvb_slice kvb_centre kvb_top
 
 scan-shift:
 	@status=0; for level in $(SCAN_LEVELS); do \
@@ -35,6 +36,9 @@ scan-shift:
 # The place-and-route tool times the flat design far faster than sta, so it runs the sessions.
 FLAT_JOBS ?= 3
 
-flat-timing: THREADS = 1
+# The top's settings give the views of its repair-only SLVT cells too.
 flat-timing:
+	$(MAKE) BLOCK=kvb_top THREADS=1 flat-timing-sessions
+
+flat-timing-sessions:
 	FLAT_TIMER="$(PNR_RUN)" FLAT_JOBS=$(FLAT_JOBS) bash scripts/flat_timing.sh $(if $(filter 1,$(FLAT_ESTIMATE)),--estimate) $(FLAT_ARGS)

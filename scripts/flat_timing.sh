@@ -36,21 +36,24 @@ fail() {
 if [ "$estimate" -eq 1 ]; then
     export TOP_NETLIST="${TOP_NETLIST:-build/kvb_top/5_detail.v}"
     export SLICE_NETLIST="${SLICE_NETLIST:-build/kvb_slice/5_detail.v}"
-    export TOP_SPEF="" SLICE_SPEF=""
+    export CENTRE_NETLIST="${CENTRE_NETLIST:-build/kvb_centre/5_detail.v}"
+    export TOP_SPEF="" SLICE_SPEF="" CENTRE_SPEF=""
 else
     export TOP_NETLIST="${TOP_NETLIST:-build/signoff/kvb_top/layout/final.v}"
     export SLICE_NETLIST="${SLICE_NETLIST:-build/signoff/kvb_slice/layout/final.v}"
+    export CENTRE_NETLIST="${CENTRE_NETLIST:-build/signoff/kvb_centre/layout/final.v}"
 fi
 mkdir -p "$out"
 export FLAT_REPORTS="$out"
-echo "flat-timing: kvb_top with eight kvb_slice, corners $corners, modes $modes"
-echo "flat-timing: netlists $TOP_NETLIST and $SLICE_NETLIST"
+echo "flat-timing: kvb_top with eight kvb_slice and one kvb_centre, corners $corners, modes $modes"
+echo "flat-timing: netlists $TOP_NETLIST, $SLICE_NETLIST and $CENTRE_NETLIST"
 command -v ${timer%% *} > /dev/null || fail "timer ${timer%% *} not found"
 
 # Check every input before the first session starts
 [ -f "$TOP_NETLIST" ] || fail "top netlist $TOP_NETLIST not found"
 [ -f "$SLICE_NETLIST" ] || fail "slice netlist $SLICE_NETLIST not found"
-declare -A top_spefs slice_spefs
+[ -f "$CENTRE_NETLIST" ] || fail "centre netlist $CENTRE_NETLIST not found"
+declare -A top_spefs slice_spefs centre_spefs
 for corner in $corners; do
     case "$corner" in
         ss) spef=slow ;;
@@ -59,14 +62,18 @@ for corner in $corners; do
     esac
     top_spefs[$corner]=""
     slice_spefs[$corner]=""
+    centre_spefs[$corner]=""
     if [ "$estimate" -eq 0 ]; then
         upper=$(echo "$corner" | tr a-z A-Z)
         top_variable="TOP_SPEF_$upper"
         slice_variable="SLICE_SPEF_$upper"
+        centre_variable="CENTRE_SPEF_$upper"
         top_spefs[$corner]="${!top_variable:-build/signoff/kvb_top/parasitics/$spef.spef}"
         slice_spefs[$corner]="${!slice_variable:-build/signoff/kvb_slice/parasitics/$spef.spef}"
+        centre_spefs[$corner]="${!centre_variable:-build/signoff/kvb_centre/parasitics/$spef.spef}"
         [ -f "${top_spefs[$corner]}" ] || fail "top parasitics ${top_spefs[$corner]} not found"
         [ -f "${slice_spefs[$corner]}" ] || fail "slice parasitics ${slice_spefs[$corner]} not found"
+        [ -f "${centre_spefs[$corner]}" ] || fail "centre parasitics ${centre_spefs[$corner]} not found"
     fi
 done
 
@@ -80,7 +87,7 @@ for corner in $corners; do
         echo "flat-timing: starting $corner $mode (log $log)"
         (
             FLAT_CORNER=$corner FLAT_MODE=$mode TOP_SPEF=${top_spefs[$corner]} SLICE_SPEF=${slice_spefs[$corner]} \
-                $timer scripts/flat_timing.tcl > "$log" 2>&1
+                CENTRE_SPEF=${centre_spefs[$corner]} $timer scripts/flat_timing.tcl > "$log" 2>&1
             echo $? > "$out/$name.status"
         ) &
         names+=("$name")

@@ -24,20 +24,23 @@ set label "$corner $mode"
 
 set top_netlist [require_file [setting TOP_NETLIST] "top netlist"]
 set slice_netlist [require_file [setting SLICE_NETLIST] "slice netlist"]
+set centre_netlist [require_file [setting CENTRE_NETLIST] "centre netlist"]
 set sdc [require_file [setting FLAT_SDC constraints/kvb_top.$mode.sdc] "constraints"]
 set report_dir [setting FLAT_REPORTS build/checks/flat_timing]
 file mkdir $report_dir
 
-# Parasitics of both levels, or neither
+# Parasitics of every level, or none
 set top_spef [setting TOP_SPEF]
 set slice_spef [setting SLICE_SPEF]
-if {($top_spef eq "") != ($slice_spef eq "")} {
-  fail "give the parasitics of both levels (TOP_SPEF '$top_spef', SLICE_SPEF '$slice_spef')"
+set centre_spef [setting CENTRE_SPEF]
+if {($top_spef eq "") != ($slice_spef eq "") || ($top_spef eq "") != ($centre_spef eq "")} {
+  fail "give the parasitics of every level (TOP_SPEF '$top_spef', SLICE_SPEF '$slice_spef', CENTRE_SPEF '$centre_spef')"
 }
 set extracted [expr {$top_spef ne ""}]
 if {$extracted} {
   require_file $top_spef "top parasitics"
   require_file $slice_spef "slice parasitics"
+  require_file $centre_spef "centre parasitics"
   set kind "sign-off"
 } else {
   set kind "estimate"
@@ -55,13 +58,15 @@ if {[info commands read_lef] ne ""} {
 set cell_libs [setting LIB_$upper]
 if {$cell_libs eq ""} { fail "LIB_$upper is not set" }
 foreach lib $cell_libs { read_liberty $lib }
+foreach lib [setting REPAIR_LIB_$upper] { read_liberty $lib }
 foreach lib [setting MACRO_LIBS_$upper] { read_liberty $lib }
 
-# Read both netlists and link the top
-# The slice netlist is read last, so that its module replaces any stub in the top netlist.
-puts "flat-timing: $label reading $top_netlist and $slice_netlist"
+# Read the netlists and link the top
+# The partition netlists are read last, so that their modules replace any stub in the top netlist.
+puts "flat-timing: $label reading $top_netlist, $slice_netlist and $centre_netlist"
 read_verilog $top_netlist
 read_verilog $slice_netlist
+read_verilog $centre_netlist
 
 # Keep the hierarchy in OpenROAD, which reads a block's parasitics by path only into a hierarchical design
 if {[info commands read_lef] ne ""} {
@@ -70,22 +75,29 @@ if {[info commands read_lef] ne ""} {
   link_design kvb_top
 }
 
-# Find the slice instances by the top netlist, since OpenROAD keeps no hierarchical cells
+# Find the partition instances by the top netlist, since OpenROAD keeps no hierarchical cells
 set stream [open $top_netlist]
-set slices [lmap {line name} [regexp -all -inline -line {^\s*kvb_slice\s+\\?(\S+)\s*\(} [read $stream]] { set name }]
+set text [read $stream]
 close $stream
+set slices [lmap {line name} [regexp -all -inline -line {^\s*kvb_slice\s+\\?(\S+)\s*\(} $text] { set name }]
+set centres [lmap {line name} [regexp -all -inline -line {^\s*kvb_centre\s+\\?(\S+)\s*\(} $text] { set name }]
 if {[llength $slices] != 8} { fail "found [llength $slices] instances of kvb_slice in $top_netlist, not 8" }
-foreach slice $slices {
-  if {![llength [get_cells -quiet $slice/*]]} { fail "$slice holds no cells after linking" }
+if {[llength $centres] != 1} { fail "found [llength $centres] instances of kvb_centre in $top_netlist, not 1" }
+foreach instance [concat $slices $centres] {
+  if {![llength [get_cells -quiet $instance/*]]} { fail "$instance holds no cells after linking" }
 }
 
-# Read the parasitics, the slice's once for each instance
+# Read the parasitics, each partition's once for each instance
 if {$extracted} {
   puts "flat-timing: $label reading $top_spef"
   read_spef $top_spef
   foreach slice $slices {
     puts "flat-timing: $label reading $slice_spef for $slice"
     read_spef -path $slice $slice_spef
+  }
+  foreach centre $centres {
+    puts "flat-timing: $label reading $centre_spef for $centre"
+    read_spef -path $centre $centre_spef
   }
 
   # Refuse nets that the parasitics leave out
@@ -114,7 +126,7 @@ if {[llength $memories]} {
 }
 
 # Report slack
-puts "flat-timing: $label timing kvb_top with [llength $slices] slices"
+puts "flat-timing: $label timing kvb_top with [llength $slices] slices and [llength $centres] centre"
 set figures {}
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack_cmd $side]
@@ -126,8 +138,8 @@ lassign $figures setup_wns setup_tns hold_wns hold_tns
 set report "$report_dir/${corner}_$mode.rpt"
 set stream [open $report w]
 puts $stream "Flat timing of kvb_top, $label, $kind"
-puts $stream "netlists $top_netlist $slice_netlist"
-puts $stream "parasitics [expr {$extracted ? "$top_spef $slice_spef" : "none"}]"
+puts $stream "netlists $top_netlist $slice_netlist $centre_netlist"
+puts $stream "parasitics [expr {$extracted ? "$top_spef $slice_spef $centre_spef" : "none"}]"
 close $stream
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $report

@@ -14,6 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 DECLARATIONS = {"input", "output", "inout", "wire", "tri", "reg", "supply0", "supply1"}
 SCAN_FLOP = re.compile(r"^SDFH")
+PARTITIONS = ("kvb_slice", "kvb_centre")
 PASS_CELL = re.compile(r"^(BUF|HB\d|INV)\w*_ASAP7_75t_(R|L|SL)$")
 CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -298,7 +299,8 @@ def chain_count(module):
 def newest_stitched(level):
     """Newest netlist of a stage after scan stitching (stage 4 on)."""
     folder = ROOT / "build" / level
-    found = [path for path in folder.glob("[0-9]_*.v") if int(path.name[0]) >= 4]
+    stages = [(path, path.name.split("_", 1)[0]) for path in folder.glob("[0-9]*_*.v")]
+    found = [path for path, stage in stages if stage.isdigit() and int(stage) >= 4]
     if not found:
         raise CheckError(f"no stitched netlist of {level} under {folder}")
     return max(found, key=lambda path: path.stat().st_mtime)
@@ -467,10 +469,10 @@ def judge(trace, length, inverted, cycles):
 
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a stitched netlist")
-    parser.add_argument("level", help="kvb_slice or kvb_top, or another top module with --netlist")
+    parser.add_argument("level", help="kvb_slice, kvb_centre or kvb_top, or another top module with --netlist")
     parser.add_argument("--netlist", type=Path, help="stitched netlist (default: the newest after the scan stage)")
     parser.add_argument("--block", action="append", default=[], metavar="NAME=NETLIST",
-                        help="stitched netlist of a hardened block (kvb_slice by default at the top)")
+                        help="stitched netlist of a hardened block (each partition's own by default at the top)")
     parser.add_argument("--clock", action="append", default=None, help="clock port (default clk and reg_clk)")
     parser.add_argument("--out", type=Path, help="work folder (default build/checks/scan/LEVEL)")
     parser.add_argument("--simulator", default=str(ROOT / "tools" / "sim"))
@@ -498,8 +500,8 @@ def main():
     for master, _ in top.instances.values():
         if master in modules or CELL.search(master) or master in requested:
             continue
-        if master == "kvb_slice":
-            requested[master] = str(newest_stitched("kvb_slice"))
+        if master in PARTITIONS:
+            requested[master] = str(newest_stitched(master))
     for name, path in requested.items():
         path = Path(path)
         if not path.is_file():

@@ -198,8 +198,12 @@ proc connect_output {net port} {
     remove_dead_driver $old
   }
   if {[llength [$net getBTerms]]} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${port}_buffer"]
-    set port_side [odb::dbNet_create $block "${port}_net"]
+    # Names without brackets, which readers would take for bus bits: with
+    # scan_out[1]_buffer, sign-off's extraction left the nets around the
+    # buffer without parasitics (centre, top run 37)
+    set stem [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${stem}_buffer"]
+    set port_side [odb::dbNet_create $block "${stem}_net"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_side
     set net $port_side
