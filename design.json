@@ -94,6 +94,7 @@
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64",
+    "kvb_centre",
     "kvb_slice"
   ],
   "platform": "asap7",

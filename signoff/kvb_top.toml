@@ -110,8 +110,3 @@ reason = "flops are swapped for scan flops after the floorplan and the chains ar
 what = "constant_output"
 names = ["axil_bresp*", "axil_rresp*"]
 reason = "the register port answers every access with OKAY"
-
-[[allow]]
-what = "unread_input"
-names = ["desc_tdata[35]", "desc_tdata[36]", "desc_tdata[37]", "desc_tdata[38]", "desc_tdata[39]", "desc_tdata[40]", "desc_tdata[41]", "desc_tdata[42]", "desc_tdata[43]", "desc_tdata[44]", "desc_tdata[45]", "desc_tdata[46]", "desc_tdata[47]"]
-reason = "descriptor bits 47 to 35 are reserved and ignored"
