@@ -170,18 +170,21 @@ set pin_y [[[$block findBTerm reg_clk] getBBox] yMin]
 set added 0
 while {[middle_arrival $reg_regs] < $target - 10.0} {
   if {$added >= 80} { fail "reg_clk's delay chain needs more than 80 buffers" }
-  # The new buffer takes the port's net and drives the old one
-  set old_net $reg_root
+  # The new buffer stands right after the port, whose net keeps its name,
+  # and takes over the port net's loads on a net of its own. A Verilog
+  # netlist can have no other net named after the port.
+  set loads [$reg_root getITerms]
   set buffer [odb::dbInst_create $block $master "reg_clk_delay_$added"]
   set new_net [odb::dbNet_create $block "reg_clk_delay_net_$added"]
   $new_net setSigType CLOCK
-  set port [$block findBTerm reg_clk]
-  $port connect $new_net
-  [$buffer findITerm A] connect $new_net
-  [$buffer findITerm Y] connect $old_net
+  foreach load $loads {
+    $load disconnect
+    $load connect $new_net
+  }
+  [$buffer findITerm A] connect $reg_root
+  [$buffer findITerm Y] connect $new_net
   $buffer setLocation $pin_x [expr {$pin_y - [ord::microns_to_dbu 2.0]}]
   $buffer setPlacementStatus PLACED
-  set reg_root $new_net
   incr added
   estimate_parasitics -placement
 }

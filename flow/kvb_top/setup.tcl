@@ -36,8 +36,9 @@ set scan_enable_fanout 24
 set clock_max_skew 100
 
 # Routing
-# The routes are repaired once timing comes near after the tree (top run 30
-# on). The global route still overflows in the channels, so detailed
+# The global route overflows in the channels, and repair on its routes added
+# some 8,000 hold buffers there and overflowed the second route by 147,317
+# tracks (top run 36), so the routes are left unrepaired and detailed
 # routing goes ahead with the overflow, to bring the top to sign-off.
 set repair_on_routes 0
 set overflow_allowed 1
@@ -53,4 +54,4 @@ set setup_margin 0
 set hold_margin 6
 
 # Finishing
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
