@@ -137,11 +137,11 @@ early:
 # Each step stops the run on its first failure. Partial sign-off runs write to folders of their own.
 
 ci:
-	@echo "ci: [1/7] sign-off lock, design and bench at every level"
-	$(SIGNOFF_RUN) signoff/kvb_top.toml --only lock,design,bench --out build/signoff/ci_kvb_top
-	$(SIGNOFF_RUN) signoff/kvb_slice.toml --only lock,design,bench --out build/signoff/ci_kvb_slice
-	$(SIGNOFF_RUN) signoff/kvb_centre.toml --only lock,design,bench --out build/signoff/ci_kvb_centre
-	@echo "ci: PASS sign-off lock, design and bench"
+	@echo "ci: [1/7] sign-off lock, design, bench and coverage at every level"
+	$(SIGNOFF_RUN) signoff/kvb_top.toml --only lock,design,bench,coverage --out build/signoff/ci_kvb_top
+	$(SIGNOFF_RUN) signoff/kvb_slice.toml --only lock,design,bench,coverage --out build/signoff/ci_kvb_slice
+	$(SIGNOFF_RUN) signoff/kvb_centre.toml --only lock,design,bench,coverage --out build/signoff/ci_kvb_centre
+	@echo "ci: PASS sign-off lock, design, bench and coverage"
 	@echo "ci: [2/7] mutants at the top"
 	$(SIGNOFF_RUN) signoff/kvb_top.toml --only mutants --out build/signoff/ci_kvb_top_mutants
 	@echo "ci: PASS mutants"
