@@ -208,7 +208,7 @@ Second review
 Findings from layout
 --------------------
 
-The first layouts of both levels found two faults in the plan. Each change
+The first layouts of both levels found these faults in the plan. Each change
 below was checked against the latency budget and the bench before it was
 taken.
 
@@ -251,3 +251,31 @@ taken.
        not change.
      - slice clock tree and repair (``runs/slice_6_inputs.rst``), every bench
        run
+   * - L-3
+     - The softmax and the arbiter, about 19,000 cells, talk to every slice
+       at once and stood in the top's 12 um channels. They spread over half
+       the die, so their own paths crossed it and no clock tree from one
+       root reached their registers with a usable skew: after placement and
+       repair the top missed setup by 525 ps, and its global route
+       overflowed by about 190,000 tracks.
+     - high
+     - A centre partition, ``kvb_centre``, between the two middle slice
+       columns, spanning both rows and the middle channel. It holds the
+       descriptor stage, the table and arbiter, the column sum stages, the
+       softmax, the result order stage and the central query stage, and the
+       load and result chains of both rows pass straight through it. The
+       column sums are registered as they enter, one cycle more on the score
+       path.
+     - top placement (top runs 22 to 29: setup +62 ps after placement),
+       centre layout; ``latency_query_last`` (101 cycles) and every bench run
+   * - L-4
+     - The top's wide data registers (fill port and rows, query stages,
+       result stores and port) each had one clock gate, which the clock tree
+       builder placed at a leaf and followed with a tree of its own. Those
+       registers came up to 330 ps after the others, which cost hold at every
+       stream input and 219 ps of setup from the descriptor register into
+       the centre.
+     - high
+     - One gate for each 32 bits (``kvb_gated_register``), and after the
+       tree the gates of late registers move up their branch.
+     - top clock tree (top runs 29 to 31), every bench run

@@ -25,7 +25,12 @@ Levels
      - ``kvb_top``
      - 1
      - 16,000 of its own
-     - none (8 slices)
+     - none (8 slices and the centre)
+   * - centre partition
+     - ``kvb_centre``
+     - ``u_centre``
+     - part of the top's 16,000
+     - none
    * - slice partition
      - ``kvb_slice``
      - ``u_slice_0`` to ``u_slice_7``
@@ -33,11 +38,25 @@ Levels
      - 7 each, 56 in all
 
 Slice ``s`` owns dims ``16s`` to ``16s+15`` of the head. The top holds the
-ingress (``kvb_ingress``, west strip), the tree-mask table and arbiter
-(``kvb_mask_arbiter``), four score columns (``kvb_score_column``), the online
-softmax and pair sequencer (``kvb_softmax``, centre), the egress
-(``kvb_egress``, east strip) and the register block (``kvb_regs``, north strip,
-on ``reg_clk``).
+ingress (``kvb_ingress``, west strip), four score columns
+(``kvb_score_column``, middle channel), the query bus stages of gaps 1 and 3,
+the egress (``kvb_egress``, east strip) and the register block (``kvb_regs``,
+north strip, on ``reg_clk``). The centre partition ``kvb_centre`` stands
+between the two middle slice columns and spans both rows and the middle
+channel. It holds the logic that talks to every slice at once: the descriptor
+stage, the tree-mask table and arbiter (``kvb_mask_arbiter``), the stages that
+register the column sums as they enter, the online softmax and pair sequencer
+(``kvb_softmax``), the result order stage and the query bus stage of the
+central gap.
+
+The centre is a level that the first plan did not have. The first routed top
+(top run 21) spread the softmax and the arbiter, about 19,000 cells, over
+half the die in 12 um channels, where they missed setup by 525 ps and no
+clock tree reached their registers with a usable skew (design-review finding
+L-3). Hardened as one block of 36 x 317.9 um, they are placed and timed
+compactly and the top's channels carry only wires, the ingress, the egress,
+the columns and two query stages. The centre's limits are the project's own
+proposal (``signoff/kvb_centre.limits.toml``); they are not in the locked set.
 
 Data flow
 ---------
@@ -50,21 +69,24 @@ the row with one register stage, and each slice takes its own 128 bits. A
 query beat ``j`` holds dims ``16j`` to ``16j+15`` and goes on the query bus
 to slice ``j``. One bus serves both rows: it runs along the middle channel,
 past the inner edges of all eight slices, with a register stage in each gap
-between slice columns. Column ``c`` (slices ``3-c`` and ``7-c``) therefore
+between slice columns, that of the central gap inside the centre. Column ``c`` (slices ``3-c`` and ``7-c``) therefore
 sees a beat ``c`` cycles after column 0. Its beats come at least ``3-c``
 cycles ahead of beat 7, which column 0 takes, so the stages do not delay a
 complete query.
 
 A descriptor crosses to the table through one register stage, since the
-ingress stands at the west edge and the table at the centre. For every
+ingress stands at the west edge and the table in the centre; its wires run
+down the west strip and along the south strip to the centre's south edge. For every
 branch in its mask a block-branch
 pair waits in descriptor order. The arbiter grants one pair in a cycle; the
 pair is sent to all eight slices at once as a score command. Each slice
 multiplies its 16 query dims by the 16 K dims of each token and returns one
 FP32 partial a token. The four score columns add a north and a south slice,
-and the sums are chained toward the centre, where the softmax scales,
+and the sums are chained toward the centre, which registers the west and east
+sums as they enter (one cycle) and where the softmax scales,
 masks the padding, takes the block max, updates the running max and sum and
-issues one BF16 probability a token with the rescale factor. The slices
+issues one BF16 probability a token with the rescale factor. Score commands
+and probabilities leave the centre as one copy for each half of the die. The slices
 multiply each probability by the token's V dims into 16 block-local sums,
 rescale their accumulators and add the block in. At a branch's last block the
 slices multiply by the reciprocal of the running sum, round to BF16 and queue
@@ -176,12 +198,13 @@ the query-last order would take about 99 cycles.
 The built pipeline is deeper than this budget, because every addition and
 multiplication is an FP32 operation of two pipeline stages. A slice partial
 goes through four adder levels (8 cycles) after the K read, the score
-reduction through three more (6 cycles) and the scale multiplier (2 cycles),
+reduction through three more (6 cycles), the centre's entry register for the
+column sums (1 cycle) and the scale multiplier (2 cycles),
 and a pair's end step through the accumulate, the end unit's adder and the
 reciprocal multiplier. The slice's measured latencies are in "Slice
-latencies" below. The testbench measures 100 cycles with the query last, 101
+latencies" below. The testbench measures 101 cycles with the query last, 102
 with the descriptor last (the block resident in both) and 35 with the fill
-last, so the bound of 104 holds with 3 cycles to spare. The fill-last figure
+last, so the bound of 104 holds with 2 cycles to spare. The fill-last figure
 includes the cycle of the fill's port register, and the descriptor-last
 figure the register stage between the ingress and the table. The fill-last order is
 short because the pair's scores are done before the V half of its block has
@@ -213,7 +236,18 @@ Clocks and resets
 block, with its rising edges on every other rising edge of ``clk``, so every
 crossing between the two is timed as a synchronous single-cycle path and
 there is no synchronizer. The ``reg_clk`` tree's insertion delay is matched to
-``core_clk`` at ``kvb_regs`` to keep hold buffering on the crossing small.
+``core_clk`` at ``kvb_regs`` to keep hold buffering on the crossing small: a
+chain of buffers at the ``reg_clk`` port brings its registers to within 10 ps
+of the ``core_clk`` registers of ``kvb_regs``.
+
+The top's ``core_clk`` tree is balanced to the partitions' own insertion
+delays, which their timing views carry (about 340 to 410 ps at SS in a slice),
+so the top's registers are clocked as late as the registers inside the
+partitions, some 780 ps after the port at SS. After the tree, each clock gate
+whose registers come later than the middle of the ungated registers is moved
+up its branch, and gates of registers that take a stream port's data are
+moved until those registers come before the mean arrival that the port
+budgets count from.
 
 Both resets are synchronous and registered at entry. ``rst_n`` is pipelined
 into every slice with equal depth. Every ready output is low while the logic
@@ -227,22 +261,33 @@ Scan and clock gates
 Scan uses mux-D flops (``SDFH*``), which have no asynchronous reset, so no
 flop in the design has one. The flops are swapped after the floorplan and the
 chains are stitched by location after the first global placement. A slice has
-four chains on ``clk``. The top has four chains on ``clk``, each running
-through a quarter of the top's own flops and then through chain ``j`` of
-slices 0 to 7, and a fifth chain for the ``reg_clk`` flops of ``kvb_regs``.
+four chains on ``clk``, and so has the centre, each chain through a quarter
+of its width with both pins on its south edge. The top has four chains on
+``clk``, each running through a quarter of the top's own flops and then
+through chain ``j`` of the slices and the centre (slices 3, 2, the centre,
+slices 1, 0, 4, 5, 6, 7 for chains 0 and 1, and 0, 1, the centre, 2, 3, 7,
+6, 5, 4 for chains 2 and 3), and a fifth chain for the ``reg_clk`` flops of
+``kvb_regs``.
 Shift runs at 100 MHz on ``clk`` and ``reg_clk``, and ``scan_en`` has a buffer
 tree. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the
-``kvb_clock_gate`` wrapper, with the test enable on ``scan_en``.
+``kvb_clock_gate`` wrapper, with the test enable on ``scan_en``. The wide data
+registers of the top (fill port and rows, query stages, result stores and
+port) have one gate for each 32 bits (``kvb_gated_register``), so that no gate
+needs a tree of its own behind it.
 
 Floorplan
 ---------
 
 The sizes below are the plan's estimates; the first synthesis corrects them
-in runs/, and the outline is frozen from the placed, scan-stitched slice.
-The RTL is not frozen yet. The slice signs off at 150 x 147 um (50.4%
-utilization routed), but the top's first layout shows that the softmax and
-the arbiter cannot stay within a usable span in 12 um channels, so the top's
-RTL and floorplan must change before the freeze.
+in runs/, and the outline is set from the placed, scan-stitched slice. The
+slice is 144 x 153 um (48.8% utilization after placement), the centre 36 x
+317.9 um (two slice heights and the middle channel) and the top 683.4 x 341.7
+um: four slices, the centre and six 11.9 um gaps across, two slices and three
+gaps high, 2:1. The slice's height was set so that the top stays at 2:1 with
+the centre in its middle row. The RTL and these outlines are frozen: a
+tighter slice at the 52% limit would save about 6% of its area, but would
+move every pin of the slice and the centre and cost a relayout of the slice,
+which meets setup by 1.6 ps in sign-off.
 
 A slice core holds about 3,930 um2 of cells (with scan flops and hold buffers)
 and 3,511 um2 of macros, so 52% utilization needs about 14,300 um2. With every
@@ -253,11 +298,19 @@ gap at 12 um the top is (4w + 60) by (2h + 36), and a 2:1 top needs slices
   slices 7, 6, 5, 4, mirrored (MX) so that every slice's inner edge faces the
   middle channel.
 * Every gap between two slices, or between a slice and the die edge, is at
-  most 12 um. The west strip holds the ingress and the east strip the egress.
-  The score columns stand in the middle channel between their two slices, and
-  the arbiter and softmax in the central column gap. The query bus runs along
-  the middle channel too, and the north strip holds the registers. The north
-  and south strips are left for the top's power grid and the clock.
+  most 12 um. The west strip holds the ingress, within 20 um of its stream
+  pins, and the east strip the egress. The score columns stand in the middle
+  channel between their two slices, and the arbiter and softmax in the centre
+  partition. The query bus runs along the middle channel too, with its
+  stages in gap 1, the centre and gap 3, and the north strip holds the
+  registers. The south strip carries the wires between the ingress and the
+  centre's south edge; the north and south strips also hold the top's power
+  grid and the clock.
+* The centre's command copies and column sums face the two halves of the
+  middle channel on its west and east edges, within 30 um of the channel;
+  its descriptor, event, answer, register and result-order ports and its
+  scan pins stand on its south edge; the load and result chains of both rows
+  cross it on M6 at the slice pins' own heights.
 * In a slice the four ``fakeram_256x64`` stand in two stacks of two (16.72 x
   84 um) on the west and east sides, their pin edges facing the lanes in the
   centre, with room for about five hold buffers on each macro input. The query
@@ -266,10 +319,13 @@ gap at 12 um the top is (4w + 60) by (2h + 36), and a 2:1 top needs slices
 * Chain pins stand at the same height on the west and east edges of a slice,
   so each hop is a straight wire across a channel. The inner edge has scores,
   probabilities, commands, clock, reset and scan in its middle, and the query
-  bus on both sides of them. At the top, ``kv_``, ``q_`` and ``desc_`` are on the west edge, ``out_``
-  on the east edge, and ``axil_``, clocks, resets and scan on the north edge.
-* Slices route signals on M1 to M6 and the top on M1 to M7; M8 and M9 carry
-  power only.
+  bus on both sides of them. At the top, ``kv_``, ``q_`` and ``desc_`` are on
+  the west edge between the two rows' load-chain pins (descriptor bits at the
+  foot of that band, the query bits in its middle, fill bits ``j`` and
+  ``j + 256`` side by side), ``out_`` on the east edge, and ``axil_``, clocks,
+  resets and scan on the north edge.
+* Slices and the centre route signals on M1 to M6 and the top on M1 to M7;
+  M8 and M9 carry power only.
 
 Power grid
 ----------

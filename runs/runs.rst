@@ -275,3 +275,93 @@ given.
      - 192,496
      - 235,214 router violations
      - not measured
+   * - slice 15
+     - ``top_6_centre.rst``
+     - 48,413
+     - 10_final, sign-off
+     - -7.7 / -7.7
+     - 45.9 / 0
+     - +4.3 ps at FF in sign-off
+     - none
+     - routing clean in sign-off
+     - 48.8% of 144 x 153 um
+   * - centre 2
+     - ``centre_1_partition.rst``
+     - 20,269
+     - 10_final
+     - -165.1 / -2,101
+     - -28.3 / -343
+     - +4.6 ps at FF
+     - none
+     - none
+     - not measured
+   * - centre 4
+     - ``centre_1_partition.rst``
+     - 20,269
+     - 10_final
+     - 42.3 / 0
+     - 42.8 / 0
+     - +4.3 ps at FF
+     - none
+     - none
+     - not measured
+   * - centre 7
+     - ``centre_1_partition.rst``
+     - 20,054
+     - 10_final, sign-off
+     - -5.3 / -5
+     - 49.8 / 0
+     - +7.1 ps at FF in sign-off
+     - none
+     - routing clean in sign-off
+     - cells 4,186 um2 of 11,048 um2
+   * - top 22
+     - ``top_6_centre.rst``
+     - 19,737
+     - 5_detail
+     - -481.5 / -27,640
+     - -118.2 / -1,950
+     - not run
+     - 68,009
+     - not routed
+     - not measured
+   * - top 26
+     - ``top_6_centre.rst``
+     - 19,737
+     - 5_detail
+     - -483.8 / -49,223
+     - 96.8 / 0
+     - not run
+     - 21,247
+     - not routed
+     - not measured
+   * - top 29
+     - ``top_6_centre.rst``
+     - 19,737
+     - 8_global_route
+     - -385.6 / -13,155
+     - 62.4 / 0; -219 at global route
+     - -102 ps at global route
+     - 14,242 placed; 39,771 at global route
+     - not routed
+     - not measured
+   * - top 35
+     - ``top_6_centre.rst``
+     - 19,737
+     - 8_global_route
+     - -466.1 / -17,343
+     - -29.4 / -220; -223.4 at global route
+     - -97.3 ps at FF at global route
+     - 9,633 placed; 27,647 at global route
+     - not routed
+     - not measured
+   * - top 41
+     - ``top_6_centre.rst``
+     - 19,737
+     - 10_final, sign-off
+     - -466.1 / -17,343
+     - -29.4 / -220; -223.4 at global route
+     - -97.3 ps at FF at global route
+     - 27,647
+     - 23,718 router violations
+     - not measured
