@@ -1128,6 +1128,110 @@ module kvb_tb;
     $display("%s: %0d pairs granted during the pause", what, pairs_after - pairs_before);
   endtask
 
+  // In every slot, pause the V half after its first token while four branches wait on it, and offer
+  // the next block for the same slot during the pause. That block may only land once all four pairs
+  // have read V. Each slot counts its readers on its own, so the sequence runs in all 16.
+  task automatic v_pause_four_pairs();
+    int desc_base;
+    int fill_base;
+    int query_base;
+    int first_desc;
+    int first_fill;
+    logic [31:0] pairs_before;
+    logic [31:0] pairs_after;
+    string what;
+    load_case("fourpairs");
+    if (case_descs != 2 || case_beats != 2 * BLOCK_BEATS || case_queries != 8 * QUERY_BEATS || case_results != 8)
+      fail("case fourpairs must hold two blocks for one slot and eight one-block requests");
+    desc_base = desc_total - case_descs;
+    fill_base = fill_total - case_beats;
+    query_base = query_total - case_queries;
+
+    for (int slot = 0; slot < 16; slot++) begin
+      what = $sformatf("v_pause_four_pairs in slot %0d", slot);
+      if (slot == 0) begin
+        desc_mem[desc_base][3:0] = 4'd0;
+        desc_mem[desc_base + 1][3:0] = 4'd0;
+      end else begin
+        append_desc(desc_base, slot);
+        append_desc(desc_base + 1, slot);
+        append_block(fill_base);
+        append_block(fill_base + BLOCK_BEATS);
+        for (int query = 0; query < 8; query++)
+          append_query(query_base + query * QUERY_BEATS);
+      end
+      first_desc = desc_total - 2;
+      first_fill = fill_total - 2 * BLOCK_BEATS;
+      expect_results(case_result_base, case_results);
+
+      // The first block up to its first V token with every query, then the second block's descriptor during a pause
+      reg_read(ADDR_PAIRS, pairs_before);
+      send_to(first_desc + 1, first_fill + BLOCK_BEATS / 2 + 2, query_total);
+      wait_index(1, first_fill + BLOCK_BEATS / 2 + 2, 5000, what);
+      desc_limit = desc_total;
+      wait_cycles(200);
+      reg_read(ADDR_PAIRS, pairs_after);
+      if (desc_next == desc_total)
+        fail($sformatf("%s: the second descriptor was taken while the pairs of the first wait for V", what));
+
+      kv_limit = fill_total;
+      wait_index(0, desc_total, 5000, what);
+      if (desc_seen[desc_total - 1] <= kv_seen[first_fill + BLOCK_BEATS - 1])
+        fail($sformatf("%s: the second descriptor was taken at cycle %0d, before the first block's last V beat at cycle %0d",
+                       what, desc_seen[desc_total - 1], kv_seen[first_fill + BLOCK_BEATS - 1]));
+      wait_done(10000, $sformatf("%s, %0d pairs granted during the pause", what, pairs_after - pairs_before));
+    end
+  endtask
+
+  // Wait until PAIRS reads at least count.
+  task automatic wait_pairs(input logic [31:0] count, input string what);
+    logic [31:0] pairs;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      reg_read(ADDR_PAIRS, pairs);
+      if (pairs >= count)
+        return;
+    end
+    fail($sformatf("%s: PAIRS stays at %0d, short of %0d; %s", what, pairs, count, progress()));
+  endtask
+
+  // Stall branch 0's pair on V, then grant a pair on branch 1 and the last blocks of branches 2 and 3.
+  // Those two wait for a probability buffer, so their rescale reads a running max kept since their scores.
+  task automatic v_pause_rescale();
+    int desc_base;
+    int fill_base;
+    int query_base;
+    logic [31:0] pairs_before;
+    logic [31:0] pairs_after;
+    string what;
+    what = "v_pause_rescale";
+    load_case("rescalewait");
+    if (case_descs != 5 || case_beats != 3 * BLOCK_BEATS || case_queries != 5 * QUERY_BEATS || case_results != 5)
+      fail("case rescalewait must hold three filled blocks, two resident ones and five requests");
+    desc_base = desc_total - case_descs;
+    fill_base = fill_total - case_beats;
+    query_base = query_total - case_queries;
+    expect_results(case_result_base, case_results);
+
+    // First blocks of branches 2 and 3, and branch 4's request
+    send_to(desc_base + 2, fill_base + 2 * BLOCK_BEATS, query_base + 3 * QUERY_BEATS);
+    wait_results(results_seen + 1, 5000, {what, ", branch 4"});
+    wait_cycles(64);
+
+    // Branch 0 up to its first V token, then branch 1, then branches 2 and 3, one grant after another
+    reg_read(ADDR_PAIRS, pairs_before);
+    send_to(desc_base + 3, fill_base + 2 * BLOCK_BEATS + BLOCK_BEATS / 2 + 2, query_base + 4 * QUERY_BEATS);
+    wait_pairs(pairs_before + 1, {what, ", branch 0"});
+    desc_limit = desc_base + 4;
+    q_limit = query_total;
+    wait_pairs(pairs_before + 2, {what, ", branch 1"});
+    desc_limit = desc_total;
+    wait_cycles(250);
+    reg_read(ADDR_PAIRS, pairs_after);
+    $display("%s: %0d pairs granted while branch 0 waits for V", what, pairs_after - pairs_before);
+    kv_limit = fill_total;
+    wait_done(10000, what);
+  endtask
+
   // Run the branch 0 requests of case samebranch on resident blocks, queries first.
   task automatic same_branch_back_to_back();
     int desc_base;
@@ -1169,6 +1273,61 @@ module kvb_tb;
     ready_mode = 0;
     wait_done(10000, what);
     reg_expect(ADDR_PAIRS, pairs_before + 16, 32'hFFFF_FFFF, {what, ", PAIRS at the end"});
+  endtask
+
+  // Let branch 4's request wait for an output credit behind four held results, once with nothing else
+  // pending and once with a descriptor waiting for its fill. Only the first may score at a token a cycle,
+  // so the second result comes 16 cycles later after the credit returns.
+  task automatic credit_wait_dual_issue();
+    int desc_base;
+    int fill_base;
+    int query_base;
+    int results_before;
+    logic [31:0] pairs_before;
+    longint alone;
+    longint behind_fill;
+    string what;
+    what = "credit_wait_dual_issue";
+    load_case("creditwait");
+    if (case_descs != 5 || case_beats != 3 * BLOCK_BEATS || case_queries != 11 * QUERY_BEATS || case_results != 11)
+      fail("case creditwait must hold two rounds of five requests and one on branch 5");
+    desc_base = desc_total - case_descs;
+    fill_base = fill_total - case_beats;
+    query_base = query_total - case_queries;
+    expect_results(case_result_base, case_results);
+
+    // Nothing pending when the credit returns
+    ready_mode = 1;
+    reg_read(ADDR_PAIRS, pairs_before);
+    send_to(desc_base + 2, fill_base + 2 * BLOCK_BEATS, query_base + 5 * QUERY_BEATS);
+    wait_index(2, query_base + 5 * QUERY_BEATS, 5000, what);
+    wait_index(1, fill_base + 2 * BLOCK_BEATS, 5000, what);
+    wait_cycles(300);
+    reg_expect(ADDR_PAIRS, pairs_before + 4, 32'hFFFF_FFFF, {what, ", PAIRS with every credit taken"});
+    results_before = results_seen;
+    ready_mode = 0;
+    wait_results(results_before + 5, 5000, what);
+    alone = branch_end[4] - result_end[results_before];
+
+    // Branch 5's descriptor waits for its fill when the credit returns
+    ready_mode = 1;
+    reg_read(ADDR_PAIRS, pairs_before);
+    send_to(desc_total, fill_base + 2 * BLOCK_BEATS, query_total);
+    wait_index(0, desc_total, 5000, what);
+    wait_index(2, query_total, 5000, what);
+    wait_cycles(300);
+    reg_expect(ADDR_PAIRS, pairs_before + 4, 32'hFFFF_FFFF, {what, ", PAIRS with every credit taken and a fill pending"});
+    results_before = results_seen;
+    ready_mode = 0;
+    wait_results(results_before + 5, 5000, what);
+    behind_fill = branch_end[4] - result_end[results_before];
+    kv_limit = fill_total;
+    wait_done(10000, what);
+
+    $display("%s: branch 4 ends %0d cycles after the credit returns with nothing pending, %0d with a fill pending",
+             what, alone, behind_fill);
+    if (behind_fill - alone != 16)
+      fail($sformatf("%s: a fill pending moved branch 4's result by %0d cycles, not 16", what, behind_fill - alone));
   endtask
 
   // runs
@@ -1645,6 +1804,7 @@ module kvb_tb;
     random_holds = 1'b0;
     wait_done(10000, "stress");
     credits_backpressure();
+    credit_wait_dual_issue();
   endtask
 
   // run selection
@@ -1665,10 +1825,14 @@ module kvb_tb;
       "trie": begin
         run_case("trie");
         v_pause_three_pairs();
+        v_pause_four_pairs();
+        v_pause_rescale();
       end
       "partial": begin
         run_case("partial");
         run_more("arith");
+        run_more("blockmax");
+        run_more("blocksum");
       end
       "backtoback": run_backtoback();
       "malformed": run_malformed();
