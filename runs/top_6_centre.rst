@@ -187,8 +187,11 @@ be read by its timer, so no timing, power or drop was measured::
   error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/SS.spef line 2529871, syntax error
 
 The mutation check caught 25 of 30 mutants (83.3%, at least 85%); the
-survivors lie in the softmax's max buffer, the ingress's fill cases, a query
+survivors lay in the softmax's max buffer, the ingress's fill cases, a query
 stage's clock gate, the accumulator buffer's read enable and a rounding bit
-of the block sum. Equivalence still counts the partitions' rewired scan
+of the block sum. Directed bench cases since then (a buffered running max
+between -4 and -2, a block sum that rounds up only through its sticky bit,
+a request that waits for an output credit with a fill pending) catch three
+of them, and the top's check alone now catches 28 of 30. Equivalence still counts the partitions' rewired scan
 inputs as changed macro inputs (36, the centre's four included), which is
 the sign-off command's own limit (``[[inserted]]`` names top ports only).

@@ -39,7 +39,7 @@ freeze").
 | top outline 2:1, slices within 1:2 | 2:1 | 683.4 x 341.7 um (2.000:1), slices 144 x 153 um, centre 36 x 317.9 um | `scripts/check_floorplan.py` |
 | top channels | <= 12 um | 11.9 um | `scripts/check_floorplan.py` |
 | static IR drop | 2% top, 1% slice | slice and centre within 1% (sign-off ir); top not measured | sign-off ir |
-| coverage, mutants | 90%, 85% and 70% | coverage passes at every level; mutants pass at the slice (26 of 30) and the centre, and fail at the top: 25 of 30 (83.3%) | sign-off coverage and mutants |
+| coverage, mutants | 90%, 85% and 70% | top lines 99.2%, branches 99.4%, and coverage passes at every level; mutants 26 of 30 and control 19 of 20 in the slice, 28 of 30 and 19 of 20 in the centre, 28 of 30 and 16 of 20 at the top | sign-off coverage and mutants |
 | no 64x256 macro, released shapes only | none | 32 `fakeram_256x64`, 24 `fakeregfile_64x64` | `make release-check` |
 | cells | slice 22,000, top 16,000 (plan) | slice 48,413, centre 20,054, top 19,737 | `build/<level>/synth.stat`, doc/plan.rst (Size) |
 
@@ -118,8 +118,13 @@ test in its commit message.
   Repairing the global routes added some 8,000 more hold cells and
   overflowed the second route by 147,317 tracks, so the routes are left
   unrepaired.
-- The top's mutation check catches 25 of 30 mutants (83.3%, at least 85%),
-  so CI's mutant step fails until better tests catch the survivors.
+- Mutants that survive at every level keep a clock gate open, change a
+  value that no legal input reaches (an infinite accumulator in the end
+  unit, an infinite block max) or act in cycles whose results are never
+  read; none of them is visible at the ports. The score-scale stage turns a
+  score of -inf into a large finite negative number rather than -inf, which
+  the ports cannot show (its probability is 0) but which departs from the
+  interface's arithmetic; the RTL is left as frozen and the point is open.
 - The centre is a level that the plan did not have. Its limits
   (`signoff/kvb_centre.limits.toml`: 40,000 cells, 1% drop, M6, the core
   clock) are the project's proposal and not in the locked set; its
