@@ -455,7 +455,9 @@ def check_top(report, design, cells):
         gaps.extend([y1 - boxes[north][3], boxes[north][1] - boxes[south][3], boxes[south][1] - y0])
     gaps.extend([y1 - boxes["u_centre"][3], boxes["u_centre"][1] - y0])
     report.item(max(gaps) <= 12.0 and min(gaps) >= 0.0, "top channels and edge gaps", f"{min(gaps):.3f} to {max(gaps):.3f} um, limit 12 um")
-    centre_rows = boxes["u_centre"][1] <= min(boxes[name][1] for name in SOUTH_ROW) + 0.001 and boxes["u_centre"][3] >= max(boxes[name][3] for name in NORTH_ROW) - 0.001
+    # Partitions snap to the routing tracks when placed, so the centre may stop up to one step short
+    snap = 0.05
+    centre_rows = boxes["u_centre"][1] <= min(boxes[name][1] for name in SOUTH_ROW) + snap and boxes["u_centre"][3] >= max(boxes[name][3] for name in NORTH_ROW) - snap
     report.item(centre_rows and design["components"]["u_centre"]["orient"] == "N", "top centre", "upright, spanning both rows and the middle channel" if centre_rows else "does not span both rows")
     wrong = [name for name in NORTH_ROW if design["components"][name]["orient"] != "N"]
     wrong += [name for name in SOUTH_ROW if design["components"][name]["orient"] != "FS"]

@@ -34,7 +34,7 @@ freeze").
 | throughput: `pair_cycles` x `lanes` | <= 256 | 32 x 8 = 256 | bench `workload`, sign-off bench check |
 | block fill at full rate | <= 64 cycles | 64 | bench `workload` |
 | latency, last input beat to last output beat | <= 104 cycles | 101 query last, 102 descriptor last, 35 fill last | bench `latency_*` |
-| SLVT share at each level | <= 32% of cells | slice and centre 0%; top 0% at synthesis, its repair adds SLVT cells (2,810 after placement) | `make check-vt` |
+| SLVT share at each level | <= 32% of cells | slice and centre 0%; top 8.88% of 31,658 cells in its routed netlist (top run 41) | `make check-vt`, `scripts/check_vt.py` |
 | slice utilization | <= 52% | 48.8% after placement, of 144 x 153 um | `scripts/check_floorplan.py` |
 | top outline 2:1, slices within 1:2 | 2:1 | 683.4 x 341.7 um (2.000:1), slices 144 x 153 um, centre 36 x 317.9 um | `scripts/check_floorplan.py` |
 | top channels | <= 12 um | 11.9 um | `scripts/check_floorplan.py` |
@@ -60,7 +60,7 @@ It runs the sign-off command's lock, design, bench and coverage checks at
 every level, its mutation check at the top, the slice flow through
 placement, the equivalence check of that netlist against the RTL, early
 sign-off at every level, the released-macro check and the floorplan and scan
-check. It takes about 25 minutes on 15 cores, most of it the mutation check.
+check. It took 12.5 minutes on 15 cores from a fresh clone with an empty HOME.
 
 | command | what it does |
 |---|---|
@@ -91,6 +91,17 @@ protocol models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | doc/model_checking.rst | the protocol models, what they cover and what they found |
 | flow/README.rst | the layout flow, floorplans and their sizes |
 | runs/runs.rst | the table of layout runs and their records |
+
+## The project's own checks
+
+On the layouts of this commit (slice 15, centre 7, top 41): the scan shift
+simulation shifts through all four chains of the slice and of the centre and
+all five of the top (the longest 16,846 flops); no control output of the top
+is unknown after reset in the four-state simulation of its netlist; the SLVT
+shares and the released-macro check pass; the floorplan check passes all 46
+items on the three placed levels. Flat timing across the hierarchy has not
+run, because sign-off writes no readable parasitics of the top (its row in
+`signoff/pending`).
 
 ## RTL freeze
 
