@@ -11,7 +11,10 @@ apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place the cells
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Timing-driven placement unless the block's setup turns it off
+set options {}
+if {![info exists place_timing_driven] || $place_timing_driven} { lappend options -timing_driven }
+global_placement {*}$options -density $place_density -random_seed $place_seed
 
 # Time the placement
 report_stage_timing 3_place

@@ -11,8 +11,11 @@ dict for {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# A block that leaves its routes unrepaired passes them on as they are
-if {!$repair_on_routes} {
+# A block that leaves its routes unrepaired passes them on as they are.
+# repair_after_route, where a block's setup gives it, decides this stage
+# apart from the repair on the global routes.
+if {![info exists repair_after_route]} { set repair_after_route $repair_on_routes }
+if {!$repair_after_route} {
   save_stage 9_eco
   exit
 }

@@ -192,7 +192,9 @@ proc tap_aim {tap} {
 set latest $target
 foreach tap $taps {
   if {[llength [register_clock_pins [output_net $tap] 1]] < 50} continue
-  set latest [expr {max($latest, [tap_mean $tap])}]
+  set mean [tap_mean $tap]
+  puts [format "Tap %s before delay: %.1f ps" [$tap getName] $mean]
+  set latest [expr {max($latest, $mean)}]
 }
 if {$latest > $target + 10.0} {
   set pin_buffers {}
@@ -221,11 +223,25 @@ foreach tap $taps {
   dict set steps $tap $before
 }
 estimate_parasitics -placement
+# The first delay buffer of a tap moves its arrival by less than the
+# buffers after it where the tap is fed by a long wire: the buffer's small
+# input takes the tap's large one off the end of that wire, which speeds
+# up the feeding stage (top runs 50 and 57 read 1.5 to 16 ps there and put
+# taps up to 700 ps past the aim). Each further buffer drives only the next
+# one, so every tap takes the median of the first buffers' steps for them.
+set firsts {}
 dict for {tap before} $steps {
-  set step [expr {max(5.0, [tap_mean $tap] - $before)}]
-  set count [expr {int(floor(([tap_aim $tap] - [tap_mean $tap] - 3.0) / $step))}]
+  dict set firsts $tap [expr {[tap_mean $tap] - $before}]
+}
+set sorted [lsort -real [dict values $firsts]]
+set chain_step [expr {[llength $sorted] ? max($min_pad_step, [lindex $sorted [expr {[llength $sorted] / 2}]]) : $min_pad_step}]
+puts [format "Delay buffer step: %.1f ps (median of %d first steps)" $chain_step [llength $sorted]]
+dict for {tap before} $steps {
+  set first [dict get $firsts $tap]
+  set count [expr {int(floor(([tap_aim $tap] - $before - $first - 3.0) / $chain_step))}]
+  puts [format "Tap %s: %.1f ps, aim %.1f ps, first buffer %.1f ps, %d more delay buffers" [$tap getName] $before [tap_aim $tap] $first [expr {max(0, $count)}]]
   if {$count > 0} { pad_input $tap $count [$tap getName] }
-  dict set steps $tap $step
+  dict set steps $tap $chain_step
 }
 estimate_parasitics -placement
 set extra 0

@@ -90,12 +90,22 @@ guide_unit u_egress [list [list [expr {$die_width - $channel}] 0 $die_width $die
 guide_unit u_regs [list [list [expr {$die_width / 2 - $register_span}] [expr {$die_height - $channel}] [expr {$die_width / 2 + $register_span}] $die_height]]
 
 # Query bus stages
-# The stages of gaps 1 and 3 stand in the middle channel on both sides of
-# their gap; the central gap's stage is inside the centre.
+# The stages of gaps 1 and 3 stand in their gap, across the middle channel
+# and up and down the gap beside it; the central gap's stage is inside the
+# centre. In the channel itself (top run 52), each stage's 264 registers
+# and their buffers spread 20 um to both sides of the gap, so the bus ran
+# to them and back and the channel beside the gap carried up to 590 wires
+# on 551 tracks. In the gap, the bus crosses each cut of the channel once
+# and the gap's vertical tracks take the turns. The stage keeps
+# query_stage_clearance off the crossing of the gap and the channel, where
+# the bus turns and the channel's other wires pass (top run 60 left 243 of
+# its 478 router violations at the west mouth of that crossing).
 foreach column {1 3} {
   set gap_x1 [column_x $column]
   set gap_x0 [expr {$gap_x1 - $channel}]
-  guide_unit "g_query_column\[$column\].u_stage" [list [list [expr {$gap_x0 - $query_stage_span}] $inner_y0 [expr {$gap_x1 + $query_stage_span}] $inner_y1]]
+  guide_unit "g_query_column\[$column\].u_stage" [list \
+    [list $gap_x0 [expr {$inner_y0 - $query_stage_reach}] $gap_x1 [expr {$inner_y0 - $query_stage_clearance}]] \
+    [list $gap_x0 [expr {$inner_y1 + $query_stage_clearance}] $gap_x1 [expr {$inner_y1 + $query_stage_reach}]]]
 }
 
 # Score columns

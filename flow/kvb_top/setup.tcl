@@ -15,7 +15,11 @@ set slice_halo 1.0
 set north_row {u_slice_3 u_slice_2 u_slice_1 u_slice_0}
 set south_row {u_slice_7 u_slice_6 u_slice_5 u_slice_4}
 set register_span 60.0
+# Score columns keep this far from the gaps, where the query stages stand
+# and reach this far up and down their gap beyond the middle channel
 set query_stage_span 20.0
+set query_stage_reach 30.0
+set query_stage_clearance 2.0
 set pin_band_margin 5.0
 # The ingress reaches this far beyond the stream pins' band
 set ingress_margin 20.0
@@ -25,7 +29,16 @@ set ingress_margin 20.0
 # their wires are estimated with M5's resistance, not the platform's mix.
 set signal_wire_layer M5
 set place_density 0.55
+# Timing-driven placement kept the buffers of its own repair (4,806 at top
+# run 59, +421% of the placed area), and their places pulled the query bus
+# and the score columns' wires back and forth along the middle channel. The
+# repairs after placement buffer the placed wires instead (top run 60:
+# global-route overflow from 7,990 to 3,289 tracks).
+set place_timing_driven 0
 set place_seed 1
+
+# Partition pins held by one tie
+set tie_group 16
 
 # Scan
 set scan_enable_fanout 24
@@ -45,8 +58,10 @@ set gate_group 8
 # which their zero minimum input delay needs. Sign-off holds port
 # registers within 5% of the period of their own mean.
 set port_margin 25.0
-set strip_anchor_step 40.0
+set strip_anchor_step 20.0
 set delay_buffer BUFx4_ASAP7_75t_R
+# Least delay taken for a delay buffer after the first one at SS
+set min_pad_step 12.0
 set clock_max_skew 60
 
 # Routing
@@ -55,6 +70,11 @@ set clock_max_skew 60
 # tracks (top run 36), so the routes are left unrepaired and detailed
 # routing goes ahead with the overflow, to bring the top to sign-off.
 set repair_on_routes 0
+# The routed and extracted top is repaired, and the repaired nets routed
+# again: the placement's estimate runs straight over the partitions, and
+# long top nets that go round them missed setup by up to 448 ps at SS in
+# sign-off (top run 63).
+set repair_after_route 1
 set overflow_allowed 1
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -232,7 +232,10 @@ proc buffer_scan_enable {fanout} {
       set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
       set name "scan_en_tree_${level}_[llength $next]"
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      # The net takes a name of its own: a net named as its driver made
+      # sign-off's extraction leave all 263 nets of the top's tree without
+      # parasitics (top run 63)
+      set net [odb::dbNet_create $block "${name}_net"]
       set x 0
       set y 0
       foreach load $group {
