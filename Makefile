@@ -163,24 +163,62 @@ ci:
 	@echo "ci: PASS floorplan check"
 
 # Full sign-off, outside CI
+# The slice is laid out first, since the centre reads its abstract. Each
+# level's sign-off then runs beside the next level's layout, and the top's
+# sign-off comes last, because its check of the levels reads the partitions'
+# runs. Every step runs even after a level fails (make -k); each step's exit
+# status and time go to build/signoff/steps, the summary names each level's
+# verdict and the wall time, and the target fails unless every step passed.
+# The top's hand-off timing views come from placement estimates while its
+# layout is not closed (HANDOFF_ESTIMATED, flow/handoff.mk).
+SIGNOFF_STEPS := build/signoff/steps
+SIGNOFF_PARTITION_JOBS ?= 4
+SIGNOFF_HANDOFF_ESTIMATED ?= kvb_top
+SIGNOFF_CHECKS := release-check check-vt check-reset-x scan-shift flat-timing floorplan-check
+
+# Run one step, keep its status, its time and its log, and never stop make
+# $(call signoff_step,NAME,COMMAND)
+define signoff_step
+	@echo "signoff: $(1) started $$(date -u +%H:%M:%S)"
+	@start=$$(date +%s); { $(2); } > $(SIGNOFF_STEPS)/$(1).log 2>&1; status=$$?; \
+	echo "$$status $$(( $$(date +%s) - start ))" > $(SIGNOFF_STEPS)/$(1).status; \
+	grep -E "^SIGNOFF (PASS|FAIL|OPEN)" $(SIGNOFF_STEPS)/$(1).log | tail -1; \
+	echo "signoff: $(1) ended with status $$status after $$(( ($$(date +%s) - start) / 60 )) min"
+endef
+
+.PHONY: floorplan-check signoff-steps signoff-layout-kvb_slice signoff-layout-kvb_centre signoff-layout-kvb_top \
+    signoff-run-kvb_slice signoff-run-kvb_centre signoff-run-kvb_top signoff-handoff $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
+
+floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py
+
+signoff-layout-kvb_slice:
+	$(call signoff_step,layout-kvb_slice,$(MAKE) --no-print-directory -j1 BLOCK=kvb_slice THREADS=$(THREADS) gds views)
+signoff-layout-kvb_centre: signoff-layout-kvb_slice
+	$(call signoff_step,layout-kvb_centre,$(MAKE) --no-print-directory -j1 BLOCK=kvb_centre THREADS=$(THREADS) gds views)
+signoff-layout-kvb_top: signoff-layout-kvb_slice signoff-layout-kvb_centre
+	$(call signoff_step,layout-kvb_top,$(MAKE) --no-print-directory -j1 BLOCK=kvb_top THREADS=$(THREADS) gds)
+signoff-run-kvb_slice: signoff-layout-kvb_slice
+	$(call signoff_step,signoff-kvb_slice,$(SIGNOFF) run -j $(SIGNOFF_PARTITION_JOBS) signoff/kvb_slice.toml)
+signoff-run-kvb_centre: signoff-layout-kvb_centre
+	$(call signoff_step,signoff-kvb_centre,$(SIGNOFF) run -j $(SIGNOFF_PARTITION_JOBS) signoff/kvb_centre.toml)
+signoff-run-kvb_top: signoff-layout-kvb_top signoff-run-kvb_slice signoff-run-kvb_centre
+	$(call signoff_step,signoff-kvb_top,$(SIGNOFF_RUN) signoff/kvb_top.toml)
+signoff-handoff: signoff-layout-kvb_top
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory -j1 THREADS=$(THREADS) handoff HANDOFF_ESTIMATED="$(SIGNOFF_HANDOFF_ESTIMATED)")
+# The project's own checks read sign-off's netlists and parasitics
+$(addprefix signoff-check-,$(SIGNOFF_CHECKS)): signoff-check-%: signoff-run-kvb_top signoff-handoff
+	$(call signoff_step,check-$*,$(MAKE) --no-print-directory -j1 THREADS=$(THREADS) $*)
+
+signoff-steps: signoff-run-kvb_top signoff-handoff $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
+
 signoff:
-	@echo "signoff: every level to GDS, then the full runs"
+	@echo "signoff: every level to GDS, sign-off at every level, hand-off views and the project's own checks"
 	@$(MAKE) -n BLOCK=kvb_slice gds > /dev/null 2>&1 || \
 	    { echo "signoff: FAIL, the layout flow has no GDS stage yet, so no level can be signed off"; exit 1; }
-	$(MAKE) BLOCK=kvb_slice gds views
-	$(SIGNOFF_RUN) signoff/kvb_slice.toml
-	$(MAKE) BLOCK=kvb_centre gds views
-	$(SIGNOFF_RUN) signoff/kvb_centre.toml
-	$(MAKE) BLOCK=kvb_top gds
-	$(SIGNOFF_RUN) signoff/kvb_top.toml
-	$(MAKE) handoff
-	@echo "signoff: the project's own checks"
-	@status=0; \
-	for target in release-check check-vt check-reset-x scan-shift flat-timing; do \
-	    $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
-	done; \
-	$(PYTHON) scripts/check_floorplan.py || { echo "signoff: floorplan check failed"; status=1; }; \
-	exit $$status
+	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS) && date +%s > $(SIGNOFF_STEPS)/start
+	@$(MAKE) --no-print-directory -k -j4 signoff-steps || true
+	@$(PYTHON) scripts/signoff_summary.py $(SIGNOFF_STEPS)
 
 clean-block:
 	rm -rf $(BUILD_DIR)
