@@ -455,3 +455,113 @@ given.
      - 29,777 at global route
      - 24,547 router violations
      - not measured
+   * - top 56
+     - ``top_10_routing.rst``
+     - 19,748
+     - 8_global_route
+     - not taken
+     - -305.2 at global route
+     - -103.1 ps at FF at global route; 4,285 cells
+     - 15,341 at global route
+     - not routed
+     - not measured
+   * - top 57
+     - ``top_10_routing.rst``
+     - 19,748
+     - 10_final
+     - not taken
+     - -238.5 at global route
+     - -46.7 ps at FF at global route; 3,341 cells
+     - 13,463 at global route
+     - 1,923 router violations
+     - not measured
+   * - top 58
+     - ``top_10_routing.rst`` (not kept)
+     - 19,748
+     - 8_global_route
+     - not taken
+     - -1,475.6 at global route
+     - -217.1 ps at FF at global route
+     - 246,797 at global route
+     - not routed
+     - not measured
+   * - top 59
+     - ``top_10_routing.rst``
+     - 19,748
+     - 8_global_route
+     - not taken
+     - -76.4 at global route
+     - -40.9 ps at FF at global route; 3,345 cells
+     - 7,990 at global route
+     - not routed
+     - not measured
+   * - top 60
+     - ``top_10_routing.rst``
+     - 19,748
+     - 10_final, timing checks
+     - not taken
+     - +3.7 after the tree, -166.9 at global route
+     - -38.8 ps at FF at global route; 3,116 cells
+     - 3,289 at global route
+     - 478 router violations
+     - not measured
+   * - top 61
+     - ``top_10_routing.rst`` (not kept)
+     - 19,748
+     - 8_global_route (repair on routes)
+     - not taken
+     - -2,130.6 at global route
+     - -52.8 ps at FF; +4,236 cells
+     - 137,536 at global route
+     - not routed
+     - not measured
+   * - top 62
+     - ``top_10_routing.rst`` (not kept)
+     - 19,748
+     - 8_global_route
+     - not taken
+     - -207.2 at global route
+     - -114.1 ps at FF at global route
+     - 2,795 at global route
+     - not routed
+     - not measured
+   * - top 63
+     - ``top_10_routing.rst``
+     - 19,748
+     - 10_final, timing checks
+     - not taken
+     - -193.2 at global route; -448 in sign-off
+     - -54.1 ps at FF at global route; 3,559 cells
+     - 4,013 at global route
+     - 0 router violations
+     - not measured
+   * - top 64
+     - ``top_10_routing.rst``
+     - 19,748
+     - 10_final after repair of the routes, timing checks
+     - not taken
+     - +6.7 by the flow's extraction, -447.9 in sign-off
+     - +6.3 ps at FF by the flow, -88.7 ps in sign-off; 3,740 cells
+     - 4,013 at global route
+     - 0 router violations
+     - not measured
+   * - top 65
+     - ``top_10_routing.rst`` (not kept)
+     - 19,748
+     - 8_global_route
+     - not taken
+     - -210.2 at global route
+     - -32.6 ps at FF at global route; 3,963 cells
+     - 4,447 at global route
+     - not routed
+     - not measured
+   * - top 66
+     - ``top_10_routing.rst`` (not committed)
+     - 19,748
+     - 8_global_route
+     - not taken
+     - -175.6 at global route
+     - -39.5 ps at FF at global route; 3,439 cells
+     - 3,743 at global route
+     - not routed
+     - not measured
