@@ -383,13 +383,16 @@ stage of top run 48 through the plan's clocks section at SS, TT and FF.
        heavily loaded root net, took 35 ps against 17 ps for the later ones,
        and the count of the rest was taken from it.
      - high
-     - Open. Delaying in rounds, each from the step that the last round
-       measured, was tried in top run 50 and overshot every tap (the
-       register block's tap by 527 ps): at some taps the arrival read after
-       a delay buffer is put in does not move until later edits, so the
-       rounds kept adding buffers. Its cause was not found, and the flow
-       keeps the three-step delay of top run 48.
-     - top clock stage (top runs 48 and 50)
+     - Fixed in top run 57. The cause: the first delay buffer of a tap that
+       hangs on a long wire moves its arrival by less than the later ones
+       (1.5 to 16 ps against about 39 ps at SS), because its small input
+       takes the tap's large one off the end of that wire and speeds up the
+       feeding stage; the old script, and the rounds of top run 50, took
+       that reading as the step of every further buffer. Further buffers now
+       take the median first step of all taps. In top run 64 the register
+       block's tap ends at 683 ps against a 666 ps aim, within half a step,
+       and every tap's mean lies between 580 and 684 ps.
+     - top clock stage (top runs 48, 50, 57 and 64; runs/top_10_routing.rst)
    * - B-3
      - Registers on port paths are balanced only as each port tap's mean:
        the ungated ``u_ingress.offer_slot`` registers in a mixed tap stand
@@ -398,10 +401,13 @@ stage of top run 48 through the plan's clocks section at SS, TT and FF.
        ten registers fall outside sign-off's 55.5 ps window at SS and eight
        at FF.
      - high
-     - Open: balance port registers one by one (ungated ones behind the
-       gate's depth, one-register taps delayed) and check the window at SS
-       and FF in the clock stage.
-     - the top's ``clocks`` check, once the top's parasitics can be read
+     - Open. Sign-off's ``clocks`` check on the routed top of run 64 finds
+       30 of 1,203 port registers outside the window at SS (the worst,
+       ``u_ingress.offer_slot[0]``, 144 ps before the mean), 7 at TT and 4
+       at FF. Taps of their own for gated and ungated sinks (top run 65)
+       brought each port tap within 8 ps but moved the aim 37 ps later and
+       added 404 hold cells, and were not kept.
+     - the top's ``clocks`` check (run 64, runs/top_10_routing.rst)
    * - B-4
      - The plan does not say what the integrator must match at ``clk`` and
        ``reg_clk``. The SDC gives both zero source latency, and the repaired

@@ -387,8 +387,10 @@ tracks when they are placed. The placed top measures 11.86 to 11.95 um.
   pins, and the east strip the egress. The score columns stand in the middle
   channel between their two slices, and the arbiter and softmax in the centre
   partition. The query bus runs along the middle channel too, with its
-  stages in gap 1, the centre and gap 3, and the north strip holds the
-  registers. The south strip carries the wires between the ingress and the
+  stages in gap 1, the centre and gap 3: the stages of gaps 1 and 3 stand in
+  their gap, up to 30 um above and below the channel and 2 um off its
+  crossing, so that the bus crosses each cut of the channel once (top runs
+  56 to 63, runs/top_10_routing.rst). The north strip holds the registers. The south strip carries the wires between the ingress and the
   centre's south edge; the north and south strips also hold the top's power
   grid and the clock.
 * The centre's command copies and column sums face the two halves of the
