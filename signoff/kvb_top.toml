@@ -95,9 +95,8 @@ lef = "build/kvb_centre/kvb_centre.lef"
 gds = "build/kvb_centre/kvb_centre.gds"
 lib = { slow = "build/kvb_centre/kvb_centre_ss.lib", typical = "build/kvb_centre/kvb_centre_tt.lib", fast = "build/kvb_centre/kvb_centre_ff.lib" }
 
-# SRAM power at 4 mW per 16 kbit of active array
-[power]
-macro_mw = { fakeram_256x64 = 4.0, fakeregfile_64x64 = 1.0 }
+# No SRAM power is given here: the memories are macros of the slices, not of
+# the top's layout, and each hardened block counts with its own run's power.
 
 [[inserted]]
 hold = { scan_en = 0 }
