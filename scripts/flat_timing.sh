@@ -56,8 +56,8 @@ command -v ${timer%% *} > /dev/null || fail "timer ${timer%% *} not found"
 declare -A top_spefs slice_spefs centre_spefs
 for corner in $corners; do
     case "$corner" in
-        ss) spef=slow ;;
-        ff) spef=fast ;;
+        ss) spef=SS ;;
+        ff) spef=FF ;;
         *) fail "no corner $corner" ;;
     esac
     top_spefs[$corner]=""

@@ -101,14 +101,35 @@ if {$extracted} {
   }
 
   # Refuse nets that the parasitics leave out
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+  # A driver whose net has no load has no wire to extract, so only drivers
+  # with loads count (the centre's unused adder outputs, such as
+  # u_mask_arbiter._07551_/CON, are the 574 of the release run).
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "$label: cannot read the parasitic annotation report"
   }
-  if {$unannotated || $partial} {
-    fail "$label: $unannotated drivers without parasitics and $partial only partly annotated"
+  set unannotated 0
+  set unloaded 0
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} { set section none; continue }
+    if {[regexp {^Found} $line]} { set section ""; continue }
+    if {$section ne "none" || [string trim $line] eq ""} continue
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin eq ""} { fail "$label: cannot find the unannotated driver [string trim $line]" }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads {}
+    if {$net ne ""} { set loads [get_pins -quiet -of_objects $net -filter "direction == input"] }
+    if {[llength $loads]} { incr unannotated } else { incr unloaded }
   }
+  if {$unannotated + $unloaded != $listed} {
+    fail "$label: read $unannotated loaded and $unloaded unloaded unannotated drivers of $listed listed"
+  }
+  if {$unannotated || $partial} {
+    fail "$label: $unannotated drivers with loads without parasitics and $partial only partly annotated"
+  }
+  puts "flat-timing: $label $unloaded drivers without loads and without parasitics left out"
   puts "flat-timing: $label parasitics cover every driver"
 }
 
