@@ -7,16 +7,16 @@ instances of the hardened slice partition ``kvb_slice`` in two rows, one
 instance of the hardened centre partition ``kvb_centre`` between the middle
 slice columns, and its own logic in the 11.9 um channels between them.
 
-**kvb_top is not signed off.** In its latest layout (top run 52,
-``runs/top_8_clock_plan.rst``) the global route overflows by 18,490 tracks
-and the detailed route leaves 9,091 violations, with 4 open nets and 334
-shorts (top run 48: 18,921, 9,799, 8 and 355). Because of the open nets, sign-off's timer cannot read the SPEF that
-its extraction writes (STA-1670), so neither the flow nor sign-off has timed
-the top after routing. The slice and the centre are laid out at the outlines
-given below, with shortened clock insertion
-(``runs/slice_7_clock_insertion.rst``), and both end their whole sign-off
-with SIGNOFF PASS (slice run 17 and centre run 9, figures in
-``runs/signoff.csv``).
+**kvb_top is not signed off.** Its layout of release 1.0 (top run 64,
+``runs/top_10_routing.rst``, rebuilt from a clean checkout by the release
+run, ``runs/release_1.rst``) routes with no router violation, and sign-off
+reads its extraction; its timing, clock and electrical checks are open (setup
+-448 ps at SS, hold -89 ps at FF, port registers up to 144 ps from the mean,
+clock-pin slew up to 117 ps at TT, slew on the scan-enable tree), and its
+static IR drop reads 2.02% on VSS against 2%. The slice and the centre are
+laid out at the outlines given below, with shortened clock insertion
+(``runs/slice_7_clock_insertion.rst``), and both end their whole sign-off in
+the release run with SIGNOFF PASS.
 Every figure of the top in this guide comes from the run named beside it,
 and it will change when the final layout lands. Figures that rest on an
 abstract, on placement estimates or on the SRAMs' typical-only model are
@@ -87,20 +87,17 @@ taken from beside it with the same stage name.
        estimates, for a layout that extraction refuses. Such a level gets no
        SPEF.
 
-Extraction refuses the routed top of run 48 because of its router faults
-(``runs/top_9_extraction.rst``)::
+Extraction refused the routed tops up to run 52 because of their router
+faults (``runs/top_9_extraction.rst``), so ``make handoff`` needed
+``HANDOFF_ESTIMATED=kvb_top``. The top of run 64 routes clean and sign-off's
+extraction of it reads, but ``make signoff`` still builds the views with
+``HANDOFF_ESTIMATED=kvb_top`` (its default ``SIGNOFF_HANDOFF_ESTIMATED``),
+and ``make handoff`` with the top's own extraction has not been run.
 
-  RCX-0577: 2692 faults of the layout; no parasitics are kept
-
-so ``make handoff`` fails at the top's first corner. With
-``HANDOFF_ESTIMATED=kvb_top`` it completes, and the top's timing models are
-then estimates and the top has no SPEF.
-
-The views of this release were built by ``make handoff`` with
-``HANDOFF_ESTIMATED=kvb_top`` from the final databases (``10_final.odb``) of
-top run 52 (run 48's flow with the ``reg_clk`` chain of run 51; 9,091 router
-violations, not signed off) and of slice run 17 and centre run 9, 30 views
-in all (``build/handoff/manifest.tsv``).
+The views of release 1.0 were built by ``make signoff`` from a clean
+checkout (``runs/release_1.rst``), from the final databases
+(``10_final.odb``) of top run 64 and of the slice and centre of that run, 30
+views in all (``build/handoff/manifest.tsv``).
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +112,7 @@ in all (``build/handoff/manifest.tsv``).
      - parasitics of the models
      - checked by sign-off
    * - ``kvb_top``
-     - top run 52, ``10_final``
+     - top run 64, ``10_final``
      - 308 MB
      - 5.7 MB
      - 0.2 MB
@@ -144,8 +141,8 @@ in all (``build/handoff/manifest.tsv``).
 
 The top's own models give these clock tree paths behind its clock pins (the
 first entry of each table, at a 0 ps clock transition). They rest on
-placement estimates of run 52 and were not checked by sign-off, so they are
-estimates:
+placement estimates of run 64 (release run) and were not checked by
+sign-off, so they are estimates:
 
 .. list-table::
    :header-rows: 1
@@ -155,13 +152,13 @@ estimates:
      - TT (ps)
      - FF (ps)
    * - ``clk``, least to greatest
-     - 332 to 564
-     - 254 to 428
-     - 200 to 348
+     - 344 to 622
+     - 268 to 465
+     - 219 to 374
    * - ``reg_clk``, least to greatest
-     - 432 to 446
-     - 299 to 310
-     - 223 to 232
+     - 605 to 624
+     - 419 to 435
+     - 313 to 326
 
 Sign-off judges a level's layout. At the top it reads the partitions'
 abstracts and timing models as macros, checks their LEF and that each
@@ -386,27 +383,29 @@ clocked 25 ps ahead of the aim, to meet hold against a minimum input delay
 of zero. The ``reg_clk`` tree is matched to ``core_clk`` at the register
 block by a chain of delay buffers behind the ``reg_clk`` port.
 
-.. list-table:: Clock latency at SS, top run 48, clock stage (estimate)
+.. list-table:: Clock latency at SS, top run 64, clock stage (estimate)
    :header-rows: 1
 
    * - point
      - latency (ps)
    * - partition clock pins
-     - 372 to 420
-   * - aim of the top's registers
-     - 602
+     - 426 to 496
+   * - aim of the top's registers (moved from 592 ps to the latest large
+       tap before delay)
+     - 666
    * - registers that take a stream input
      - aim less 25
    * - all core-clock registers of the top, mean
-     - 607
+     - 664
    * - ``reg_clk`` registers, against the register block's core-clock
        registers
-     - 512 against 519
+     - 688 against 682
 
 These figures come from the clock stage, where the trunk is timed with an
 estimated wire on M5. The router puts the trunk on M6 and M7 with double
-width, so the routed pins may arrive earlier than the taps were padded for,
-and no run has timed the trunk on its routes.
+width, so the routed pins may arrive earlier than the taps were padded for.
+Sign-off's clock checks time the routed top (run 64): the mean arrival of
+the port registers at SS is 639 ps there.
 
 The timing models carry the insertion delay as the clock-tree-path arcs of
 each clock pin. The table gives the least and greatest clock tree path of
@@ -438,15 +437,15 @@ above uses the SS middles.
      - 125 to 156 (141)
      - 104 to 129 (116)
 
-The top's own models (top run 52) carry the clock tree paths given under
+The top's own models (top run 64) carry the clock tree paths given under
 "Hand-off views"; they rest on placement estimates, so their figures are
 estimates.
 
 At the boundary you must match the following:
 
 * Balance your clock tree so that your registers on the block's ports are
-  clocked at the block's insertion delay (about 600 ps at SS in top run 48,
-  an estimate). The port budgets count from the
+  clocked at the block's insertion delay (about 640 ps at SS at the port
+  registers of the routed top of run 64, in sign-off). The port budgets count from the
   mean clock arrival at the block's registers. Time the boundary with the
   timing models, which carry each port's arcs against the clock pin.
 * Deliver ``clk`` and ``reg_clk`` with their edges aligned at the pins, as
@@ -658,7 +657,8 @@ The specification allows a static drop of 3% on each rail. Of that, 2% is
 the top's grid and 1% is inside each partition, and sign-off feeds the top's
 grid over all its M9 straps. Your grid must therefore hold every M9 strap
 at the full supply. The slice and the centre stay within their 1% in their
-whole sign-off. The top's drop has not been measured.
+whole sign-off. The top's drop reads 1.95% on VDD and 2.02% on VSS,
+against 2% (sign-off's ir check on top run 64, after the release run).
 
 .. list-table::
    :header-rows: 1
@@ -675,15 +675,16 @@ whole sign-off. The top's drop has not been measured.
    * - eight slices and the centre
      - 506.3 mW (estimate)
      - sum of the above
-   * - the top's own logic and clock tree
-     - not measured
-     -
+   * - the whole block: slices and centre from their own runs, the top's
+       own logic and clock tree from its extracted layout
+     - 518.7 mW (estimate)
+     - top run 64, sign-off's power check after the release run
 
 The power comes from the sustained workload simulated on each partition's
 final netlist with extracted parasitics. It counts each SRAM at its stated
 4 mW per 16 kbit and takes timing through the SRAMs from their typical-only
-model, so every figure is an estimate. The whole block draws more than the
-sum, by the top's own share.
+model, so every figure is an estimate. The top's own logic and clock tree
+add about 12.4 mW to the partitions' 506.3 mW.
 
 Memories
 --------
@@ -802,33 +803,26 @@ but the top has not been shown to run at 900 MHz.
 What was not checked
 --------------------
 
-* The top is not signed off.
-* The routed top has not been timed, by the flow or by sign-off. Sign-off's
-  extraction writes the open nets of top run 48 with an empty connection
-  section, so its timer cannot read the SPEF (STA-1670), and the flow's
-  extraction refuses the layout for its 2,692 faults
-  (``runs/top_9_extraction.rst``). Setup, hold, port skew, clock slew,
-  power and drop of the top are therefore unmeasured. Before routing, the
-  flow measured +27.6 ps of setup slack after the tree and repair, and
-  -144.5 ps of setup and -44.9 ps of hold slack at FF at global route.
-* The top's layout has 9,799 router violations, LVS finds 355 shorts and 8
-  open nets, and DRC and LVS are open in its sign-off. Its GDS is handed
-  over as the flow wrote it and is not clean.
+* The top is not signed off (release run, ``runs/release_1.rst``): setup
+  -448 ps at SS, hold -89 ps at FF, port registers up to 144 ps from the
+  mean, clock-pin slew up to 117 ps at TT, slew up to 4.9 ns on the
+  scan-enable tree, and IR drop 2.02% on VSS against 2%. Its routing, LVS
+  and DRC pass (DRC on 456 of 2,278 windows, as sign-off draws them).
 * The top's own views are not checked by sign-off. Its abstract and timing
   models have not been read by sign-off or compared with flat timing, and no
   tool has compared the abstract's pins with the GDS. The models rest on
-  placement estimates of a routed layout with faults, so they are estimates,
-  and the top has no SPEF.
+  placement estimates (``HANDOFF_ESTIMATED=kvb_top``), so they are
+  estimates, and the hand-off has no SPEF of the top.
 * The clock latencies of the top are those of the clock stage, with the
   trunk timed on an estimated wire, and have not been measured on the routes.
 * The hand-off copies the top's merged GDS as the flow wrote it and does not
   compare the partition layouts inside it with the partition GDS files that
   it hands over.
-* ``make handoff`` has run on the databases named above, but not inside a
-  ``make signoff`` from a clean checkout.
 * The width of the routing space in front of the pin bands is not set by
   the block and has not been checked.
-* Flat timing across the hierarchy has not run.
+* Flat timing across the hierarchy ran on the release run's layouts after
+  its script was fixed: setup -448.9 ps at SS, hold -106.8 ps at SS and
+  -73.9 ps at FF.
 * Sign-off's equivalence check compares the top's netlist with its RTL only
   with ``scan_en`` at 0 and leaves out ``scan_out[4]`` to ``scan_out[6]``,
   whose chains are stitched after placement. Only the scan shift simulation

@@ -11,30 +11,27 @@ memory release, and one instance of the hardened centre partition
 `kvb_centre`, which holds the table and arbiter, the softmax and the other
 logic that talks to every slice at once.
 
-![Routed top (run 48, with router violations): eight slices in two rows, the centre between the middle columns, the top's logic in the 12 um channels](runs/images/top_48_routed.png)
+![Routed top (run 64, release 1.0, no router violation): eight slices in two rows, the centre between the middle columns, the top's logic in the 12 um channels](runs/images/top_64_routed.png)
 
-**Status: not signed off.** RTL, testbench, reference model, protocol
-models, constraints and the flow to GDS exist at full size for all three
-levels. The slice and the centre are laid out at their frozen outlines and
-their whole sign-off runs of this session end SIGNOFF PASS, recorded in
-runs/signoff.csv (runs/slice_7_clock_insertion.rst; the slice's die-area goal
-passes). The top reaches GDS, but its global route still
-overflows by 18,490 tracks and its detailed route rests at 9,091 violations,
-with 4 open nets and 334 shorts (top run 52), so sign-off's extraction of it cannot be
-read (STA-1670) and none of its timing, power or drop is measured after
-routing. Its whole sign-off (top run 52) ends SIGNOFF OPEN: 16 checks pass
-(equivalence, RTL, bench, coverage and mutants among them) and every other
-is an open row of `signoff/pending` (runs/top_8_clock_plan.rst,
-runs/top_9_extraction.rst). Every open item is listed in `signoff/pending` and below. The
-RTL is frozen (see "RTL freeze"); the changes after the freeze are listed
-there with their reasons.
+**Release 1.0: kvb_top is not signed off.** Release 1.0 is the commit that
+records one `make signoff` from a clean checkout (runs/release_1.rst, 91.6
+minutes on 15 cores): the slice and the centre end SIGNOFF PASS, also with
+`signoff run --release`; the top ends SIGNOFF FAIL. Its layout (top run 64,
+runs/top_10_routing.rst) routes with no router violation, and its routing,
+LVS, DRC, parasitics and constraint checks pass; its setup (-448 ps at SS),
+hold (-89 ps at FF on stream inputs), port-register skew, clock-pin slew,
+slew on the scan-enable tree and IR drop on VSS (2.02% against 2%) are open,
+and drc, lvs and record failed in that run on stale pending rows and an
+unrecorded run. Every open item is listed in `signoff/pending` and below.
+The RTL is frozen (see "RTL freeze"); the changes after the freeze are
+listed there with their reasons.
 
 ## Targets and measured results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps and centre +26.9 ps routed, in sign-off (SIGNOFF PASS at both); top +27.6 ps after the tree and repair, -144.5 ps at global route, not timed after routing | runs/signoff.csv, runs/slice_7_clock_insertion.rst, top run 48 (runs/top_8_clock_plan.rst) |
-| hold, also at FF | slack >= 0 | slice +11.4 ps, centre +10.2 ps in sign-off; top -44.9 ps at FF at global route, after 3,064 hold cells | as above |
+| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps and centre +26.9 ps routed, in sign-off (SIGNOFF PASS at both); top -447.9 ps in sign-off, -448.9 ps flat | runs/signoff.csv, runs/release_1.rst (top run 64) |
+| hold, also at FF | slack >= 0 | slice +11.4 ps, centre +10.2 ps in sign-off; top -110.6 ps at SS and -88.7 ps at FF in sign-off, 3,740 hold cells | as above |
 | throughput: `pair_cycles` x `lanes` | <= 256 | 32 x 8 = 256 | bench `workload`, sign-off bench check |
 | block fill at full rate | <= 64 cycles | 64 | bench `workload` |
 | latency, last input beat to last output beat | <= 104 cycles | 102 query last, 102 descriptor last, 35 fill last | bench `latency_*` |
@@ -42,8 +39,8 @@ there with their reasons.
 | slice utilization | 52% | 51.8% after placement, of a 139.4 x 148.4 um die (20,687 um2, limit 20,700 um2) | `scripts/check_floorplan.py` |
 | top outline 2:1, slices within 1:2 | 2:1 | 665.0 x 332.5 um (2.000:1), slices 139.4 x 148.4 um, centre 36 x 308.7 um | `scripts/check_floorplan.py` |
 | top channels | <= 12 um | 11.9 um | `scripts/check_floorplan.py` |
-| static IR drop | 2% top, 1% slice and centre | slice and centre within 1% (sign-off ir); top not measured | sign-off ir |
-| power, sustained workload | none | slice 62.5 mW, centre 6.2 mW at TT; top not measured | runs/signoff.csv |
+| static IR drop | 2% top, 1% slice and centre | slice and centre within 1% (sign-off ir); top 1.95% VDD, 2.02% VSS | sign-off ir, top run 64 |
+| power, sustained workload | none | slice 62.5 mW, centre 6.2 mW, whole top 518.7 mW at TT (estimates: SRAMs typical-only) | runs/signoff.csv, top run 64 |
 | coverage, mutants | 90%, 85% and 70% | coverage passes at every level; mutants pass at every level | sign-off coverage and mutants |
 | no 64x256 macro, released shapes only | none | 32 `fakeram_256x64`, 24 `fakeregfile_64x64` | `make release-check` |
 | cells | slice 22,000, top 16,000 (plan) | slice 48,420, centre 20,301, top about 19,700 at synthesis | `build/<level>/synth.stat`, doc/plan.rst (Size) |
@@ -73,7 +70,7 @@ check. It took 12.5 minutes on 15 cores from a fresh clone with an empty HOME.
 | `make synth BLOCK=kvb_slice` | synthesis of one level (`kvb_slice`, `kvb_centre` or `kvb_top`), with cells per instance in `build/<level>/synth.stat` |
 | `make BLOCK=kvb_slice place` | the layout flow through placement (flow/README.rst) |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
-| `make signoff` | every level to GDS, the whole sign-off of each level, the hand-off views, then the project's own checks |
+| `make signoff` | every level to GDS, the whole sign-off of each level beside the next level's layout, the hand-off views, then the project's own checks; 91.6 minutes from a clean checkout (runs/release_1.rst) |
 | `make handoff` | the hand-off views of every level into `build/handoff/` (doc/integration.rst) |
 
 `build/` is created by the flow; in a work tree it may be a link to a cache.
@@ -100,16 +97,12 @@ protocol models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## The project's own checks
 
-On the layouts of this commit (slice and centre of this session, top run
-48): the scan shift simulation shifts through all four chains of the slice
-and of the centre and all seven of the top, each of the 36 partition chains
-passed once (the longest 15,398 flops); no control output of the RTL or of
-the top's netlist is unknown after reset in the four-state simulation (0 of
-2,600 samples); the SLVT share is 0% in the routed slice and centre and
-3.94% of the routed top's 31,320 cells; the released-macro check passes; the
-floorplan check passes all 49 items on the three placed levels. Flat timing
-across the hierarchy has not run, because sign-off writes no readable
-parasitics of the top (its row in `signoff/pending`).
+In the release run (runs/release_1.rst): the scan shift simulation shifts
+through all seven chains of the top (the longest 15,398 flops); no control
+output is unknown after reset in the four-state simulation; the SLVT share,
+released-macro and floorplan checks pass. Flat timing across the hierarchy
+ran on the release run's layouts once its script was fixed after the run:
+setup -448.9 ps at SS, hold -106.8 ps at SS and -73.9 ps at FF, so it fails.
 
 ## RTL freeze
 
@@ -132,45 +125,28 @@ failing test in its commit message. Changes after the freeze:
 
 ## Open items
 
-- The top does not close after routing (top run 48,
-  runs/top_8_clock_plan.rst). Its clock is now a trunk planned from the
-  floorplan, with taps by region delayed to the partitions' registers
-  (aim 602 ps at SS, partition pins at 372 to 420 ps), and the partitions'
-  own insertion is cut (slice 354 to 224 ps). The top meets setup after the
-  tree and repair (+27.6 ps), with 3,064 hold cells, 2,553 of them at the
-  stream inputs in the west strip. Global route still overflows by 18,921
-  tracks (27,647 in run 41), at the ingress band and in the middle channel
-  beside gaps 1 and 3, where the placement repair's query bus buffers
-  double back (runs/top_7_middle_channel.rst); setup there is -144.5 ps on
-  the descriptor wires into the centre and hold -44.9 ps at FF. Repair on
-  the global routes is off, because it added 7,653 hold cells and overflowed
-  by 198,837 tracks (run 49). Detailed routing was started over the
-  overflow and rests at 9,799 violations (23,718 in run 41), leaving 8 open
-  nets and 355 shorts. Top run 52, the same flow with the `reg_clk` chain
-  of finding B-1, routed to 18,490 tracks of overflow and 9,091 router
-  violations, with 4 open nets and 334 shorts; its layout gives the hand-off
-  views and the top's row in runs/signoff.csv.
-- Sign-off's SPEF of the routed top cannot be read (STA-1670). Its cause is
-  the open nets: for a net whose wire does not reach its pins, the
-  extraction writes a `*D_NET` with an empty `*CONN` section, which the
-  timer refuses (net2522 at line 2,529,871 in run 41; `_02960_` and three
-  more in run 48). The slice's and the centre's SPEFs, which have no open
-  nets, read. It is not a `tool:` row, because a clean route writes a
-  readable file, but it leaves every timing, power and drop check of the
-  top unmeasured.
-- The second review of the top's clock plan (doc/design_review.rst, B-1 to
-  B-4) found the `reg_clk` chain 136 ps late after legalizing (fixed at the
-  clock stage of top run 51, -17.5 ps, not yet routed), the register
-  block's tap 82 ps before the aim (open), port registers outside sign-off's
-  window where a tap mixes gated and ungated registers (open), and no stated
-  clock relation for the integrator (open). The same review measured up to
-  178 ps of clock slew at TT behind the clock gates that drove their 32
-  registers with no buffer (2,705 of 5,879 clock pins over the kit's 60 ps).
-  With leaf buffers of eight behind the gates and the tree builder's leaves
-  at 24 registers, the clock stage of top run 54 left 350 pins over, at up
-  to 80 ps, but routed (run 55) the top overflowed global route by 29,777
-  tracks and the router rested at 24,547 violations, so the buffers were
-  taken out again and the slew is open (`signoff/pending`, clocks).
+- The top routes with no router violation and sign-off reads its extraction
+  (top runs 63 and 64, runs/top_10_routing.rst): the query stages stand in
+  their gaps, the partition pins of one tie come in runs of 16, the top is
+  placed without timing drive, and the extracted routes are repaired. Its
+  timing is open in sign-off: setup -448 ps at SS on a net of about 300 um
+  from the reset and run stages in the south strip to the ingress (715
+  endpoints), where the flow's own timing of the same layout and either
+  extraction finds no such path; hold -89 ps at FF on stream inputs
+  (43 endpoints). The cause of the difference between the flow and
+  sign-off on that path was not found.
+- Clocks at the top: 30 of 1,203 port registers stand outside sign-off's
+  55.5 ps window at SS (up to 144 ps, finding B-3), and clock-pin slew at TT
+  reaches 117 ps against the kit's 60 ps (1,157 of 5,870 pins), behind
+  clock gates that drive 32 registers with no buffer. Leaf buffers fixed the
+  slew in run 54 but overflowed the routes of that time (run 55); ICGx8DC
+  gates (run 66) were not routed or measured.
+- Electrical at the top: the scan-enable tree reaches 4.9 ns of slew,
+  because the flow times `scan_en` only as the functional mode's constant
+  and no repair buffers its root net.
+- IR drop at the top: 2.02% on VSS against 2% (run 64, with the power
+  entry of `signoff/kvb_top.toml` corrected after the release run).
+- Finding B-4 (the clock relation that the integrator is to keep) is open.
 - The score-scale stage turns a score of -inf into a large finite negative
   number rather than -inf. The bench run `infinite_scores` (all -inf blocks
   before, between and after finite blocks, mixed blocks, and the least
@@ -181,8 +157,5 @@ failing test in its commit message. Changes after the freeze:
 - Mutants that survive keep a clock gate open, change a value that no legal
   input reaches or act in cycles whose results are never read; none of them
   is visible at the ports.
-- `make signoff` has not been run from a clean checkout in one piece in
-  this session; each level was built and signed off in turn, so its wall
-  time is not known.
 - The slice, centre and top are over their planned cell counts
   (doc/plan.rst, Size).
