@@ -62,7 +62,7 @@ It runs the sign-off command's lock, design, bench and coverage checks at
 every level, its mutation check at the top, the slice flow through
 placement, the equivalence check of that netlist against the RTL, early
 sign-off at every level, the released-macro check and the floorplan and scan
-check. It took 12.5 minutes on 15 cores from a fresh clone with an empty HOME.
+check. It took 12.9 minutes on 15 cores from a fresh clone with an empty HOME (commit 22e2056).
 
 | command | what it does |
 |---|---|
