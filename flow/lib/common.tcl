@@ -240,6 +240,11 @@ proc load_corners {corners} {
   foreach corner $corners {
     set upper [string toupper $corner]
     foreach lib $::env(LIB_$upper) { read_liberty -corner $corner $lib }
+    # The repair flavour too: without it the top's SLVT cells had no timing
+    # arcs from the tree onwards, so no path through one was timed or
+    # repaired there, and sign-off found setup -448 ps and hold -89 ps on
+    # such paths (top run 64).
+    foreach lib $::env(REPAIR_LIB_$upper) { read_liberty -corner $corner $lib }
     foreach lib $::env(MACRO_LIBS_$upper) { read_liberty -corner $corner $lib }
     foreach lib [dict get $::block_libs $corner] { read_liberty -corner $corner $lib }
   }
