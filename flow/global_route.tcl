@@ -50,7 +50,7 @@ route_without_overflow [report_path 8_global_route.congestion.rpt] 1
 # routes as they are
 if {$repair_on_routes} {
   estimate_parasitics -global_routing
-  repair_design
+  repair_design_all_modes
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

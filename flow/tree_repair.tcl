@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair limits and setup
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 
 # Repair hold with margin at every corner

@@ -42,6 +42,12 @@ set tie_group 16
 
 # Scan
 set scan_enable_fanout 24
+# The enable's loads lie along the channels: group them by halving the
+# die, and put repeaters on the tree's nets every 80 um, since the router
+# leaves them on the lower layers (46 ohm/um on M2: 80 um and 24 loads stay
+# near 100 ps of slew).
+set scan_enable_clusters bisect
+set scan_enable_max_wire 80
 
 # Clock tree
 # The trunk to the partitions is built by hand, of inverters, and the tree

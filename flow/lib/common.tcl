@@ -57,6 +57,17 @@ proc read_constraints {{sdc ""}} {
   }
 }
 
+# Repair slew, capacitance and fanout in every mode
+# The functional constraints hold scan_en at 0, and the test mode's nets
+# must meet the same limits: sign-off checks slew in both modes. The case is
+# lifted for the repair and set again after it.
+proc repair_design_all_modes {} {
+  set held [get_ports -quiet scan_en]
+  if {[llength $held]} { unset_case_analysis $held }
+  repair_design
+  if {[llength $held]} { set_case_analysis 0 $held }
+}
+
 # Fail on unconstrained endpoints and other holes in the constraints
 proc check_constraints {stage} {
   with_output_to_variable messages { check_setup -verbose }

@@ -211,11 +211,31 @@ proc connect_output {net port} {
   $bterm connect $net
 }
 
+# Split loads {x y ...} into groups of at most fanout, halving each set
+# across its longer side until it fits
+proc bisect_loads {loads fanout} {
+  if {[llength $loads] <= $fanout} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set ordered [lsort -integer -index $axis $loads]
+  # Whole groups on the first side, so that only the last group is short
+  set half [expr {(([llength $ordered] + 1) / 2 + $fanout - 1) / $fanout * $fanout}]
+  if {$half >= [llength $ordered]} { set half [expr {[llength $ordered] / 2}] }
+  return [concat [bisect_loads [lrange $ordered 0 [expr {$half - 1}]] $fanout] \
+                 [bisect_loads [lrange $ordered $half end] $fanout]]
+}
+
 # Buffer tree for the scan enable, clustered by location
+# A block's setup may set scan_enable_clusters to bisect: its loads are then
+# grouped by halving across the longer side, instead of in the serpentine
+# order. At the top, whose loads lie along thin channels, a serpentine row
+# held loads across the whole die, and nets of the tree spanned up to 650 um.
 proc buffer_scan_enable {fanout} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set root [port_net scan_en]
+  set bisect [expr {[info exists ::scan_enable_clusters] && $::scan_enable_clusters eq "bisect"}]
   set loads {}
   foreach iterm [$root getITerms] {
     if {[$iterm isInputSignal]} {
@@ -225,17 +245,26 @@ proc buffer_scan_enable {fanout} {
   }
   set level 0
   set count 0
+  set tree_nets {}
   while {[llength $loads] > $fanout} {
-    set ordered [serpentine $loads [ord::microns_to_dbu 10.8] 1]
+    if {$bisect} {
+      set groups [bisect_loads $loads $fanout]
+    } else {
+      set ordered [serpentine $loads [ord::microns_to_dbu 10.8] 1]
+      set groups {}
+      for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+        lappend groups [lrange $ordered $first [expr {$first + $fanout - 1}]]
+      }
+    }
     set next {}
-    for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
-      set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+    foreach group $groups {
       set name "scan_en_tree_${level}_[llength $next]"
       set buffer [odb::dbInst_create $block $master $name]
       # The net takes a name of its own: a net named as its driver made
       # sign-off's extraction leave all 263 nets of the top's tree without
       # parasitics (top run 63)
       set net [odb::dbNet_create $block "${name}_net"]
+      lappend tree_nets $net
       set x 0
       set y 0
       foreach load $group {
@@ -257,4 +286,32 @@ proc buffer_scan_enable {fanout} {
   foreach load $loads { [lindex $load 2] connect $root }
   global_connect
   puts "Scan enable tree: $count buffers in $level levels"
+  if {[info exists ::scan_enable_max_wire]} {
+    repair_scan_enable [concat [list $root] $tree_nets] $::scan_enable_max_wire
+  }
+}
+
+# Repeaters on the enable tree's long nets, and on no other net
+# The placement estimates time these nets on M5, while the router, which
+# sees no timing on them, leaves them on the lower layers: a BUFx4 net of
+# 650 um read 4.9 ns of slew in sign-off's extraction of top run 64 and
+# 95 ps in the estimates. Every other net is held untouched for the repair.
+proc repair_scan_enable {nets max_wire} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  foreach net $nets { $net setDoNotTouch 0 }
+  set case [get_ports -quiet scan_en]
+  if {[llength $case]} { unset_case_analysis $case }
+  estimate_parasitics -placement
+  repair_design -max_wire_length $max_wire
+  if {[llength $case]} { set_case_analysis 0 $case }
+  foreach net $held {
+    if {[lsearch -exact $nets $net] < 0} { $net setDoNotTouch 0 }
+  }
+  puts "Scan enable tree repaired to wires of at most $max_wire um"
 }
