@@ -419,3 +419,43 @@ stage of top run 48 through the plan's clocks section at SS, TT and FF.
        insertion at SS and FF in the integration guide, and bound it with a
        source latency range on ``reg_clk`` in the SDC.
      - top hold and setup at both ends of that range
+
+Findings from the top's closure
+-------------------------------
+
+Once the flow timed the top's SLVT cells in every stage (top run 67,
+``runs/top_11_closure.rst``), its repair stage found the paths that sign-off
+had found. One of them asked for a change to the RTL after freeze, which a
+reviewer who had no part in it worked through against the committed RTL,
+the plan and the interface document, cycle by cycle, with the ``core_reset``
+and ``latency_query_last`` runs; no fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - One core reset register and one run pipeline served every unit of
+       the top from the middle of the die, and the result port's reset-entry
+       register, placed beside ``out_tvalid``, also gated ``out_tready`` into
+       the egress. Their nets crossed the die through some 30 buffers: after
+       the tree, ``u_core_reset`` to ``u_egress.info_count[0]`` missed setup
+       by 232 ps at SS and ``u_out_reset_entry`` to the egress by 157 ps, 69
+       of 175 failing endpoints (top run 67).
+     - high
+     - Each unit (ingress, the two query stages, the four score columns, the
+       centre, the egress and the registers) takes the reset from a copy of
+       the reset stage of its own, fed from the entry register, and the run
+       flag from a copy of the last run stage, fed from a shared pipeline one
+       stage shorter; ``out_tready`` is gated by a second copy of the port's
+       reset entry. Every copy holds the value of the register it replaces
+       in every cycle, so no latency changes.
+     - every bench run (26 of 26 pass), ``core_reset`` and
+       ``latency_query_last`` (102 cycles); top run 68 meets setup at every
+       corner in sign-off (``runs/top_11_closure.rst``)
+

@@ -55,7 +55,9 @@ module kvb_top (
 
   logic       core_entry_n;
   logic       core_rst_n;
-  logic       core_run;
+  logic       core_run_early;
+  logic [9:0] unit_rst_n;
+  logic [4:0] unit_run;
   logic [7:0] slice_rst_n;
   logic       reg_entry_n;
   logic       reg_rst_q_n;
@@ -82,11 +84,36 @@ module kvb_top (
   end
 
   // Readies rise eight cycles after the release, after the slices have left reset
-  kvb_reset_pipeline #(.DEPTH(5)) u_core_run (
+  kvb_reset_pipeline #(.DEPTH(4)) u_core_run (
     .clk       (clk),
     .rst_n_in  (core_rst_n),
-    .rst_n_out (core_run)
+    .rst_n_out (core_run_early)
   );
+
+  // Each unit takes the core reset and the run flag from copies of their
+  // last stage, one for each unit, so that each copy is placed beside the
+  // unit that it drives and only its input wire crosses the die. A single
+  // core reset register drove every unit from the middle of the die, and its
+  // paths to the east strip missed setup by 232 ps at SS (top run 67). Every
+  // copy holds the value of the shared stage that it replaces in every cycle.
+  // Reset copies: 0 ingress, 1 and 2 query stages of gaps 1 and 3, 3 to 6
+  // score columns 3, 2, 0 and 1, 7 centre, 8 egress, 9 registers.
+  // Run copies: 0 ingress, 1 and 2 query stages, 3 centre, 4 egress.
+  for (genvar u = 0; u < 10; u++) begin : g_unit_reset
+    kvb_reset_pipeline #(.DEPTH(1)) u_reset (
+      .clk       (clk),
+      .rst_n_in  (core_entry_n),
+      .rst_n_out (unit_rst_n[u])
+    );
+  end
+
+  for (genvar u = 0; u < 5; u++) begin : g_unit_run
+    kvb_reset_pipeline #(.DEPTH(1)) u_run (
+      .clk       (clk),
+      .rst_n_in  (core_run_early),
+      .rst_n_out (unit_run[u])
+    );
+  end
 
   // Copy the entry flop for each stream's handshake outputs. Every copy has
   // one load, so it is placed beside its port instead of at the centre of the
@@ -95,6 +122,7 @@ module kvb_top (
   logic q_entry_n;
   logic desc_entry_n;
   logic out_entry_n;
+  logic out_ready_entry_n;
 
   kvb_reset_pipeline #(.DEPTH(1)) u_kv_reset_entry (
     .clk       (clk),
@@ -118,6 +146,15 @@ module kvb_top (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .rst_n_out (out_entry_n)
+  );
+
+  // The egress's own logic takes out_tready through a copy of its own, placed
+  // among the units that it gates: the port's copy stands beside out_tvalid,
+  // and its paths into the egress missed setup by 157 ps at SS (top run 67).
+  kvb_reset_pipeline #(.DEPTH(1)) u_out_ready_entry (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (out_ready_entry_n)
   );
 
   // The register port leaves reset four reg_clk cycles after the release
@@ -278,8 +315,8 @@ module kvb_top (
 
   kvb_ingress u_ingress (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .run                 (core_run),
+    .rst_n               (unit_rst_n[0]),
+    .run                 (unit_run[0]),
     .scan_en             (scan_en),
     .kv_tvalid           (kv_tvalid),
     .kv_tready           (kv_tready_q),
@@ -403,8 +440,8 @@ module kvb_top (
   for (genvar c = 1; c < 4; c += 2) begin : g_query_column
     kvb_query_stage u_stage (
       .clk        (clk),
-      .rst_n      (core_rst_n),
-      .run        (core_run),
+      .rst_n      (unit_rst_n[1 + c / 2]),
+      .run        (unit_run[1 + c / 2]),
       .scan_en    (scan_en),
       .in_valid   (qb_column_valid[c-1]),
       .in_beat    (qb_column_beat[c-1]),
@@ -809,7 +846,7 @@ module kvb_top (
   // side and (P1 + P5) + (P0 + P4) on the east side.
   kvb_score_column #(.CHAIN(1'b0)) u_column_3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[3]),
     .north_valid   (ps_valid[3]),
     .north_partial (ps_data[3]),
     .south_valid   (ps_valid[7]),
@@ -822,7 +859,7 @@ module kvb_top (
 
   kvb_score_column #(.CHAIN(1'b1)) u_column_2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[4]),
     .north_valid   (ps_valid[2]),
     .north_partial (ps_data[2]),
     .south_valid   (ps_valid[6]),
@@ -835,7 +872,7 @@ module kvb_top (
 
   kvb_score_column #(.CHAIN(1'b0)) u_column_0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[5]),
     .north_valid   (ps_valid[0]),
     .north_partial (ps_data[0]),
     .south_valid   (ps_valid[4]),
@@ -848,7 +885,7 @@ module kvb_top (
 
   kvb_score_column #(.CHAIN(1'b1)) u_column_1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[6]),
     .north_valid   (ps_valid[1]),
     .north_partial (ps_data[1]),
     .south_valid   (ps_valid[5]),
@@ -866,8 +903,8 @@ module kvb_top (
   // form the centre partition.
   kvb_centre u_centre (
     .clk              (clk),
-    .rst_n            (core_rst_n),
-    .run              (core_run),
+    .rst_n            (unit_rst_n[7]),
+    .run              (unit_run[3]),
     .scan_en          (scan_en),
     .scan_in          (centre_scan_in),
     .scan_out         (centre_scan_out),
@@ -946,9 +983,9 @@ module kvb_top (
 
   kvb_egress u_egress (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (unit_rst_n[8]),
     .port_rst_n  (out_entry_n),
-    .run         (core_run),
+    .run         (unit_run[4]),
     .scan_en     (scan_en),
     .rs_ready    (rs_ready[0]),
     .rs_send     (rs_send),
@@ -962,7 +999,7 @@ module kvb_top (
     .info_branch (info_branch),
     .info_tag    (info_tag),
     .out_tvalid  (out_tvalid),
-    .out_tready  (out_tready & out_entry_n),
+    .out_tready  (out_tready & out_ready_entry_n),
     .out_tdata   (out_tdata),
     .out_tlast   (out_tlast),
     .out_tuser   (out_tuser),
@@ -975,7 +1012,7 @@ module kvb_top (
     .reg_clk      (reg_clk),
     .reg_rst_n    (reg_rst_q_n),
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[9]),
     .axil_awvalid (axil_awvalid),
     .axil_awready (axil_awready_q),
     .axil_awaddr  (axil_awaddr),
@@ -1027,7 +1064,7 @@ module kvb_top (
   // ---------------------------------------------------------------- checks
 
   // The eight slices run the same commands in the same cycle
-  assert property (@(posedge clk) disable iff (core_run !== 1'b1) ps_valid == 8'h00 || ps_valid == 8'hFF);
-  assert property (@(posedge clk) disable iff (core_run !== 1'b1) rs_ready == 8'h00 || rs_ready == 8'hFF);
+  assert property (@(posedge clk) disable iff (unit_run[3] !== 1'b1) ps_valid == 8'h00 || ps_valid == 8'hFF);
+  assert property (@(posedge clk) disable iff (unit_run[3] !== 1'b1) rs_ready == 8'h00 || rs_ready == 8'hFF);
 
 endmodule
