@@ -57,7 +57,11 @@ set trunk_buffer INVx13_ASAP7_75t_R
 set trunk_span 140.0
 set tap_buffer BUFx12f_ASAP7_75t_R
 set tap_inverter_cell INVx8_ASAP7_75t_R
-set gate_cell ICGx4_ASAP7_75t_R
+# A gate drives up to 40 registers unbuffered. ICGx4 gates left 1,164 of
+# their 4,664 registers over the kit's 60 ps of clock slew at TT, up to
+# 117 ps (top run 64, sign-off's extraction); the LVT gate of twice the
+# drive gives about half the output slew at that load.
+set gate_cell ICGx8DC_ASAP7_75t_L
 set gate_fanout 40
 set gate_group 8
 # Registers that take a stream input stand this far ahead of the aim,
