@@ -36,13 +36,22 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair setup, then hold, on the extracted wires
+# Repair the limits, setup, then hold, on the extracted wires
 # Hold may not take setup slack here, since no later stage wins it back.
 # Setup aims 10 ps past the block's margin, because sign-off's extraction
 # read the slice's input paths about 5 ps worse than this stage's.
 global_route -start_incremental
+# Limits first, on the nets that break them and no other, in both modes:
+# repeaters placed on the estimates of the scan-enable tree left 504 pins
+# over their slew limit on the extracted routes of top run 68.
+set over [limit_violation_nets]
+puts "Nets over a slew or capacitance limit: [llength $over]"
+if {[llength $over]} { repair_design_on_nets $over }
 repair_timing -setup -setup_margin [expr {$setup_margin + 10}] -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+# A block's setup may give this stage a hold margin of its own, for the
+# difference between this extraction and sign-off's.
+if {![info exists eco_hold_margin]} { set eco_hold_margin $hold_margin }
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalize the new and resized cells alone
 # Every cell that the repair left as it was is locked, so only new and

@@ -436,3 +436,6 @@ set mismatch [expr {[middle_arrival $reg_regs] - $target}]
 puts [format "reg_clk delay chain: %d buffers, registers at %.1f ps against %.1f ps of core_clk in kvb_regs after legalizing" $added [middle_arrival $reg_regs] $target]
 if {abs($mismatch) > 10.0} { puts [format "WARNING: reg_clk's registers stand %+.1f ps from kvb_regs's core_clk registers after legalizing" $mismatch] }
 global_connect
+
+# Port registers into sign-off's window
+source flow/kvb_top/clock_port_trim.tcl

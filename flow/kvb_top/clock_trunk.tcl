@@ -261,8 +261,24 @@ foreach index [lsort [dict keys $regions]] {
 # A tree behind a gate of 32 registers took three buffer levels, which put
 # those registers 170 ps after the rest of their tap at FF. The gates are
 # sized up to drive their group directly, and only a gate with more than
-# gate_fanout registers gets a tree.
+# gate_fanout registers, or with registers spread over more than gate_span
+# um (width plus height), gets a tree. Two gates of ICGx8DC whose 32
+# registers spread over 82 and 100 um read 101 and 106 ps of clock slew at
+# TT, against 60 (top run 68).
 set gate_master [[ord::get_db] findMaster $gate_cell]
+# Width plus height of the box round a net's register pins, in um
+proc sink_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} { return 0.0 }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
 proc gated_nets {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -272,7 +288,7 @@ proc gated_nets {net} {
     $inst swapMaster $::gate_master
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
-    if {[llength [$gated getITerms]] > $::gate_fanout + 1} { lappend found $gated }
+    if {[llength [$gated getITerms]] > $::gate_fanout + 1 || [sink_span $gated] > $::gate_span} { lappend found $gated }
     lappend found {*}[gated_nets $gated]
   }
   return $found

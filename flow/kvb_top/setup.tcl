@@ -43,11 +43,12 @@ set tie_group 16
 # Scan
 set scan_enable_fanout 24
 # The enable's loads lie along the channels: group them by halving the
-# die, and put repeaters on the tree's nets every 80 um, since the router
-# leaves them on the lower layers (46 ohm/um on M2: 80 um and 24 loads stay
-# near 100 ps of slew).
+# die, and put repeaters on the tree's nets every 80 um, estimated on M2,
+# since the router leaves these untimed nets on the lower layers (46 ohm/um
+# on M2 against 19 on M5, the estimate layer of every other net).
 set scan_enable_clusters bisect
 set scan_enable_max_wire 80
+set scan_enable_wire_layer M2
 
 # Clock tree
 # The trunk to the partitions is built by hand, of inverters, and the tree
@@ -63,11 +64,18 @@ set tap_inverter_cell INVx8_ASAP7_75t_R
 # drive gives about half the output slew at that load.
 set gate_cell ICGx8DC_ASAP7_75t_L
 set gate_fanout 40
+set gate_span 50.0
 set gate_group 8
 # Registers that take a stream input stand this far ahead of the aim,
 # which their zero minimum input delay needs. Sign-off holds port
 # registers within 5% of the period of their own mean.
 set port_margin 25.0
+# A port register more than port_trim_limit before the port registers' mean
+# is delayed to about port_trim_aim before it (flow/kvb_top/clock_port_trim.tcl);
+# sign-off's window is port_window either side of that mean.
+set port_trim_limit 35.0
+set port_trim_aim 20.0
+set port_window 55.5
 set strip_anchor_step 20.0
 set delay_buffer BUFx4_ASAP7_75t_R
 # Least delay taken for a delay buffer after the first one at SS
@@ -96,6 +104,10 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 # Repair after the tree
 set setup_margin 0
 set hold_margin 6
+# Sign-off's extraction read hold at FF up to 11 ps worse than the ECO
+# stage's own on the same routes (top run 68: +5.4 ps in the flow, -5.1 ps
+# in sign-off, 16 endpoints), so the repair of the routes aims further.
+set eco_hold_margin 15
 
 # Finishing
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -68,6 +68,51 @@ proc repair_design_all_modes {} {
   if {[llength $held]} { set_case_analysis 0 $held }
 }
 
+# Repair the limits on the given nets alone
+# Every other net is held dont-touch for the repair, and scan_en's case is
+# lifted as above. repair_design on the top's global routes, free to touch
+# every net, put 23,985 buffers into 20,358 nets that met their limits
+# (top run 67).
+proc repair_design_on_nets {nets args} {
+  set block [ord::get_db_block]
+  set chosen [dict create]
+  foreach net $nets { dict set chosen [$net getName] 1 }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    if {[dict exists $chosen [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  set case [get_ports -quiet scan_en]
+  if {[llength $case]} { unset_case_analysis $case }
+  repair_design {*}$args
+  if {[llength $case]} { set_case_analysis 0 $case }
+  foreach net $held { $net setDoNotTouch 0 }
+}
+
+# Nets with a pin over its slew or capacitance limit in either mode
+proc limit_violation_nets {} {
+  set case [get_ports -quiet scan_en]
+  if {[llength $case]} { unset_case_analysis $case }
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  if {[llength $case]} { set_case_analysis 0 $case }
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_ports -quiet $name] }
+    if {![llength $pin]} { fail "limit report names $name, which is neither a pin nor a port" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL"} { fail "no net [get_full_name $net] in the database" }
+    dict set nets [$db_net getName] $db_net
+  }
+  return [dict values $nets]
+}
+
 # Fail on unconstrained endpoints and other holes in the constraints
 proc check_constraints {stage} {
   with_output_to_variable messages { check_setup -verbose }

@@ -292,26 +292,25 @@ proc buffer_scan_enable {fanout} {
 }
 
 # Repeaters on the enable tree's long nets, and on no other net
-# The placement estimates time these nets on M5, while the router, which
-# sees no timing on them, leaves them on the lower layers: a BUFx4 net of
-# 650 um read 4.9 ns of slew in sign-off's extraction of top run 64 and
-# 95 ps in the estimates. Every other net is held untouched for the repair.
+# The placement estimates time signal nets on the block's estimate layer,
+# while the router, which sees no timing on these nets, leaves them on the
+# lower layers: a BUFx4 net of 650 um read 4.9 ns of slew in sign-off's
+# extraction of top run 64 and 95 ps in the estimates, and repeaters every
+# 80 um placed on M5's resistance still left 504 pins over (top run 68). The
+# repair estimates these nets on scan_enable_wire_layer where a block's setup
+# gives one.
 proc repair_scan_enable {nets max_wire} {
-  set block [ord::get_db_block]
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch]} continue
-    $net setDoNotTouch 1
-    lappend held $net
+  if {[info exists ::scan_enable_wire_layer]} {
+    set_wire_rc -signal -layer $::scan_enable_wire_layer
   }
-  foreach net $nets { $net setDoNotTouch 0 }
-  set case [get_ports -quiet scan_en]
-  if {[llength $case]} { unset_case_analysis $case }
   estimate_parasitics -placement
-  repair_design -max_wire_length $max_wire
-  if {[llength $case]} { set_case_analysis 0 $case }
-  foreach net $held {
-    if {[lsearch -exact $nets $net] < 0} { $net setDoNotTouch 0 }
+  repair_design_on_nets $nets -max_wire_length $max_wire
+  if {[info exists ::scan_enable_wire_layer]} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::signal_wire_layer]} {
+      set_wire_rc -signal -layer $::signal_wire_layer
+    }
+    estimate_parasitics -placement
   }
   puts "Scan enable tree repaired to wires of at most $max_wire um"
 }
