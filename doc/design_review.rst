@@ -406,8 +406,13 @@ stage of top run 48 through the plan's clocks section at SS, TT and FF.
        ``u_ingress.offer_slot[0]``, 144 ps before the mean), 7 at TT and 4
        at FF. Taps of their own for gated and ungated sinks (top run 65)
        brought each port tap within 8 ps but moved the aim 37 ps later and
-       added 404 hold cells, and were not kept.
-     - the top's ``clocks`` check (run 64, runs/top_10_routing.rst)
+       added 404 hold cells, and were not kept. After the tree, each port
+       register more than 35 ps before the port registers' mean now gets
+       delay buffers of its own (``flow/kvb_top/clock_port_trim.tcl``): in
+       top run 69 one of 1,204 stays outside the window at SS and TT
+       (``u_core_reset_entry``, 61.4 ps early) and three at FF.
+     - the top's ``clocks`` check (runs 64 and 69, runs/top_10_routing.rst,
+       runs/top_11_closure.rst)
    * - B-4
      - The plan does not say what the integrator must match at ``clk`` and
        ``reg_clk``. The SDC gives both zero source latency, and the repaired

@@ -17,6 +17,13 @@ static IR drop reads 2.02% on VSS against 2%. The slice and the centre are
 laid out at the outlines given below, with shortened clock insertion
 (``runs/slice_7_clock_insertion.rst``), and both end their whole sign-off in
 the release run with SIGNOFF PASS.
+After release 1.0, top run 69 (``runs/top_11_closure.rst``) meets setup
+and hold at every corner in both modes in its whole sign-off run, with
+static drop 1.75% on VSS, and flat timing passes; its ``clocks`` (one port
+register 61.4 ps from the mean at SS, clock-pin slew up to 89.6 ps at TT)
+and ``electrical`` (8 scan-enable pins over their slew limit) checks stay
+open, so the top is still not signed off. The hand-off views described in
+this guide are those of release 1.0; no hand-off was built from run 69.
 Every figure of the top in this guide comes from the run named beside it,
 and it will change when the final layout lands. Figures that rest on an
 abstract, on placement estimates or on the SRAMs' typical-only model are
@@ -822,7 +829,8 @@ What was not checked
   the block and has not been checked.
 * Flat timing across the hierarchy ran on the release run's layouts after
   its script was fixed: setup -448.9 ps at SS, hold -106.8 ps at SS and
-  -73.9 ps at FF.
+  -73.9 ps at FF. On the layouts of top run 69 it passes (setup +2.9 ps at
+  SS, hold +0.4 ps at FF).
 * Sign-off's equivalence check compares the top's netlist with its RTL only
   with ``scan_en`` at 0 and leaves out ``scan_out[4]`` to ``scan_out[6]``,
   whose chains are stitched after placement. Only the scan shift simulation

@@ -565,3 +565,34 @@ given.
      - 3,743 at global route
      - not routed
      - not measured
+   * - top 67
+     - ``top_11_closure.rst`` (stopped)
+     - 19,748
+     - 9_route (stopped)
+     - not taken
+     - -232.2 after the tree, with SLVT cells timed
+     - +6.5 ps at FF after the tree
+     - not counted (23,985 buffers from the repair of the limits on the routes)
+     - not routed
+     - not measured
+   * - top 68
+     - ``top_11_closure.rst``
+     - 19,629
+     - 10_final, sign-off timing, power, ir and grid checks
+     - not taken
+     - +4.5 after the tree; -9.2 by the flow's extraction, +0.9 in sign-off
+     - -5.1 ps at FF in sign-off (16 endpoints)
+     - 1,204 at global route
+     - 0 router violations
+     - not measured
+   * - top 69
+     - ``top_11_closure.rst``
+     - 19,629
+     - 10_final, whole sign-off with ``--record``
+     - not taken
+     - -0.8 by the flow's extraction, +2.3 in sign-off
+     - +0.4 ps at FF in sign-off
+     - 1,297 at global route
+     - 0 router violations
+     - not measured
+

@@ -11,27 +11,33 @@ memory release, and one instance of the hardened centre partition
 `kvb_centre`, which holds the table and arbiter, the softmax and the other
 logic that talks to every slice at once.
 
-![Routed top (run 64, release 1.0, no router violation): eight slices in two rows, the centre between the middle columns, the top's logic in the 12 um channels](runs/images/top_64_routed.png)
+![Routed top (run 69, no router violation): eight slices in two rows, the centre between the middle columns, the top's logic in the 12 um channels](runs/images/top_69_routed.png)
 
-**Release 1.0: kvb_top is not signed off.** Release 1.0 is the commit that
-records one `make signoff` from a clean checkout (runs/release_1.rst, 91.6
-minutes on 15 cores): the slice and the centre end SIGNOFF PASS, also with
-`signoff run --release`; the top ends SIGNOFF FAIL. Its layout (top run 64,
-runs/top_10_routing.rst) routes with no router violation, and its routing,
-LVS, DRC, parasitics and constraint checks pass; its setup (-448 ps at SS),
-hold (-89 ps at FF on stream inputs), port-register skew, clock-pin slew,
-slew on the scan-enable tree and IR drop on VSS (2.02% against 2%) are open,
-and drc, lvs and record failed in that run on stale pending rows and an
-unrecorded run. Every open item is listed in `signoff/pending` and below.
-The RTL is frozen (see "RTL freeze"); the changes after the freeze are
-listed there with their reasons.
+**kvb_top is not signed off.** The slice and the centre end SIGNOFF PASS
+(slice run 18, centre run 12, on this commit's RTL). The top's layout of
+top run 69 (runs/top_11_closure.rst) routes with no router violation and,
+in its whole sign-off run with `--record`, meets setup and hold at SS, TT
+and FF in both modes (setup +2.3 ps at SS, hold +0.4 ps at FF) and passes
+every check but two, which stay open in `signoff/pending`: `electrical`
+(slew over the limit at 8 scan-enable pins at SS, up to 0.45 ns against
+0.32 ns) and `clocks` (one port register 61.4 ps before the port
+registers' mean at SS against a 55.5 ps window, three at FF; clock-pin slew
+up to 89.6 ps at TT against 60 ps at 64 of 5,885 pins). Flat timing across
+the hierarchy is given under "The project's own checks". The cause of the
+top's earlier setup miss (-448 ps in release 1.0) was the flow's, not the
+design's: its sessions with two corners loaded had no Liberty for the
+top's SLVT cells, so no path through one was timed or repaired from the
+clock tree onwards. Release 1.0 (runs/release_1.rst) is the last
+`make signoff` from a clean checkout; it predates these runs. The RTL is
+frozen (see "RTL freeze"); the changes after the freeze are listed there
+with their reasons.
 
 ## Targets and measured results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps and centre +26.9 ps routed, in sign-off (SIGNOFF PASS at both); top -447.9 ps in sign-off, -448.9 ps flat | runs/signoff.csv, runs/release_1.rst (top run 64) |
-| hold, also at FF | slack >= 0 | slice +11.4 ps, centre +10.2 ps in sign-off; top -110.6 ps at SS and -88.7 ps at FF in sign-off, 3,740 hold cells | as above |
+| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps and centre +28.1 ps routed, in sign-off (SIGNOFF PASS at both); top +2.3 ps in sign-off (top run 69) | runs/signoff.csv, runs/top_11_closure.rst |
+| hold, also at FF | slack >= 0 | slice +11.4 ps, centre +8.8 ps in sign-off; top +19.2 ps at SS and +0.4 ps at FF in sign-off (top run 69) | as above |
 | throughput: `pair_cycles` x `lanes` | <= 256 | 32 x 8 = 256 | bench `workload`, sign-off bench check |
 | block fill at full rate | <= 64 cycles | 64 | bench `workload` |
 | latency, last input beat to last output beat | <= 104 cycles | 102 query last, 102 descriptor last, 35 fill last | bench `latency_*` |
@@ -39,11 +45,11 @@ listed there with their reasons.
 | slice utilization | 52% | 51.8% after placement, of a 139.4 x 148.4 um die (20,687 um2, limit 20,700 um2) | `scripts/check_floorplan.py` |
 | top outline 2:1, slices within 1:2 | 2:1 | 665.0 x 332.5 um (2.000:1), slices 139.4 x 148.4 um, centre 36 x 308.7 um | `scripts/check_floorplan.py` |
 | top channels | <= 12 um | 11.9 um | `scripts/check_floorplan.py` |
-| static IR drop | 2% top, 1% slice and centre | slice and centre within 1% (sign-off ir); top 1.95% VDD, 2.02% VSS | sign-off ir, top run 64 |
-| power, sustained workload | none | slice 62.5 mW, centre 6.2 mW, whole top 518.7 mW at TT (estimates: SRAMs typical-only) | runs/signoff.csv, top run 64 |
+| static IR drop | 2% top, 1% slice and centre | slice and centre within 1% (sign-off ir); top 1.38% VDD, 1.75% VSS | sign-off ir, top run 69 |
+| power, sustained workload | none | slice 62.5 mW, centre 6.2 mW, whole top 519.1 mW at TT (estimates: SRAMs typical-only) | runs/signoff.csv, top run 69 |
 | coverage, mutants | 90%, 85% and 70% | coverage passes at every level; mutants pass at every level | sign-off coverage and mutants |
 | no 64x256 macro, released shapes only | none | 32 `fakeram_256x64`, 24 `fakeregfile_64x64` | `make release-check` |
-| cells | slice 22,000, top 16,000 (plan) | slice 48,420, centre 20,301, top about 19,700 at synthesis | `build/<level>/synth.stat`, doc/plan.rst (Size) |
+| cells | slice 22,000, top 16,000 (plan) | slice 48,413, centre 20,301, top 19,620 at synthesis (sign-off's count) | `build/<level>/synth.stat`, doc/plan.rst (Size) |
 
 The figures come from the runs named in the last column, at the commit that
 carries this README; runs/runs.rst gives each layout run with its record, and
@@ -97,12 +103,16 @@ protocol models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## The project's own checks
 
-In the release run (runs/release_1.rst): the scan shift simulation shifts
-through all seven chains of the top (the longest 15,398 flops); no control
-output is unknown after reset in the four-state simulation; the SLVT share,
-released-macro and floorplan checks pass. Flat timing across the hierarchy
-ran on the release run's layouts once its script was fixed after the run:
-setup -448.9 ps at SS, hold -106.8 ps at SS and -73.9 ps at FF, so it fails.
+On the layouts of top run 69 and the slice and centre of this commit: the
+scan shift simulation shifts through all seven chains of the top (the
+longest 15,398 flops); no control output is unknown after reset in the
+four-state simulation (0 of 2,600 samples); the SLVT share is 8.92% of the
+top's 38,152 cells and 0% in the centre; the released-macro check finds
+only `fakeram_256x64` (32) and `fakeregfile_64x64` (24); the floorplan
+check passes 49 items. Flat timing across the hierarchy, with each level's
+netlist and sign-off's extraction, passes: setup +2.9 ps at SS and hold
++0.4 ps at FF in both modes (`make flat-timing`, 1.3 minutes). In release
+1.0 (runs/release_1.rst), on top run 64, flat timing read setup -448.9 ps.
 
 ## RTL freeze
 
@@ -122,30 +132,29 @@ failing test in its commit message. Changes after the freeze:
   `scan_out[j]`, and the top's own flops take chains 5 and 6 (ports widened
   to 7 chains), so that insertion at the top rewires nothing inside a
   partition and sign-off's equivalence and RTL checks pass at the top.
+- Each unit of the top takes its core reset and run flag from copies of
+  their last stage of its own, and the egress its ready gate from a copy of
+  the result port's reset entry (design-review finding C-1, top run 67:
+  the shared registers' paths across the die missed setup by 232 ps). Every
+  copy holds the value of the register it replaces in every cycle; no
+  latency changes.
 
 ## Open items
 
-- The top routes with no router violation and sign-off reads its extraction
-  (top runs 63 and 64, runs/top_10_routing.rst): the query stages stand in
-  their gaps, the partition pins of one tie come in runs of 16, the top is
-  placed without timing drive, and the extracted routes are repaired. Its
-  timing is open in sign-off: setup -448 ps at SS on a net of about 300 um
-  from the reset and run stages in the south strip to the ingress (715
-  endpoints), where the flow's own timing of the same layout and either
-  extraction finds no such path; hold -89 ps at FF on stream inputs
-  (43 endpoints). The cause of the difference between the flow and
-  sign-off on that path was not found.
-- Clocks at the top: 30 of 1,203 port registers stand outside sign-off's
-  55.5 ps window at SS (up to 144 ps, finding B-3), and clock-pin slew at TT
-  reaches 117 ps against the kit's 60 ps (1,157 of 5,870 pins), behind
-  clock gates that drive 32 registers with no buffer. Leaf buffers fixed the
-  slew in run 54 but overflowed the routes of that time (run 55); ICGx8DC
-  gates (run 66) were not routed or measured.
-- Electrical at the top: the scan-enable tree reaches 4.9 ns of slew,
-  because the flow times `scan_en` only as the functional mode's constant
-  and no repair buffers its root net.
-- IR drop at the top: 2.02% on VSS against 2% (run 64, with the power
-  entry of `signoff/kvb_top.toml` corrected after the release run).
+- Clocks at the top (top run 69): one port register, `u_core_reset_entry`,
+  stands 61.4 ps before the port registers' mean at SS and TT against
+  sign-off's 55.5 ps window, and three at FF (finding B-3); the flow's
+  estimate put it within its 35 ps trim limit. Clock-pin slew at TT reaches
+  89.6 ps against 60 ps at 64 of 5,885 pins, behind one port-trim chain
+  whose last `BUFx4` drives a gate's 32 registers.
+- Electrical at the top (top run 69): 8 pins of the scan-enable tree over
+  their slew limit at SS (1 at TT and FF), up to 0.45 ns against 0.32 ns,
+  on nets that the ECO stage routed again after its repair of the limits.
+- Runs 70 to 73 (runs/top_11_closure.rst) take these on: a second round of
+  the ECO stage for the limits that the new routes break, routing again the
+  nets of any violation the router leaves, and a tap buffer at the end of
+  wide trim chains. They are recorded there with what each reached; none
+  of them has a whole sign-off run.
 - Finding B-4 (the clock relation that the integrator is to keep) is open.
 - The score-scale stage turns a score of -inf into a large finite negative
   number rather than -inf. The bench run `infinite_scores` (all -inf blocks
