@@ -595,4 +595,44 @@ given.
      - 1,297 at global route
      - 0 router violations
      - not measured
+   * - top 70
+     - ``top_11_closure.rst`` (not kept)
+     - 19,629
+     - 9_eco (stopped)
+     - not taken
+     - +6.0 after the tree
+     - +6.5 ps at FF after the tree
+     - 1,320 at global route
+     - 64 router violations after the ECO
+     - not measured
+   * - top 71
+     - ``top_11_closure.rst`` (not kept)
+     - 19,629
+     - 9_eco (stopped)
+     - not taken
+     - +6.0 after the tree
+     - +6.5 ps at FF after the tree
+     - 1,320 at global route
+     - 8 router violations after the ECO's second round
+     - not measured
+   * - top 72
+     - ``top_11_closure.rst`` (not committed)
+     - 19,629
+     - 10_final
+     - not taken
+     - -20.8 by the flow's extraction
+     - +3.0 ps at FF by the flow
+     - 1,320 at global route
+     - 0 router violations
+     - not measured
+   * - top 73
+     - ``top_11_closure.rst`` (not committed)
+     - 19,629
+     - 9_eco (stopped)
+     - not taken
+     - +2.5 after the tree
+     - +6.5 ps at FF after the tree
+     - 1,325 at global route
+     - 6 router violations after the ECO's second round
+     - not measured
 

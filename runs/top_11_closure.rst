@@ -1,4 +1,4 @@
-Top runs 67 to 69: the flow times what sign-off times
+Top runs 67 to 73: the flow times what sign-off times
 =====================================================
 
 Top run 64 (``top_10_routing.rst``) routed clean, but sign-off found setup
@@ -86,6 +86,20 @@ Runs
      - 1,320
      - stopped: round 2 (18 buffers, 59 nets) left 8 router violations
      - not run
+   * - 72
+     - run 71, and the nets of any violation the router leaves routed
+       again, up to three times (not committed)
+     - as 71
+     - 1,320
+     - -20.8 / +20.8 / +3.0, no router violation after the third try
+     - not run
+   * - 73
+     - run 69's trim limit (35 ps) with run 72's ECO stage and a tap buffer
+       at the end of wide trim chains (not committed)
+     - +2.5 / +6.5
+     - 1,325
+     - stopped: the third try of round 2 left 6 router violations
+     - not run
 
 What each run showed
 --------------------
@@ -165,8 +179,21 @@ stage put 591 buffers into 538 nets, and the router left 64 violations that
 extraction refused (run 70). Without it, a second round of the ECO stage
 repairs only what the first round's routes broke: 9 nets, 18 buffers, 59
 nets routed again; the router then left 8 shorts and cut spacings among 12
-nets in the west strip beside the stream pins (run 71). Run 72 routes the
-nets of any violation again, up to three times.
+nets in the west strip beside the stream pins (run 71).
+
+**Runs 72 and 73.** Routing again the nets of any violation the router
+leaves, up to three times, closed run 71's routes (run 72: 15, 16 and 11
+nets, then no violation), but its 193 delayed port registers cost setup on
+the ingress's paths into the centre: the flow's extraction read -20.8 ps at
+SS (``u_ingress.k_quiet`` to ``u_centre``). With run 69's trim limit
+(65 registers on 3 chains) and a tap buffer at the end of each chain of
+more than eight registers (run 73), round 1 closed after two tries, but
+round 2 (3 nets over a limit, 8 buffers, 39 nets routed again) grew from 16
+to 29 nets of violations and ended its third try with 6, which extraction
+refuses. Neither change is in the flow: the ECO stage's second round and
+the retries did not converge in the crowded west strip, where the stream
+pins' nets, the trim chains and the enable repeaters meet. Run 69 stays the
+top's layout.
 
 Whole sign-off of run 69
 ------------------------
