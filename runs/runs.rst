@@ -635,4 +635,24 @@ given.
      - 1,325 at global route
      - 6 router violations after the ECO's second round
      - not measured
+   * - centre 11
+     - ``top_11_closure.rst``
+     - 20,301
+     - 10_final, sign-off with ``--record`` (as run 12)
+     - not taken
+     - +28.1 in sign-off
+     - +8.8 ps at FF in sign-off
+     - none (0 at the end of global route)
+     - routing clean in sign-off
+     - 36 x 308.7 um
+   * - top 74
+     - ``top_11_closure.rst`` (not committed)
+     - 19,629
+     - 10_final, sign-off timing checks
+     - not taken
+     - -1.6 by the flow's extraction, -30.3 in sign-off
+     - +6.2 ps at FF by the flow
+     - 1,519 at global route
+     - 0 router violations
+     - not measured
 

@@ -3,18 +3,18 @@ kvb_centre,bench_block_fill_cycles,64
 kvb_centre,bench_lanes,8
 kvb_centre,bench_latency_cycles,102
 kvb_centre,bench_pair_cycles,32
-kvb_centre,cell_area_um2,3998.93
+kvb_centre,cell_area_um2,3999.13
 kvb_centre,core_area_um2,10727.9
 kvb_centre,die_area_um2,11113.2
 kvb_centre,excepted_endpoints,0
 kvb_centre,exceptions,2
-kvb_centre,hold_slack_ns,0.010198
+kvb_centre,hold_slack_ns,0.008797
 kvb_centre,period_ns,1.111
-kvb_centre,power_mw,6.21259
-kvb_centre,setup_slack_ns,0.02691
+kvb_centre,power_mw,6.20542
+kvb_centre,setup_slack_ns,0.02806
 kvb_centre,synth_cells,20301
 kvb_centre,timed_endpoints,25582
-kvb_centre,wire_length_um,153377
+kvb_centre,wire_length_um,153398
 kvb_slice,bench_block_fill_cycles,64
 kvb_slice,bench_lanes,8
 kvb_slice,bench_latency_cycles,102

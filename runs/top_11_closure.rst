@@ -1,4 +1,4 @@
-Top runs 67 to 73: the flow times what sign-off times
+Top runs 67 to 74: the flow times what sign-off times
 =====================================================
 
 Top run 64 (``top_10_routing.rst``) routed clean, but sign-off found setup
@@ -7,8 +7,11 @@ Top run 64 (``top_10_routing.rst``) routed clean, but sign-off found setup
 scan-enable tree, port registers up to 144 ps from their mean, clock-pin
 slew up to 117 ps at TT and 2.02% of static drop on VSS. Runs 67 to 69 find
 the cause of each and fix it there. Every run used 8 threads on the
-partitions of the release (slice and centre DEF unchanged except one
-buffer in the centre, below).
+partitions of the release: the slice's DEF is unchanged, and the centre's
+repair on its global routes, with ``scan_en``'s case lifted, gained one
+buffer on a scan-enable net (centre run 11; signed off on this RTL as run
+12 with ``--record``: SIGNOFF PASS, setup +28.1 ps, hold +8.8 ps). The
+slice's whole sign-off on this RTL (run 18) passes as well.
 
 Cause of the setup difference
 -----------------------------
@@ -100,6 +103,14 @@ Runs
      - 1,325
      - stopped: the third try of round 2 left 6 router violations
      - not run
+   * - 74
+     - run 69's flow with enable repeaters every 60 um and a tap buffer at
+       the end of wide trim chains (not committed)
+     - +5.0 / +6.5
+     - 1,519
+     - -1.6 / +24.0 / +6.2
+     - setup -30.3 ps at SS (6 endpoints); 5 slew pins over (0.395 ns);
+       port skew 61.1 ps (2 registers at SS); clock slew 65.0 ps (36 pins)
 
 What each run showed
 --------------------
@@ -190,10 +201,21 @@ SS (``u_ingress.k_quiet`` to ``u_centre``). With run 69's trim limit
 more than eight registers (run 73), round 1 closed after two tries, but
 round 2 (3 nets over a limit, 8 buffers, 39 nets routed again) grew from 16
 to 29 nets of violations and ended its third try with 6, which extraction
-refuses. Neither change is in the flow: the ECO stage's second round and
+refuses. These changes are not in the flow: the ECO stage's second round and
 the retries did not converge in the crowded west strip, where the stream
 pins' nets, the trim chains and the enable repeaters meet. Run 69 stays the
 top's layout.
+
+**Run 74.** Run 69's flow with the enable tree's repeaters every 60 um
+(113 on 21 nets) and the tap buffer at the end of wide trim chains. Sign-off
+(``routing, parasitics, slack, clocks, electrical, corners``, 8 jobs): the
+tap buffer brings the clock-pin slew from 89.6 to 65.0 ps (36 pins over, on
+a score column's adder registers), the enable tree leaves 5 pins over
+(0.395 ns), but setup misses by 30.3 ps at SS on the ingress's descriptor
+registers into the centre (6 endpoints), and two port registers stand
+outside the window (``u_q_reset_entry`` 61.1 ps after the mean). Global
+route overflow rose to 1,519 tracks. Not kept; the tap buffer at the end of
+wide trim chains is the part worth taking up again.
 
 Whole sign-off of run 69
 ------------------------

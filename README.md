@@ -36,7 +36,7 @@ with their reasons.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps (run 18) and centre +28.1 ps (run 12) routed, in sign-off (SIGNOFF PASS at both); top +2.3 ps in sign-off (top run 69) | runs/signoff.csv (top run 69; the centre's row is from its earlier recorded run, +26.9 / +10.2 ps), runs/top_11_closure.rst |
+| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps (run 18) and centre +28.1 ps (run 12) routed, in sign-off (SIGNOFF PASS at both); top +2.3 ps in sign-off (top run 69) | runs/signoff.csv (top run 69, centre run 12), runs/top_11_closure.rst |
 | hold, also at FF | slack >= 0 | slice +11.4 ps, centre +8.8 ps in sign-off; top +19.2 ps at SS and +0.4 ps at FF in sign-off (top run 69) | as above |
 | throughput: `pair_cycles` x `lanes` | <= 256 | 32 x 8 = 256 | bench `workload`, sign-off bench check |
 | block fill at full rate | <= 64 cycles | 64 | bench `workload` |
@@ -150,13 +150,15 @@ failing test in its commit message. Changes after the freeze:
 - Electrical at the top (top run 69): 8 pins of the scan-enable tree over
   their slew limit at SS (1 at TT and FF), up to 0.45 ns against 0.32 ns,
   on nets that the ECO stage routed again after its repair of the limits.
-- Runs 70 to 73 (runs/top_11_closure.rst) took these on: a tighter trim
+- Runs 70 to 74 (runs/top_11_closure.rst) took these on: a tighter trim
   limit, a second round of the ECO stage for the limits that the new routes
   break, routing again the nets of any violation the router leaves, and a
   tap buffer at the end of wide trim chains. The tighter limit cost 20.8 ps
   of setup, and the second round's routes did not converge in the west
   strip (6 router violations left in run 73), so none of these is in the
-  flow; they are recorded there with what each reached.
+  flow; they are recorded there with what each reached. A tap buffer at the
+  end of wide trim chains took clock-pin slew to 65.0 ps (run 74), but that
+  run missed setup by 30.3 ps, and it is not in the flow either.
 - Finding B-4 (the clock relation that the integrator is to keep) is open.
 - The score-scale stage turns a score of -inf into a large finite negative
   number rather than -inf. The bench run `infinite_scores` (all -inf blocks
