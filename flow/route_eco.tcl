@@ -46,7 +46,27 @@ global_route -start_incremental
 # over their slew limit on the extracted routes of top run 68.
 set over [limit_violation_nets]
 puts "Nets over a slew or capacitance limit: [llength $over]"
-if {[llength $over]} { repair_design_on_nets $over }
+# A block's setup may give this repair a longest wire (eco_max_wire): the
+# nets over a limit at the top ran some 100 um along the west strip from a
+# buffer at one end, and the router took up to 200 um of M7 for them (top
+# run 76).
+set options {}
+if {[info exists eco_max_wire]} { set options [list -max_wire_length $eco_max_wire] }
+if {[llength $over]} { repair_design_on_nets $over {*}$options }
+# A block's setup may give the enable tree a slew margin here: its nets
+# that read more than the limit less the margin are repaired with it, with
+# the nets that drive them, since routing them again can slow them by more
+# than a third (top run 69).
+if {[info exists eco_enable_slew_margin]} {
+  set near [enable_nets_near_limit [expr {1.0 - $eco_enable_slew_margin / 100.0}]]
+  puts "Enable tree nets within $eco_enable_slew_margin% of the slew limit, with their drivers' nets: [llength $near]"
+  if {[llength $near]} { repair_design_on_nets $near -slew_margin $eco_enable_slew_margin {*}$options }
+}
+# A block's setup may ask for its port registers to be brought into
+# sign-off's window here, on the extracted routes and at both corners
+if {[info exists eco_port_window_margin]} {
+  trim_port_window core_clk $port_window $eco_port_window_margin $delay_buffer $eco_port_step_ss $eco_port_step_ff
+}
 repair_timing -setup -setup_margin [expr {$setup_margin + 10}] -skip_pin_swap -skip_buffer_removal
 # A block's setup may give this stage a hold margin of its own, for the
 # difference between this extraction and sign-off's.

@@ -62,21 +62,35 @@ foreach iterm $port_pins time $port_times {
 set trim_master [[ord::get_db] findMaster $delay_buffer]
 set chains 0
 set trimmed 0
-dict for {key members} $groups {
-  lassign $key net count
-  set sum_x 0
-  set sum_y 0
+set ahead 0
+
+# Registers of one chain in groups of at most port_trim_group, split across
+# the longer side. One BUFx4 at the end of a chain for all 32 registers of a
+# gate, which stand 44 um apart, gave them 89.6 ps of clock slew at TT
+# against 60 (top run 69, 64 pins).
+proc trim_clusters {members limit} {
+  if {[llength $members] <= $limit} { return [list $members] }
+  set points {}
   foreach iterm $members {
     lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
+    lappend points [list $x $y $iterm]
   }
-  set x [expr {$sum_x / [llength $members]}]
-  set y [expr {$sum_y / [llength $members]}]
-  set from $net
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set ordered [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [trim_clusters [lrange $ordered 0 [expr {$half - 1}]] $limit] \
+                 [trim_clusters [lrange $ordered $half end] $limit]]
+}
+
+# A chain of count delay buffers from net from, standing at x y; returns
+# the net at its end
+proc trim_chain {from count x y} {
+  set block [ord::get_db_block]
   for {set i 0} {$i < $count} {incr i} {
-    set name "port_trim_${chains}_$i"
-    set buffer [odb::dbInst_create $block $trim_master $name]
+    set name "port_trim_${::trim_chain_count}_$i"
+    set buffer [odb::dbInst_create $block $::trim_master $name]
     set out [odb::dbNet_create $block "${name}_net"]
     $out setSigType CLOCK
     [$buffer findITerm A] connect $from
@@ -85,14 +99,58 @@ dict for {key members} $groups {
     $buffer setPlacementStatus PLACED
     set from $out
   }
-  foreach iterm $members {
-    $iterm disconnect
-    $iterm connect $from
-  }
-  incr chains
-  incr trimmed [llength $members]
+  incr ::trim_chain_count
+  return $from
 }
-puts "Port registers delayed: $trimmed, on $chains chains"
+set ::trim_chain_count 0
+set ::trim_master $trim_master
+
+dict for {key members} $groups {
+  lassign $key net count
+  # Every load of the net is trimmed alike: the chain goes ahead of the
+  # net's driver, a gate or a buffer, which then drives its registers as
+  # before the trim.
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set driver_input ""
+  if {[llength $loads] == [llength $members]} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} { set driver_input [$inst findITerm CLK] }
+      if {[string match BUF* $master]} { set driver_input [$inst findITerm A] }
+    }
+  }
+  if {$driver_input ne "" && $driver_input ne "NULL"} {
+    lassign [[$driver_input getInst] getLocation] x y
+    set end [trim_chain [$driver_input getNet] $count $x $y]
+    $driver_input disconnect
+    $driver_input connect $end
+    incr chains
+    incr ahead
+    incr trimmed [llength $members]
+    continue
+  }
+  foreach cluster [trim_clusters $members $port_trim_group] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $cluster {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $cluster]}]
+    set y [expr {$sum_y / [llength $cluster]}]
+    set end [trim_chain $net $count $x $y]
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $end
+    }
+    incr chains
+    incr trimmed [llength $cluster]
+  }
+}
+puts "Port registers delayed: $trimmed, on $chains chains ($ahead ahead of a gate or buffer)"
 global_connect
 detailed_placement
 estimate_parasitics -placement

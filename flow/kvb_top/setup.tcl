@@ -75,6 +75,8 @@ set port_margin 25.0
 # sign-off's window is port_window either side of that mean.
 set port_trim_limit 35.0
 set port_trim_aim 20.0
+# A trim chain drives at most this many registers
+set port_trim_group 12
 set port_window 55.5
 set strip_anchor_step 20.0
 set delay_buffer BUFx4_ASAP7_75t_R
@@ -101,6 +103,11 @@ set clock_layers M4-M7
 # landings on the upper layers.
 set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
+# The routed top is extracted by OpenROAD, as sign-off extracts it: the
+# layout tool's own extraction of top run 75 read setup +7.0 ps at SS where
+# sign-off read -21.5 ps, on one wire of rst_n read 32 ps shorter.
+set extract_in_openroad 1
+
 # Repair after the tree
 set setup_margin 0
 set hold_margin 6
@@ -108,6 +115,18 @@ set hold_margin 6
 # stage's own on the same routes (top run 68: +5.4 ps in the flow, -5.1 ps
 # in sign-off, 16 endpoints), so the repair of the routes aims further.
 set eco_hold_margin 15
+# The enable tree's nets near their slew limit on the extracted routes are
+# repaired to 30% under it: routing them again after the repair took one
+# from 290 to 449 ps against 320 (top run 69).
+set eco_enable_slew_margin 30
+# The nets that the ECO stage repairs get a repeater every 60 um at most.
+set eco_max_wire 60
+# Port registers more than the window less 15 ps before the mean at SS or
+# FF get delay buffers on the extracted routes; one BUFx4 with a single
+# load delays 41 ps at SS and 18.5 ps at FF (top run 69, the taps' pads).
+set eco_port_window_margin 15
+set eco_port_step_ss 41.0
+set eco_port_step_ff 18.5
 
 # Finishing
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -113,6 +113,212 @@ proc limit_violation_nets {} {
   return [dict values $nets]
 }
 
+# Nets of the scan enable's tree: the port's net and every net behind a
+# buffer on it
+proc enable_tree_nets {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_en]
+  if {$port eq "NULL"} { return {} }
+  set todo [list [$port getNet]]
+  set seen [dict create]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend todo [$output getNet] }
+      }
+    }
+  }
+  return [dict values $seen]
+}
+
+# Nets of the enable tree whose worst load pin reads more than share of its
+# slew limit, with scan_en's case lifted, and the nets that drive them
+# A repair of a net resizes its driver, which is a load of the net before
+# it; that net is then routed again, and in top run 69 one went from
+# 290 ps on M7 to 449 ps on M3 in sign-off.
+proc enable_nets_near_limit {share} {
+  set case [get_ports -quiet scan_en]
+  if {[llength $case]} { unset_case_analysis $case }
+  # The limit of the worst pin, which the libraries give every pin alike
+  with_output_to_variable text { report_check_types -max_slew }
+  if {![regexp -line {^\S+\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $text -> limit]} {
+    fail "no slew limit in report_check_types"
+  }
+  set block [ord::get_db_block]
+  set near [dict create]
+  set parent [dict create]
+  foreach net [enable_tree_nets] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { dict set parent [$net getName] [$input getNet] }
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      set pin [get_pins -quiet [string map {[ ? ] ?} $name]]
+      if {![llength $pin]} continue
+      set pin [lindex $pin 0]
+      if {[get_property $pin slew_max] > $share * $limit} {
+        dict set near [$net getName] $net
+        break
+      }
+    }
+  }
+  if {[llength $case]} { set_case_analysis 0 $case }
+  foreach name [dict keys $near] {
+    if {[dict exists $parent $name]} {
+      set up [dict get $parent $name]
+      dict set near [$up getName] $up
+    }
+  }
+  return [dict values $near]
+}
+
+# Lines of the block's functional constraints that give a command
+proc sdc_lines {command} {
+  set file [open $::block_sdc]
+  set text [read $file]
+  close $file
+  set lines {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[string first "$command " $line] == 0} { lappend lines $line }
+  }
+  if {![llength $lines]} { fail "no $command in $::block_sdc" }
+  return $lines
+}
+
+# Clock pins of the port registers of a clock: registers that take a data
+# input port, or drive a data output port, scan ports left out
+proc port_register_clock_pins {clock} {
+  set scan_ports [get_ports -quiet {scan_en scan_in*}]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[lsearch -exact $scan_ports $port] >= 0} continue
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} { lappend outputs $port }
+  }
+  set cells [dict create]
+  foreach object [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {[catch {get_cells -of_objects $object} cell] || ![llength $cell]} continue
+    dict set cells [get_full_name $cell] 1
+  }
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[dict exists $cells [get_full_name [get_cells -of_objects $pin]]]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+# Port registers into sign-off's window on the extracted routes
+# Sign-off holds a clock's port registers within window of their mean at
+# every corner. Delay buffers ahead of a register scale more from SS to FF
+# than the trunk and the gates: the result port's reset entry, behind 11 of
+# them, stood 11 ps before the mean at SS and 66 ps at FF, and the core's,
+# on a tap placed from the estimates, 61 ps at SS (top run 69). With SS and
+# FF loaded, each port register that stands more than window less margin
+# before its mean at either corner gets the number of delay buffers on its
+# clock pin that leaves it nearest the mean at both; step_ss and step_ff
+# are one buffer's delay at each.
+proc trim_port_window {clock window margin master_name step_ss step_ff} {
+  set pins [port_register_clock_pins $clock]
+  if {![llength $pins]} { fail "no port registers of $clock" }
+  # Each register's late clock arrival at each corner, without the
+  # constraints' derates, as sign-off gives its window: the capture clock of
+  # its hold check. In one corner the late and early arrivals at a clock pin
+  # differ by up to 40 ps, and sign-off's figures are the late ones. The
+  # derates are set again from the constraints afterwards.
+  set derates [sdc_lines set_timing_derate]
+  unset_timing_derate
+  set ss {}
+  set ff {}
+  set timed {}
+  foreach pin $pins {
+    set times {}
+    foreach scene {ss ff} {
+      set data {}
+      foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[string match */D [get_full_name $other]]} { set data $other }
+      }
+      if {![llength $data]} break
+      set ends [find_timing_paths -to $data -path_delay min -scenes $scene]
+      if {![llength $ends]} break
+      lappend times [expr {[[lindex $ends 0] target_clk_delay] * 1e12}]
+    }
+    if {[llength $times] != 2} {
+      puts "Port register without a hold check at both corners, passed over: [get_full_name $pin]"
+      continue
+    }
+    lappend timed $pin
+    lappend ss [lindex $times 0]
+    lappend ff [lindex $times 1]
+  }
+  foreach line $derates { eval $line }
+  set pins $timed
+  set mean_ss [expr {[tcl::mathop::+ 0.0 {*}$ss] / [llength $ss]}]
+  set mean_ff [expr {[tcl::mathop::+ 0.0 {*}$ff] / [llength $ff]}]
+  set bound [expr {$window - $margin}]
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set trimmed 0
+  set late 0
+  set index 0
+  foreach pin $pins time_ss $ss time_ff $ff {
+    set off_ss [expr {$time_ss - $mean_ss}]
+    set off_ff [expr {$time_ff - $mean_ff}]
+    if {$off_ss > $bound || $off_ff > $bound} {
+      incr late
+      puts [format "Port register late: %s %+.1f ps at SS, %+.1f ps at FF" [get_full_name $pin] $off_ss $off_ff]
+    }
+    if {$off_ss >= -$bound && $off_ff >= -$bound} continue
+    set best 0
+    set best_worst [expr {max(abs($off_ss), abs($off_ff))}]
+    for {set count 1} {$count <= 8} {incr count} {
+      set worst [expr {max(abs($off_ss + $count * $step_ss), abs($off_ff + $count * $step_ff))}]
+      if {$worst < $best_worst} {
+        set best $count
+        set best_worst $worst
+      }
+    }
+    puts [format "Port register early: %s %+.1f ps at SS, %+.1f ps at FF: %d delay buffers" [get_full_name $pin] $off_ss $off_ff $best]
+    if {!$best} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} { fail "no instance for [get_full_name $pin]" }
+    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    set from [$iterm getNet]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $best} {incr i} {
+      set name "port_window_${index}_$i"
+      set buffer [odb::dbInst_create $block $master $name]
+      set out [odb::dbNet_create $block "${name}_net"]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $from
+      [$buffer findITerm Y] connect $out
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set from $out
+    }
+    $iterm disconnect
+    $iterm connect $from
+    incr index
+    incr trimmed
+  }
+  puts [format "Port registers of %s: %d, mean %.1f ps at SS and %.1f ps at FF; %d delayed, %d late" \
+    $clock [llength $pins] $mean_ss $mean_ff $trimmed $late]
+}
+
 # Fail on unconstrained endpoints and other holes in the constraints
 proc check_constraints {stage} {
   with_output_to_variable messages { check_setup -verbose }
@@ -330,14 +536,40 @@ proc report_stage_slack {stage} {
   close $file
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > [report_path $stage.setup.rpt]
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > [report_path $stage.hold.rpt]
+  # With scan_en held at 0, the timer gives the enable tree's constant nets
+  # other slews: 337 ps at max_length31/A of top run 69, which sign-off, and
+  # the same session with the case lifted, read as 449 and 488 ps. The
+  # limits are reported with the case lifted, as limit_violation_nets finds them.
+  set case [get_ports -quiet scan_en]
+  if {[llength $case]} { unset_case_analysis $case }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path $stage.limits.rpt]
+  if {[llength $case]} { set_case_analysis 0 $case }
   report_design_area > [report_path $stage.area.rpt]
 }
 
 # Extract the routed wires and time with them at every corner
+# A block's setup may set extract_in_openroad: the layout is then written
+# as DEF and extracted by OpenROAD (flow/extract.tcl), as sign-off extracts it.
 proc extract_routes {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  if {[info exists ::extract_in_openroad] && $::extract_in_openroad} {
+    set def [file rootname $spef].extract.def
+    write_def $def
+    set lefs [concat [list $::env(TECH_LEF)] $::env(SC_LEF) $::env(MACRO_LEFS) $::block_lefs]
+    set log [file rootname $spef].extract.log
+    if {[catch {
+      exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_LEFS=$lefs \
+        EXTRACT_RULES=$::env(PLATFORM_DIR)/rcx_patterns.rules \
+        EXTRACT_SET_RC=$::env(PLATFORM_DIR)/setRC.tcl THREADS=$::env(THREADS) \
+        openroad -no_init -no_splash -exit flow/extract.tcl > $log 2>@1
+    } message]} {
+      fail "OpenROAD's extraction failed ($log): $message"
+    }
+    file delete $def
+    if {![file exists $spef]} { fail "OpenROAD's extraction wrote no $spef ($log)" }
+  } else {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+  }
   foreach corner [sta::corners] {
     read_spef -corner [$corner name] $spef
   }
