@@ -29,12 +29,62 @@ read_constraints
 set_propagated_clock [all_clocks]
 report_stage_slack 9_route
 
+# Every cell's master and place
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+# Legalize the cells that a repair added or changed since before, and route
+# every net whose pins changed or moved again
+# Every cell that the repair left as it was is locked, so only new and
+# resized cells move.
+proc legalize_and_reroute {before round} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # Take the wires off every net whose pins changed or moved
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "Nets rerouted after the repair$round: [dict size $touched]"
+
+  # Route the touched nets again
+  set options {}
+  if {$::overflow_allowed} { lappend options -allow_congestion }
+  global_route -end_incremental -congestion_report_file [report_path 9_eco$round.congestion.rpt] {*}$options
+  detailed_route -output_drc [report_path 9_eco$round.drc.rpt] -verbose 1
+}
+
 # Note every cell's master and place before the repair
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [cell_states]
 
 # Repair the limits, setup, then hold, on the extracted wires
 # Hold may not take setup slack here, since no later stage wins it back.
@@ -73,48 +123,29 @@ repair_timing -setup -setup_margin [expr {$setup_margin + 10}] -skip_pin_swap -s
 if {![info exists eco_hold_margin]} { set eco_hold_margin $hold_margin }
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Legalize the new and resized cells alone
-# Every cell that the repair left as it was is locked, so only new and
-# resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Take the wires off every net whose pins changed or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "Nets rerouted after the repair: [dict size $touched]"
-
-# Route the touched nets again
-set options {}
-if {$overflow_allowed} { lappend options -allow_congestion }
-global_route -end_incremental -congestion_report_file [report_path 9_eco.congestion.rpt] {*}$options
-detailed_route -output_drc [report_path 9_eco.drc.rpt] -verbose 1
+legalize_and_reroute $before ""
 
 # Time the result
 extract_routes [build_path 9_eco.spef]
+
+# A block's setup may ask for a second, smaller round on the routes of the
+# first (eco_second_round): the nets still over a limit are repaired as in
+# the first round, and the ends that miss the setup margin are mended by
+# sizing cells alone; only the nets of changed cells are routed again. The
+# first round's routes cost up to 15 ps against its repair's estimates: top
+# run 81 ended at -4.6 ps at SS on a path that the repair had left at
+# +9.9 ps, with 4 pins over their slew limit.
+if {[info exists eco_second_round] && $eco_second_round} {
+  set over [limit_violation_nets]
+  puts "Nets over a slew or capacitance limit after the first round: [llength $over]"
+  set before [cell_states]
+  global_route -start_incremental
+  if {[llength $over]} { repair_design_on_nets $over }
+  repair_timing -setup -setup_margin [expr {$setup_margin + 5}] -sequence {size vt_swap} -skip_pin_swap
+  legalize_and_reroute $before "_second"
+  extract_routes [build_path 9_eco.spef]
+}
+
 report_stage_slack 9_eco
 
 save_stage 9_eco

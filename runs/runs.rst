@@ -656,3 +656,73 @@ given.
      - 0 router violations
      - not measured
 
+   * - top 75
+     - ``top_12_extraction.rst`` (not kept)
+     - 19,620
+     - 10_final, sign-off timing checks
+     - not taken
+     - +7.0 by the flow's extraction, -21.5 in sign-off
+     - +13.6 ps at FF by the flow
+     - 1,161 at global route
+     - 0 router violations
+     - not measured
+   * - top 76
+     - ``top_12_extraction.rst`` (not kept)
+     - 19,620
+     - 10_final
+     - not taken
+     - -0.3 by OpenROAD's extraction
+     - +11.6 ps at FF
+     - 1,161 at global route
+     - 0 router violations
+     - not measured
+   * - top 77
+     - ``top_12_extraction.rst``
+     - 19,620
+     - 10_final, sign-off timing checks
+     - not taken
+     - +0.2 in sign-off
+     - +13.2 ps at FF in sign-off
+     - 1,161 at global route
+     - routing clean in sign-off
+     - not measured
+   * - top 78
+     - ``top_12_extraction.rst`` (not kept)
+     - 19,620
+     - 10_final
+     - not taken
+     - -496.2
+     - +8.8 ps at FF
+     - 1,161 at global route
+     - 0 router violations
+     - not measured
+   * - top 80
+     - ``top_12_extraction.rst`` (not kept)
+     - 19,620
+     - 10_final
+     - not taken
+     - -224.1 at the ECO stage
+     - -5.0 ps at FF
+     - not measured
+     - 0 router violations
+     - not measured
+   * - top 81
+     - ``top_12_extraction.rst`` (not kept)
+     - 19,620
+     - 10_final
+     - not taken
+     - -4.6
+     - +11.0 ps at FF
+     - 1,161 at global route
+     - 0 router violations
+     - not measured
+   * - top 82
+     - ``top_12_extraction.rst``
+     - 19,620
+     - 10_final, sign-off timing checks
+     - not taken
+     - +4.1 by the flow (OpenROAD's extraction)
+     - +11.3 ps at FF by the flow
+     - 1,161 at global route
+     - 0 router violations
+     - not measured

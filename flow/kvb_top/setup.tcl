@@ -121,6 +121,8 @@ set eco_hold_margin 15
 set eco_enable_slew_margin 30
 # The nets that the ECO stage repairs get a repeater every 60 um at most.
 set eco_max_wire 60
+# A second round on the first round's routes: limits, and setup by sizing
+set eco_second_round 1
 # Port registers more than the window less 15 ps before the mean at SS or
 # FF get delay buffers on the extracted routes; one BUFx4 with a single
 # load delays 41 ps at SS and 18.5 ps at FF (top run 69, the taps' pads).

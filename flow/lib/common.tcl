@@ -197,19 +197,22 @@ proc sdc_lines {command} {
   return $lines
 }
 
-# Clock pins of the port registers of a clock: registers that take a data
-# input port, or drive a data output port, scan ports left out
+# Clock pins of the port registers of a clock: registers that take an input
+# port, or drive an output port, as sign-off counts them. The scan inputs
+# and outputs count too (the chains' first and last registers): sign-off
+# found u_regs.blocks[17], a chain's first register, 62.3 ps before the
+# mean at FF in top run 77. scan_en is held by case analysis, and left out.
+# The clock stage's first trim (flow/kvb_top/clock_port_trim.tcl) counts the
+# data ports alone, as in top run 77. Top run 80 counted the scan ports there
+# too and also barred hold buffers from the ECO's repair of the limits; its
+# ECO stage missed setup by 224 ps, so neither change was kept.
 proc port_register_clock_pins {clock} {
-  set scan_ports [get_ports -quiet {scan_en scan_in*}]
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {[lsearch -exact $scan_ports $port] >= 0} continue
+    if {[get_full_name $port] eq "scan_en"} continue
     lappend inputs $port
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_out* [get_full_name $port]]} { lappend outputs $port }
-  }
+  set outputs [all_outputs]
   set cells [dict create]
   foreach object [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
     if {[catch {get_cells -of_objects $object} cell] || ![llength $cell]} continue
