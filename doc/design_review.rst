@@ -401,7 +401,7 @@ stage of top run 48 through the plan's clocks section at SS, TT and FF.
        ten registers fall outside sign-off's 55.5 ps window at SS and eight
        at FF.
      - high
-     - Open. Sign-off's ``clocks`` check on the routed top of run 64 finds
+     - Fixed in top run 82. Sign-off's ``clocks`` check on the routed top of run 64 finds
        30 of 1,203 port registers outside the window at SS (the worst,
        ``u_ingress.offer_slot[0]``, 144 ps before the mean), 7 at TT and 4
        at FF. Taps of their own for gated and ungated sinks (top run 65)
@@ -410,9 +410,17 @@ stage of top run 48 through the plan's clocks section at SS, TT and FF.
        register more than 35 ps before the port registers' mean now gets
        delay buffers of its own (``flow/kvb_top/clock_port_trim.tcl``): in
        top run 69 one of 1,204 stays outside the window at SS and TT
-       (``u_core_reset_entry``, 61.4 ps early) and three at FF.
-     - the top's ``clocks`` check (runs 64 and 69, runs/top_10_routing.rst,
-       runs/top_11_closure.rst)
+       (``u_core_reset_entry``, 61.4 ps early) and three at FF. Delay
+       buffers scale more from SS to FF than the rest of the tree (a reset
+       entry behind 11 of them stood 10 ps early at SS and 66 ps at FF), so
+       the ECO stage measures the port registers again on the extracted
+       routes at SS and FF, counted as sign-off counts them, and delays each
+       one more than 40.5 ps early at either corner (five in top run 82). In
+       top run 82's sign-off every port register stands within 46.8 ps of
+       the mean at SS, 44.2 ps at TT and 49.5 ps at FF, and the ``clocks``
+       check passes.
+     - the top's ``clocks`` check (runs 64, 69 and 82, runs/top_10_routing.rst,
+       runs/top_11_closure.rst, runs/top_12_extraction.rst)
    * - B-4
      - The plan does not say what the integrator must match at ``clk`` and
        ``reg_clk``. The SDC gives both zero source latency, and the repaired

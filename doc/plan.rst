@@ -256,10 +256,10 @@ of INVx13 stages at most 140 um apart on double-width, double-spaced wires.
 The top's registers and clock gates take taps by region (the ingress and
 egress strips every 40 um, the middle channel at each column and gap, the
 north and south strips), each fed from the nearest trunk cell, and delay
-buffers bring each tap to the aim below. Clock gates drive their 32 registers
-with no tree behind them (a tree behind one took three levels). Their
-clock-pin slew is over the kit's 60 ps at TT, which is open: leaf buffers
-behind the gates brought it down but doubled the router's violations.
+buffers bring each tap to the aim below. Clock gates (``ICGx8DC``) drive
+their 32 registers with no tree behind them unless those spread over more
+than 50 um; clock-pin slew reads 54.3 ps at TT against the kit's 60 ps
+(top run 82, sign-off).
 
 The aim is that a top register and a partition register see one latency, so
 that the derates only charge the part of the path that each side has of its
@@ -294,6 +294,17 @@ registers within 5% of the period (55.5 ps) of their own mean. What is left,
 about 100 ps at each of about 800 stream registers, is bought with hold
 cells at the ingress. After the tree, a gate whose registers still come more
 than 15 ps late is moved up its branch, no higher than its tap.
+
+Port registers more than 35 ps before their mean after the tree get delay
+buffers of their own (ahead of their gate where all of its registers need
+the same delay). Delay buffers scale more from SS to FF than the trunk and
+the gates (0.45 of their SS delay at FF against about 0.59), so a register
+behind many of them is balanced at SS and early at FF; the routed top's ECO
+stage therefore measures the port registers again at SS and FF on the
+extracted routes and delays each one that stands more than 40.5 ps before
+the mean at either corner (five in top run 82). In top run 82's sign-off
+every one of the 1,204 port registers stands within 49.5 ps of its mean at
+every corner, against 55.5 ps.
 
 Both resets are synchronous and registered at entry. ``rst_n`` is pipelined
 into every slice with equal depth. Every ready output is low while the logic

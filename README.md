@@ -11,33 +11,31 @@ memory release, and one instance of the hardened centre partition
 `kvb_centre`, which holds the table and arbiter, the softmax and the other
 logic that talks to every slice at once.
 
-![Routed top (run 69, no router violation): eight slices in two rows, the centre between the middle columns, the top's logic in the 12 um channels](runs/images/top_69_routed.png)
+![Routed top (run 82, no router violation): eight slices in two rows, the centre between the middle columns, the top's logic in the 12 um channels](runs/images/top_82_routed.png)
 
-**kvb_top is not signed off.** The slice and the centre end SIGNOFF PASS
-(slice run 18, centre run 12, on this commit's RTL). The top's layout of
-top run 69 (runs/top_11_closure.rst) routes with no router violation and,
-in its whole sign-off run with `--record`, meets setup and hold at SS, TT
-and FF in both modes (setup +2.3 ps at SS, hold +0.4 ps at FF) and passes
-every check but two, which stay open in `signoff/pending`: `electrical`
-(slew over the limit at 8 scan-enable pins at SS, up to 0.45 ns against
-0.32 ns) and `clocks` (one port register 61.4 ps before the port
-registers' mean at SS against a 55.5 ps window, three at FF; clock-pin slew
-up to 89.6 ps at TT against 60 ps at 64 of 5,885 pins). Flat timing across
-the hierarchy is given under "The project's own checks". The cause of the
-top's earlier setup miss (-448 ps in release 1.0) was the flow's, not the
-design's: its sessions with two corners loaded had no Liberty for the
-top's SLVT cells, so no path through one was timed or repaired from the
-clock tree onwards. Release 1.0 (runs/release_1.rst) is the last
-`make signoff` from a clean checkout; it predates these runs. The RTL is
-frozen (see "RTL freeze"); the changes after the freeze are listed there
-with their reasons.
+**kvb_top is not signed off.** The slice and the centre end SIGNOFF PASS.
+The top's layout of top run 82 (runs/top_12_extraction.rst), rebuilt from
+a clean checkout by `make signoff` at commit 372da1f (runs/signoff_run_2.rst),
+routes with no router violation and, in that run's whole sign-off with
+`--record`, meets setup and hold at every corner in both modes (setup
++3.9 ps at SS, hold +11.3 ps at FF) and passes 27 checks, `clocks` among
+them. Flat timing across the hierarchy fails in that run by 9.3 ps of
+setup at SS on one endpoint (a listed miss, runs/signoff_run_2.rst).
+One check stays open in `signoff/pending`: `electrical`, slew over the
+limit at 4 pins at SS (none at TT and FF), up to 0.41 ns against 0.32 ns,
+on repaired nets in the west strip that the router takes round (see "Open
+items"). The `clocks` check closed in run 82. The routed top is now
+extracted in the flow by OpenROAD, as sign-off extracts it: the layout
+tool's own extraction read setup 28 ps better than sign-off on the same
+routes (top run 75). The RTL is frozen (see "RTL freeze"); the changes
+after the freeze are listed there with their reasons.
 
 ## Targets and measured results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps (run 18) and centre +28.1 ps (run 12) routed, in sign-off (SIGNOFF PASS at both); top +2.3 ps in sign-off (top run 69) | runs/signoff.csv (top run 69, centre run 12), runs/top_11_closure.rst |
-| hold, also at FF | slack >= 0 | slice +11.4 ps, centre +8.8 ps in sign-off; top +19.2 ps at SS and +0.4 ps at FF in sign-off (top run 69) | as above |
+| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps (run 18) and centre +28.1 ps (run 12) routed, in sign-off (SIGNOFF PASS at both); top +3.9 ps in sign-off (top run 82, clean `make signoff` at 372da1f) | runs/signoff.csv, runs/signoff_run_2.rst |
+| hold, also at FF | slack >= 0 | slice +11.4 ps, centre +8.8 ps in sign-off; top +18.3 ps at SS and +11.3 ps at FF in sign-off (top run 82) | as above |
 | throughput: `pair_cycles` x `lanes` | <= 256 | 32 x 8 = 256 | bench `workload`, sign-off bench check |
 | block fill at full rate | <= 64 cycles | 64 | bench `workload` |
 | latency, last input beat to last output beat | <= 104 cycles | 102 query last, 102 descriptor last, 35 fill last | bench `latency_*` |
@@ -45,8 +43,8 @@ with their reasons.
 | slice utilization | 52% | 51.8% after placement, of a 139.4 x 148.4 um die (20,687 um2, limit 20,700 um2) | `scripts/check_floorplan.py` |
 | top outline 2:1, slices within 1:2 | 2:1 | 665.0 x 332.5 um (2.000:1), slices 139.4 x 148.4 um, centre 36 x 308.7 um | `scripts/check_floorplan.py` |
 | top channels | <= 12 um | 11.9 um | `scripts/check_floorplan.py` |
-| static IR drop | 2% top, 1% slice and centre | slice and centre within 1% (sign-off ir); top 1.38% VDD, 1.75% VSS | sign-off ir, top run 69 |
-| power, sustained workload | none | slice 62.5 mW, centre 6.2 mW, whole top 519.1 mW at TT (estimates: SRAMs typical-only) | runs/signoff.csv, top run 69 |
+| static IR drop | 2% top, 1% slice and centre | slice and centre within 1% (sign-off ir); top 1.77% (sign-off ir, clean run at 372da1f) | sign-off ir |
+| power, sustained workload | none | slice 62.5 mW, centre 6.2 mW, whole top 519.1 mW at TT (estimates: SRAMs typical-only) | runs/signoff.csv, top run 82 |
 | coverage, mutants | 90%, 85% and 70% | coverage passes at every level; mutants pass at every level | sign-off coverage and mutants |
 | no 64x256 macro, released shapes only | none | 32 `fakeram_256x64`, 24 `fakeregfile_64x64` | `make release-check` |
 | cells | slice 22,000, top 16,000 (plan) | slice 48,413, centre 20,301, top 19,620 at synthesis (sign-off's count) | `build/<level>/synth.stat`, doc/plan.rst (Size) |
@@ -68,7 +66,7 @@ It runs the sign-off command's lock, design, bench and coverage checks at
 every level, its mutation check at the top, the slice flow through
 placement, the equivalence check of that netlist against the RTL, early
 sign-off at every level, the released-macro check and the floorplan and scan
-check. It took 14.2 minutes on 15 cores from a fresh clone with an empty HOME (commit e966b9e).
+check. It took 14.2 minutes on 15 cores from a fresh clone with an empty HOME (commit e966b9e, 12 sign-off jobs), and 21.0 minutes with 4 sign-off jobs beside a layout run (commit 372da1f).
 
 | command | what it does |
 |---|---|
@@ -76,7 +74,7 @@ check. It took 14.2 minutes on 15 cores from a fresh clone with an empty HOME (c
 | `make synth BLOCK=kvb_slice` | synthesis of one level (`kvb_slice`, `kvb_centre` or `kvb_top`), with cells per instance in `build/<level>/synth.stat` |
 | `make BLOCK=kvb_slice place` | the layout flow through placement (flow/README.rst) |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
-| `make signoff` | every level to GDS, the whole sign-off of each level beside the next level's layout, the hand-off views, then the project's own checks; 91.6 minutes from a clean checkout (runs/release_1.rst) |
+| `make signoff` | every level to GDS, the whole sign-off of each level beside the next level's layout, the hand-off views, then the project's own checks; 104.4 minutes from a clean checkout at commit 372da1f (runs/signoff_run_2.rst; 91.6 minutes for release 1.0) |
 | `make handoff` | the hand-off views of every level into `build/handoff/` (doc/integration.rst) |
 
 `build/` is created by the flow; in a work tree it may be a link to a cache.
@@ -103,7 +101,9 @@ protocol models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## The project's own checks
 
-On the layouts of top run 69 and the slice and centre of this commit: the
+On the layouts of top run 69 and the slice and centre of this commit (the
+clean run at 372da1f on top run 82 repeated these checks with the same
+verdicts, except flat timing: setup -9.3 ps at SS, runs/signoff_run_2.rst): the
 scan shift simulation shifts through all seven chains of the top (the
 longest 15,398 flops); no control output is unknown after reset in the
 four-state simulation (0 of 2,600 samples); the SLVT share is 8.92% of the
@@ -141,24 +141,29 @@ failing test in its commit message. Changes after the freeze:
 
 ## Open items
 
-- Clocks at the top (top run 69): one port register, `u_core_reset_entry`,
-  stands 61.4 ps before the port registers' mean at SS and TT against
-  sign-off's 55.5 ps window, and three at FF (finding B-3); the flow's
-  estimate put it within its 35 ps trim limit. Clock-pin slew at TT reaches
-  89.6 ps against 60 ps at 64 of 5,885 pins, behind one port-trim chain
-  whose last `BUFx4` drives a gate's 32 registers.
-- Electrical at the top (top run 69): 8 pins of the scan-enable tree over
-  their slew limit at SS (1 at TT and FF), up to 0.45 ns against 0.32 ns,
-  on nets that the ECO stage routed again after its repair of the limits.
-- Runs 70 to 74 (runs/top_11_closure.rst) took these on: a tighter trim
-  limit, a second round of the ECO stage for the limits that the new routes
-  break, routing again the nets of any violation the router leaves, and a
-  tap buffer at the end of wide trim chains. The tighter limit cost 20.8 ps
-  of setup, and the second round's routes did not converge in the west
-  strip (6 router violations left in run 73), so none of these is in the
-  flow; they are recorded there with what each reached. A tap buffer at the
-  end of wide trim chains took clock-pin slew to 65.0 ps (run 74), but that
-  run missed setup by 30.3 ps, and it is not in the flow either.
+- Electrical at the top (top run 82): 4 pins over their slew limit at SS
+  (none at TT and FF), up to 0.41 ns against 0.32 ns. All lie in the west
+  strip, on 2-pin nets of the ingress's datapath and of the scan-enable
+  tree that run some 100 um along it and that the router takes round on up
+  to 210 um of M7. Each repair of them is routed again, and the new routes
+  come out slower than the repair's estimates. Runs 70 to 74
+  (runs/top_11_closure.rst) and 75 to 82 (runs/top_12_extraction.rst) took
+  this on: repeaters every 60 or 80 um on the enable tree, a slew margin of
+  30% on its nets, a second round of the ECO stage for the limits (which
+  either did not converge in the router, run 73, or strung hold buffers as
+  repeaters and missed setup by 496 ps, run 78), hold buffers barred from
+  the repair (run 80, setup -224 ps: the larger buffers were pushed far in
+  the crowded strip) and a second, smaller round (run 82: 8 pins down to 4).
+  Room for repeaters in the west strip, or these nets on a layer of their
+  own, are what is left to try.
+- Clocks at the top closed in run 82: the clock stage's trim chains stand
+  ahead of the gate whose registers they all delay (clock-pin slew 89.6 ps
+  at TT in run 69, 54.3 ps in run 82), and the ECO stage brings the port
+  registers into sign-off's window on the extracted routes at SS and FF
+  (finding B-3).
+- The partitions keep the layout tool's own extraction (they sign off with
+  it, and their timing views are written from it); on the top it read one
+  wire 32 ps faster than sign-off's extraction (top run 75).
 - Finding B-4 (the clock relation that the integrator is to keep) is open.
 - The score-scale stage turns a score of -inf into a large finite negative
   number rather than -inf. The bench run `infinite_scores` (all -inf blocks
