@@ -135,15 +135,42 @@ extract_routes [build_path 9_eco.spef]
 # first round's routes cost up to 15 ps against its repair's estimates: top
 # run 81 ended at -4.6 ps at SS on a path that the repair had left at
 # +9.9 ps, with 4 pins over their slew limit.
-if {[info exists eco_second_round] && $eco_second_round} {
+#
+# Rounds after the first may be repeated for the limits (eco_limit_rounds,
+# the second round included) while nets stay over them. In these rounds the
+# repair keeps the first round's longest wire, and the cells that a block's
+# setup names (eco_repeater_dont_use) are barred as repeaters: the second
+# round of top run 82 repaired 92 um nets in the west strip without a
+# longest wire, and the router took each round on 222 to 228 um of M7 over
+# slice 7, down to the south channel and back, 406 ps of slew against 320.
+proc limit_round {round options} {
   set over [limit_violation_nets]
-  puts "Nets over a slew or capacitance limit after the first round: [llength $over]"
+  puts "Nets over a slew or capacitance limit before round $round: [llength $over]"
+  if {$round > 2 && ![llength $over]} { return 0 }
   set before [cell_states]
   global_route -start_incremental
-  if {[llength $over]} { repair_design_on_nets $over }
-  repair_timing -setup -setup_margin [expr {$setup_margin + 5}] -sequence {size vt_swap} -skip_pin_swap
-  legalize_and_reroute $before "_second"
+  if {[llength $over]} {
+    if {[info exists ::eco_repeater_dont_use]} { set_dont_use $::eco_repeater_dont_use }
+    repair_design_on_nets $over {*}$options
+    if {[info exists ::eco_repeater_dont_use]} {
+      unset_dont_use $::eco_repeater_dont_use
+      apply_dont_use
+    }
+  }
+  if {$round == 2} {
+    repair_timing -setup -setup_margin [expr {$::setup_margin + 5}] -sequence {size vt_swap} -skip_pin_swap
+  }
+  legalize_and_reroute $before "_round$round"
   extract_routes [build_path 9_eco.spef]
+  return 1
+}
+if {[info exists eco_second_round] && $eco_second_round} {
+  if {![info exists eco_limit_rounds]} { set eco_limit_rounds 2 }
+  for {set round 2} {$round <= $eco_limit_rounds} {incr round} {
+    if {![limit_round $round $options]} break
+  }
+  set over [limit_violation_nets]
+  puts "Nets over a slew or capacitance limit after the last round: [llength $over]"
 }
 
 report_stage_slack 9_eco

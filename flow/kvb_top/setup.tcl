@@ -121,8 +121,14 @@ set eco_hold_margin 15
 set eco_enable_slew_margin 30
 # The nets that the ECO stage repairs get a repeater every 60 um at most.
 set eco_max_wire 60
-# A second round on the first round's routes: limits, and setup by sizing
+# A second round on the first round's routes: limits, and setup by sizing;
+# then rounds for the limits alone while nets stay over them, up to
+# eco_limit_rounds in all. Hold buffers and the weakest buffer are barred as
+# repeaters in these rounds: a round with hold buffers free strung up to 15
+# HB1xp67 on one net into a query column (top run 78, setup -496 ps).
 set eco_second_round 1
+set eco_limit_rounds 4
+set eco_repeater_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_* BUFx2_ASAP7_75t_*}
 # Port registers more than the window less 15 ps before the mean at SS or
 # FF get delay buffers on the extracted routes; one BUFx4 with a single
 # load delays 41 ps at SS and 18.5 ps at FF (top run 69, the taps' pads).
