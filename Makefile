@@ -169,11 +169,12 @@ ci:
 # runs. Every step runs even after a level fails (make -k); each step's exit
 # status and time go to build/signoff/steps, the summary names each level's
 # verdict and the wall time, and the target fails unless every step passed.
-# The top's hand-off timing views come from placement estimates while its
-# layout is not closed (HANDOFF_ESTIMATED, flow/handoff.mk).
+# Every level's hand-off views are written from its extracted routes; a
+# level named in SIGNOFF_HANDOFF_ESTIMATED gets them from placement
+# estimates instead (HANDOFF_ESTIMATED, flow/handoff.mk).
 SIGNOFF_STEPS := build/signoff/steps
 SIGNOFF_PARTITION_JOBS ?= 4
-SIGNOFF_HANDOFF_ESTIMATED ?= kvb_top
+SIGNOFF_HANDOFF_ESTIMATED ?=
 SIGNOFF_CHECKS := release-check check-vt check-reset-x scan-shift flat-timing floorplan-check
 
 # Run one step, keep its status, its time and its log, and never stop make

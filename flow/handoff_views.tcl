@@ -28,13 +28,20 @@ close $filtered
 # A layout that extraction refuses can be given views from placement
 # estimates instead (HANDOFF_PARASITICS=estimated). It then has no SPEF, and
 # its timing model is an estimate.
+# A level whose setup asks for OpenROAD's extraction (extract_in_openroad)
+# is extracted as its layout stage and sign-off extract it, from DEF.
 if {$::env(HANDOFF_PARASITICS) eq "extracted"} {
-  if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
-    fail "extraction of $::env(HANDOFF_DB) refused: $message"
+  if {[info exists ::extract_in_openroad] && $::extract_in_openroad} {
+    extract_routes $::env(HANDOFF_SPEF)
+    puts "Wrote the parasitics $::env(HANDOFF_SPEF) by OpenROAD's extraction"
+  } else {
+    if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+      fail "extraction of $::env(HANDOFF_DB) refused: $message"
+    }
+    write_spef $::env(HANDOFF_SPEF)
+    puts "Wrote the parasitics $::env(HANDOFF_SPEF)"
+    read_spef $::env(HANDOFF_SPEF)
   }
-  write_spef $::env(HANDOFF_SPEF)
-  puts "Wrote the parasitics $::env(HANDOFF_SPEF)"
-  read_spef $::env(HANDOFF_SPEF)
 }
 
 # Time with the built tree
