@@ -428,10 +428,16 @@ stage of top run 48 through the plan's clocks section at SS, TT and FF.
        about 8 ps on ``reg_clk`` fails hold from ``results`` to
        ``axil_rdata``.
      - medium
-     - Open: after B-1, state the allowed edge relation and each clock's
-       insertion at SS and FF in the integration guide, and bound it with a
-       source latency range on ``reg_clk`` in the SDC.
-     - top hold and setup at both ends of that range
+     - Measured, bound not yet in the SDC: on top run 83 the crossings
+       between ``core_clk`` and ``reg_clk`` keep hold at FF while
+       ``reg_clk`` reaches its pin from 39 ps before to 15 ps after ``clk``
+       (``make clock-relation``: core to register hold +15.0 ps and register
+       to core hold +39.1 ps at FF with no offset; setup keeps over 500 ps
+       at both corners). doc/integration.rst (Clocks) gives that window and
+       each clock's insertion at SS, TT and FF. Open: a source latency range
+       on ``reg_clk`` in the SDC, which changes the top's layout.
+     - ``make clock-relation`` (runs/top_13_limit_rounds.rst); no layout
+       with the range in its SDC yet
 
 Findings from the top's closure
 -------------------------------
