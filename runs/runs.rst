@@ -726,3 +726,13 @@ given.
      - 1,161 at global route
      - 0 router violations
      - not measured
+   * - top 83
+     - ``top_13_limit_rounds.rst``
+     - 19,620
+     - 10_final, sign-off timing and electrical checks
+     - not taken
+     - +4.3 by the flow at the ECO stage; +4.7 in sign-off
+     - +7.9 ps at FF in sign-off
+     - 1,161 at global route
+     - 0 router violations
+     - not measured
