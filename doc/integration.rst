@@ -7,27 +7,17 @@ instances of the hardened slice partition ``kvb_slice`` in two rows, one
 instance of the hardened centre partition ``kvb_centre`` between the middle
 slice columns, and its own logic in the 11.9 um channels between them.
 
-**kvb_top is not signed off.** Its layout of release 1.0 (top run 64,
-``runs/top_10_routing.rst``, rebuilt from a clean checkout by the release
-run, ``runs/release_1.rst``) routes with no router violation, and sign-off
-reads its extraction; its timing, clock and electrical checks are open (setup
--448 ps at SS, hold -89 ps at FF, port registers up to 144 ps from the mean,
-clock-pin slew up to 117 ps at TT, slew on the scan-enable tree), and its
-static IR drop reads 2.02% on VSS against 2%. The slice and the centre are
-laid out at the outlines given below, with shortened clock insertion
-(``runs/slice_7_clock_insertion.rst``), and both end their whole sign-off in
-the release run with SIGNOFF PASS.
-After release 1.0, top run 69 (``runs/top_11_closure.rst``) meets setup
-and hold at every corner in both modes in its whole sign-off run, with
-static drop 1.75% on VSS, and flat timing passes; its ``clocks`` (one port
-register 61.4 ps from the mean at SS, clock-pin slew up to 89.6 ps at TT)
-and ``electrical`` (8 scan-enable pins over their slew limit) checks stay
-open, so the top is still not signed off. The hand-off views described in
-this guide are those of release 1.0; no hand-off was built from run 69.
-Every figure of the top in this guide comes from the run named beside it,
-and it will change when the final layout lands. Figures that rest on an
-abstract, on placement estimates or on the SRAMs' typical-only model are
-marked as estimates.
+**Release 1.1: every level is signed off.** One ``make signoff`` from a
+clean checkout (``runs/signoff_run_3.rst``) ends SIGNOFF PASS at
+``kvb_slice``, ``kvb_centre`` and ``kvb_top``, with the project's own checks
+passing, flat timing across the hierarchy among them. The top's layout is
+top run 83 (``runs/top_13_limit_rounds.rst``); the slice and the centre are
+slice run 18 and centre run 12, laid out at the outlines given below with
+shortened clock insertion (``runs/slice_7_clock_insertion.rst``). Release
+1.0 (top run 64, ``runs/release_1.rst``) did not sign off the top. Every
+figure of the top in this guide comes from the run named beside it. Figures
+that rest on an abstract or on the SRAMs' typical-only model are marked as
+estimates.
 
 Hand-off views
 --------------
@@ -95,16 +85,19 @@ taken from beside it with the same stage name.
        SPEF.
 
 Extraction refused the routed tops up to run 52 because of their router
-faults (``runs/top_9_extraction.rst``), so ``make handoff`` needed
-``HANDOFF_ESTIMATED=kvb_top``. The top of run 64 routes clean and sign-off's
-extraction of it reads, but ``make signoff`` still builds the views with
-``HANDOFF_ESTIMATED=kvb_top`` (its default ``SIGNOFF_HANDOFF_ESTIMATED``),
-and ``make handoff`` with the top's own extraction has not been run.
+faults (``runs/top_9_extraction.rst``), so release 1.0 built the top's
+models from placement estimates (``HANDOFF_ESTIMATED=kvb_top``). The top is
+now extracted as its layout flow and sign-off extract it: OpenROAD reads the
+routed layout as DEF and extracts it with the platform's rules
+(``flow/extract.tcl``; the layout tool's own extraction read one wire of
+top run 75 32 ps faster than sign-off). The partitions keep the layout
+tool's extraction, with which they sign off. ``make signoff`` builds every
+level's views from its extraction (``SIGNOFF_HANDOFF_ESTIMATED`` is empty).
 
-The views of release 1.0 were built by ``make signoff`` from a clean
-checkout (``runs/release_1.rst``), from the final databases
-(``10_final.odb``) of top run 64 and of the slice and centre of that run, 30
-views in all (``build/handoff/manifest.tsv``).
+The views of this release were built by ``make signoff`` from a clean
+checkout (``runs/signoff_run_3.rst``), from the final databases
+(``10_final.odb``) of top run 83, slice run 18 and centre run 12, 33 views
+in all (``build/handoff/manifest.tsv``).
 
 .. list-table::
    :header-rows: 1
@@ -119,16 +112,16 @@ views in all (``build/handoff/manifest.tsv``).
      - parasitics of the models
      - checked by sign-off
    * - ``kvb_top``
-     - top run 64, ``10_final``
-     - 308 MB
-     - 5.7 MB
+     - top run 83, ``10_final``
+     - 305 MB
+     - 6.4 MB
      - 0.2 MB
-     - 3.2 MB
-     - none
-     - placement estimates (estimate)
+     - 3.4 MB
+     - 115 MB
+     - extracted
      - no
    * - ``kvb_slice``
-     - slice run 17, ``10_final``
+     - slice run 18, ``10_final``
      - 94 MB
      - 11.7 MB
      - 0.2 MB
@@ -137,7 +130,7 @@ views in all (``build/handoff/manifest.tsv``).
      - extracted
      - the layout, and the views only as the top's macros
    * - ``kvb_centre``
-     - centre run 9, ``10_final``
+     - centre run 12, ``10_final``
      - 50 MB
      - 4.8 MB
      - 0.5 MB
@@ -147,9 +140,8 @@ views in all (``build/handoff/manifest.tsv``).
      - the layout, and the views only as the top's macros
 
 The top's own models give these clock tree paths behind its clock pins (the
-first entry of each table, at a 0 ps clock transition). They rest on
-placement estimates of run 64 (release run) and were not checked by
-sign-off, so they are estimates:
+first entry of each table, at a 0 ps clock transition). They were written
+from the extracted routes of top run 83 and were not checked by sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -159,13 +151,13 @@ sign-off, so they are estimates:
      - TT (ps)
      - FF (ps)
    * - ``clk``, least to greatest
-     - 344 to 622
-     - 268 to 465
-     - 219 to 374
+     - 452 to 650
+     - 330 to 503
+     - 248 to 413
    * - ``reg_clk``, least to greatest
-     - 605 to 624
-     - 419 to 435
-     - 313 to 326
+     - 575 to 601
+     - 396 to 418
+     - 293 to 312
 
 Sign-off judges a level's layout. At the top it reads the partitions'
 abstracts and timing models as macros, checks their LEF and that each
@@ -180,7 +172,8 @@ Outline and pins
 The block is 665.0 x 332.5 um (2:1, long axis west to east). It holds
 slices of 139.4 x 148.4 um and a centre of 36 x 308.7 um, with 11.9 um
 channels between them and at the die edges. The pin positions below are
-those of top run 48.
+those of top run 48, read again from top run 83 (release 1.1) with the same
+counts, layers and spans.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +182,7 @@ those of top run 48.
      - layer
      - interfaces
      - pins
-     - span along the edge (um, top run 48)
+     - span along the edge (um, top run 83)
    * - west
      - M4
      - KV fill, query, descriptor
@@ -379,6 +372,16 @@ constraints assume that they reach the block's pins at the same instant, and
 the clock uncertainty (33 ps setup, 8 ps hold) is all that covers the jitter
 and any skew between them.
 
+``make clock-relation`` times the crossings on the routed top (top run 83)
+with ``reg_clk``'s source latency moved against ``clk``, one corner a
+session. Hold at FF bounds it: the rising edge of ``reg_clk`` may reach its
+pin from 39 ps before to 15 ps after the matching edge of ``clk``
+(core to register hold +15.0 ps and register to core hold +39.1 ps at FF
+with the edges aligned; at SS the hold slacks are +71.6 and +66.2 ps, and
+setup keeps over 500 ps at both corners). Keep your divider's delay and
+the skew between the two pins inside that window, uncertainty apart. The
+constraints do not carry the window yet (design review B-4).
+
 Inside the block ``core_clk`` runs on a trunk that the flow plans from the
 floorplan. From a root inverter under the ``clk`` port it reaches the clock
 pin of every slice and of the centre, and taps by region clock the top's own
@@ -390,35 +393,34 @@ clocked 25 ps ahead of the aim, to meet hold against a minimum input delay
 of zero. The ``reg_clk`` tree is matched to ``core_clk`` at the register
 block by a chain of delay buffers behind the ``reg_clk`` port.
 
-.. list-table:: Clock latency at SS, top run 64, clock stage (estimate)
+The clock stage plans these latencies with the trunk timed on an estimated
+wire; sign-off's clock checks time the routed top. On top run 83 they read
+(``runs/signoff.csv``, the release run's record):
+
+.. list-table:: Clock arrival at the top's registers, top run 83, sign-off
    :header-rows: 1
 
-   * - point
-     - latency (ps)
-   * - partition clock pins
-     - 426 to 496
-   * - aim of the top's registers (moved from 592 ps to the latest large
-       tap before delay)
-     - 666
-   * - registers that take a stream input
-     - aim less 25
-   * - all core-clock registers of the top, mean
-     - 664
-   * - ``reg_clk`` registers, against the register block's core-clock
-       registers
-     - 688 against 682
+   * - figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - mean arrival of the ``core_clk`` registers
+     - 586.6
+     - 434.9
+     - 346.2
+   * - mean arrival of the ``reg_clk`` registers
+     - 616.3
+     - 424.4
+     - 314.2
 
-These figures come from the clock stage, where the trunk is timed with an
-estimated wire on M5. The router puts the trunk on M6 and M7 with double
-width, so the routed pins may arrive earlier than the taps were padded for.
-Sign-off's clock checks time the routed top (run 64): the mean arrival of
-the port registers at SS is 639 ps there.
+The port registers lie within 50.2 ps of their mean (sign-off's window is
+55.5 ps, 5% of the period), and the clock-pin slew is at most 54.3 ps at TT.
 
 The timing models carry the insertion delay as the clock-tree-path arcs of
 each clock pin. The table gives the least and greatest clock tree path of
 the rising edge at a clock transition of 0 ps at the pin (the first entry
 of each table), with the middle in parentheses, as the partitions' views of
-slice run 17 and centre run 9 give them (``build/kvb_slice/kvb_slice_*.lib``
+slice run 18 and centre run 12 give them (``build/kvb_slice/kvb_slice_*.lib``
 and ``build/kvb_centre/kvb_centre_*.lib``, written by the flow). The aim
 above uses the SS middles.
 
@@ -432,31 +434,31 @@ above uses the SS middles.
      - TT (ps)
      - FF (ps)
    * - ``kvb_slice_*.lib``
-     - slice run 17, ``10_final``, extracted
+     - slice run 18, ``10_final``, extracted
      - ``clk``
      - 164 to 239 (202)
      - 122 to 178 (150)
      - 100 to 145 (122)
    * - ``kvb_centre_*.lib``
-     - centre run 9, ``10_final``, extracted
+     - centre run 12, ``10_final``, extracted
      - ``clk``
      - 163 to 206 (184)
      - 125 to 156 (141)
      - 104 to 129 (116)
 
-The top's own models (top run 64) carry the clock tree paths given under
-"Hand-off views"; they rest on placement estimates, so their figures are
-estimates.
+The top's own models (top run 83) carry the clock tree paths given under
+"Hand-off views", from its extracted routes.
 
 At the boundary you must match the following:
 
 * Balance your clock tree so that your registers on the block's ports are
-  clocked at the block's insertion delay (about 640 ps at SS at the port
-  registers of the routed top of run 64, in sign-off). The port budgets count from the
+  clocked at the block's insertion delay (a mean of 586.6 ps at SS, 434.9 ps
+  at TT and 346.2 ps at FF at the registers of the routed top of run 83, in
+  sign-off). The port budgets count from the
   mean clock arrival at the block's registers. Time the boundary with the
   timing models, which carry each port's arcs against the clock pin.
-* Deliver ``clk`` and ``reg_clk`` with their edges aligned at the pins, as
-  above.
+* Deliver ``clk`` and ``reg_clk`` with their edges aligned at the pins,
+  ``reg_clk`` within 39 ps before to 15 ps after ``clk``, as above.
 * Drive every input at least as strongly as a ``BUFx2_ASAP7_75t_R`` and
   load every output with at most 4 fF, the conditions under which the
   block was constrained. The clock ports were timed with the same driver.
@@ -599,12 +601,12 @@ block's flops on ``reg_clk``, and chains 5 and 6 take the west and the east
 half of the top's own ``clk`` flops. The scan flops have an inverting
 output, so a chain may invert the data shifted through it.
 
-The lengths below come from the final netlist of top run 48, read with the
-slice's and the centre's netlists in ``build/``. ``make scan-shift``
+The lengths below come from the final netlist of top run 83, read with the
+slice's and the centre's netlists, in the release 1.1 run. ``make scan-shift``
 (``scripts/scan_shift.py``) shifted all seven chains of these netlists
 without a wrong sample, and each of the 36 partition chains was passed once.
 
-.. list-table:: Chains of top run 48
+.. list-table:: Chains of top run 83
    :header-rows: 1
 
    * - chain
@@ -640,13 +642,13 @@ without a wrong sample, and each of the 36 partition chains was passed once.
    * - 5
      - ``clk``
      - ``scan_in[5]``, ``scan_out[5]``
-     - 2,897
+     - 2,905
      - yes
    * - 6
      - ``clk``
      - ``scan_in[6]``, ``scan_out[6]``
-     - 2,898
-     - no
+     - 2,905
+     - yes
 
 Each of chains 0 to 3 holds 8 x 1,750 slice flops and 1,397 or 1,398 centre
 flops. At 100 MHz the longest chain takes 154.0 us to load.
@@ -664,8 +666,8 @@ The specification allows a static drop of 3% on each rail. Of that, 2% is
 the top's grid and 1% is inside each partition, and sign-off feeds the top's
 grid over all its M9 straps. Your grid must therefore hold every M9 strap
 at the full supply. The slice and the centre stay within their 1% in their
-whole sign-off. The top's drop reads 1.95% on VDD and 2.02% on VSS,
-against 2% (sign-off's ir check on top run 64, after the release run).
+whole sign-off. The top's drop reads 1.78% (12.4 mV) against 2% (sign-off's
+ir check on top run 83 in the release 1.1 run).
 
 .. list-table::
    :header-rows: 1
@@ -675,23 +677,23 @@ against 2% (sign-off's ir check on top run 64, after the release run).
      - run
    * - ``kvb_slice``, each
      - 62.5 mW (estimate)
-     - slice run 17, ``runs/signoff.csv``
+     - slice run 18, ``runs/signoff.csv``
    * - ``kvb_centre``
      - 6.2 mW (estimate)
-     - centre run 9, ``runs/signoff.csv``
+     - centre run 12, ``runs/signoff.csv``
    * - eight slices and the centre
      - 506.3 mW (estimate)
      - sum of the above
    * - the whole block: slices and centre from their own runs, the top's
        own logic and clock tree from its extracted layout
-     - 518.7 mW (estimate)
-     - top run 64, sign-off's power check after the release run
+     - 519.1 mW (estimate)
+     - top run 83, sign-off's power check in the release 1.1 run
 
 The power comes from the sustained workload simulated on each partition's
 final netlist with extracted parasitics. It counts each SRAM at its stated
 4 mW per 16 kbit and takes timing through the SRAMs from their typical-only
 model, so every figure is an estimate. The top's own logic and clock tree
-add about 12.4 mW to the partitions' 506.3 mW.
+add about 12.9 mW to the partitions' 506.3 mW.
 
 Memories
 --------
@@ -735,18 +737,18 @@ same cycle, and their 64-bit words side by side make the token word.
    * - ``kvb_top``
      - ``u_slice_0`` to ``u_slice_7``
      - ``kvb_slice``
-     - 139.4 x 148.4 (slice run 17)
+     - 139.4 x 148.4 (slice run 18)
      - 8
      - 8
    * - ``kvb_top``
      - ``u_centre``
      - ``kvb_centre``
-     - 36.0 x 308.7 (centre run 9)
+     - 36.0 x 308.7 (centre run 12)
      - 1
      - 1
 
 ``make release-check`` reads the netlists under ``build/`` and printed
-this on the layouts of slice run 17, centre run 9 and top run 48::
+this in the release 1.1 run, on slice run 18, centre run 12 and top run 83::
 
   release: 17 macro shapes in the current release, fakeram7_64x256 withdrawn
   release: build/kvb_slice/10_final.v: 4 x fakeram_256x64, 3 x fakeregfile_64x64
@@ -802,35 +804,38 @@ specification's bound is 104 core cycles, and a pair may take at most
 These are the testbench's runs on the RTL after design-review finding
 A-2, which registers the slot and query events as they enter the centre and
 takes the query-last latency from 101 to 102 cycles. Sign-off's bench check
-of slice run 17 and of centre run 9 ran the same bench and recorded 32
+of every level in the release 1.1 run ran the same bench and recorded 32
 cycles per pair, 8 lanes, a block fill of 64 cycles and 102 cycles of
-latency (``runs/signoff.csv``). The bench counts cycles, so the figures do not depend on the layout,
-but the top has not been shown to run at 900 MHz.
+latency (``runs/signoff.csv``). The bench counts cycles, so the figures do
+not depend on the layout; the top's layout meets timing at 900 MHz in
+sign-off (setup +4.7 ps at SS).
 
 What was not checked
 --------------------
 
-* The top is not signed off (release run, ``runs/release_1.rst``): setup
-  -448 ps at SS, hold -89 ps at FF, port registers up to 144 ps from the
-  mean, clock-pin slew up to 117 ps at TT, slew up to 4.9 ns on the
-  scan-enable tree, and IR drop 2.02% on VSS against 2%. Its routing, LVS
-  and DRC pass (DRC on 456 of 2,278 windows, as sign-off draws them).
+* Sign-off's DRC ran on 456 of the top's 2,278 windows, as the deck draws
+  them, and leaves out 303,244 markers in 14 rules that stock blocks break
+  too (release 1.1 run).
 * The top's own views are not checked by sign-off. Its abstract and timing
   models have not been read by sign-off or compared with flat timing, and no
-  tool has compared the abstract's pins with the GDS. The models rest on
-  placement estimates (``HANDOFF_ESTIMATED=kvb_top``), so they are
-  estimates, and the hand-off has no SPEF of the top.
-* The clock latencies of the top are those of the clock stage, with the
-  trunk timed on an estimated wire, and have not been measured on the routes.
+  tool has compared the abstract's pins with the GDS. They are written from
+  the extracted routes of top run 83.
+* The clock relation between ``clk`` and ``reg_clk`` is measured
+  (``make clock-relation``) but not constrained: the SDC still gives both
+  clocks zero source latency (design review B-4).
+* The flow's own final report times the port budgets with two corners in
+  one session, against another reference register than sign-off's, and
+  reads -11.9 ps at SS on ``q_tready`` where sign-off passes (top run 83).
+  Sign-off's slack check is the figure.
 * The hand-off copies the top's merged GDS as the flow wrote it and does not
   compare the partition layouts inside it with the partition GDS files that
   it hands over.
 * The width of the routing space in front of the pin bands is not set by
   the block and has not been checked.
-* Flat timing across the hierarchy ran on the release run's layouts after
-  its script was fixed: setup -448.9 ps at SS, hold -106.8 ps at SS and
-  -73.9 ps at FF. On the layouts of top run 69 it passes (setup +2.9 ps at
-  SS, hold +0.4 ps at FF).
+* Flat timing across the hierarchy passes in the release 1.1 run (setup
+  +4.4 ps at SS, hold +7.9 ps at FF); it times the top with each level's
+  netlist and sign-off's extraction, one corner a session, and is not
+  sign-off.
 * Sign-off's equivalence check compares the top's netlist with its RTL only
   with ``scan_en`` at 0 and leaves out ``scan_out[4]`` to ``scan_out[6]``,
   whose chains are stitched after placement. Only the scan shift simulation

@@ -304,7 +304,8 @@ stage therefore measures the port registers again at SS and FF on the
 extracted routes and delays each one that stands more than 40.5 ps before
 the mean at either corner (five in top run 82). In top run 82's sign-off
 every one of the 1,204 port registers stands within 49.5 ps of its mean at
-every corner, against 55.5 ps.
+every corner, against 55.5 ps, and within 50.2 ps in that of top run 83, the
+layout of the release run.
 
 Both resets are synchronous and registered at entry. ``rst_n`` is pipelined
 into every slice with equal depth. Every ready output is low while the logic
