@@ -35,16 +35,16 @@ kvb_top,bench_block_fill_cycles,64
 kvb_top,bench_lanes,8
 kvb_top,bench_latency_cycles,102
 kvb_top,bench_pair_cycles,32
-kvb_top,cell_area_um2,4910.75
+kvb_top,cell_area_um2,4911.46
 kvb_top,core_area_um2,219935
 kvb_top,die_area_um2,221112
 kvb_top,excepted_endpoints,0
 kvb_top,exceptions,2
-kvb_top,hold_slack_ns,0.011302
+kvb_top,hold_slack_ns,0.007924
 kvb_top,pair_cycles_times_lanes,256
 kvb_top,period_ns,1.111
-kvb_top,power_mw,519.148
-kvb_top,setup_slack_ns,0.003858
+kvb_top,power_mw,519.149
+kvb_top,setup_slack_ns,0.004729
 kvb_top,synth_cells,19620
 kvb_top,timed_endpoints,37898
-kvb_top,wire_length_um,913685
+kvb_top,wire_length_um,912940

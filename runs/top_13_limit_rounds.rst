@@ -14,13 +14,29 @@ Cause, read from run 82
 The four pins lie on three 2-pin nets in the west strip (``x`` < 12 um),
 each about 92 um long, all left by the ECO stage's second round:
 
-================================  ============================  ==========  =========  =======
-net                               driver (at um)                load (um)   wire (um)  slew
-================================  ============================  ==========  =========  =======
-``net29602``                      ``BUFx2`` (18.8, 162.5)       (8.6, 70.5)    223.7   406 ps
-``net9647``                       ``BUFx3`` (5.9, 156.9)        (5.8, 69.4)    222.1   363 ps
-``net29601``                      ``BUFx3`` (19.2, 162.3)       (1.2, 69.9)    228.5   336 ps
-================================  ============================  ==========  =========  =======
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver (at um)
+     - load (at um)
+     - wire (um)
+     - slew at the load
+   * - ``net29602``
+     - ``BUFx2`` (18.8, 162.5)
+     - (8.6, 70.5)
+     - 223.7
+     - 406 ps
+   * - ``net9647``
+     - ``BUFx3`` (5.9, 156.9)
+     - (5.8, 69.4)
+     - 222.1
+     - 363 ps
+   * - ``net29601``
+     - ``BUFx3`` (19.2, 162.3)
+     - (1.2, 69.9)
+     - 228.5
+     - 336 ps
 
 (``load_slew29605/Y``, 324 ps, is the driver of ``net29602`` seen from its
 own pin.) The routed wire of ``net29602`` runs down M7 at ``x`` = 14.7 um,
