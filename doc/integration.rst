@@ -8,7 +8,7 @@ instance of the hardened centre partition ``kvb_centre`` between the middle
 slice columns, and its own logic in the 11.9 um channels between them.
 
 **Release 1.1: every level is signed off.** One ``make signoff`` from a
-clean checkout (``runs/signoff_run_3.rst``) ends SIGNOFF PASS at
+clean checkout (``runs/signoff_run_4.rst``) ends SIGNOFF PASS at
 ``kvb_slice``, ``kvb_centre`` and ``kvb_top``, with the project's own checks
 passing, flat timing across the hierarchy among them. The top's layout is
 top run 83 (``runs/top_13_limit_rounds.rst``); the slice and the centre are
@@ -95,7 +95,7 @@ tool's extraction, with which they sign off. ``make signoff`` builds every
 level's views from its extraction (``SIGNOFF_HANDOFF_ESTIMATED`` is empty).
 
 The views of this release were built by ``make signoff`` from a clean
-checkout (``runs/signoff_run_3.rst``), from the final databases
+checkout (``runs/signoff_run_4.rst``), from the final databases
 (``10_final.odb``) of top run 83, slice run 18 and centre run 12, 33 views
 in all (``build/handoff/manifest.tsv``).
 

@@ -11,31 +11,34 @@ memory release, and one instance of the hardened centre partition
 `kvb_centre`, which holds the table and arbiter, the softmax and the other
 logic that talks to every slice at once.
 
-![Routed top (run 82, no router violation): eight slices in two rows, the centre between the middle columns, the top's logic in the 12 um channels](runs/images/top_82_routed.png)
+![Routed top (run 83, no router violation): eight slices in two rows, the centre between the middle columns, the top's logic in the 12 um channels](runs/images/top_83_routed.png)
 
-**kvb_top is not signed off.** The slice and the centre end SIGNOFF PASS.
-The top's layout of top run 82 (runs/top_12_extraction.rst), rebuilt from
-a clean checkout by `make signoff` at commit 372da1f (runs/signoff_run_2.rst),
-routes with no router violation and, in that run's whole sign-off with
-`--record`, meets setup and hold at every corner in both modes (setup
-+3.9 ps at SS, hold +11.3 ps at FF) and passes 27 checks, `clocks` among
-them. Flat timing across the hierarchy fails in that run by 9.3 ps of
-setup at SS on one endpoint (a listed miss, runs/signoff_run_2.rst).
-One check stays open in `signoff/pending`: `electrical`, slew over the
-limit at 4 pins at SS (none at TT and FF), up to 0.41 ns against 0.32 ns,
-on repaired nets in the west strip that the router takes round (see "Open
-items"). The `clocks` check closed in run 82. The routed top is now
-extracted in the flow by OpenROAD, as sign-off extracts it: the layout
-tool's own extraction read setup 28 ps better than sign-off on the same
-routes (top run 75). The RTL is frozen (see "RTL freeze"); the changes
-after the freeze are listed there with their reasons.
+**Every level is signed off: release 1.1.** One `make signoff` from a
+clean checkout of commit 1e89d7d (runs/signoff_run_4.rst) ends SIGNOFF PASS
+at `kvb_slice`, `kvb_centre` and `kvb_top`, and every one of the project's
+own checks passes in it, flat timing across the hierarchy among them
+(setup +4.4 ps at SS, hold +7.9 ps at FF). The top's layout is top run 83
+(runs/top_13_limit_rounds.rst): setup +4.7 ps at SS and hold +7.9 ps at FF
+in sign-off, no pin over a slew limit, port registers within 50.2 ps of
+their mean (window 55.5), static drop 1.78%. `signoff run --release` on the
+same build: SIGNOFF PASS at `kvb_slice` and `kvb_centre`; the top's
+run had passed every check but `drc`, `levels`, `goals` and `record`, which
+were still running when this README was written, so its verdict is not
+recorded here. `signoff/pending` is empty. Release 1.1 is the
+commit that carries this README; release 1.0 (runs/release_1.rst, top run
+64) did not sign off the top. What stays open is listed under "Open items":
+design-review finding B-4 is measured but its bound is not yet in the
+constraints. The RTL is frozen (see "RTL freeze"); the changes after the
+freeze are listed there with their reasons.
 
 ## Targets and measured results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps (run 18) and centre +28.1 ps (run 12) routed, in sign-off (SIGNOFF PASS at both); top +3.9 ps in sign-off (top run 82, clean `make signoff` at 372da1f) | runs/signoff.csv, runs/signoff_run_2.rst |
-| hold, also at FF | slack >= 0 | slice +11.4 ps, centre +8.8 ps in sign-off; top +18.3 ps at SS and +11.3 ps at FF in sign-off (top run 82) | as above |
+| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps (run 18) and centre +28.1 ps (run 12) routed, in sign-off; top +4.7 ps in sign-off (top run 83); flat across the hierarchy +4.4 ps (release 1.1 run at 1e89d7d) | runs/signoff.csv, runs/signoff_run_3.rst |
+| hold, also at FF | slack >= 0 | slice +11.4 ps, centre +8.8 ps in sign-off; top +18.3 ps at SS and +7.9 ps at FF in sign-off (top run 83); flat +7.9 ps at FF | as above |
+| sign-off verdict | SIGNOFF PASS | PASS at `kvb_slice`, `kvb_centre` and `kvb_top` in one `make signoff` (release 1.1, 1e89d7d); `signoff run --release`: see the first paragraph | runs/signoff_run_4.rst |
+| port-register skew, clock-pin slew at the top | 5% of the period (55.5 ps), 60 ps | 50.2 ps, 54.3 ps (top run 83, sign-off) | runs/signoff_run_4.rst |
 | throughput: `pair_cycles` x `lanes` | <= 256 | 32 x 8 = 256 | bench `workload`, sign-off bench check |
 | block fill at full rate | <= 64 cycles | 64 | bench `workload` |
 | latency, last input beat to last output beat | <= 104 cycles | 102 query last, 102 descriptor last, 35 fill last | bench `latency_*` |
@@ -43,8 +46,8 @@ after the freeze are listed there with their reasons.
 | slice utilization | 52% | 51.8% after placement, of a 139.4 x 148.4 um die (20,687 um2, limit 20,700 um2) | `scripts/check_floorplan.py` |
 | top outline 2:1, slices within 1:2 | 2:1 | 665.0 x 332.5 um (2.000:1), slices 139.4 x 148.4 um, centre 36 x 308.7 um | `scripts/check_floorplan.py` |
 | top channels | <= 12 um | 11.9 um | `scripts/check_floorplan.py` |
-| static IR drop | 2% top, 1% slice and centre | slice and centre within 1% (sign-off ir); top 1.77% (sign-off ir, clean run at 372da1f) | sign-off ir |
-| power, sustained workload | none | slice 62.5 mW, centre 6.2 mW, whole top 519.1 mW at TT (estimates: SRAMs typical-only) | runs/signoff.csv, top run 82 |
+| static IR drop | 2% top, 1% slice and centre | slice and centre within 1% (sign-off ir); top 1.78% (sign-off ir, top run 83 in the release 1.1 run) | sign-off ir |
+| power, sustained workload | none | slice 62.5 mW, centre 6.2 mW, whole top 519.1 mW at TT (estimates: SRAMs typical-only) | runs/signoff.csv, top run 83 |
 | coverage, mutants | 90%, 85% and 70% | coverage passes at every level; mutants pass at every level | sign-off coverage and mutants |
 | no 64x256 macro, released shapes only | none | 32 `fakeram_256x64`, 24 `fakeregfile_64x64` | `make release-check` |
 | cells | slice 22,000, top 16,000 (plan) | slice 48,413, centre 20,301, top 19,620 at synthesis (sign-off's count) | `build/<level>/synth.stat`, doc/plan.rst (Size) |
@@ -66,7 +69,7 @@ It runs the sign-off command's lock, design, bench and coverage checks at
 every level, its mutation check at the top, the slice flow through
 placement, the equivalence check of that netlist against the RTL, early
 sign-off at every level, the released-macro check and the floorplan and scan
-check. It took 14.2 minutes on 15 cores from a fresh clone with an empty HOME (commit e966b9e, 12 sign-off jobs), and 21.0 minutes with 4 sign-off jobs beside a layout run (commit 372da1f).
+check. It took 14.2 minutes on 15 cores from a fresh clone with an empty HOME (commit e966b9e, 12 sign-off jobs), 21.0 minutes with 4 sign-off jobs beside a layout run (commit 372da1f), 30.5 minutes with 3 sign-off jobs beside two sign-off runs of the top (commit f4a0ff5), and 38.1 minutes with 3 sign-off jobs beside the top's sign-off and two partitions' `--release` runs (commit 1e89d7d).
 
 | command | what it does |
 |---|---|
@@ -74,7 +77,8 @@ check. It took 14.2 minutes on 15 cores from a fresh clone with an empty HOME (c
 | `make synth BLOCK=kvb_slice` | synthesis of one level (`kvb_slice`, `kvb_centre` or `kvb_top`), with cells per instance in `build/<level>/synth.stat` |
 | `make BLOCK=kvb_slice place` | the layout flow through placement (flow/README.rst) |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
-| `make signoff` | every level to GDS, the whole sign-off of each level beside the next level's layout, the hand-off views, then the project's own checks; 104.4 minutes from a clean checkout at commit 372da1f (runs/signoff_run_2.rst; 91.6 minutes for release 1.0) |
+| `make signoff` | every level to GDS, the whole sign-off of each level beside the next level's layout, the hand-off views, then the project's own checks; 234.0 minutes from a clean checkout at commit 1e89d7d with the three `--release` runs and a CI trial beside it (runs/signoff_run_4.rst), 126.6 minutes at b7a7f76 with less beside it (runs/signoff_run_3.rst), 104.4 minutes alone at 372da1f (runs/signoff_run_2.rst); the top's sign-off holds about 12 GB, so leave it room |
+| `make clock-relation` | the top's crossings between `clk` and `reg_clk` against `reg_clk`'s source latency, at SS and FF (a measurement, design review B-4) |
 | `make handoff` | the hand-off views of every level into `build/handoff/` (doc/integration.rst) |
 
 `build/` is created by the flow; in a work tree it may be a link to a cache.
@@ -101,17 +105,16 @@ protocol models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## The project's own checks
 
-On the layouts of top run 69 and the slice and centre of this commit (the
-clean run at 372da1f on top run 82 repeated these checks with the same
-verdicts, except flat timing: setup -9.3 ps at SS, runs/signoff_run_2.rst): the
-scan shift simulation shifts through all seven chains of the top (the
+In the release 1.1 run (runs/signoff_run_4.rst), on the layouts of top run
+83, slice run 18 and centre run 12: flat timing across the hierarchy, with
+each level's netlist and sign-off's extraction, passes with setup +4.4 ps at
+SS and hold +7.9 ps at FF in both modes (`make flat-timing`, 1.3 minutes);
+the scan shift simulation shifts through all seven chains of the top (the
 longest 15,398 flops); no control output is unknown after reset in the
-four-state simulation (0 of 2,600 samples); the SLVT share is 8.92% of the
-top's 38,152 cells and 0% in the centre; the released-macro check finds
-only `fakeram_256x64` (32) and `fakeregfile_64x64` (24); the floorplan
-check passes 49 items. Flat timing across the hierarchy, with each level's
-netlist and sign-off's extraction, passes: setup +2.9 ps at SS and hold
-+0.4 ps at FF in both modes (`make flat-timing`, 1.3 minutes). In release
+four-state simulation (0 of 2,600 samples); the SLVT share is 8.19% of the
+routed top's 38,967 cells and 0% in the slice and the centre; the
+released-macro check finds only `fakeram_256x64` (32) and
+`fakeregfile_64x64` (24); the floorplan check passes 49 items. In release
 1.0 (runs/release_1.rst), on top run 64, flat timing read setup -448.9 ps.
 
 ## RTL freeze
@@ -141,30 +144,31 @@ failing test in its commit message. Changes after the freeze:
 
 ## Open items
 
-- Electrical at the top (top run 82): 4 pins over their slew limit at SS
-  (none at TT and FF), up to 0.41 ns against 0.32 ns. All lie in the west
-  strip, on 2-pin nets of the ingress's datapath and of the scan-enable
-  tree that run some 100 um along it and that the router takes round on up
-  to 210 um of M7. Each repair of them is routed again, and the new routes
-  come out slower than the repair's estimates. Runs 70 to 74
-  (runs/top_11_closure.rst) and 75 to 82 (runs/top_12_extraction.rst) took
-  this on: repeaters every 60 or 80 um on the enable tree, a slew margin of
-  30% on its nets, a second round of the ECO stage for the limits (which
-  either did not converge in the router, run 73, or strung hold buffers as
-  repeaters and missed setup by 496 ps, run 78), hold buffers barred from
-  the repair (run 80, setup -224 ps: the larger buffers were pushed far in
-  the crowded strip) and a second, smaller round (run 82: 8 pins down to 4).
-  Room for repeaters in the west strip, or these nets on a layer of their
-  own, are what is left to try.
+- Electrical at the top closed in top run 83 (runs/top_13_limit_rounds.rst):
+  the ECO stage repeats its repair of the limits on the routes of the round
+  before, with the first round's longest wire and no hold buffer or `BUFx2`
+  as repeater, until no net is over (4 nets, then 2, then none). Run 82's
+  last four slew pins lay on 92 um nets in the west strip that the router
+  took round on M7 over slice 7 (up to 228 um of wire, 406 ps against
+  320 ps).
 - Clocks at the top closed in run 82: the clock stage's trim chains stand
   ahead of the gate whose registers they all delay (clock-pin slew 89.6 ps
   at TT in run 69, 54.3 ps in run 82), and the ECO stage brings the port
   registers into sign-off's window on the extracted routes at SS and FF
   (finding B-3).
+- The flow's own final report times port budgets with the slow and the fast
+  corner in one session, against another reference register than sign-off
+  picks, one corner a session; on top run 83 it reads -11.9 ps at SS on
+  `q_tready`, where sign-off passes every path at +4.7 ps or more. Its
+  port-path figures are estimates (flow/README.rst, ECO stage).
 - The partitions keep the layout tool's own extraction (they sign off with
   it, and their timing views are written from it); on the top it read one
   wire 32 ps faster than sign-off's extraction (top run 75).
-- Finding B-4 (the clock relation that the integrator is to keep) is open.
+- Finding B-4 (the clock relation that the integrator is to keep) is
+  measured but not closed: `make clock-relation` on top run 83 allows
+  `reg_clk` from 39 ps before to 15 ps after `clk` at the pins (hold at
+  FF), and doc/integration.rst gives that window; the constraints do not
+  yet bound `reg_clk`'s source latency, which would change the top's layout.
 - The score-scale stage turns a score of -inf into a large finite negative
   number rather than -inf. The bench run `infinite_scores` (all -inf blocks
   before, between and after finite blocks, mixed blocks, and the least
