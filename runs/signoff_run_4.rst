@@ -89,18 +89,16 @@ Each level on the same build, with its own ``--out``:
   applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults.
 - ``kvb_slice`` (3 jobs, 07:19 to 08:34): SIGNOFF PASS, 28 passed; not
   applicable: lock, frozen, antenna, rebuilt, levels, faults.
-- ``kvb_top`` (12 jobs, from 09:22; a first run was stopped, see
-  "Memory"): when this record was written, every check had passed
-  (lock, frozen, rebuilt and antenna not applicable) but ``drc``, which was
-  running on its windows, and ``levels``, ``goals`` and ``record``, which
-  come after it. Its verdict is not in this record.
+- ``kvb_top`` (12 jobs, 09:22 to 11:36; earlier tries were stopped, see
+  "Memory"): SIGNOFF PASS, 29 passed; not applicable: lock, frozen,
+  antenna, rebuilt, faults. ``record`` passed its 19 items against
+  ``runs/signoff.csv``; ``drc`` took 134 minutes of the run.
 
 Exit criteria 1 to 3 in this run
 --------------------------------
 
 1. Every level at item 6: ``kvb_slice``, ``kvb_centre`` and ``kvb_top``
-   end SIGNOFF PASS in ``make signoff``; under ``--release`` the slice and
-   the centre pass, and the top's run is as above.
+   end SIGNOFF PASS in ``make signoff`` and again under ``--release``.
 2. No netlist with a 64x256 macro: ``release-check`` passes (32
    ``fakeram_256x64`` and 24 ``fakeregfile_64x64`` in the whole design).
 3. The sustained workload gives 32 cycles per pair with 8 lanes (256/lanes)

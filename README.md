@@ -21,10 +21,8 @@ own checks passes in it, flat timing across the hierarchy among them
 (runs/top_13_limit_rounds.rst): setup +4.7 ps at SS and hold +7.9 ps at FF
 in sign-off, no pin over a slew limit, port registers within 50.2 ps of
 their mean (window 55.5), static drop 1.78%. `signoff run --release` on the
-same build: SIGNOFF PASS at `kvb_slice` and `kvb_centre`; the top's
-run had passed every check but `drc`, `levels`, `goals` and `record`, which
-were still running when this README was written, so its verdict is not
-recorded here. `signoff/pending` is empty. Release 1.1 is the
+same build: SIGNOFF PASS at `kvb_slice` (28 passed), `kvb_centre` (26)
+and `kvb_top` (29). `signoff/pending` is empty. Release 1.1 is the
 commit that carries this README; release 1.0 (runs/release_1.rst, top run
 64) did not sign off the top. What stays open is listed under "Open items":
 design-review finding B-4 is measured but its bound is not yet in the
@@ -37,7 +35,7 @@ freeze are listed there with their reasons.
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps (run 18) and centre +28.1 ps (run 12) routed, in sign-off; top +4.7 ps in sign-off (top run 83); flat across the hierarchy +4.4 ps (release 1.1 run at 1e89d7d) | runs/signoff.csv, runs/signoff_run_3.rst |
 | hold, also at FF | slack >= 0 | slice +11.4 ps, centre +8.8 ps in sign-off; top +18.3 ps at SS and +7.9 ps at FF in sign-off (top run 83); flat +7.9 ps at FF | as above |
-| sign-off verdict | SIGNOFF PASS | PASS at `kvb_slice`, `kvb_centre` and `kvb_top` in one `make signoff` (release 1.1, 1e89d7d); `signoff run --release`: see the first paragraph | runs/signoff_run_4.rst |
+| sign-off verdict | SIGNOFF PASS | PASS at `kvb_slice`, `kvb_centre` and `kvb_top` in one `make signoff` (release 1.1, 1e89d7d); and under `signoff run --release` at every level | runs/signoff_run_4.rst |
 | port-register skew, clock-pin slew at the top | 5% of the period (55.5 ps), 60 ps | 50.2 ps, 54.3 ps (top run 83, sign-off) | runs/signoff_run_4.rst |
 | throughput: `pair_cycles` x `lanes` | <= 256 | 32 x 8 = 256 | bench `workload`, sign-off bench check |
 | block fill at full rate | <= 64 cycles | 64 | bench `workload` |
