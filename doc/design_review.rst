@@ -434,10 +434,13 @@ stage of top run 48 through the plan's clocks section at SS, TT and FF.
        (``make clock-relation``: core to register hold +15.0 ps and register
        to core hold +39.1 ps at FF with no offset; setup keeps over 500 ps
        at both corners). doc/integration.rst (Clocks) gives that window and
-       each clock's insertion at SS, TT and FF. Open: a source latency range
-       on ``reg_clk`` in the SDC, which changes the top's layout.
-     - ``make clock-relation`` (runs/top_13_limit_rounds.rst); no layout
-       with the range in its SDC yet
+       each clock's insertion at SS, TT and FF. Open: a bound in the SDC,
+       which changes the top's layout. Top run 84 carried a skew of 20 ps
+       either way on the crossings in the functional SDC; its synthesis
+       took another course and the layout did not converge (-506 ps at
+       SS), so it was not kept.
+     - ``make clock-relation`` (runs/top_13_limit_rounds.rst); top run 84
+       (runs/top_14_clock_window.rst, not kept)
 
 Findings from the top's closure
 -------------------------------

@@ -736,3 +736,13 @@ given.
      - 1,161 at global route
      - 0 router violations
      - not measured
+   * - top 84
+     - ``top_14_clock_window.rst`` (not kept)
+     - 18,629
+     - 10_final
+     - -4,576.6 / -464,398.9
+     - +84.1 / 0.0; -506.4 at the final stage
+     - +2.2 ps at FF by the flow
+     - 5,136 at global route
+     - 1,700 router violations left
+     - not measured
