@@ -7,10 +7,13 @@ instances of the hardened slice partition ``kvb_slice`` in two rows, one
 instance of the hardened centre partition ``kvb_centre`` between the middle
 slice columns, and its own logic in the 11.9 um channels between them.
 
-**Release 1.1: every level is signed off.** One ``make signoff`` from a
-clean checkout (``runs/signoff_run_4.rst``) ends SIGNOFF PASS at
-``kvb_slice``, ``kvb_centre`` and ``kvb_top``, with the project's own checks
-passing, flat timing across the hierarchy among them. The top's layout is
+**Release 1.1 (commit 7149ab4): every level is signed off.** One
+``make signoff`` from a clean checkout of commit 1e89d7d
+(``runs/signoff_run_4.rst``) ends SIGNOFF PASS at ``kvb_slice``,
+``kvb_centre`` and ``kvb_top``, with the project's own checks passing, flat
+timing across the hierarchy among them, and ``signoff run --release``
+passes at every level on the same build. The commits after 1e89d7d change
+only documents and run records. The top's layout is
 top run 83 (``runs/top_13_limit_rounds.rst``); the slice and the centre are
 slice run 18 and centre run 12, laid out at the outlines given below with
 shortened clock insertion (``runs/slice_7_clock_insertion.rst``). Release
@@ -576,10 +579,12 @@ project's own (``signoff/kvb_top.toml``) and give the source half a period.
      - 3.0 / 0
 
 Each stream's ready output is held to its own stream's budget. Sign-off
-holds the registers on port paths to within 5% of the period or 30 ps of the
-mean clock arrival. The registers that take a stream input are clocked
-25 ps ahead of the mean (see Clocks), inside that window. The skew has not
-been measured on the routed top.
+holds the registers on port paths to within 5% of the period (55.5 ps) of
+the mean clock arrival. The clock stage aims the registers that take a
+stream input 25 ps ahead of the mean (see Clocks), and the ECO stage delays
+any port register that arrives early on the extracted routes. On the routed
+top of run 83 every port register lies within 50.2 ps of the mean
+(sign-off's clocks check in the release 1.1 run).
 
 Scan
 ----
@@ -822,7 +827,9 @@ What was not checked
   the extracted routes of top run 83.
 * The clock relation between ``clk`` and ``reg_clk`` is measured
   (``make clock-relation``) but not constrained: the SDC still gives both
-  clocks zero source latency (design review B-4).
+  clocks zero source latency (design review B-4). A layout with a skew of
+  20 ps on the crossings in its SDC (top run 84) did not converge and was
+  not kept.
 * The flow's own final report times the port budgets with two corners in
   one session, against another reference register than sign-off's, and
   reads -11.9 ps at SS on ``q_tready`` where sign-off passes (top run 83).

@@ -22,8 +22,9 @@ own checks passes in it, flat timing across the hierarchy among them
 in sign-off, no pin over a slew limit, port registers within 50.2 ps of
 their mean (window 55.5), static drop 1.78%. `signoff run --release` on the
 same build: SIGNOFF PASS at `kvb_slice` (28 passed), `kvb_centre` (26)
-and `kvb_top` (29). `signoff/pending` is empty. Release 1.1 is the
-commit that carries this README; release 1.0 (runs/release_1.rst, top run
+and `kvb_top` (29). `signoff/pending` is empty. Release 1.1 is commit
+7149ab4, the first commit that carries these figures, and the commits after
+it change only documents and run records; release 1.0 (runs/release_1.rst, top run
 64) did not sign off the top. What stays open is listed under "Open items":
 design-review finding B-4 is measured but its bound is not yet in the
 constraints. The RTL is frozen (see "RTL freeze"); the changes after the
@@ -33,25 +34,25 @@ freeze are listed there with their reasons.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps (run 18) and centre +28.1 ps (run 12) routed, in sign-off; top +4.7 ps in sign-off (top run 83); flat across the hierarchy +4.4 ps (release 1.1 run at 1e89d7d) | runs/signoff.csv, runs/signoff_run_3.rst |
-| hold, also at FF | slack >= 0 | slice +11.4 ps, centre +8.8 ps in sign-off; top +18.3 ps at SS and +7.9 ps at FF in sign-off (top run 83); flat +7.9 ps at FF | as above |
-| sign-off verdict | SIGNOFF PASS | PASS at `kvb_slice`, `kvb_centre` and `kvb_top` in one `make signoff` (release 1.1, 1e89d7d); and under `signoff run --release` at every level | runs/signoff_run_4.rst |
-| port-register skew, clock-pin slew at the top | 5% of the period (55.5 ps), 60 ps | 50.2 ps, 54.3 ps (top run 83, sign-off) | runs/signoff_run_4.rst |
-| throughput: `pair_cycles` x `lanes` | <= 256 | 32 x 8 = 256 | bench `workload`, sign-off bench check |
-| block fill at full rate | <= 64 cycles | 64 | bench `workload` |
-| latency, last input beat to last output beat | <= 104 cycles | 102 query last, 102 descriptor last, 35 fill last | bench `latency_*` |
-| SLVT share at each level | <= 32% of cells | see "The project's own checks" | `make check-vt` |
-| slice utilization | 52% | 51.8% after placement, of a 139.4 x 148.4 um die (20,687 um2, limit 20,700 um2) | `scripts/check_floorplan.py` |
-| top outline 2:1, slices within 1:2 | 2:1 | 665.0 x 332.5 um (2.000:1), slices 139.4 x 148.4 um, centre 36 x 308.7 um | `scripts/check_floorplan.py` |
-| top channels | <= 12 um | 11.9 um | `scripts/check_floorplan.py` |
-| static IR drop | 2% top, 1% slice and centre | slice and centre within 1% (sign-off ir); top 1.78% (sign-off ir, top run 83 in the release 1.1 run) | sign-off ir |
-| power, sustained workload | none | slice 62.5 mW, centre 6.2 mW, whole top 519.1 mW at TT (estimates: SRAMs typical-only) | runs/signoff.csv, top run 83 |
-| coverage, mutants | 90%, 85% and 70% | coverage passes at every level; mutants pass at every level | sign-off coverage and mutants |
-| no 64x256 macro, released shapes only | none | 32 `fakeram_256x64`, 24 `fakeregfile_64x64` | `make release-check` |
-| cells | slice 22,000, top 16,000 (plan) | slice 48,413, centre 20,301, top 19,620 at synthesis (sign-off's count) | `build/<level>/synth.stat`, doc/plan.rst (Size) |
+| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps (run 18) and centre +28.1 ps (run 12) routed, in sign-off; top +4.7 ps in sign-off (top run 83); flat across the hierarchy +4.4 ps (release 1.1 run at 1e89d7d) | runs/signoff.csv, runs/signoff_run_4.rst (1e89d7d) |
+| hold, also at FF | slack >= 0 | slice +11.4 ps, centre +8.8 ps in sign-off; top +18.3 ps at SS and +7.9 ps at FF in sign-off (top run 83); flat +7.9 ps at FF | runs/signoff.csv, runs/signoff_run_4.rst (1e89d7d) |
+| sign-off verdict | SIGNOFF PASS | PASS at `kvb_slice`, `kvb_centre` and `kvb_top` in one `make signoff` (release 1.1); and under `signoff run --release` at every level | runs/signoff_run_4.rst (1e89d7d) |
+| port-register skew, clock-pin slew at the top | 5% of the period (55.5 ps), 60 ps | 50.2 ps, 54.3 ps (top run 83, sign-off) | runs/signoff_run_4.rst (1e89d7d) |
+| throughput: `pair_cycles` x `lanes` | <= 256 | 32 x 8 = 256 | bench `workload` in sign-off's bench check at every level, runs/signoff.csv (1e89d7d) |
+| block fill at full rate | <= 64 cycles | 64 | bench `workload` in sign-off's bench check, runs/signoff.csv (1e89d7d) |
+| latency, last input beat to last output beat | <= 104 cycles | 102 query last, 102 descriptor last, 35 fill last | bench `latency_*` in sign-off's bench check (1e89d7d; 102 in runs/signoff.csv), doc/integration.rst |
+| SLVT share at each level | <= 32% of cells | top 8.19% of 38,967 cells, slice and centre 0% | `make check-vt` in the release 1.1 run, runs/signoff_run_4.rst (1e89d7d) |
+| slice utilization | 52% | 51.8% after placement, of a 139.4 x 148.4 um die (20,687 um2, limit 20,700 um2) | `scripts/check_floorplan.py` in the release 1.1 run (1e89d7d) |
+| top outline 2:1, slices within 1:2 | 2:1 | 665.0 x 332.5 um (2.000:1), slices 139.4 x 148.4 um, centre 36 x 308.7 um | `scripts/check_floorplan.py` in the release 1.1 run (1e89d7d) |
+| top channels | <= 12 um | 11.9 um | `scripts/check_floorplan.py` in the release 1.1 run (1e89d7d) |
+| static IR drop | 2% top, 1% slice and centre | slice and centre within 1% (sign-off ir); top 1.78% (sign-off ir, top run 83 in the release 1.1 run) | sign-off ir, runs/signoff_run_4.rst (1e89d7d) |
+| power, sustained workload | none | slice 62.5 mW, centre 6.2 mW, whole top 519.1 mW at TT (estimates: SRAMs typical-only) | sign-off power, runs/signoff.csv (1e89d7d) |
+| coverage, mutants | 90%, 85% and 70% | coverage passes at every level; mutants pass at every level | sign-off coverage and mutants in the release 1.1 run (1e89d7d) |
+| no 64x256 macro, released shapes only | none | 32 `fakeram_256x64`, 24 `fakeregfile_64x64` | `make release-check` in the release 1.1 run (1e89d7d), doc/integration.rst |
+| cells | slice 22,000, top 16,000 (plan) | slice 48,413, centre 20,301, top 19,620 at synthesis (sign-off's count) | runs/signoff.csv (1e89d7d), doc/plan.rst (Size) |
 
-The figures come from the runs named in the last column, at the commit that
-carries this README; runs/runs.rst gives each layout run with its record, and
+The figures come from the runs named in the last column, at the commit named
+there; runs/runs.rst gives each layout run with its record, and
 `runs/signoff.csv` holds the figures of each level's last whole sign-off run
 with `--record`.
 
@@ -166,7 +167,11 @@ failing test in its commit message. Changes after the freeze:
   measured but not closed: `make clock-relation` on top run 83 allows
   `reg_clk` from 39 ps before to 15 ps after `clk` at the pins (hold at
   FF), and doc/integration.rst gives that window; the constraints do not
-  yet bound `reg_clk`'s source latency, which would change the top's layout.
+  yet bound the skew between the two clocks, which changes the top's layout:
+  top run 84 put a skew of 20 ps either way on the crossings into the
+  functional SDC, its synthesis gave another netlist and the layout did not
+  converge (-506 ps at SS, 1,700 router violations), so it was not kept
+  (runs/top_14_clock_window.rst, with the next step to try).
 - The score-scale stage turns a score of -inf into a large finite negative
   number rather than -inf. The bench run `infinite_scores` (all -inf blocks
   before, between and after finite blocks, mixed blocks, and the least
