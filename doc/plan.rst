@@ -227,7 +227,14 @@ adders, the scale, the exponential, the multiplier for the running sum and the
 reciprocal. The first synthesis gave 53,417 cells for a slice and 46,665 for
 the top's own logic. Sharing the idle lane accumulators as the dual-issue tree
 and reworking the top brought these to about 48,000 and 38,000, so the whole
-unit holds about 420,000 cells rather than 192,000. ``LANES`` stays at 8,
+unit holds about 420,000 cells rather than 192,000. The centre partition then
+took the table, the arbiter and the softmax out of the top's own logic. In
+release 1.1 (``runs/signoff.csv``, sign-off's count at synthesis, run of
+commit 1e89d7d) a slice holds 48,413 cells, the centre 20,301 and the top's
+own logic 19,620, so the unit holds 8 x 48,413 + 20,301 + 19,620 = 427,225
+cells at synthesis. With its clock tree, repeaters and hold cells, the routed
+top holds 38,967 cells of its own (the Vt check's count, same run).
+``LANES`` stays at 8,
 because 4 misses the latency bound and 16 changes the memory plan (see
 Throughput), so the planned size is corrected rather than the design cut. The
 per-instance counts of every synthesis are in ``build/<level>/synth.stat`` and
