@@ -27,7 +27,7 @@ module kvb_reset_tb;
   logic         axil_rvalid;
   logic [31:0]  axil_rdata;
   logic [1:0]   axil_rresp;
-  logic [4:0]   scan_out;
+  logic [6:0]   scan_out;
 
   kvb_top dut (
     .clk          (clk),

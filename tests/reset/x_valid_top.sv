@@ -41,8 +41,8 @@ module kvb_top (
   output logic [31:0]  axil_rdata,
   output logic [1:0]   axil_rresp,
   input  logic         scan_en,
-  input  logic [4:0]   scan_in,
-  output logic [4:0]   scan_out
+  input  logic [6:0]   scan_in,
+  output logic [6:0]   scan_out
 );
 
   // Hold the valid until a transfer, with no reset term
