@@ -219,7 +219,9 @@ Descriptor
 
 A well-formed descriptor is accepted once the slot it names is free. A slot is free after
 reset, and again once every branch of its last descriptor has had its pair and
-that pair has finished reading V. While the named slot is busy,
+that pair has finished reading V. A pair reads all 16 V tokens, padding
+included, so a slot filled under a non-resident descriptor is never free
+before the last beat of its block has been taken. While the named slot is busy,
 ``desc_tready`` stays low and the descriptor waits, and later descriptors wait
 behind it. This holds for a resident descriptor as well, so a second
 descriptor for a slot whose block is still being filled, or still being read,
@@ -543,8 +545,9 @@ can return the value from before the transfer.
 A write to COMMAND with ``axil_wstrb[0]`` set produces one command, and a
 write without it produces none. A clear removes the events of transfers
 before the edge at which the COMMAND write is accepted and keeps those at that
-edge and after. A read accepted after the write response has been taken shows
-the clear.
+edge and after. A read accepted at the edge of the COMMAND write, or at the
+next ``reg_clk`` edge, returns the values from before the clear. A read
+accepted after the write response has been taken shows the clear.
 
 Malformed input
 ---------------
@@ -576,7 +579,9 @@ AXI4-Lite ready stays low for 4 ``reg_clk`` cycles, while the logic behind
 them leaves reset. The release is the first rising edge at which the reset
 input is sampled high, and it counts as the first of those cycles. A
 transfer offered from the first cycle after the release waits and is then
-taken as in normal operation. From the end of reset every valid, ready and
+taken as in normal operation. At the first edge at which a reset input is
+sampled low, the outputs still have their values from before, so a transfer
+can take place at that edge. From the end of reset every valid, ready and
 last output, the AXI4-Lite responses and ``scan_out`` are at 0 or 1, also
 while the matching valid is low.
 
@@ -586,8 +591,10 @@ while the matching valid is low.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Slots, queries, pairs in flight, held results, credits, counters and
-       sticky errors are cleared. ``kv_tready``, ``q_tready`` and
+     - Slots, queries, pairs in flight, held results, counters and sticky
+       errors are cleared, and every output credit is free. A transfer on a
+       core stream at the first edge of the reset is lost with this state,
+       and no counter shows it. ``kv_tready``, ``q_tready`` and
        ``desc_tready`` are low and ``out_tvalid`` is low during the reset. A
        result cut by the reset is not finished, and the next beat on
        ``out_`` is beat 0 of a new result. A transfer cut by the reset on
@@ -600,8 +607,11 @@ while the matching valid is low.
        cut, and you must withdraw every other descriptor, fill beat and query
        of the requests sent before the reset, including a descriptor that was
        waiting. The register port keeps working. SCRATCH keeps its value,
-       counters and errors read 0, STATUS reads as after reset, and commands
-       written during the reset are ignored, never carried over.
+       counters and errors read 0 and STATUS reads as after reset, in every
+       read accepted 4 or more cycles after the first edge at which
+       ``rst_n`` is sampled low. A COMMAND write accepted while ``rst_n`` is
+       asserted, or at the release, is ignored and never carried over. One
+       accepted after the release acts as usual.
    * - ``reg_rst_n`` alone
      - SCRATCH is cleared, every AXI4-Lite ready and valid output is low
        during the reset, and an access in progress is lost without a
