@@ -635,13 +635,20 @@ module kvb_tb;
   longint ar_edge = 0;
   logic [31:0] r_data = '0;
 
+  longint aw_edge = 0;
+  longint b_edge = 0;
+
   always @(posedge reg_clk) begin
-    if (axil_awvalid && axil_awready === 1'b1)
+    if (axil_awvalid && axil_awready === 1'b1) begin
       aw_taken <= aw_taken + 1;
+      aw_edge <= cycle;
+    end
     if (axil_wvalid && axil_wready === 1'b1)
       w_taken <= w_taken + 1;
-    if (axil_bvalid === 1'b1 && axil_bready)
+    if (axil_bvalid === 1'b1 && axil_bready) begin
       b_taken <= b_taken + 1;
+      b_edge <= cycle;
+    end
     if (axil_arvalid && axil_arready === 1'b1) begin
       ar_taken <= ar_taken + 1;
       ar_edge <= cycle;
@@ -2207,6 +2214,329 @@ module kvb_tb;
     $display("infinite_scores: all -inf blocks between and after finite blocks, mixed blocks and the least score checked");
   endtask
 
+  // interface edges
+  localparam int EDGE_SLOT = 9;
+  localparam int EDGE_TOKENS = 4;
+  localparam int EDGE_RESET_CYCLES = 40;
+  localparam logic [31:0] STATUS_AFTER_RESET = 32'h0014_0000;
+  localparam logic [31:0] DESC_COUNT = 32'h04;
+
+  int edge_block = -1;
+  int blocks_cleared = 0;
+  int pairs_cleared = 0;
+  int results_cleared = 0;
+
+  function automatic string register_name(input logic [7:0] address);
+    case (address)
+      ADDR_STATUS: return "STATUS";
+      ADDR_ERRORS: return "ERRORS";
+      ADDR_PAIRS: return "PAIRS";
+      ADDR_BLOCKS: return "BLOCKS";
+      ADDR_RESULTS: return "RESULTS";
+      default: return $sformatf("0x%02h", address);
+    endcase
+  endfunction
+
+  // expected reading since the last clear
+  function automatic logic [31:0] counted(input logic [7:0] address);
+    case (address)
+      ADDR_BLOCKS: return 32'(blocks_sent - blocks_cleared);
+      ADDR_PAIRS: return 32'(pairs_sent - pairs_cleared);
+      ADDR_RESULTS: return 32'(results_seen - results_cleared);
+      default: return DESC_COUNT;
+    endcase
+  endfunction
+
+  // Step to the edge that records cycle target.
+  task automatic wait_for_cycle(input longint target);
+    while (cycle < target)
+      @(negedge clk);
+    if (cycle != target)
+      fail($sformatf("step for cycle %0d missed", target));
+  endtask
+
+  // padded block, token 2 on top
+  // The padding holds NaN keys and values, so a pair that used a padding token would spoil its result.
+  task automatic build_padded_block();
+    new_block();
+    for (int t = 0; t < 16; t++)
+      set_token(t, TOKEN_LOW);
+    set_token(2, TOKEN_TOP);
+    negative_zero_dims(-1);
+    keep_values(2);
+    pad_block(EDGE_TOKENS);
+    edge_block = fill_total;
+    push_block();
+  endtask
+
+  // one-block request per branch
+  task automatic push_request(input int slot, input logic [7:0] branches, input bit resident, input bit checked);
+    logic [15:0] tag;
+    int count;
+    count = $countones(branches);
+    for (int b = 0; b < BRANCHES; b++)
+      if (branches[b])
+        push_query(b, 1'b0);
+    push_descriptor(slot, branches, branches, branches, EDGE_TOKENS, 1'b0, tag);
+    if (resident)
+      desc_mem[desc_total - 1][33] = 1'b1;
+    else if (edge_block < 0)
+      build_padded_block();
+    else
+      append_block(edge_block);
+    if (checked) begin
+      for (int b = 0; b < BRANCHES; b++)
+        if (branches[b])
+          push_result(b, tag);
+      expect_results(result_total - count, count);
+    end
+  endtask
+
+  // malformed descriptor, token count 17
+  task automatic push_malformed();
+    if (desc_total >= DESC_MAX)
+      fail("too many descriptors for the bench memory");
+    desc_mem[desc_total] = {16'(tag_next), 13'd0, 1'b0, 1'b1, 5'd17, 8'h01, 8'h01, 8'h01, 4'd0};
+    tag_next++;
+    desc_total++;
+  endtask
+
+  // Hold the fill of a padded block before beat pause_beat, with a second descriptor for its slot
+  // on offer. The pair reads the padding too, so the slot stays busy until the block's last beat.
+  task automatic padded_slot_pause(input int pause_beat);
+    int fill_base;
+    logic [31:0] pairs_before;
+    logic [31:0] pairs_after;
+    string what;
+    what = $sformatf("padded block held before beat %0d", pause_beat);
+    fill_base = fill_total;
+    push_request(EDGE_SLOT, 8'h01, 1'b0, 1'b1);
+    push_request(EDGE_SLOT, 8'h02, 1'b1, 1'b1);
+
+    // Send the first descriptor and fill up to the pause
+    reg_read(ADDR_PAIRS, pairs_before);
+    send_to(desc_total - 1, fill_base + pause_beat, query_total);
+    wait_index(1, fill_base + pause_beat, 5000, what);
+
+    // Offer the second descriptor while the fill is held
+    desc_limit = desc_total;
+    wait_cycles(100);
+    reg_read(ADDR_PAIRS, pairs_after);
+    if (desc_next == desc_total)
+      fail($sformatf("%s: the second descriptor for slot %0d was taken at cycle %0d, before the last beat of the block",
+                     what, EDGE_SLOT, desc_seen[desc_total - 1]));
+
+    // Release the fill and check the acceptance against the last beat
+    kv_limit = fill_total;
+    wait_index(0, desc_total, 5000, what);
+    if (desc_seen[desc_total - 1] <= kv_seen[fill_base + BLOCK_BEATS - 1])
+      fail($sformatf("%s: the second descriptor for slot %0d was taken at cycle %0d, the last beat at cycle %0d",
+                     what, EDGE_SLOT, desc_seen[desc_total - 1], kv_seen[fill_base + BLOCK_BEATS - 1]));
+    wait_done(5000, what);
+    $display("%s: %0d pair granted during the hold, second descriptor taken %0d cycles after the last beat",
+             what, pairs_after - pairs_before, desc_seen[desc_total - 1] - kv_seen[fill_base + BLOCK_BEATS - 1]);
+  endtask
+
+  // Clear counters and errors, and read one register delay reg_clk edges after the COMMAND write.
+  task automatic clear_read(input int delay, input logic [7:0] address);
+    logic [31:0] data;
+    logic [31:0] want;
+    string what;
+    what = $sformatf("read of %s %0d reg_clk edges after a clear", register_name(address), delay);
+
+    // Make a descriptor, a pair, a result and an error to clear
+    push_request(EDGE_SLOT, 8'h04, 1'b1, 1'b1);
+    push_malformed();
+    send_all();
+    wait_done(5000, what);
+    want = delay < 2 ? counted(address) : 32'h0;
+
+    // Offer the write and, delay edges later, the read
+    reg_edge();
+    fork
+      reg_write_here(ADDR_COMMAND, 32'h3, 4'hF, 1'b0);
+      begin
+        repeat (delay) reg_edge();
+        reg_read_here(address, data, 1'b0);
+      end
+    join
+    if (read_cycle != aw_edge + 2 * delay)
+      fail($sformatf("%s: read taken at cycle %0d, the write at cycle %0d", what, read_cycle, aw_edge));
+    if (delay >= 2 && b_edge >= read_cycle)
+      fail($sformatf("%s: the write response was taken at cycle %0d, not before the read at cycle %0d",
+                     what, b_edge, read_cycle));
+    if (data !== want)
+      fail($sformatf("%s: 0x%02h reads %h, expected %h", what, address, data, want));
+    blocks_cleared = blocks_sent;
+    pairs_cleared = pairs_sent;
+    results_cleared = results_seen;
+    $display("%s: %0d, as expected", what, data);
+  endtask
+
+  // Reset the core with a transfer on the descriptor, fill and query streams at its first edge, read
+  // the counters, ERRORS and STATUS from the fourth cycle on, and write COMMAND at command_cycle.
+  task automatic core_reset_edges(input int episode, input int command_cycle);
+    logic [7:0] order [5];
+    logic [31:0] pairs_before;
+    logic [3:0] outputs;
+    longint first_edge;
+    int waited;
+    logic [15:0] tag;
+    string what;
+    what = $sformatf("core reset %0d", episode);
+    order[0] = ADDR_STATUS;
+    order[1] = ADDR_BLOCKS;
+    order[2] = ADDR_PAIRS;
+    order[3] = ADDR_RESULTS;
+    order[4] = ADDR_ERRORS;
+
+    // Count a result and an error, and fill the slot again
+    ready_mode = 0;
+    push_malformed();
+    push_request(EDGE_SLOT, 8'h20, 1'b0, 1'b1);
+    send_all();
+    wait_done(5000, {what, ", first request"});
+
+    // Hold the egress so that four results take every credit, and leave slot 12 waiting for its fill
+    ready_mode = 1;
+    reg_read(ADDR_PAIRS, pairs_before);
+    push_request(EDGE_SLOT, 8'h1F, 1'b1, 1'b0);
+    push_descriptor(12, 8'h80, 8'h80, 8'h80, EDGE_TOKENS, 1'b0, tag);
+    send_all();
+    wait_pairs(pairs_before + 4, what);
+    wait_cycles(64);
+    reg_expect(ADDR_PAIRS, pairs_before + 4, 32'hFFFF_FFFF, {what, ", PAIRS with every credit taken"});
+    reg_expect(ADDR_STATUS, 32'h0000_1200, 32'h0017_FFFF, {what, ", STATUS with every credit taken"});
+
+    // Queue a descriptor for slot 3, the fill for slot 12 and a query in set 1
+    push_descriptor(3, 8'h40, 8'h40, 8'h40, EDGE_TOKENS, 1'b1, tag);
+    append_block(edge_block);
+    push_query(6, 1'b1);
+
+    // Offer the three streams ahead of a reg_clk edge, and wait for the edge at which all three transfer
+    reg_edge();
+    desc_limit = desc_total;
+    kv_limit = fill_total;
+    q_limit = query_total;
+    waited = 0;
+    while (!(desc_tvalid && desc_tready === 1'b1)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 100)
+        fail($sformatf("%s: the descriptor for slot 3 is not taken; %s", what, progress()));
+    end
+    if (!(kv_tvalid && kv_tready === 1'b1 && q_tvalid && q_tready === 1'b1 && reg_clk === 1'b0))
+      fail($sformatf("%s: the descriptor transfer does not meet fill and query transfers on a reg_clk edge; %s",
+                     what, progress()));
+
+    // Assert the reset for that edge, which must leave every output as it was
+    outputs = {kv_tready, q_tready, desc_tready, out_tvalid};
+    first_edge = cycle;
+    rst_n = 1'b0;
+    #0.01;
+    if ({kv_tready, q_tready, desc_tready, out_tvalid} !== outputs)
+      fail($sformatf("%s: kv_tready, q_tready, desc_tready, out_tvalid went from %b to %b with rst_n",
+                     what, outputs, {kv_tready, q_tready, desc_tready, out_tvalid}));
+    @(negedge clk);
+    mute = 1'b1;
+    if (desc_next != desc_total || desc_seen[desc_next - 1] != first_edge)
+      fail($sformatf("%s: no descriptor transfer at the first edge of the reset", what));
+    if (kv_seen[kv_next - 1] != first_edge)
+      fail($sformatf("%s: no fill transfer at the first edge of the reset", what));
+    if (q_seen[q_next - 1] != first_edge)
+      fail($sformatf("%s: no query transfer at the first edge of the reset", what));
+    $display("%s: descriptor, fill beat %0d and query beat %0d taken at the first edge of the reset, cycle %0d",
+             what, kv_next - 1 - (fill_total - BLOCK_BEATS), q_next - 1 - (query_total - QUERY_BEATS), first_edge);
+
+    // Queue a malformed descriptor for the release, so that a command carried over would clear it
+    push_malformed();
+
+    fork
+      begin
+        // Read each register from the fourth cycle of the reset, starting with a different one each time
+        wait_for_cycle(first_edge + 2);
+        for (int i = 0; i < 5; i++) begin
+          logic [7:0] address;
+          logic [31:0] data;
+          logic [31:0] want;
+          address = order[(episode + i) % 5];
+          want = address == ADDR_STATUS ? STATUS_AFTER_RESET : 32'h0;
+          reg_read_here(address, data, 1'b0);
+          if (i == 0 && read_cycle != first_edge + 4)
+            fail($sformatf("%s: first read taken %0d cycles after the first edge, not 4", what, read_cycle - first_edge));
+          if (data !== want)
+            fail($sformatf("%s: %s reads %h %0d cycles after the first edge of the reset, expected %h",
+                           what, register_name(address), data, read_cycle - first_edge, want));
+        end
+
+        // Write the clear for command_cycle
+        wait_for_cycle(first_edge + command_cycle - 2);
+        reg_write_here(ADDR_COMMAND, 32'h3, 4'hF, 1'b0);
+        if (aw_edge != first_edge + command_cycle)
+          fail($sformatf("%s: COMMAND taken %0d cycles after the first edge, not %0d",
+                         what, aw_edge - first_edge, command_cycle));
+      end
+      begin
+        wait_for_cycle(first_edge + EDGE_RESET_CYCLES);
+        core_release_now();
+        desc_limit = desc_total;
+      end
+    join
+    $display("%s: registers read as after reset from cycle 4, COMMAND taken at cycle %0d, release at cycle %0d",
+             what, command_cycle, EDGE_RESET_CYCLES);
+
+    // Check that the command did not act after the release
+    wait_index(0, desc_total, 1000, what);
+    wait_cycles(4);
+    expect_counters(1, 0, 0, {what, ", after the release"});
+    reg_expect(ADDR_ERRORS, DESC_COUNT, 32'hFFFF_FFFF, {what, ", ERRORS after the release"});
+
+    // Clear once the core runs
+    command(32'h3, 4'hF);
+    expect_counters(0, 0, 0, {what, ", after a clear past the release"});
+    reg_expect(ADDR_ERRORS, 32'h0, 32'hFFFF_FFFF, {what, ", ERRORS after a clear past the release"});
+
+    // Hold the egress again, so that four pairs take the credits the reset freed
+    push_request(EDGE_SLOT, 8'h1F, 1'b0, 1'b1);
+    send_all();
+    wait_index(1, fill_total, 5000, what);
+    wait_pairs(4, what);
+    wait_cycles(64);
+    reg_expect(ADDR_PAIRS, 4, 32'hFFFF_FFFF, {what, ", PAIRS with the egress held after the reset"});
+    reg_expect(ADDR_STATUS, 32'h0000_0000, 32'h0017_0000, {what, ", STATUS with the egress held after the reset"});
+    ready_mode = 0;
+    wait_done(5000, what);
+    expect_counters(1, 5, 5, {what, ", after the request"});
+    reg_expect(ADDR_ERRORS, 32'h0, 32'hFFFF_FFFF, {what, ", ERRORS after the request"});
+    reg_expect(ADDR_STATUS, STATUS_AFTER_RESET, 32'hFFFF_FFFF, {what, ", STATUS after the request"});
+  endtask
+
+  task automatic run_interface_edges();
+    int command_cycles [3];
+    logic [7:0] addresses [4];
+    command_cycles[0] = 34;
+    command_cycles[1] = EDGE_RESET_CYCLES - 2;
+    command_cycles[2] = EDGE_RESET_CYCLES;
+    addresses[0] = ADDR_BLOCKS;
+    addresses[1] = ADDR_PAIRS;
+    addresses[2] = ADDR_RESULTS;
+    addresses[3] = ADDR_ERRORS;
+    set_query(0);
+
+    // slot of a padded block
+    padded_slot_pause(BLOCK_BEATS / 2 + 2 * EDGE_TOKENS);
+    padded_slot_pause(BLOCK_BEATS - 1);
+
+    // reads around a clear
+    for (int delay = 0; delay < 3; delay++)
+      for (int i = 0; i < 4; i++)
+        clear_read(delay, addresses[i]);
+
+    // core resets
+    for (int episode = 0; episode < 5; episode++)
+      core_reset_edges(episode, command_cycles[episode % 3]);
+  endtask
+
   // run selection
   initial begin
     if ($value$plusargs("test=%s", test_name))
@@ -2241,6 +2571,7 @@ module kvb_tb;
       "reg_reset": run_reg_reset();
       "backpressure": run_backpressure();
       "infinite_scores": run_infinite_scores();
+      "interface_edges": run_interface_edges();
       default: fail("unknown test");
     endcase
     $display("BENCH PASS");

@@ -9,7 +9,7 @@ usage() {
 
 cd "$(dirname "$0")/.."
 simulators="verilator four-state"
-tests="workload latency_query_last latency_desc_last latency_fill_last trie partial backtoback malformed registers core_reset reg_reset backpressure infinite_scores"
+tests="workload latency_query_last latency_desc_last latency_fill_last trie partial backtoback malformed registers core_reset reg_reset backpressure infinite_scores interface_edges"
 period="+period_ns=1.111"
 out=build/bench
 
@@ -64,7 +64,7 @@ report() {
         printf '%-10s %-20s PASS  %4ss  %s\n' "$simulator" "$name" "$seconds" "$note"
     else
         failed=$((failed + 1))
-        note=$(grep -m1 -E 'BENCH FAIL|%Error|%Fatal|ERROR|FATAL' "$log" || tail -1 "$log")
+        note=$(grep -m1 'BENCH FAIL' "$log" || grep -m1 -E '%Error|%Fatal|ERROR|FATAL' "$log" || tail -1 "$log")
         printf '%-10s %-20s FAIL  %4ss  %s\n' "$simulator" "$name" "$seconds" "$note"
     fi
 }
