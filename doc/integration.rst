@@ -13,7 +13,8 @@ slice columns, and its own logic in the 11.9 um channels between them.
 ``kvb_centre`` and ``kvb_top``, with the project's own checks passing, flat
 timing across the hierarchy among them, and ``signoff run --release``
 passes at every level on the same build. The commits after 1e89d7d change
-only documents and run records. The top's layout is
+documents, run records and the testbench, and none of them changes the
+RTL, constraints, flow or sign-off configuration. The top's layout is
 top run 83 (``runs/top_13_limit_rounds.rst``); the slice and the centre are
 slice run 18 and centre run 12, laid out at the outlines given below with
 shortened clock insertion (``runs/slice_7_clock_insertion.rst``). Release

@@ -23,8 +23,10 @@ in sign-off, no pin over a slew limit, port registers within 50.2 ps of
 their mean (window 55.5), static drop 1.78%. `signoff run --release` on the
 same build: SIGNOFF PASS at `kvb_slice` (28 passed), `kvb_centre` (26)
 and `kvb_top` (29). `signoff/pending` is empty. Release 1.1 is commit
-7149ab4, the first commit that carries these figures, and the commits after
-it change only documents and run records; release 1.0 (runs/release_1.rst, top run
+7149ab4, the first commit that carries these figures. The commits after it
+change documents and run records, widen the reset check's bench to all
+seven scan outputs and add the directed bench run `interface_edges`; none
+changes the RTL, constraints, flow or sign-off configuration. Release 1.0 (runs/release_1.rst, top run
 64) did not sign off the top. What stays open is listed under "Open items":
 design-review finding B-4 is measured but its bound is not yet in the
 constraints. The RTL is frozen (see "RTL freeze"); the changes after the
@@ -110,7 +112,10 @@ each level's netlist and sign-off's extraction, passes with setup +4.4 ps at
 SS and hold +7.9 ps at FF in both modes (`make flat-timing`, 1.3 minutes);
 the scan shift simulation shifts through all seven chains of the top (the
 longest 15,398 flops); no control output is unknown after reset in the
-four-state simulation (0 of 2,600 samples); the SLVT share is 8.19% of the
+four-state simulation (0 of 2,600 samples; that run's reset bench looked at
+`scan_out[4:0]` only, and after the release it takes all seven bits and
+passes again on the RTL and the release's synthesis netlist, commit
+f443869); the SLVT share is 8.19% of the
 routed top's 38,967 cells and 0% in the slice and the centre; the
 released-macro check finds only `fakeram_256x64` (32) and
 `fakeregfile_64x64` (24); the floorplan check passes 49 items. In release
@@ -179,6 +184,16 @@ failing test in its commit message. Changes after the freeze:
   x = -inf, so this does not show at the ports; the RTL is left as it is.
   That run is in the testbench's own list (`make bench`) but not in
   sign-off's bench, which takes at most 12 runs.
+- The directed run `interface_edges` (added after release 1.1) checks the
+  interface's edge cases where requests meet on one slot, register or
+  credit: a slot filled under a padded block is free only after the block's
+  last beat, register reads at and after a COMMAND clear, transfers at the
+  first edge of a core reset, credits and registers around it, and commands
+  during the reset. It passes in both simulators (`make bench`) and, like
+  `infinite_scores`, is not in sign-off's bench. It cannot see a command
+  that acts within 8 cycles of the release (the counters stay 0 until the
+  first transfer), and it does not drive a transfer at the first edge of
+  `reg_rst_n` or a result beat at the first edge of `rst_n`.
 - Mutants that survive keep a clock gate open, change a value that no legal
   input reaches or act in cycles whose results are never read; none of them
   is visible at the ports.
