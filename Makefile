@@ -110,6 +110,7 @@ include flow/setup.mk
 include tools/tools.mk
 -include formal/model.mk
 -include scripts/checks.mk
+-include eco/clock_window/eco.mk
 
 .PHONY: synth bench release-check early ci signoff clean-block
 
