@@ -4,7 +4,7 @@
 # check-vt        each netlist in VT_NETLISTS
 # scan-shift      each level in SCAN_LEVELS, from its newest stitched netlist
 # flat-timing     FLAT_ESTIMATE=1 times the placed netlists without parasitics, FLAT_ARGS adds options
-# clock-relation  the top's core_clk and reg_clk crossings against reg_clk's source latency (a measurement)
+# clock-relation  the top's core_clk and reg_clk crossings at the edges of reg_clk's window
 
 CHECKS_PYTHON ?= python3
 
@@ -44,19 +44,43 @@ flat-timing:
 flat-timing-sessions:
 	FLAT_TIMER="$(PNR_RUN)" FLAT_JOBS=$(FLAT_JOBS) bash scripts/flat_timing.sh $(if $(filter 1,$(FLAT_ESTIMATE)),--estimate) $(FLAT_ARGS)
 
-# Crossings between the top's clocks with reg_clk's source latency moved
-# (design review B-4), on the top's routed database and its extraction, one
-# corner a session. A measurement with no bar: it prints a table and fails
-# only when a session can't time the crossings.
+# Clock relation of the top (design review B-4)
+# The crossings between core_clk and reg_clk are timed on the routed top and
+# its extraction with reg_clk's source latency moved by each offset, one
+# corner a session. The check fails on a negative setup or hold slack at
+# either edge of the window, -W and +W, and when a session can't time the
+# crossings. W is the ECO's reg_clk_window unless CLOCK_WINDOW gives it.
+# CLOCK_STAGE=10_final times the released top.
 CLOCK_RELATION_OFFSETS ?= -60 -40 -30 -20 -10 0 10 15 20 30 40
+CLOCK_STAGE ?= 11_clock_window
+CLOCK_WINDOW ?=
+CLOCK_WINDOW_SDC ?= eco/clock_window/clock_window.sdc
+CLOCK_LOGS := build/checks/clock_relation
+clock_log = $(CLOCK_LOGS)/$(CLOCK_STAGE)$(if $(CLOCK_WINDOW),_window_$(CLOCK_WINDOW))_$(1).log
 
 clock-relation:
 	$(MAKE) BLOCK=kvb_top THREADS=1 clock-relation-sessions
 
 clock-relation-sessions:
-	@mkdir -p build/checks
+	@mkdir -p $(CLOCK_LOGS)
+	@echo "clock-relation: build/kvb_top/$(CLOCK_STAGE).odb at ss and ff, window $(or $(CLOCK_WINDOW),from $(CLOCK_WINDOW_SDC))"
 	@status=0; for corner in ss ff; do \
-	    CLOCK_CORNER=$$corner CLOCK_OFFSETS="$(CLOCK_RELATION_OFFSETS)" $(PNR_RUN) scripts/clock_relation.tcl \
-	        > build/checks/clock_relation_$$corner.log 2>&1 || { status=1; tail -3 build/checks/clock_relation_$$corner.log; }; \
-	    grep "^clock-relation:" build/checks/clock_relation_$$corner.log; \
-	done; exit $$status
+	    log=$(call clock_log,$$corner); \
+	    CLOCK_CORNER=$$corner CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_WINDOW=$(CLOCK_WINDOW) CLOCK_WINDOW_SDC=$(CLOCK_WINDOW_SDC) \
+	    CLOCK_OFFSETS="$(CLOCK_RELATION_OFFSETS)" $(PNR_RUN) scripts/clock_relation.tcl > $$log 2>&1; \
+	    result=$$?; \
+	    grep "^clock-relation:" $$log; \
+	    if [ $$result -ne 0 ]; then \
+	        status=1; \
+	        grep -q "^clock-relation: FAIL $$corner " $$log || \
+	            echo "clock-relation: FAIL $$corner session ended without a verdict (exit $$result): $$(grep -E '^(ERROR|Error|\[ERROR)' $$log | tail -1), see $$log"; \
+	    elif ! grep -q "^clock-relation: PASS $$corner " $$log; then \
+	        status=1; echo "clock-relation: FAIL $$corner session gave no verdict, see $$log"; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	    echo "clock-relation: PASS build/kvb_top/$(CLOCK_STAGE).odb at ss and ff"; \
+	else \
+	    echo "clock-relation: FAIL build/kvb_top/$(CLOCK_STAGE).odb, see $(CLOCK_LOGS)"; \
+	fi; \
+	exit $$status
