@@ -3,7 +3,8 @@
 # check-reset-x   the RTL, then each netlist in RESET_NETLISTS with the slices as RTL
 # check-vt        each netlist in VT_NETLISTS
 # scan-shift      each level in SCAN_LEVELS, from its newest stitched netlist
-# flat-timing     FLAT_ESTIMATE=1 times the placed netlists without parasitics, FLAT_ARGS adds options
+# flat-timing     the ECO's top from FLAT_TOP_RUN; FLAT_ESTIMATE=1 times the placed netlists without
+#                 parasitics, FLAT_ARGS adds options
 # clock-relation  the top's core_clk and reg_clk crossings at the edges of reg_clk's window
 
 CHECKS_PYTHON ?= python3
@@ -37,12 +38,19 @@ scan-shift:
 # The place-and-route tool times the flat design far faster than sta, so it runs the sessions.
 FLAT_JOBS ?= 3
 
+# The ECO's top is timed from its own sign-off run, with the window's
+# constraints in the functional mode. For the released top:
+#   make flat-timing FLAT_TOP_RUN=build/signoff/kvb_top FLAT_FUNC_SDC=constraints/kvb_top.func.sdc
+FLAT_TOP_RUN ?= build/signoff/kvb_top_clock_window
+FLAT_FUNC_SDC ?= constraints/kvb_top.func.sdc eco/clock_window/clock_window.sdc
+
 # The top's settings give the views of its repair-only SLVT cells too.
 flat-timing:
 	$(MAKE) BLOCK=kvb_top THREADS=1 flat-timing-sessions
 
 flat-timing-sessions:
-	FLAT_TIMER="$(PNR_RUN)" FLAT_JOBS=$(FLAT_JOBS) bash scripts/flat_timing.sh $(if $(filter 1,$(FLAT_ESTIMATE)),--estimate) $(FLAT_ARGS)
+	FLAT_TIMER="$(PNR_RUN)" FLAT_JOBS=$(FLAT_JOBS) FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_FUNC_SDC="$(FLAT_FUNC_SDC)" \
+	    bash scripts/flat_timing.sh $(if $(filter 1,$(FLAT_ESTIMATE)),--estimate) $(FLAT_ARGS)
 
 # Clock relation of the top (design review B-4)
 # The crossings between core_clk and reg_clk are timed on the routed top and

@@ -25,7 +25,9 @@ set label "$corner $mode"
 set top_netlist [require_file [setting TOP_NETLIST] "top netlist"]
 set slice_netlist [require_file [setting SLICE_NETLIST] "slice netlist"]
 set centre_netlist [require_file [setting CENTRE_NETLIST] "centre netlist"]
-set sdc [require_file [setting FLAT_SDC constraints/kvb_top.$mode.sdc] "constraints"]
+set sdcs [setting FLAT_SDC constraints/kvb_top.$mode.sdc]
+foreach sdc $sdcs { require_file $sdc "constraints" }
+set database [setting FLAT_DATABASE $top_netlist]
 set report_dir [setting FLAT_REPORTS build/checks/flat_timing]
 file mkdir $report_dir
 
@@ -136,7 +138,10 @@ if {$extracted} {
 # Read the constraints
 # The routed clock tree is timed as built, so port budgets follow its mean arrival.
 set ::clock_tree_built $extracted
-read_sdc $sdc
+foreach sdc $sdcs {
+  puts "flat-timing: $label reading $sdc"
+  read_sdc $sdc
+}
 if {$extracted} { set_propagated_clock [all_clocks] }
 
 # Derate the typical-only SRAM views as the slice's own constraints do
@@ -147,7 +152,7 @@ if {[llength $memories]} {
 }
 
 # Report slack
-puts "flat-timing: $label timing kvb_top with [llength $slices] slices and [llength $centres] centre"
+puts "flat-timing: $label timing kvb_top of $database with [llength $slices] slices and [llength $centres] centre"
 set figures {}
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack_cmd $side]
@@ -159,6 +164,8 @@ lassign $figures setup_wns setup_tns hold_wns hold_tns
 set report "$report_dir/${corner}_$mode.rpt"
 set stream [open $report w]
 puts $stream "Flat timing of kvb_top, $label, $kind"
+puts $stream "database $database"
+puts $stream "constraints $sdcs"
 puts $stream "netlists $top_netlist $slice_netlist $centre_netlist"
 puts $stream "parasitics [expr {$extracted ? "$top_spef $slice_spef $centre_spef" : "none"}]"
 close $stream
