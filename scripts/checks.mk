@@ -1,8 +1,9 @@
 # Project checks beyond sign-off
 #
 # check-reset-x   the RTL, then each netlist in RESET_NETLISTS with the slices as RTL
-# check-vt        each netlist in VT_NETLISTS
-# scan-shift      each level in SCAN_LEVELS, from its newest stitched netlist
+# check-vt        each netlist in VT_NETLISTS, the ECO's top's among them
+# scan-shift      each partition in SCAN_LEVELS from its newest stitched netlist, and the top
+#                 from each netlist in SCAN_TOP_NETLISTS
 # flat-timing     the ECO's top from FLAT_TOP_RUN; FLAT_ESTIMATE=1 times the placed netlists without
 #                 parasitics, FLAT_ARGS adds options
 # clock-relation  the top's core_clk and reg_clk crossings at the edges of reg_clk's window
@@ -19,20 +20,29 @@ check-reset-x:
 	    bash scripts/check_reset_x.sh --netlist $$netlist --out build/checks/reset_x_netlist || status=1; \
 	done; exit $$status
 
+# The ECO's routed top and its sign-off netlist are required: the top is
+# handed off from them.
 VT_NETLISTS ?= build/kvb_slice/synth.v build/kvb_centre/synth.v build/kvb_top/synth.v \
     $(wildcard build/signoff/kvb_slice/layout/final.v build/signoff/kvb_centre/layout/final.v \
-    build/signoff/kvb_top/layout/final.v)
+    build/signoff/kvb_top/layout/final.v) \
+    build/kvb_top/11_clock_window.v build/signoff/kvb_top_clock_window/layout/final.v
 
 check-vt:
 	@status=0; for netlist in $(VT_NETLISTS); do \
 	    $(CHECKS_PYTHON) scripts/check_vt.py $$netlist || status=1; \
 	done; exit $$status
 
-SCAN_LEVELS ?= kvb_slice kvb_centre kvb_top
+# The top is shifted on each netlist named here, each in a folder of its own
+SCAN_LEVELS ?= kvb_slice kvb_centre
+SCAN_TOP_NETLISTS ?= build/kvb_top/10_final.v build/kvb_top/11_clock_window.v
 
 scan-shift:
 	@status=0; for level in $(SCAN_LEVELS); do \
 	    $(CHECKS_PYTHON) scripts/scan_shift.py $$level || status=1; \
+	done; \
+	for netlist in $(SCAN_TOP_NETLISTS); do \
+	    $(CHECKS_PYTHON) scripts/scan_shift.py kvb_top --netlist $$netlist \
+	        --out build/checks/scan/kvb_top_$$(basename $$netlist .v) || status=1; \
 	done; exit $$status
 
 # The place-and-route tool times the flat design far faster than sta, so it runs the sessions.
