@@ -14,13 +14,22 @@ read_db $::env(HANDOFF_DB)
 # Drop the port drivers from the constraints
 # The timing model would otherwise count the driver of each input, the clock
 # ports' included, into every arc, and the integrator's own driver then adds
-# it a second time.
-set source [open $block_sdc]
-set text [read $source]
-close $source
+# it a second time. The level's functional constraints may come in several
+# files (the top's clock window), which are joined in their order.
+set sources $block_sdc
+if {[info exists ::env(HANDOFF_FUNC_SDC)] && [string trim $::env(HANDOFF_FUNC_SDC)] ne ""} {
+  set sources $::env(HANDOFF_FUNC_SDC)
+}
 set filtered [open $::env(HANDOFF_SDC) w]
-foreach line [split $text \n] {
-  if {![string match "set_driving_cell*" [string trim $line]]} { puts $filtered $line }
+foreach sdc $sources {
+  if {![file isfile $sdc]} { fail "constraints $sdc not found" }
+  puts "Taking constraints from $sdc"
+  set source [open $sdc]
+  set text [read $source]
+  close $source
+  foreach line [split $text \n] {
+    if {![string match "set_driving_cell*" [string trim $line]]} { puts $filtered $line }
+  }
 }
 close $filtered
 
