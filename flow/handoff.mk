@@ -120,31 +120,55 @@ $(HANDOFF_DIR)/$(BLOCK)_%.lib: $(HANDOFF_LEVEL_DB) $(HANDOFF_LOGS)/$(BLOCK).sour
 $(HANDOFF_DIR)/$(BLOCK)_%.spef: $(HANDOFF_DIR)/$(BLOCK)_%.lib ;
 $(HANDOFF_DIR)/$(BLOCK).lef: $(HANDOFF_DIR)/$(BLOCK)_ss.lib ;
 
-# Manifest of every view
-# Columns: view, corner, source database, stage, how the view was made, sha256.
+# Manifest of every file in the hand-off folder
+# Columns: view (the file's path in the folder), corner, source database,
+# stage, how the file was made, sha256. Beside the views it lists each level's source record, the logs and
+# constraints of its timing-model sessions and, where OpenROAD extracted the
+# level, its extraction logs. The manifest is written afresh on every run
+# and fails if it leaves out any file that the folder holds, so that nothing
+# is handed over without a row.
 HANDOFF_ALL_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 
-define handoff_rows
-$(foreach view,$(call handoff_views,$(1)),$(call handoff_row,$(1),$(view)))
-endef
+handoff_logs = $(HANDOFF_LOGS)/$(1).source \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/$(1)_$(corner).log $(HANDOFF_LOGS)/$(1)_$(corner).sdc)
+handoff_extract_logs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)_$(corner).extract.log)
 
-handoff_corner = $(or $(strip $(foreach corner,$(HANDOFF_CORNERS),$(if $(filter %_$(corner).lib %_$(corner).spef,$(1)),$(corner)))),-)
-handoff_made = $(strip \
+handoff_corner = $(or $(strip $(foreach corner,$(HANDOFF_CORNERS),$(if $(filter \
+    %_$(corner).lib %_$(corner).spef %_$(corner).log %_$(corner).extract.log %_$(corner).sdc,$(1)),$(corner)))),-)
+handoff_made = $(strip $(or \
     $(if $(filter %.func.sdc,$(2)),$(if $(word 2,$(call handoff_func_sdcs,$(1))), \
-        generated from $(call handoff_and,$(call handoff_func_sdcs,$(1))),copy of $(call handoff_func_sdcs,$(1))), \
-    $(if $(filter %.sdc,$(2)),copy of constraints/$(notdir $(2)), \
-    $(if $(filter %.gds %.v,$(2)),copy of $(call handoff_source,$(1))$(suffix $(2)), \
-    $(if $(filter %.lef,$(2)),abstract by handoff_views.tcl, \
-    $(if $(filter %.spef,$(2)),extraction by handoff_views.tcl, \
-    timing model by handoff_views.tcl on $(call handoff_parasitics,$(1)) parasitics))))))
-handoff_row = printf '%s\t%s\t%s\t%s\t%s\t%s\n' $(notdir $(2)) $(call handoff_corner,$(2)) \
-    $(if $(filter %.sdc,$(2)),-,$(call handoff_db,$(1))) $(if $(filter %.sdc,$(2)),-,$(call handoff_stage,$(1))) \
-    '$(call handoff_made,$(1),$(2))' $$(sha256sum $(2) | cut -d' ' -f1);
+        generated from $(call handoff_and,$(call handoff_func_sdcs,$(1))),copy of $(call handoff_func_sdcs,$(1)))), \
+    $(if $(filter %.shift.sdc,$(2)),copy of constraints/$(notdir $(2))), \
+    $(if $(filter %.gds %.v,$(2)),copy of $(call handoff_source,$(1))$(suffix $(2))), \
+    $(if $(filter %.lef,$(2)),abstract by handoff_views.tcl), \
+    $(if $(filter %.spef,$(2)),extraction by handoff_views.tcl), \
+    $(if $(filter %.extract.log,$(2)),log of the extraction by OpenROAD), \
+    $(if $(filter %.source,$(2)),source database and parasitics of the views), \
+    $(if $(filter %.log,$(2)),log of handoff_views.tcl), \
+    $(if $(filter %.sdc,$(2)),constraints of the timing model by handoff_views.tcl), \
+    timing model by handoff_views.tcl on $(call handoff_parasitics,$(1)) parasitics))
+handoff_row = row $(patsubst $(HANDOFF_DIR)/%,%,$(2)) $(call handoff_corner,$(2)) \
+    $(if $(filter %.func.sdc %.shift.sdc,$(2)),- -,$(call handoff_db,$(1)) $(call handoff_stage,$(1))) \
+    '$(call handoff_made,$(1),$(2))';
+handoff_rows = $(foreach file,$(call handoff_views,$(1)) $(call handoff_logs,$(1)),$(call handoff_row,$(1),$(file)))
+handoff_optional_rows = $(foreach file,$(call handoff_extract_logs,$(1)),\
+    if [ -f $(file) ]; then $(call handoff_row,$(1),$(file)) fi;)
 
 handoff-manifest: $(HANDOFF_DIR)/manifest.tsv
 
-$(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_ALL_VIEWS) flow/handoff.mk
-	@{ printf 'view\tcorner\tdatabase\tstage\tmade\tsha256\n'; \
-	  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_rows,$(level))) } > $@.new
+$(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_ALL_VIEWS) FORCE
+	@set -e; \
+	row() { \
+	    [ -f $(HANDOFF_DIR)/$$1 ] || { echo "handoff: FAIL manifest: $(HANDOFF_DIR)/$$1 is missing" >&2; rm -f $@.new $@; exit 1; }; \
+	    printf '%s\t%s\t%s\t%s\t%s\t%s\n' "$$1" "$$2" "$$3" "$$4" "$$5" "$$(sha256sum < $(HANDOFF_DIR)/$$1 | cut -d' ' -f1)"; \
+	}; \
+	{ printf 'view\tcorner\tdatabase\tstage\tmade\tsha256\n'; \
+	  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_rows,$(level)) $(call handoff_optional_rows,$(level))) } > $@.new
+	@unlisted=$$(cd $(HANDOFF_DIR) && find . ! -type d ! -path ./manifest.tsv ! -path ./manifest.tsv.new | sed 's|^\./||' | \
+	    awk -F'\t' 'NR == FNR { if (FNR > 1) listed[$$1]; next } !($$0 in listed)' $(@F).new - | sort); \
+	if [ -n "$$unlisted" ]; then \
+	    for file in $$unlisted; do echo "handoff: FAIL manifest leaves out $(HANDOFF_DIR)/$$file"; done; \
+	    rm -f $@.new $@; exit 1; \
+	fi
 	@mv $@.new $@
-	@echo "handoff: manifest of $(words $(HANDOFF_ALL_VIEWS)) views in $@"
+	@echo "handoff: manifest of $$(($$(wc -l < $@) - 1)) files in $@, every file of $(HANDOFF_DIR) listed"
