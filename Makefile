@@ -143,6 +143,7 @@ ci:
 	$(SIGNOFF_RUN) signoff/kvb_top.toml --only lock,design,bench,coverage --out build/signoff/ci_kvb_top
 	$(SIGNOFF_RUN) signoff/kvb_slice.toml --only lock,design,bench,coverage --out build/signoff/ci_kvb_slice
 	$(SIGNOFF_RUN) signoff/kvb_centre.toml --only lock,design,bench,coverage --out build/signoff/ci_kvb_centre
+	$(SIGNOFF) validate signoff/kvb_top_clock_window.toml
 	@echo "ci: PASS sign-off lock, design, bench and coverage"
 	@echo "ci: [2/7] mutants at the top"
 	$(SIGNOFF_RUN) signoff/kvb_top.toml --only mutants --out build/signoff/ci_kvb_top_mutants
@@ -165,9 +166,13 @@ ci:
 
 # Full sign-off, outside CI
 # The slice is laid out first, since the centre reads its abstract. Each
-# level's sign-off then runs beside the next level's layout, and the top's
-# sign-off comes last, because its check of the levels reads the partitions'
-# runs. Every step runs even after a level fails (make -k); each step's exit
+# level's sign-off then runs beside the next level's layout. The top is
+# laid out as released and then takes the clock window ECO, and sign-off
+# judges the ECO's top (signoff/kvb_top_clock_window.toml) last, because its
+# check of the levels reads the partitions' runs. The released top is not
+# signed off again here: released-top checks that its routed DEF is the
+# one of release 1.1, whose run is on record, and the ECO's frozen check
+# compares the ECO's top with it. Every step runs even after a level fails (make -k); each step's exit
 # status and time go to build/signoff/steps, the summary names each level's
 # verdict and the wall time, and the target fails unless every step passed.
 # Every level's hand-off views are written from its extracted routes; a
@@ -176,7 +181,7 @@ ci:
 SIGNOFF_STEPS := build/signoff/steps
 SIGNOFF_PARTITION_JOBS ?= 4
 SIGNOFF_HANDOFF_ESTIMATED ?=
-SIGNOFF_CHECKS := release-check check-vt check-reset-x scan-shift flat-timing floorplan-check
+SIGNOFF_CHECKS := release-check released-top check-vt check-reset-x scan-shift flat-timing clock-relation floorplan-check
 
 # Run one step, keep its status, its time and its log, and never stop make
 # $(call signoff_step,NAME,COMMAND)
@@ -189,7 +194,7 @@ define signoff_step
 endef
 
 .PHONY: floorplan-check signoff-steps signoff-layout-kvb_slice signoff-layout-kvb_centre signoff-layout-kvb_top \
-    signoff-run-kvb_slice signoff-run-kvb_centre signoff-run-kvb_top signoff-handoff $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
+    signoff-run-kvb_slice signoff-run-kvb_centre signoff-run-kvb_top_clock_window signoff-handoff $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
 
 floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py
@@ -199,20 +204,20 @@ signoff-layout-kvb_slice:
 signoff-layout-kvb_centre: signoff-layout-kvb_slice
 	$(call signoff_step,layout-kvb_centre,$(MAKE) --no-print-directory -j1 BLOCK=kvb_centre THREADS=$(THREADS) gds views)
 signoff-layout-kvb_top: signoff-layout-kvb_slice signoff-layout-kvb_centre
-	$(call signoff_step,layout-kvb_top,$(MAKE) --no-print-directory -j1 BLOCK=kvb_top THREADS=$(THREADS) gds)
+	$(call signoff_step,layout-kvb_top,$(MAKE) --no-print-directory -j1 BLOCK=kvb_top THREADS=$(THREADS) gds clock-window)
 signoff-run-kvb_slice: signoff-layout-kvb_slice
 	$(call signoff_step,signoff-kvb_slice,$(SIGNOFF) run -j $(SIGNOFF_PARTITION_JOBS) signoff/kvb_slice.toml)
 signoff-run-kvb_centre: signoff-layout-kvb_centre
 	$(call signoff_step,signoff-kvb_centre,$(SIGNOFF) run -j $(SIGNOFF_PARTITION_JOBS) signoff/kvb_centre.toml)
-signoff-run-kvb_top: signoff-layout-kvb_top signoff-run-kvb_slice signoff-run-kvb_centre
-	$(call signoff_step,signoff-kvb_top,$(SIGNOFF_RUN) signoff/kvb_top.toml)
+signoff-run-kvb_top_clock_window: signoff-layout-kvb_top signoff-run-kvb_slice signoff-run-kvb_centre
+	$(call signoff_step,signoff-kvb_top_clock_window,$(SIGNOFF_RUN) signoff/kvb_top_clock_window.toml)
 signoff-handoff: signoff-layout-kvb_top
 	$(call signoff_step,handoff,$(MAKE) --no-print-directory -j1 THREADS=$(THREADS) handoff HANDOFF_ESTIMATED="$(SIGNOFF_HANDOFF_ESTIMATED)")
 # The project's own checks read sign-off's netlists and parasitics
-$(addprefix signoff-check-,$(SIGNOFF_CHECKS)): signoff-check-%: signoff-run-kvb_top signoff-handoff
+$(addprefix signoff-check-,$(SIGNOFF_CHECKS)): signoff-check-%: signoff-run-kvb_top_clock_window signoff-handoff
 	$(call signoff_step,check-$*,$(MAKE) --no-print-directory -j1 THREADS=$(THREADS) $*)
 
-signoff-steps: signoff-run-kvb_top signoff-handoff $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
+signoff-steps: signoff-run-kvb_top_clock_window signoff-handoff $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
 
 signoff:
 	@echo "signoff: every level to GDS, sign-off at every level, hand-off views and the project's own checks"

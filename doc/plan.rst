@@ -252,6 +252,39 @@ there is no synchronizer. The ``reg_clk`` tree's insertion delay is matched to
 chain of buffers at the ``reg_clk`` port brings its registers to within 10 ps
 of the ``core_clk`` registers of ``kvb_regs``.
 
+Because ``reg_clk`` comes from a divide-by-two register in the integrator's
+clock generator, it reaches its pin after ``clk`` by that register's
+clock-to-output, less what the chip's tree makes up for. The window that the
+block must accept between the two pins follows from the kit's DFFHQNx1 as
+the divider (20 ps clock slew, 2.9 fF load, both output edges):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - divider clock-to-output
+     - against a tree balanced at TT
+   * - SS
+     - 94.5 to 95.8 ps
+     - up to 32 ps late
+   * - TT
+     - 64.0 to 64.7 ps
+     - 0
+   * - FF
+     - 45.8 to 46.7 ps
+     - up to 19 ps early
+
+A chip tree balances two clocks to about 20 ps, so ``reg_clk`` can reach its
+pin from 39 ps before to 52 ps after the ``clk`` edge that it follows. The
+block is closed for a window of 60 ps either way at every corner, which
+leaves 8 ps beyond the later side. The window is charged to the crossings
+alone, as inter-clock uncertainty of 33 + 60 ps for setup and 8 + 60 ps for
+hold. A source latency on ``reg_clk`` would do the same for the crossings,
+but it would also charge every path within ``reg_clk`` with twice the window.
+The released top kept hold at FF for ``reg_clk`` from 39 ps before to 15 ps
+after ``clk`` only, so the window is closed by an ECO on that routed top
+(release 1.2), which adds hold cells on the crossings.
+
 The top's ``core_clk`` is distributed by a trunk that the flow builds from the
 floorplan. Every slice's clock pin stands at the middle of its inner edge, so
 the two slices of a column face each other across the middle channel. From a

@@ -24,13 +24,26 @@ read_spef $::env(REFERENCE_SPEF)
 set ::clock_tree_built 1
 foreach sdc $::env(REFERENCE_SDC) { read_sdc $sdc }
 
-# Write each clock's reference register
+# Write each clock's reference register and its clock arrival
+# The arrival is the rising edge's, early and late, in ps after the edge.
 if {![array exists ::clock_arrival::chosen]} { error "the constraints took no reference register" }
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
 set out [open $::env(REFERENCE_OUT) w]
 puts $out "# Port budget references at $::env(REFERENCE_CORNER), written by flow/port_reference.tcl from [file tail $::env(REFERENCE_DEF)]"
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock pin
+  set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
+  set arrival {}
+  foreach side {min max} {
+    dict for {found time} [::clock_arrival::edges $vertex rise $side] {
+      lassign $found name corner edge
+      if {$name eq $clock && $edge eq "rise"} { dict set arrival $side [format %.3f [expr {$time * 1e12}]] }
+    }
+    if {![dict exists $arrival $side]} { error "no $side arrival of $clock at $pin" }
+  }
   puts $out "set port_reference($clock) {$pin}"
-  puts "Reference of $clock at $::env(REFERENCE_CORNER): $pin"
+  puts $out "set port_reference_arrival($clock) {[dict get $arrival min] [dict get $arrival max]}"
+  puts "Reference of $clock at $::env(REFERENCE_CORNER): $pin, arrival [dict get $arrival min] to [dict get $arrival max] ps"
 }
 close $out

@@ -12,8 +12,10 @@ import time
 from pathlib import Path
 
 LEVELS = ["kvb_slice", "kvb_centre", "kvb_top"]
-CHECKS = ["release-check", "check-vt", "check-reset-x", "scan-shift", "flat-timing", "floorplan-check"]
-STEPS = ([f"layout-{level}" for level in LEVELS] + [f"signoff-{level}" for level in LEVELS]
+SIGNED = ["kvb_slice", "kvb_centre", "kvb_top_clock_window"]
+CHECKS = ["release-check", "released-top", "check-vt", "check-reset-x", "scan-shift", "flat-timing",
+          "clock-relation", "floorplan-check"]
+STEPS = ([f"layout-{level}" for level in LEVELS] + [f"signoff-{name}" for name in SIGNED]
          + ["handoff"] + [f"check-{check}" for check in CHECKS])
 
 

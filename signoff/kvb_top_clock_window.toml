@@ -1,7 +1,7 @@
 # kvb_top sign-off, clock window ECO
 #
 # The released routed top with hold repaired on the core_clk/reg_clk
-# crossings, so that reg_clk may reach its pin up to 50 ps before or after
+# crossings, so that reg_clk may reach its pin up to 60 ps before or after
 # clk. Limits, ports and macros are those of the released top.
 
 include = "signoff/kvb_top.limits.toml"
@@ -21,8 +21,6 @@ gds = "build/kvb_top/11_clock_window.gds"
 [frozen]
 start = "build/kvb_top/10_final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill is taken out ahead of the hold repair and placed again after it, so the fill cells are left out of the placement comparison"
 
 # Port budgets beyond the specification's
 # Resets and scan are timed against the clock of their domain with half its period outside.
@@ -82,7 +80,7 @@ sdc = ["constraints/kvb_top.func.sdc", "eco/clock_window/clock_window.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/kvb_top.shift.sdc", "eco/clock_window/clock_window.sdc"]
+sdc = ["constraints/kvb_top.shift.sdc"]
 
 # Memories inside the slices
 # The kit's register file model has the wrong ports, so both memories simulate with the project's own models.

@@ -53,6 +53,7 @@ $(BUILD_DIR)/$(ECO_STAGE).gds: $(BUILD_DIR)/$(ECO_STAGE).def flow/gds_merge.py
 	@tail -2 $(FLOW_LOGS)/gds_$(ECO_STAGE).log
 
 clock-window: $(BUILD_DIR)/$(ECO_STAGE).gds $(BUILD_DIR)/$(ECO_STAGE).v $(BUILD_DIR)/$(ECO_STAGE).spef
+	@$(MAKE) --no-print-directory reference-timing TIMING_STAGE=$(ECO_STAGE)
 
 # Timing of a routed stage at sign-off's references, functional mode
 # The ECO's stage is timed with the window, any other without it.
@@ -68,5 +69,22 @@ reference-timing: $(foreach corner,ss tt ff,$(BUILD_DIR)/$(TIMING_STAGE).referen
 	        { tail -5 $(FLOW_LOGS)/$(TIMING_LABEL).$$corner.log; exit 1; }; \
 	    grep -E "^$(TIMING_LABEL)\." $(FLOW_LOGS)/$(TIMING_LABEL).$$corner.log; \
 	done
+	@if grep -h " WNS -" $(foreach corner,ss tt ff,$(BUILD_DIR)/reports/$(TIMING_LABEL).$(corner).summary.rpt); then \
+	    echo "timing: FAIL, $(TIMING_STAGE) misses setup or hold at sign-off's port budgets"; exit 1; fi
+	@echo "timing: PASS, $(TIMING_STAGE) meets setup and hold at SS, TT and FF at sign-off's port budgets"
 
 endif
+
+# Released top under the ECO
+# The ECO is judged against release 1.1's routed top, whose own sign-off is
+# on record, so its DEF must be that release's to the byte.
+RELEASED_TOP_DEF := build/kvb_top/10_final.def
+RELEASED_TOP_SHA256 := ded3fac6ff696580637514ed195553c08031328df1c8c592dee8bcc5ed18e61c
+
+.PHONY: released-top
+
+released-top:
+	@test -f $(RELEASED_TOP_DEF) || { echo "released-top: FAIL, no $(RELEASED_TOP_DEF)"; exit 1; }
+	@sum=$$(sha256sum $(RELEASED_TOP_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASED_TOP_SHA256)" ]; then echo "released-top: PASS, $(RELEASED_TOP_DEF) is release 1.1's ($$sum)"; \
+	else echo "released-top: FAIL, $(RELEASED_TOP_DEF) has sha256 $$sum, release 1.1's is $(RELEASED_TOP_SHA256)"; exit 1; fi

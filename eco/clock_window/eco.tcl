@@ -56,10 +56,63 @@ foreach {end launch capture slack} $misses {
 puts "Hold misses ahead of the repair: [expr {[llength $misses] / 4}], of them inside one clock: $elsewhere"
 if {$elsewhere} { fail "hold misses inside one clock, which this ECO does not repair" }
 
-# Take the fill out and repair hold
+# Take the fill out
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 0 -skip_pin_swap
+
+# Add hold cells on the crossings alone
+# The stock hold repair put cells at the core_clk ends of register block
+# outputs, which are also the ends of the stream paths, the top's slowest
+# at SS: kv_tready then missed setup by 99 ps in sign-off. It also took the
+# wires off some 970 nets for 35 ends. So each miss into core_clk gets a
+# hold cell at the output of the reg_clk register that launches it, where
+# only crossings and the register block's own paths pass, and each miss
+# into reg_clk gets one ahead of its register's input, whose other paths
+# inside the register block keep over 200 ps of setup slack at SS. Rounds
+# repeat until no crossing misses, with the cell that covers each miss at
+# FF or the largest.
+set hold_cells {HB1xp67_ASAP7_75t_R 16 HB2xp67_ASAP7_75t_R 23 HB3xp67_ASAP7_75t_R 30 HB4xp67_ASAP7_75t_R 38}
+proc hold_cell_for {miss} {
+  set cell HB4xp67_ASAP7_75t_R
+  foreach {master delay} $::hold_cells {
+    if {$delay > $miss} { return $master }
+  }
+  return $cell
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set launches [dict create]
+  foreach path [find_timing_paths -from [get_clocks reg_clk] -to [get_clocks core_clk] -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_full_name [get_property $path startpoint]]
+    set name [string range $start 0 [expr {[string last / $start] - 1}]]
+    set slack [get_property $path slack]
+    if {![dict exists $launches $name] || $slack < [dict get $launches $name]} { dict set launches $name $slack }
+  }
+  set captures [dict create]
+  foreach path [find_timing_paths -from [get_clocks core_clk] -to [get_clocks reg_clk] -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    dict set captures [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  puts "Crossing misses, round $round: [dict size $launches] reg_clk launches, [dict size $captures] reg_clk ends"
+  if {![dict size $launches] && ![dict size $captures]} break
+  dict for {name slack} $launches {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { fail "no instance $name" }
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set net [[$iterm getNet] getName] }
+    }
+    if {$net eq ""} { fail "$name drives no net" }
+    set cell [hold_cell_for [expr {-$slack}]]
+    insert_buffer -buffer_cell $cell -net $net -buffer_name hold_window -net_name hold_window_net
+    puts "Hold cell $cell after $name ($slack ps)"
+  }
+  dict for {pin slack} $captures {
+    set cell [hold_cell_for [expr {-$slack}]]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name hold_window -net_name hold_window_net
+    puts "Hold cell $cell ahead of $pin ($slack ps)"
+  }
+}
+set left [hold_misses]
+if {[llength $left]} { fail "[expr {[llength $left] / 4}] ends still miss hold after the last round" }
 
 # Legalize the new cells alone
 set locked {}
