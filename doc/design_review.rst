@@ -428,19 +428,21 @@ stage of top run 48 through the plan's clocks section at SS, TT and FF.
        about 8 ps on ``reg_clk`` fails hold from ``results`` to
        ``axil_rdata``.
      - medium
-     - Measured, bound not yet in the SDC: on top run 83 the crossings
-       between ``core_clk`` and ``reg_clk`` keep hold at FF while
-       ``reg_clk`` reaches its pin from 39 ps before to 15 ps after ``clk``
-       (``make clock-relation``: core to register hold +15.0 ps and register
-       to core hold +39.1 ps at FF with no offset; setup keeps over 500 ps
-       at both corners). doc/integration.rst (Clocks) gives that window and
-       each clock's insertion at SS, TT and FF. Open: a bound in the SDC,
-       which changes the top's layout. Top run 84 carried a skew of 20 ps
-       either way on the crossings in the functional SDC; its synthesis
-       took another course and the layout did not converge (-506 ps at
-       SS), so it was not kept.
-     - ``make clock-relation`` (runs/top_13_limit_rounds.rst); top run 84
-       (runs/top_14_clock_window.rst, not kept)
+     - Fixed in release 1.2. The plan (Clocks and resets) derives a window
+       of 60 ps either way from the kit's flip-flop as the divider and a
+       chip tree balanced to about 20 ps, and the functional SDC of the
+       ECO's configuration carries it as inter-clock uncertainty on the
+       crossings (``eco/clock_window/clock_window.sdc``). The released top
+       met hold at FF only from 39 ps before to 15 ps after ``clk``, and a
+       bound in the SDC ahead of synthesis did not converge (top run 84),
+       so the window is closed by a timing ECO on the released routed top
+       (46 hold cells on the crossings). ``make clock-relation`` on the
+       ECO's top passes at both edges of the window at SS and FF (hold at
+       FF +6.2 ps at -60 ps and +7.1 ps at +60 ps) and fails at 70 ps.
+     - ``make clock-relation`` and sign-off of
+       ``signoff/kvb_top_clock_window.toml`` (runs/top_15_clock_window_eco.rst,
+       runs/signoff_run_5.rst); top run 84 (runs/top_14_clock_window.rst,
+       not kept)
 
 Findings from the top's closure
 -------------------------------

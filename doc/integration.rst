@@ -7,16 +7,22 @@ instances of the hardened slice partition ``kvb_slice`` in two rows, one
 instance of the hardened centre partition ``kvb_centre`` between the middle
 slice columns, and its own logic in the 11.9 um channels between them.
 
-**Release 1.1 (commit 7149ab4): every level is signed off.** One
-``make signoff`` from a clean checkout of commit 1e89d7d
-(``runs/signoff_run_4.rst``) ends SIGNOFF PASS at ``kvb_slice``,
-``kvb_centre`` and ``kvb_top``, with the project's own checks passing, flat
-timing across the hierarchy among them, and ``signoff run --release``
-passes at every level on the same build. The commits after 1e89d7d change
-documents, run records and the testbench, and none of them changes the
-RTL, constraints, flow or sign-off configuration. The top's layout is
-top run 83 (``runs/top_13_limit_rounds.rst``); the slice and the centre are
-slice run 18 and centre run 12, laid out at the outlines given below with
+**Release 1.2: the top closes the clk/reg_clk window.** Release 1.2 is
+release 1.1 with one timing ECO on its routed top: 46 hold cells on the
+crossings between ``core_clk`` and ``reg_clk``, so that ``reg_clk`` may
+reach its pin up to 60 ps before or after ``clk`` (see Clocks). The RTL,
+the constraints, the flow and the slice and centre layouts are those of
+release 1.1, and ``make signoff`` rebuilds release 1.1's routed top to the
+byte before the ECO starts from it. The top that you receive is the ECO's
+(``build/kvb_top/11_clock_window``), signed off by its own configuration
+(``signoff/kvb_top_clock_window.toml``). Its run is given in
+``runs/signoff_run_5.rst``.
+
+Release 1.1 (commit 7149ab4) was the first with every level signed off, by
+one ``make signoff`` from a clean checkout of commit 1e89d7d
+(``runs/signoff_run_4.rst``). Its top is top run 83
+(``runs/top_13_limit_rounds.rst``), and the slice and the centre are slice
+run 18 and centre run 12, laid out at the outlines given below with
 shortened clock insertion (``runs/slice_7_clock_insertion.rst``). Release
 1.0 (top run 64, ``runs/release_1.rst``) did not sign off the top. Every
 figure of the top in this guide comes from the run named beside it. Figures
@@ -28,9 +34,11 @@ Hand-off views
 
 You build the views with ``make handoff``. It runs the flow for any level
 whose layout is out of date, then writes every view into ``build/handoff/``
-(``HANDOFF_DIR``) together with ``manifest.tsv``, which lists each view with
-its source database, stage, corner, the way it was made and its sha256.
-``make signoff`` runs it after the top's sign-off. No view is committed.
+(``HANDOFF_DIR``) together with ``manifest.tsv``. The manifest lists every
+file of the folder, the session logs and extraction logs included, with its
+source database, stage, corner, the way it was made and its sha256, and the
+step fails if the folder holds a file that it does not list. ``make
+signoff`` runs it after the top's sign-off. No view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +48,9 @@ its source database, stage, corner, the way it was made and its sha256.
      - how it is made
    * - GDS
      - ``LEVEL.gds``
-     - copied from the flow's ``10_final.gds``, which for the top is already
-       merged with the layouts of its partitions
+     - copied from the flow's ``10_final.gds`` (the top's
+       ``11_clock_window.gds``), which for the top is already merged with
+       the layouts of its partitions
    * - abstract
      - ``LEVEL.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` from the final database
@@ -54,10 +63,12 @@ its source database, stage, corner, the way it was made and its sha256.
      - extracted in the same session as the timing model
    * - netlist
      - ``LEVEL.v``
-     - copied from the flow's ``10_final.v``
+     - copied from the flow's ``10_final.v`` (the top's ``11_clock_window.v``)
    * - constraints
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - copied from ``constraints/``
+     - copied from ``constraints/``; the top's ``kvb_top.func.sdc`` is
+       written from ``constraints/kvb_top.func.sdc`` and the window's
+       ``eco/clock_window/clock_window.sdc``, and its timing models read both
 
 The timing models are written without the port drivers because a model
 would otherwise count the driver of each input, the clock ports included,
@@ -78,7 +89,7 @@ taken from beside it with the same stage name.
    * - variable
      - default
    * - ``HANDOFF_TOP_DB``
-     - ``build/kvb_top/10_final.odb``
+     - ``build/kvb_top/11_clock_window.odb``, the clock window ECO
    * - ``HANDOFF_SLICE_DB``
      - ``build/kvb_slice/10_final.odb``
    * - ``HANDOFF_CENTRE_DB``
@@ -371,20 +382,59 @@ everything but the register block. ``reg_clk`` (2.222 ns) clocks only the
 register block. It must be ``clk`` divided by two in your clock generator,
 with its rising edges on every other rising edge of ``clk``. The block times
 every crossing between the two as a synchronous single-cycle path and has no
-synchronizer, so you must deliver both clocks from one source phase. The
-constraints assume that they reach the block's pins at the same instant, and
-the clock uncertainty (33 ps setup, 8 ps hold) is all that covers the jitter
-and any skew between them.
+synchronizer, so you must deliver both clocks from one source phase.
 
-``make clock-relation`` times the crossings on the routed top (top run 83)
-with ``reg_clk``'s source latency moved against ``clk``, one corner a
-session. Hold at FF bounds it: the rising edge of ``reg_clk`` may reach its
-pin from 39 ps before to 15 ps after the matching edge of ``clk``
-(core to register hold +15.0 ps and register to core hold +39.1 ps at FF
-with the edges aligned; at SS the hold slacks are +71.6 and +66.2 ps, and
-setup keeps over 500 ps at both corners). Keep your divider's delay and
-the skew between the two pins inside that window, uncertainty apart. The
-constraints do not carry the window yet (design review B-4).
+The rising edge of ``reg_clk`` must reach its pin within 60 ps of the
+matching rising edge of ``clk``, before or after, at every corner. This
+window takes in your divider's clock-to-output and the skew that your tree
+leaves between the two pins, and the plan (Clocks and resets) derives it
+from the kit's flip-flop as the divider. The clock uncertainty (33 ps setup,
+8 ps hold) covers jitter on top of it. The functional SDC that you receive
+carries the window as inter-clock uncertainty on the crossings alone (33 +
+60 ps for setup, 8 + 60 ps for hold). The block's own paths inside either
+clock are not charged with it.
+
+The released top of release 1.1 met hold at FF only for ``reg_clk`` from
+39 ps before to 15 ps after ``clk``. Release 1.2 closes the window by an ECO
+on that routed top, which adds 46 hold cells on the crossings and changes
+nothing else (runs/top_15_clock_window_eco.rst). ``make clock-relation``
+times the crossings of the ECO's top with ``reg_clk``'s source latency
+moved against ``clk``, one corner a session, and fails if any crossing
+misses setup or hold at either edge of the window. On the ECO's top
+(release 1.2) it passes:
+
+.. list-table:: Crossings at the window's edges, ECO top, ``make clock-relation``
+   :header-rows: 1
+
+   * - corner, offset
+     - core to register setup (ps)
+     - core to register hold (ps)
+     - register to core setup (ps)
+     - register to core hold (ps)
+   * - SS, -60 ps
+     - 446.2
+     - 249.1
+     - 668.5
+     - 61.3
+   * - SS, +60 ps
+     - 566.2
+     - 129.1
+     - 548.5
+     - 181.3
+   * - FF, -60 ps
+     - 760.7
+     - 127.1
+     - 902.1
+     - 6.2
+   * - FF, +60 ps
+     - 880.7
+     - 7.1
+     - 782.1
+     - 126.2
+
+Hold at FF still bounds the relation, now at 66 ps before and 67 ps after
+``clk``. At a window of 70 ps the check fails (register to core hold
+-3.8 ps, core to register hold -2.9 ps at FF).
 
 Inside the block ``core_clk`` runs on a trunk that the flow plans from the
 floorplan. From a root inverter under the ``clk`` port it reaches the clock

@@ -746,3 +746,33 @@ given.
      - 5,136 at global route
      - 1,700 router violations left
      - not measured
+   * - clock window ECO 2 on top run 83
+     - ``top_15_clock_window_eco.rst`` (not kept)
+     - 19,620
+     - 11_clock_window, sign-off timing checks
+     - not taken
+     - -99.3 at SS in sign-off (13 ends)
+     - met at FF with the 60 ps window, by the flow
+     - not measured
+     - 0 router violations
+     - +57 cells
+   * - clock window ECO 3 on top run 83
+     - ``top_15_clock_window_eco.rst`` (not kept)
+     - 19,620
+     - 11_clock_window
+     - not taken
+     - -222.6 at SS by the flow at sign-off's port budgets
+     - +6.0 ps at FF by the flow
+     - not measured
+     - 0 router violations
+     - +166 cells
+   * - clock window ECO 4 on top run 83 (release 1.2)
+     - ``top_15_clock_window_eco.rst``, ``signoff_run_5.rst``
+     - 19,620
+     - 11_clock_window, sign-off
+     - not taken
+     - +4.3 by the flow at sign-off's port budgets
+     - +6.2 ps at FF by the flow, window of 60 ps
+     - not measured
+     - 0 router violations
+     - +46 cells
