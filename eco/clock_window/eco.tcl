@@ -61,10 +61,10 @@ remove_fillers
 global_route -start_incremental
 
 # Add hold cells on the crossings alone
-# The stock hold repair put cells at the core_clk ends of register block
-# outputs, which are also the ends of the stream paths, the top's slowest
-# at SS: kv_tready then missed setup by 99 ps in sign-off. It also took the
-# wires off some 970 nets for 35 ends. So each miss into core_clk gets a
+# The stock hold repair, with FF alone loaded, can't see setup at SS: its
+# cells for the 35 ends that miss left 13 ends of the stream paths, the
+# top's slowest at SS, up to 99 ps short of setup in sign-off, and it took
+# the wires off some 970 nets. So each miss into core_clk gets a
 # hold cell at the output of the reg_clk register that launches it, where
 # only crossings and the register block's own paths pass, and each miss
 # into reg_clk gets one ahead of its register's input, whose other paths
