@@ -439,10 +439,10 @@ stage of top run 48 through the plan's clocks section at SS, TT and FF.
        (46 hold cells on the crossings). ``make clock-relation`` on the
        ECO's top passes at both edges of the window at SS and FF (hold at
        FF +6.2 ps at -60 ps and +7.1 ps at +60 ps) and fails at 70 ps.
-     - ``make clock-relation`` and sign-off of
-       ``signoff/kvb_top_clock_window.toml`` (runs/top_15_clock_window_eco.rst,
-       runs/signoff_run_5.rst); top run 84 (runs/top_14_clock_window.rst,
-       not kept)
+     - ``make clock-relation``, and sign-off's timing checks of
+       ``signoff/kvb_top_clock_window.toml`` in a run of every check but
+       DRC (runs/top_15_clock_window_eco.rst, runs/signoff_run_5.rst); top
+       run 84 (runs/top_14_clock_window.rst, not kept)
 
 Findings from the top's closure
 -------------------------------

@@ -14,9 +14,11 @@ reach its pin up to 60 ps before or after ``clk`` (see Clocks). The RTL,
 the constraints, the flow and the slice and centre layouts are those of
 release 1.1, and ``make signoff`` rebuilds release 1.1's routed top to the
 byte before the ECO starts from it. The top that you receive is the ECO's
-(``build/kvb_top/11_clock_window``), signed off by its own configuration
-(``signoff/kvb_top_clock_window.toml``). Its run is given in
-``runs/signoff_run_5.rst``.
+(``build/kvb_top/11_clock_window``), judged by its own configuration
+(``signoff/kvb_top_clock_window.toml``). In the release 1.2 run
+(``runs/signoff_run_5.rst``) it passes every sign-off check but DRC, which
+did not finish, so release 1.2 is not signed off yet. Every view below was
+written in that run.
 
 Release 1.1 (commit 7149ab4) was the first with every level signed off, by
 one ``make signoff`` from a clean checkout of commit 1e89d7d
@@ -109,10 +111,11 @@ top run 75 32 ps faster than sign-off). The partitions keep the layout
 tool's extraction, with which they sign off. ``make signoff`` builds every
 level's views from its extraction (``SIGNOFF_HANDOFF_ESTIMATED`` is empty).
 
-The views of this release were built by ``make signoff`` from a clean
-checkout (``runs/signoff_run_4.rst``), from the final databases
-(``10_final.odb``) of top run 83, slice run 18 and centre run 12, 33 views
-in all (``build/handoff/manifest.tsv``).
+The views of release 1.2 were built by ``make signoff`` from a clean
+checkout (``runs/signoff_run_5.rst``), from the ECO's database
+(``11_clock_window.odb``) on top run 83 and the final databases
+(``10_final.odb``) of slice run 18 and centre run 12, with the logs of their
+sessions and the top's extraction logs beside them in the manifest.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +130,7 @@ in all (``build/handoff/manifest.tsv``).
      - parasitics of the models
      - checked by sign-off
    * - ``kvb_top``
-     - top run 83, ``10_final``
+     - clock window ECO on top run 83, ``11_clock_window``
      - 305 MB
      - 6.4 MB
      - 0.2 MB
@@ -155,8 +158,11 @@ in all (``build/handoff/manifest.tsv``).
      - the layout, and the views only as the top's macros
 
 The top's own models give these clock tree paths behind its clock pins (the
-first entry of each table, at a 0 ps clock transition). They were written
-from the extracted routes of top run 83 and were not checked by sign-off:
+first entry of each table, at a 0 ps clock transition). They were read from
+the models of release 1.1, written from the extracted routes of top run 83,
+and were not checked by sign-off. The ECO keeps the clock tree as it was
+(sign-off's frozen check), and the models of release 1.2 were not compared
+with this table:
 
 .. list-table::
    :header-rows: 1
@@ -875,25 +881,27 @@ What was not checked
 * The top's own views are not checked by sign-off. Its abstract and timing
   models have not been read by sign-off or compared with flat timing, and no
   tool has compared the abstract's pins with the GDS. They are written from
-  the extracted routes of top run 83.
-* The clock relation between ``clk`` and ``reg_clk`` is measured
-  (``make clock-relation``) but not constrained: the SDC still gives both
-  clocks zero source latency (design review B-4). A layout with a skew of
-  20 ps on the crossings in its SDC (top run 84) did not converge and was
-  not kept.
-* The flow's own final report times the port budgets with two corners in
-  one session, against another reference register than sign-off's, and
-  reads -11.9 ps at SS on ``q_tready`` where sign-off passes (top run 83).
-  Sign-off's slack check is the figure.
+  the extracted routes of the clock window ECO on top run 83.
+* The window of 60 ps between ``clk`` and ``reg_clk`` rests on the plan's
+  assumptions (a divide-by-two flip-flop of the kit, a chip tree balanced
+  at TT to about 20 ps). It is carried by the functional SDC only; the
+  shift mode's SDC gives the two clocks no skew.
+* The flow's stage reports up to the released top (``10_final``) time the
+  port budgets with two corners in one session, against another reference
+  register than sign-off's, and read -11.9 ps at SS on ``q_tready`` where
+  sign-off passes (top run 83). ``make reference-timing`` times as sign-off
+  does and agrees with it; sign-off's slack check is the figure.
 * The hand-off copies the top's merged GDS as the flow wrote it and does not
   compare the partition layouts inside it with the partition GDS files that
   it hands over.
 * The width of the routing space in front of the pin bands is not set by
   the block and has not been checked.
-* Flat timing across the hierarchy passes in the release 1.1 run (setup
-  +4.4 ps at SS, hold +7.9 ps at FF); it times the top with each level's
-  netlist and sign-off's extraction, one corner a session, and is not
-  sign-off.
+* Flat timing across the hierarchy passes in the release 1.2 run on the
+  ECO's top (setup +4.4 ps at SS, hold +6.2 ps at FF, the window in the
+  functional mode); it times the top with each level's netlist and
+  sign-off's extraction, one corner a session, and is not sign-off.
+* Sign-off's DRC has not run on the ECO's top. Every other sign-off check
+  passes on it (release 1.2 run).
 * Sign-off's equivalence check compares the top's netlist with its RTL only
   with ``scan_en`` at 0 and leaves out ``scan_out[4]`` to ``scan_out[6]``,
   whose chains are stitched after placement. Only the scan shift simulation

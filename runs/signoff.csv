@@ -48,3 +48,20 @@ kvb_top,setup_slack_ns,0.004729
 kvb_top,synth_cells,19620
 kvb_top,timed_endpoints,37898
 kvb_top,wire_length_um,912940
+kvb_top_clock_window,bench_block_fill_cycles,64
+kvb_top_clock_window,bench_lanes,8
+kvb_top_clock_window,bench_latency_cycles,102
+kvb_top_clock_window,bench_pair_cycles,32
+kvb_top_clock_window,cell_area_um2,4915.33
+kvb_top_clock_window,core_area_um2,219935
+kvb_top_clock_window,die_area_um2,221112
+kvb_top_clock_window,excepted_endpoints,0
+kvb_top_clock_window,exceptions,2
+kvb_top_clock_window,hold_slack_ns,0.006135
+kvb_top_clock_window,pair_cycles_times_lanes,256
+kvb_top_clock_window,period_ns,1.111
+kvb_top_clock_window,power_mw,519.149
+kvb_top_clock_window,setup_slack_ns,0.004729
+kvb_top_clock_window,synth_cells,19620
+kvb_top_clock_window,timed_endpoints,37898
+kvb_top_clock_window,wire_length_um,912974

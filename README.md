@@ -11,43 +11,55 @@ memory release, and one instance of the hardened centre partition
 `kvb_centre`, which holds the table and arbiter, the softmax and the other
 logic that talks to every slice at once.
 
-![Routed top (run 83, no router violation): eight slices in two rows, the centre between the middle columns, the top's logic in the 12 um channels](runs/images/top_83_routed.png)
+![Routed top of release 1.2 (the clock window ECO on top run 83, no router violation): eight slices in two rows, the centre between the middle columns, the top's logic in the 12 um channels](runs/images/top_eco_clock_window_routed.png)
 
-**Every level is signed off: release 1.1.** One `make signoff` from a
-clean checkout of commit 1e89d7d (runs/signoff_run_4.rst) ends SIGNOFF PASS
-at `kvb_slice`, `kvb_centre` and `kvb_top`, and every one of the project's
-own checks passes in it, flat timing across the hierarchy among them
-(setup +4.4 ps at SS, hold +7.9 ps at FF). The top's layout is top run 83
-(runs/top_13_limit_rounds.rst): setup +4.7 ps at SS and hold +7.9 ps at FF
-in sign-off, no pin over a slew limit, port registers within 50.2 ps of
-their mean (window 55.5), static drop 1.78%. `signoff run --release` on the
-same build: SIGNOFF PASS at `kvb_slice` (28 passed), `kvb_centre` (26)
-and `kvb_top` (29). `signoff/pending` is empty. Release 1.1 is commit
-7149ab4, the first commit that carries these figures. The commits after it
-change documents and run records, widen the reset check's bench to all
-seven scan outputs and add the directed bench run `interface_edges`; none
-changes the RTL, constraints, flow or sign-off configuration. Release 1.0 (runs/release_1.rst, top run
-64) did not sign off the top. What stays open is listed under "Open items":
-design-review finding B-4 is measured but its bound is not yet in the
-constraints. The RTL is frozen (see "RTL freeze"); the changes after the
-freeze are listed there with their reasons.
+**Release 1.2 (in progress): the top closes the clk/reg_clk window; its
+sign-off lacks DRC.** Release 1.2 adds one timing ECO to release 1.1's
+routed top: 46 hold cells on the crossings between `core_clk` and
+`reg_clk`, so that `reg_clk` may reach its pin up to 60 ps before or after
+`clk` (design-review finding B-4; the plan derives the window, and
+doc/integration.rst gives it as the integrator's requirement). Nothing is
+synthesized again: the RTL, constraints, flow and partition layouts are
+those of release 1.1, `make signoff` rebuilds release 1.1's routed top to
+the byte (`make released-top` checks its DEF) and runs the ECO on it
+(`eco/clock_window/`, runs/top_15_clock_window_eco.rst). The ECO's top is
+judged by its own configuration, `signoff/kvb_top_clock_window.toml`, with
+the released top as the start of its `frozen` check (46 cells added, none
+moved, removed or resized, 79 nets routed again). In one `make signoff`
+from a clean checkout of commit 7d3126b (runs/signoff_run_5.rst),
+`kvb_slice` and `kvb_centre` end SIGNOFF PASS, every project check passes
+on the ECO's top (flat timing setup +4.4 ps at SS and hold +6.2 ps at FF,
+`make clock-relation` at both edges of the window), and the ECO's
+configuration passes every sign-off check but DRC (setup +4.7 ps at SS,
+hold +6.1 ps at FF). Its whole run, with DRC, and its `--release` run did
+not finish: the first was killed for want of memory beside a second run of
+the top, and DRC alone takes some two hours of 12 jobs. Release 1.2 is
+therefore not signed off yet (see "Open items").
+
+Release 1.1 (commit 7149ab4, runs/signoff_run_4.rst) signed off
+`kvb_slice`, `kvb_centre` and the released top `kvb_top` under `make
+signoff` and `signoff run --release`. Release 1.0 (runs/release_1.rst, top
+run 64) did not sign off the top. What stays open is listed under "Open
+items". The RTL is frozen (see "RTL freeze"); the changes after the freeze
+are listed there with their reasons.
 
 ## Targets and measured results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps (run 18) and centre +28.1 ps (run 12) routed, in sign-off; top +4.7 ps in sign-off (top run 83); flat across the hierarchy +4.4 ps (release 1.1 run at 1e89d7d) | runs/signoff.csv, runs/signoff_run_4.rst (1e89d7d) |
-| hold, also at FF | slack >= 0 | slice +11.4 ps, centre +8.8 ps in sign-off; top +18.3 ps at SS and +7.9 ps at FF in sign-off (top run 83); flat +7.9 ps at FF | runs/signoff.csv, runs/signoff_run_4.rst (1e89d7d) |
-| sign-off verdict | SIGNOFF PASS | PASS at `kvb_slice`, `kvb_centre` and `kvb_top` in one `make signoff` (release 1.1); and under `signoff run --release` at every level | runs/signoff_run_4.rst (1e89d7d) |
-| port-register skew, clock-pin slew at the top | 5% of the period (55.5 ps), 60 ps | 50.2 ps, 54.3 ps (top run 83, sign-off) | runs/signoff_run_4.rst (1e89d7d) |
+| core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps (run 18) and centre +28.1 ps (run 12) routed, in sign-off; ECO top +4.7 ps in sign-off (as top run 83); flat across the hierarchy +4.4 ps | runs/signoff.csv, runs/signoff_run_5.rst (7d3126b) |
+| hold, also at FF | slack >= 0 | slice +11.4 ps, centre +8.8 ps in sign-off; ECO top +18.3 ps at SS and +6.1 ps at FF in sign-off, a crossing at the window's edge (top run 83: +7.9 ps with no window); flat +6.2 ps at FF | runs/signoff.csv, runs/signoff_run_5.rst (7d3126b) |
+| clk/reg_clk window at the pins | at least 40 ps either way | 60 ps either way in the functional SDC, met at SS and FF in sign-off and by `make clock-relation`, which fails at 70 ps (release 1.1: -39 to +15 ps, not bound) | runs/top_15_clock_window_eco.rst, runs/signoff_run_5.rst (7d3126b) |
+| sign-off verdict | SIGNOFF PASS | release 1.2: PASS at `kvb_slice` and `kvb_centre` in one `make signoff`; the ECO's top passes every check but DRC (SIGNOFF PARTIAL), its DRC and `--release` not finished. Release 1.1: PASS at every level, also under `--release` (runs/signoff_run_4.rst, 1e89d7d) | runs/signoff_run_5.rst (7d3126b) |
+| port-register skew, clock-pin slew at the top | 5% of the period (55.5 ps), 60 ps | 50.2 ps, 54.3 ps (ECO top, sign-off; as top run 83) | runs/signoff_run_5.rst (7d3126b) |
 | throughput: `pair_cycles` x `lanes` | <= 256 | 32 x 8 = 256 | bench `workload` in sign-off's bench check at every level, runs/signoff.csv (1e89d7d) |
 | block fill at full rate | <= 64 cycles | 64 | bench `workload` in sign-off's bench check, runs/signoff.csv (1e89d7d) |
 | latency, last input beat to last output beat | <= 104 cycles | 102 query last, 102 descriptor last, 35 fill last | bench `latency_*` in sign-off's bench check (1e89d7d; 102 in runs/signoff.csv), doc/integration.rst |
-| SLVT share at each level | <= 32% of cells | top 8.19% of 38,967 cells, slice and centre 0% | `make check-vt` in the release 1.1 run, runs/signoff_run_4.rst (1e89d7d) |
+| SLVT share at each level | <= 32% of cells | ECO top 8.18% of 39,013 cells, slice and centre 0% | `make check-vt` in the release 1.2 run, runs/signoff_run_5.rst (7d3126b) |
 | slice utilization | 52% | 51.8% after placement, of a 139.4 x 148.4 um die (20,687 um2, limit 20,700 um2) | `scripts/check_floorplan.py` in the release 1.1 run (1e89d7d) |
 | top outline 2:1, slices within 1:2 | 2:1 | 665.0 x 332.5 um (2.000:1), slices 139.4 x 148.4 um, centre 36 x 308.7 um | `scripts/check_floorplan.py` in the release 1.1 run (1e89d7d) |
 | top channels | <= 12 um | 11.9 um | `scripts/check_floorplan.py` in the release 1.1 run (1e89d7d) |
-| static IR drop | 2% top, 1% slice and centre | slice and centre within 1% (sign-off ir); top 1.78% (sign-off ir, top run 83 in the release 1.1 run) | sign-off ir, runs/signoff_run_4.rst (1e89d7d) |
+| static IR drop | 2% top, 1% slice and centre | slice and centre within 1% (sign-off ir); ECO top 1.78% (sign-off ir, as top run 83) | sign-off ir, runs/signoff_run_5.rst (7d3126b) |
 | power, sustained workload | none | slice 62.5 mW, centre 6.2 mW, whole top 519.1 mW at TT (estimates: SRAMs typical-only) | sign-off power, runs/signoff.csv (1e89d7d) |
 | coverage, mutants | 90%, 85% and 70% | coverage passes at every level; mutants pass at every level | sign-off coverage and mutants in the release 1.1 run (1e89d7d) |
 | no 64x256 macro, released shapes only | none | 32 `fakeram_256x64`, 24 `fakeregfile_64x64` | `make release-check` in the release 1.1 run (1e89d7d), doc/integration.rst |
@@ -70,7 +82,7 @@ It runs the sign-off command's lock, design, bench and coverage checks at
 every level, its mutation check at the top, the slice flow through
 placement, the equivalence check of that netlist against the RTL, early
 sign-off at every level, the released-macro check and the floorplan and scan
-check. It took 14.2 minutes on 15 cores from a fresh clone with an empty HOME (commit e966b9e, 12 sign-off jobs), 21.0 minutes with 4 sign-off jobs beside a layout run (commit 372da1f), 30.5 minutes with 3 sign-off jobs beside two sign-off runs of the top (commit f4a0ff5), and 38.1 minutes with 3 sign-off jobs beside the top's sign-off and two partitions' `--release` runs (commit 1e89d7d).
+check. It took 14.2 minutes on 15 cores from a fresh clone with an empty HOME (commit e966b9e, 12 sign-off jobs), 21.0 minutes with 4 sign-off jobs beside a layout run (commit 372da1f), 30.5 minutes with 3 sign-off jobs beside two sign-off runs of the top (commit f4a0ff5), 38.1 minutes with 3 sign-off jobs beside the top's sign-off and two partitions' `--release` runs (commit 1e89d7d), and 34.0 minutes with 6 sign-off jobs beside a sign-off run of the top (commit 44d1b92, release 1.2).
 
 | command | what it does |
 |---|---|
@@ -78,9 +90,12 @@ check. It took 14.2 minutes on 15 cores from a fresh clone with an empty HOME (c
 | `make synth BLOCK=kvb_slice` | synthesis of one level (`kvb_slice`, `kvb_centre` or `kvb_top`), with cells per instance in `build/<level>/synth.stat` |
 | `make BLOCK=kvb_slice place` | the layout flow through placement (flow/README.rst) |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
-| `make signoff` | every level to GDS, the whole sign-off of each level beside the next level's layout, the hand-off views, then the project's own checks; 234.0 minutes from a clean checkout at commit 1e89d7d with the three `--release` runs and a CI trial beside it (runs/signoff_run_4.rst), 126.6 minutes at b7a7f76 with less beside it (runs/signoff_run_3.rst), 104.4 minutes alone at 372da1f (runs/signoff_run_2.rst); the top's sign-off holds about 12 GB, so leave it room |
-| `make clock-relation` | the top's crossings between `clk` and `reg_clk` against `reg_clk`'s source latency, at SS and FF (a measurement, design review B-4) |
-| `make handoff` | the hand-off views of every level into `build/handoff/` (doc/integration.rst) |
+| `make signoff` | every level to GDS, the released top's ECO, the whole sign-off of `kvb_slice`, `kvb_centre` and the ECO's configuration beside the next level's layout, the hand-off views, then the project's own checks; 104.6 minutes to the end of its checks at commit 7d3126b, with the ECO's sign-off killed for want of memory (runs/signoff_run_5.rst); 234.0 minutes from a clean checkout at commit 1e89d7d with the three `--release` runs and a CI trial beside it (runs/signoff_run_4.rst), 126.6 minutes at b7a7f76 with less beside it (runs/signoff_run_3.rst), 104.4 minutes alone at 372da1f (runs/signoff_run_2.rst); the top's sign-off holds about 12 GB, so leave it room |
+| `make BLOCK=kvb_top clock-window` | the clock window ECO on the routed top (`11_clock_window` beside `10_final`), then its timing at sign-off's port references |
+| `make BLOCK=kvb_top reference-timing TIMING_STAGE=10_final` | a routed top's timing one corner a session, as sign-off reads its port budgets; fails on any miss |
+| `make clock-relation` | the ECO top's crossings between `clk` and `reg_clk` with `reg_clk`'s source latency moved, at SS and FF; fails if any misses at either edge of the window (`CLOCK_WINDOW`, `CLOCK_STAGE=10_final` for the released top) |
+| `make released-top` | checks that `build/kvb_top/10_final.def` is release 1.1's routed top |
+| `make handoff` | the hand-off views of every level into `build/handoff/`, the top's from the ECO, with a manifest of every file (doc/integration.rst) |
 
 `build/` is created by the flow; in a work tree it may be a link to a cache.
 
@@ -106,20 +121,21 @@ protocol models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## The project's own checks
 
-In the release 1.1 run (runs/signoff_run_4.rst), on the layouts of top run
-83, slice run 18 and centre run 12: flat timing across the hierarchy, with
-each level's netlist and sign-off's extraction, passes with setup +4.4 ps at
-SS and hold +7.9 ps at FF in both modes (`make flat-timing`, 1.3 minutes);
-the scan shift simulation shifts through all seven chains of the top (the
-longest 15,398 flops); no control output is unknown after reset in the
-four-state simulation (0 of 2,600 samples; that run's reset bench looked at
-`scan_out[4:0]` only, and after the release it takes all seven bits and
-passes again on the RTL and the release's synthesis netlist, commit
-f443869); the SLVT share is 8.19% of the
-routed top's 38,967 cells and 0% in the slice and the centre; the
-released-macro check finds only `fakeram_256x64` (32) and
-`fakeregfile_64x64` (24); the floorplan check passes 49 items. In release
-1.0 (runs/release_1.rst), on top run 64, flat timing read setup -448.9 ps.
+In the release 1.2 run (runs/signoff_run_5.rst), on the ECO's top and slice
+run 18 and centre run 12: flat timing across the hierarchy, with each
+level's netlist and sign-off's extraction and the window in the functional
+mode, passes with setup +4.4 ps at SS and hold +6.2 ps at FF
+(`make flat-timing`); `make clock-relation` passes with `reg_clk` at -60
+and +60 ps at SS and FF (worst hold +6.2 ps at FF) and fails on the
+released top at that window and on the ECO's top at 70 ps; the scan shift
+simulation shifts through all seven chains of the released and the ECO's
+top (the longest 15,398 flops); no control output is unknown after reset in
+the four-state simulation (0 of 2,600 samples, all seven scan outputs); the
+SLVT share is 8.18% of the ECO top's 39,013 cells and 0% in the slice and
+the centre; the released-macro check finds only `fakeram_256x64` (32) and
+`fakeregfile_64x64` (24); `make released-top` finds release 1.1's routed
+top; the floorplan check passes. In release 1.0 (runs/release_1.rst), on
+top run 64, flat timing read setup -448.9 ps.
 
 ## RTL freeze
 
@@ -148,6 +164,17 @@ failing test in its commit message. Changes after the freeze:
 
 ## Open items
 
+- Release 1.2 is not signed off. On the ECO's top every sign-off check but
+  DRC passes (runs/signoff_run_5.rst), and `make signoff`'s own run of the
+  ECO's configuration was killed for want of memory, 16 minutes in, beside a
+  second sign-off run of the top and a CI trial; the run was started again
+  and stopped before DRC, whose 456 windows take about 3.5 minutes each, so
+  some two hours at 12 jobs. The ECO's layout is release 1.1's routed top
+  with 46 hold cells and 79 nets routed again, so its DRC is expected to
+  match release 1.1's, but it was not run. Still to run: `make signoff` whole
+  (about 3.5 hours on this machine, with nothing else beside the top's
+  sign-off, which holds 16 GB) and `signoff run --release
+  signoff/kvb_top_clock_window.toml` on its build.
 - Electrical at the top closed in top run 83 (runs/top_13_limit_rounds.rst):
   the ECO stage repeats its repair of the limits on the routes of the round
   before, with the first round's longest wire and no hold buffer or `BUFx2`
@@ -160,23 +187,23 @@ failing test in its commit message. Changes after the freeze:
   at TT in run 69, 54.3 ps in run 82), and the ECO stage brings the port
   registers into sign-off's window on the extracted routes at SS and FF
   (finding B-3).
-- The flow's own final report times port budgets with the slow and the fast
+- The flow's own stage reports time port budgets with the slow and the fast
   corner in one session, against another reference register than sign-off
-  picks, one corner a session; on top run 83 it reads -11.9 ps at SS on
-  `q_tready`, where sign-off passes every path at +4.7 ps or more. Its
-  port-path figures are estimates (flow/README.rst, ECO stage).
+  picks; on top run 83 the final stage reads -11.9 ps at SS on `q_tready`.
+  `make reference-timing` times a routed top as sign-off does (one corner a
+  session, sign-off's registers and their late and early arrivals) and
+  agrees with sign-off on top run 83 within 0.4 ps (setup +4.3 ps against
+  +4.7 ps, `q_tready` +88.9 ps against +89.1 ps); the ECO decides its
+  repairs from that timing. The stages before the ECO keep their reports as
+  they are, because release 1.1's flow is frozen.
 - The partitions keep the layout tool's own extraction (they sign off with
   it, and their timing views are written from it); on the top it read one
   wire 32 ps faster than sign-off's extraction (top run 75).
-- Finding B-4 (the clock relation that the integrator is to keep) is
-  measured but not closed: `make clock-relation` on top run 83 allows
-  `reg_clk` from 39 ps before to 15 ps after `clk` at the pins (hold at
-  FF), and doc/integration.rst gives that window; the constraints do not
-  yet bound the skew between the two clocks, which changes the top's layout:
-  top run 84 put a skew of 20 ps either way on the crossings into the
-  functional SDC, its synthesis gave another netlist and the layout did not
-  converge (-506 ps at SS, 1,700 router violations), so it was not kept
-  (runs/top_14_clock_window.rst, with the next step to try).
+- Finding B-4 is closed in release 1.2 by the clock window ECO. The window
+  of 60 ps rests on the plan's assumption of a chip tree that balances the
+  two pins at TT to about 20 ps, and the ECO's top keeps hold at FF from
+  66 ps before to 67 ps after `clk` (`make clock-relation`), so hold at FF
+  is the margin, +6.1 ps at the window's edge in sign-off.
 - The score-scale stage turns a score of -inf into a large finite negative
   number rather than -inf. The bench run `infinite_scores` (all -inf blocks
   before, between and after finite blocks, mixed blocks, and the least
@@ -196,6 +223,7 @@ failing test in its commit message. Changes after the freeze:
   `reg_rst_n` or a result beat at the first edge of `rst_n`.
 - Mutants that survive keep a clock gate open, change a value that no legal
   input reaches or act in cycles whose results are never read; none of them
-  is visible at the ports.
+  is visible at the ports. tb/README.rst gives the reason for each of the
+  top's six survivors, with the runs in which each was replayed.
 - The slice, centre and top are over their planned cell counts
   (doc/plan.rst, Size).
