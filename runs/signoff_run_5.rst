@@ -1,5 +1,5 @@
 Release 1.2: make signoff from a clean checkout, with the clock window ECO
-=========================================================================
+==========================================================================
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_RUN="signoff run -j 12
 --record"`` ran on a fresh clone of commit 7d3126b with an empty ``build/``

@@ -79,7 +79,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench and coverage checks at
-every level, its mutation check at the top, the slice flow through
+every level, validates the ECO's sign-off configuration, its mutation check at the top, the slice flow through
 placement, the equivalence check of that netlist against the RTL, early
 sign-off at every level, the released-macro check and the floorplan and scan
 check. It took 14.2 minutes on 15 cores from a fresh clone with an empty HOME (commit e966b9e, 12 sign-off jobs), 21.0 minutes with 4 sign-off jobs beside a layout run (commit 372da1f), 30.5 minutes with 3 sign-off jobs beside two sign-off runs of the top (commit f4a0ff5), 38.1 minutes with 3 sign-off jobs beside the top's sign-off and two partitions' `--release` runs (commit 1e89d7d), and 34.0 minutes with 6 sign-off jobs beside a sign-off run of the top (commit 44d1b92, release 1.2).
