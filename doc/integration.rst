@@ -518,7 +518,7 @@ At the boundary you must match the following:
   mean clock arrival at the block's registers. Time the boundary with the
   timing models, which carry each port's arcs against the clock pin.
 * Deliver ``clk`` and ``reg_clk`` with their edges aligned at the pins,
-  ``reg_clk`` within 39 ps before to 15 ps after ``clk``, as above.
+  ``reg_clk`` within 60 ps before or after ``clk``, as above.
 * Drive every input at least as strongly as a ``BUFx2_ASAP7_75t_R`` and
   load every output with at most 4 fF, the conditions under which the
   block was constrained. The clock ports were timed with the same driver.
@@ -851,7 +851,7 @@ specification's bound is 104 core cycles, and a pair may take at most
      - 102 cycles
      - 104
    * - ``latency_fill_last``
-     - fill last
+     - fill last, paused for 60 cycles after beat 40
      - 35 cycles
      - 104
    * - ``workload``
@@ -871,6 +871,12 @@ cycles per pair, 8 lanes, a block fill of 64 cycles and 102 cycles of
 latency (``runs/signoff.csv``). The bench counts cycles, so the figures do
 not depend on the layout; the top's layout meets timing at 900 MHz in
 sign-off (setup +4.7 ps at SS).
+
+With the fill last at full rate, the pair is granted 12 cycles after the
+block's last K beat, which is too soon for dual issue, and the last output
+beat leaves 95 cycles after the last fill beat. The bench does not run this
+case, and the plan (Latency) derives the figure from the measured
+query-last path.
 
 What was not checked
 --------------------

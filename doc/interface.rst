@@ -164,9 +164,10 @@ A block is 64 beats. Beat ``b`` below 32 holds K of token ``b/2``, and beat
 ``b`` from 32 holds V of token ``(b-32)/2``. Within a beat, byte ``i`` is dim
 ``64*(b mod 2) + i`` in E4M3. Blocks arrive in the order of their non-resident
 descriptors (see Descriptor), and a fill beat for which no descriptor has
-arrived waits with ``kv_tready`` low. Once beat 0 of a block has been taken,
-``kv_tready`` goes low inside the block only to hold K beats for dual issue
-(see Dual issue). V beats are never held.
+arrived waits with ``kv_tready`` low. A fill beat is taken no earlier than the
+third cycle after the transfer of its descriptor. Once beat 0 of a block has
+been taken, ``kv_tready`` goes low inside the block only to hold K beats for
+dual issue (see Dual issue). V beats are never held.
 
 Query
 ~~~~~
@@ -236,7 +237,8 @@ earlier well-formed descriptor of the same slot since the last core reset.
 kvb keeps the fill targets of up to 16 non-resident descriptors, malformed
 ones included, from the transfer of each descriptor until the last beat of its
 block. A non-resident descriptor that would be the 17th waits with
-``desc_tready`` low, and so do the descriptors behind it.
+``desc_tready`` low, and so do the descriptors behind it. It can be accepted
+from the cycle after the last beat of the oldest target's block.
 
 Result
 ~~~~~~
@@ -253,7 +255,9 @@ The pairs of one branch are processed in descriptor order, and a pair is not
 started before the pair ahead of it in that branch has been started. A pair
 can start once all of the following hold:
 
-* its slot has all K of the block written (K complete),
+* its slot has all K of the block written (K complete), which for a filled
+  block lets the arbiter grant from the 12th cycle after the block's last K
+  beat is taken,
 * the branch's query is loaded in the descriptor's query set,
 * for a last-block pair, an output credit is free,
 * fewer than four pairs are in flight.
@@ -298,8 +302,13 @@ last-block pair ever reads stays in use until a core reset.
 Each branch has two query entries, set 0 and set 1, so that the next request's
 query can load while the current request runs. An entry is in use from the
 acceptance of its first beat until the branch's last-block pair in that set has
-read the query. You must load a branch's query before, or while, its blocks
-are described, and a pair waits for its query.
+read the query. You must offer a branch's query before, or while, you offer
+the descriptors of its request, and a pair waits for its query. Nothing orders
+the two streams against each other, so in some orders queries and descriptors
+wait for each other and stop every port for good. To keep both streams
+moving, you must offer a query for an entry that is in use only after the
+descriptor that ends the request using it has been accepted, and offer the
+queries of a branch in the order of its requests.
 
 Latency and throughput
 ----------------------
@@ -336,25 +345,27 @@ Latency and throughput
 Latency runs from the transfer of the request's last input, which is its
 descriptor, the last beat of its query or the last beat of its block,
 whichever comes last, to the transfer of its last output beat. A request is
-without contention when its pair scores with dual issue, no other pair is in
-flight or able to start once its own pair can start, no result is held and
-``out_tready`` stays high until its last output beat. Pairs of later requests
-that start after its own do not count, and neither does fill, query or
-descriptor traffic that comes after its last input. With its query or its
-descriptor last, the pair scores with dual issue when that last input
-reserves the K half (see Dual issue). With its block filled last, the pair is
-granted at K complete while the fill is in the V half, and so scores with
-dual issue.
+without contention when its block is filled last or its pair scores with dual
+issue, no other pair is in flight or able to start once its own pair can
+start, no result is held and ``out_tready`` stays high until its last output
+beat. Pairs of later requests that start after its own do not count, and
+neither does fill, query or descriptor traffic that comes after its last
+input. With its query or its descriptor last, the pair scores with dual issue
+when that last input reserves the K half (see Dual issue). With its block
+filled last at full rate, the pair is granted at K complete (see Processing
+order), while the block's last K beat still lies in the window of the
+dual-issue rule, so the pair scores at one token every two cycles.
 
 Dual issue
 ~~~~~~~~~~
 
 A pair scores its block at one token a cycle (dual issue) when it is granted
 with no other pair in flight and with the K half of the fill stream quiet. The
-K half is quiet when no K beat has been taken in the 12 cycles before the
-grant and none is due, because the fill is in the V half of a block with at
-least four V beats to come, or because no block waits for its fill and no
-descriptor that kvb can accept is on offer. Otherwise the pair scores at one token every two cycles. While a
+K half is quiet when no K beat, of the pair's own block or another, has been
+taken in the 12 cycles before the grant and none is due, because the fill is
+in the V half of a block with at least four V beats to come, or because no
+block waits for its fill and no descriptor that kvb can accept is on offer.
+Otherwise the pair scores at one token every two cycles. While a
 dual-issue pair reads K, kvb holds K beats of the fill stream for up to 20
 cycles after its grant.
 
@@ -363,8 +374,10 @@ that follows does not take dual issue away from it. When the last beat of a
 query, or a well-formed resident descriptor, is taken while no pair is in
 flight and no K beat has been taken in the same cycle or the 10 cycles before,
 kvb holds K beats until the next grant, for at most 8 cycles. In this case a
-descriptor that waits for its fill does not prevent dual issue. V beats are
-never held, and dual issue changes only timing, never a result.
+descriptor that waits for its fill does not prevent dual issue. The beats of
+a malformed descriptor's block, which are discarded, are not K beats for
+either window. V beats are never held, and dual issue changes only timing,
+never a result.
 
 Arithmetic
 ----------
@@ -540,7 +553,9 @@ held values, so every event is counted once whatever its phase against
 ``reg_clk``. A read accepted 4 or more cycles after a transfer at a stream
 port shows what that transfer did (a descriptor counted, its slot busy, its
 error bits set, a result counted and its credit free). A read accepted sooner
-can return the value from before the transfer.
+can return the value from before the transfer. This rule covers transfers at
+the ports only. The cycle in which STATUS shows a slot freed once its pairs
+have read V, or a credit taken by a grant, is free.
 
 A write to COMMAND with ``axil_wstrb[0]`` set produces one command, and a
 write without it produces none. A clear removes the events of transfers
@@ -571,19 +586,22 @@ that later blocks land in their own slots.
 Resets
 ------
 
-Both resets are synchronous and registered at entry, so the ready and valid
-outputs of a domain are low from the second rising edge of its clock after
-its reset is asserted. After ``rst_n`` is released, every ready output of the
-core stays low for 8 cycles, and after ``reg_rst_n`` is released, every
-AXI4-Lite ready stays low for 4 ``reg_clk`` cycles, while the logic behind
-them leaves reset. The release is the first rising edge at which the reset
-input is sampled high, and it counts as the first of those cycles. A
-transfer offered from the first cycle after the release waits and is then
-taken as in normal operation. At the first edge at which a reset input is
-sampled low, the outputs still have their values from before, so a transfer
-can take place at that edge. From the end of reset every valid, ready and
-last output, the AXI4-Lite responses and ``scan_out`` are at 0 or 1, also
-while the matching valid is low.
+Both resets are synchronous and registered at entry. You must hold ``rst_n``
+low for at least 5 ``clk`` cycles and ``reg_rst_n`` for at least 4
+``reg_clk`` cycles, and the outcome of a shorter reset is not specified. The
+first edge of a reset is the first rising edge at which its input is sampled
+low. Every ready output of the reset's domain is low from its second edge,
+and so are the AXI4-Lite valid outputs for ``reg_rst_n``. After ``rst_n`` is
+released, every ready output of the core stays low for 8 cycles, and after
+``reg_rst_n`` is released, every AXI4-Lite ready stays low for 4 ``reg_clk``
+cycles, while the logic behind them leaves reset. The release is the first
+rising edge at which the reset input is sampled high, and it counts as the
+first of those cycles. A transfer offered from the first cycle after the
+release waits and is then taken as in normal operation. At the first edge of
+a reset the outputs still have their values from before, so a transfer can
+take place at that edge. From the end of reset every valid, ready and last
+output, the AXI4-Lite responses and ``scan_out`` are at 0 or 1, also while
+the matching valid is low.
 
 .. list-table::
    :header-rows: 1
@@ -594,9 +612,9 @@ while the matching valid is low.
      - Slots, queries, pairs in flight, held results, counters and sticky
        errors are cleared, and every output credit is free. A transfer on a
        core stream at the first edge of the reset is lost with this state,
-       and no counter shows it. ``kv_tready``, ``q_tready`` and
-       ``desc_tready`` are low and ``out_tvalid`` is low during the reset. A
-       result cut by the reset is not finished, and the next beat on
+       and no counter shows it. ``out_tvalid`` is low from the third edge
+       of the reset, so a beat can still pass on ``out_`` at the second
+       edge. A result cut by the reset is not finished, and the next beat on
        ``out_`` is beat 0 of a new result. A transfer cut by the reset on
        ``kv_`` or ``q_`` is lost whole. Afterwards kvb accepts and drops
        ``kv_`` beats, and separately ``q_`` beats, until a beat with its
@@ -609,9 +627,10 @@ while the matching valid is low.
        waiting. The register port keeps working. SCRATCH keeps its value,
        counters and errors read 0 and STATUS reads as after reset, in every
        read accepted 4 or more cycles after the first edge at which
-       ``rst_n`` is sampled low. A COMMAND write accepted while ``rst_n`` is
-       asserted, or at the release, is ignored and never carried over. One
-       accepted after the release acts as usual.
+       ``rst_n`` is sampled low. A read accepted sooner can return the
+       values from before the reset. A COMMAND write accepted while
+       ``rst_n`` is asserted, or at the release, is ignored and never
+       carried over. One accepted after the release acts as usual.
    * - ``reg_rst_n`` alone
      - SCRATCH is cleared, every AXI4-Lite ready and valid output is low
        during the reset, and an access in progress is lost without a

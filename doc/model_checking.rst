@@ -13,7 +13,8 @@ Every model ends with a ``done`` rule that is enabled only when all requests
 sent in full have returned their results and the core is idle. Deadlock
 detection is set to ``stuck``, so any other state with no enabled rule is
 reported as a deadlock. Both models are finite and free of cycles, so this
-also shows that every request whose inputs were all sent completes.
+also shows that every request whose inputs were all sent completes, for the
+inputs that each model sends (see what each model leaves out).
 
 Slot protocol model
 -------------------
@@ -76,7 +77,8 @@ Data is carried as identities: a fill beat carries the identity of its block
   and P x V reads each V token of its own block after it has been written;
 * order: the pairs of a branch are granted and finish in descriptor order, and
   the results of a branch leave in request order, each after its last pair;
-* deadlock: every request sent in full completes, as described above.
+* deadlock: every request sent in full completes, for the requests that the
+  model sends.
 
 Result
 ~~~~~~
@@ -114,6 +116,14 @@ model was cut down as follows:
   can observe a query between its beats;
 * P x V reads all V tokens written so far in one step, which loses only
   orders in which it reads later than it could.
+
+Both requests use both branches, and the descriptors of one request are all
+sent before those of the next. The model therefore cannot reach a wait
+between the query and descriptor streams that spans requests on different
+branches, such as a query that waits for its entry while the descriptor that
+would release the entry waits, behind another, for a slot held by a pair whose
+query waits behind the first query. The model does not check the rule for the
+order of the two streams that the interface document gives under Query sets.
 
 The model does not cover cycle timing, dual issue, the softmax state or the
 accumulators (see the pair pipeline model), the register port, or a reset of

@@ -193,10 +193,8 @@ made them.
    * - total
      - 83
 
-The descriptor last adds its FIFO and table write (about 85). With the fill
-last, the pair is granted at K complete and its scores run under the V half
-(about 78, plus one cycle for the fill's port register). Without dual issue
-the query-last order would take about 99 cycles.
+The descriptor last adds its FIFO and table write (about 85). Without dual
+issue the query-last order would take about 99 cycles.
 
 The built pipeline is deeper than this budget, because every addition and
 multiplication is an FP32 operation of two pipeline stages. A slice partial
@@ -205,15 +203,24 @@ reduction through three more (6 cycles), the centre's entry register for the
 column sums (1 cycle) and the scale multiplier (2 cycles),
 and a pair's end step through the accumulate, the end unit's adder and the
 reciprocal multiplier. The slice's measured latencies are in "Slice
-latencies" below. The testbench measures 102 cycles with the query last, 102
-with the descriptor last (the block resident in both) and 35 with the fill
-last, so the bound of 104 holds with 2 cycles to spare. The fill-last figure
-includes the cycle of the fill's port register, the descriptor-last figure
-the register stage between the ingress and the table, and the query-last
-figure the centre's entry register for the query-done event (design-review
-finding A-2). The fill-last order is
-short because the pair's scores are done before the V half of its block has
-arrived, and only P x V follows the last beat.
+latencies" below. The testbench measures 102 cycles with the query last and
+102 with the descriptor last (the block resident in both), so the bound of
+104 holds with 2 cycles to spare. The descriptor-last figure includes the
+register stage between the ingress and the table, and the query-last figure
+the centre's entry register for the query-done event (design-review finding
+A-2). The query-last pair is granted 3 cycles after the last query beat, so
+99 cycles run from a dual-issue grant to the last output beat.
+
+With the fill last, the table marks K complete once the block's last K word
+has been written in every slice, and the pair is granted 12 cycles after the
+block's last K beat. At full fill rate that beat is still in the 12-cycle
+window of the dual-issue rule, so the pair scores at one token every two
+cycles, 16 cycles longer than with dual issue. Its grant comes 20 cycles
+before the last fill beat, so the last output beat leaves 99 + 16 - 20 = 95
+cycles after the last fill beat. The bench does not run this order at full
+rate. Its fill-last run pauses the fill for 60 cycles after beat 40 and
+measures 35 cycles, because the pair's scores are then done before the rest
+of the V half arrives and only P x V follows the last beat.
 
 Size
 ----
@@ -348,7 +355,10 @@ every corner, against 55.5 ps, and within 50.2 ps in that of top run 83, the
 layout of the release run.
 
 Both resets are synchronous and registered at entry. ``rst_n`` is pipelined
-into every slice with equal depth. Every ready output is low while the logic
+into every slice with equal depth. The readys are masked by one-stage copies
+of the entry flop, while the units behind them leave reset one to six stages
+later. For a core reset of at least 5 ``clk`` cycles and a register reset of
+at least 4 ``reg_clk`` cycles, every ready output is low while the logic
 behind it is in reset, including the reset pipeline's depth after release.
 Every clock gate is forced on during its domain's reset, or gated flops would
 miss the synchronous reset (DR-7).
@@ -360,12 +370,12 @@ Scan uses mux-D flops (``SDFH*``), which have no asynchronous reset, so no
 flop in the design has one. The flops are swapped after the floorplan and the
 chains are stitched by location after the first global placement. A slice has
 four chains on ``clk``, and so has the centre, each chain through a quarter
-of its width with both pins on its south edge. The top has four chains on
-``clk``, each running through a quarter of the top's own flops and then
-through chain ``j`` of the slices and the centre (slices 3, 2, the centre,
-slices 1, 0, 4, 5, 6, 7 for chains 0 and 1, and 0, 1, the centre, 2, 3, 7,
-6, 5, 4 for chains 2 and 3), and a fifth chain for the ``reg_clk`` flops of
-``kvb_regs``.
+of its width with both pins on its south edge. The top has seven chains.
+Chains 0 to 3 run on ``clk`` through chain ``j`` of the slices and the centre
+only (slices 3, 2, the centre, slices 1, 0, 4, 5, 6, 7 for chains 0 and 1,
+and 0, 1, the centre, 2, 3, 7, 6, 5, 4 for chains 2 and 3). Chain 4 holds
+the ``reg_clk`` flops of ``kvb_regs``, and chains 5 and 6 the west and the
+east half of the top's own ``clk`` flops.
 Shift runs at 100 MHz on ``clk`` and ``reg_clk``, and ``scan_en`` has a buffer
 tree. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the
 ``kvb_clock_gate`` wrapper, with the test enable on ``scan_en``. The wide data

@@ -49,12 +49,12 @@ are listed there with their reasons.
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | slack >= 0 | slice +4.6 ps (run 18) and centre +28.1 ps (run 12) routed, in sign-off; ECO top +4.7 ps in sign-off (as top run 83); flat across the hierarchy +4.4 ps | runs/signoff.csv, runs/signoff_run_5.rst (7d3126b) |
 | hold, also at FF | slack >= 0 | slice +11.4 ps, centre +8.8 ps in sign-off; ECO top +18.3 ps at SS and +6.1 ps at FF in sign-off, a crossing at the window's edge (top run 83: +7.9 ps with no window); flat +6.2 ps at FF | runs/signoff.csv, runs/signoff_run_5.rst (7d3126b) |
-| clk/reg_clk window at the pins | at least 40 ps either way | 60 ps either way in the functional SDC, met at SS and FF in sign-off and by `make clock-relation`, which fails at 70 ps (release 1.1: -39 to +15 ps, not bound) | runs/top_15_clock_window_eco.rst, runs/signoff_run_5.rst (7d3126b) |
+| clk/reg_clk window at the pins | 39 ps before to 52 ps after (plan) | 60 ps either way in the functional SDC, met at SS and FF in sign-off and by `make clock-relation`, which fails at 70 ps (release 1.1: -39 to +15 ps, not bound) | runs/top_15_clock_window_eco.rst, runs/signoff_run_5.rst (7d3126b) |
 | sign-off verdict | SIGNOFF PASS | release 1.2: PASS at `kvb_slice` and `kvb_centre` in one `make signoff`; the ECO's top passes every check but DRC (SIGNOFF PARTIAL), its DRC and `--release` not finished. Release 1.1: PASS at every level, also under `--release` (runs/signoff_run_4.rst, 1e89d7d) | runs/signoff_run_5.rst (7d3126b) |
 | port-register skew, clock-pin slew at the top | 5% of the period (55.5 ps), 60 ps | 50.2 ps, 54.3 ps (ECO top, sign-off; as top run 83) | runs/signoff_run_5.rst (7d3126b) |
 | throughput: `pair_cycles` x `lanes` | <= 256 | 32 x 8 = 256 | bench `workload` in sign-off's bench check at every level, runs/signoff.csv (1e89d7d) |
 | block fill at full rate | <= 64 cycles | 64 | bench `workload` in sign-off's bench check, runs/signoff.csv (1e89d7d) |
-| latency, last input beat to last output beat | <= 104 cycles | 102 query last, 102 descriptor last, 35 fill last | bench `latency_*` in sign-off's bench check (1e89d7d; 102 in runs/signoff.csv), doc/integration.rst |
+| latency, last input beat to last output beat | <= 104 cycles | 102 query last, 102 descriptor last, 35 fill last with the fill paused 60 cycles after beat 40; 95 fill last at full rate, derived and not run | bench `latency_*` in sign-off's bench check (1e89d7d; 102 in runs/signoff.csv), doc/integration.rst; doc/plan.rst (Latency) for 95 |
 | SLVT share at each level | <= 32% of cells | ECO top 8.18% of 39,013 cells, slice and centre 0% | `make check-vt` in the release 1.2 run, runs/signoff_run_5.rst (7d3126b) |
 | slice utilization | 52% | 51.8% after placement, of a 139.4 x 148.4 um die (20,687 um2, limit 20,700 um2) | `scripts/check_floorplan.py` in the release 1.1 run (1e89d7d) |
 | top outline 2:1, slices within 1:2 | 2:1 | 665.0 x 332.5 um (2.000:1), slices 139.4 x 148.4 um, centre 36 x 308.7 um | `scripts/check_floorplan.py` in the release 1.1 run (1e89d7d) |
