@@ -33,14 +33,16 @@ endef
 
 # RTL per level
 # Packages are read ahead of the modules of their folder.
+# RTL_DIR names another copy of rtl/, such as the functional ECO's.
 rtl_files = $(filter %_pkg.sv,$(sort $(wildcard $(1)/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
 
-RTL_COMMON := $(call rtl_files,rtl/common)
-RTL_SLICE := $(call rtl_files,rtl/slice)
-RTL_TOP := $(call rtl_files,rtl/top)
+RTL_DIR ?= rtl
+RTL_COMMON := $(call rtl_files,$(RTL_DIR)/common)
+RTL_SLICE := $(call rtl_files,$(RTL_DIR)/slice)
+RTL_TOP := $(call rtl_files,$(RTL_DIR)/top)
 # The centre partition's own modules, and the top modules that it shares
-RTL_CENTRE_OWN := rtl/top/kvb_centre.sv rtl/top/kvb_mask_arbiter.sv rtl/top/kvb_score_scale.sv rtl/top/kvb_softmax.sv
-RTL_CENTRE := $(RTL_CENTRE_OWN) rtl/top/kvb_event_delay.sv rtl/top/kvb_query_stage.sv
+RTL_CENTRE_OWN := $(addprefix $(RTL_DIR)/top/,kvb_centre.sv kvb_mask_arbiter.sv kvb_score_scale.sv kvb_softmax.sv)
+RTL_CENTRE := $(RTL_CENTRE_OWN) $(addprefix $(RTL_DIR)/top/,kvb_event_delay.sv kvb_query_stage.sv)
 
 SLICE_DIR := build/kvb_slice
 SLICE_LEF := $(SLICE_DIR)/kvb_slice.lef
@@ -74,13 +76,13 @@ SYNTH_RTL := $(RTL_COMMON) $(filter-out $(RTL_CENTRE_OWN),$(RTL_TOP))
 ifneq ($(wildcard $(SLICE_LIB_SS)),)
 SYNTH_BLOCK_LIBS += $(SLICE_LIB_SS)
 else
-SYNTH_RTL += rtl/slice/kvb_slice.sv
+SYNTH_RTL += $(RTL_DIR)/slice/kvb_slice.sv
 SYNTH_BLACKBOXES += kvb_slice
 endif
 ifneq ($(wildcard $(CENTRE_LIB_SS)),)
 SYNTH_BLOCK_LIBS += $(CENTRE_LIB_SS)
 else
-SYNTH_RTL += rtl/top/kvb_centre.sv
+SYNTH_RTL += $(RTL_DIR)/top/kvb_centre.sv
 SYNTH_BLACKBOXES += kvb_centre
 endif
 else
@@ -111,6 +113,7 @@ include tools/tools.mk
 -include formal/model.mk
 -include scripts/checks.mk
 -include eco/clock_window/eco.mk
+-include eco/functional/functional.mk
 
 .PHONY: synth bench release-check early ci signoff clean-block
 
@@ -139,14 +142,15 @@ early:
 # Each step stops the run on its first failure. Partial sign-off runs write to folders of their own.
 
 ci:
-	@echo "ci: [1/7] sign-off lock, design, bench and coverage at every level"
-	$(SIGNOFF_RUN) signoff/kvb_top.toml --only lock,design,bench,coverage --out build/signoff/ci_kvb_top
-	$(SIGNOFF_RUN) signoff/kvb_slice.toml --only lock,design,bench,coverage --out build/signoff/ci_kvb_slice
-	$(SIGNOFF_RUN) signoff/kvb_centre.toml --only lock,design,bench,coverage --out build/signoff/ci_kvb_centre
-	$(SIGNOFF) validate signoff/kvb_top_clock_window.toml
+	@echo "ci: [1/7] sign-off lock, design, bench and coverage at every level, on the functional ECO's RTL"
+	$(MAKE) --no-print-directory functional-rtl
+	$(SIGNOFF_RUN) signoff/kvb_top_functional.toml --only lock,design,bench,coverage --out build/signoff/ci_kvb_top
+	$(SIGNOFF_RUN) signoff/kvb_slice_functional.toml --only lock,design,bench,coverage --out build/signoff/ci_kvb_slice
+	$(SIGNOFF_RUN) signoff/kvb_centre_functional.toml --only lock,design,bench,coverage --out build/signoff/ci_kvb_centre
+	for config in kvb_top kvb_slice kvb_centre kvb_top_clock_window; do $(SIGNOFF) validate signoff/$$config.toml || exit 1; done
 	@echo "ci: PASS sign-off lock, design, bench and coverage"
 	@echo "ci: [2/7] mutants at the top"
-	$(SIGNOFF_RUN) signoff/kvb_top.toml --only mutants --out build/signoff/ci_kvb_top_mutants
+	$(SIGNOFF_RUN) signoff/kvb_top_functional.toml --only mutants --out build/signoff/ci_kvb_top_mutants
 	@echo "ci: PASS mutants"
 	@echo "ci: [3/7] slice flow through placement and scan stitching"
 	$(MAKE) BLOCK=kvb_slice $(SLICE_PLACED_DEF)
@@ -165,19 +169,21 @@ ci:
 	@echo "ci: PASS floorplan check"
 
 # Full sign-off, outside CI
-# The slice is laid out first, since the centre reads its abstract. Each
-# level's sign-off then runs beside the next level's layout. The top is
-# laid out as released and then takes the clock window ECO, and sign-off
-# judges the ECO's top (signoff/kvb_top_clock_window.toml) last, because its
-# check of the levels reads the partitions' runs. The released top is not
-# signed off again here: released-top checks that its routed DEF is the
-# one of release 1.1, whose run is on record, and the ECO's frozen check
-# compares the ECO's top with it. Every step runs even after a level fails (make -k); each step's exit
-# status and time go to build/signoff/steps, the summary names each level's
-# verdict and the wall time, and the target fails unless every step passed.
-# Every level's hand-off views are written from its extracted routes; a
-# level named in SIGNOFF_HANDOFF_ESTIMATED gets them from placement
-# estimates instead (HANDOFF_ESTIMATED, flow/handoff.mk).
+# Release 1.1's levels are laid out first, the slice ahead of the centre,
+# which reads its abstract, and the top takes the clock window ECO. Each
+# level then takes the functional ECO (eco/functional) on its released
+# database, the top's after the partitions' because it reads their new
+# views, and sign-off judges each level's ECO configuration, the top's last
+# because its check of the levels reads the partitions' runs. The released
+# levels are not signed off again here: their runs are on record, the ECOs
+# start from their databases only when these are the release's to the byte
+# (released-top, functional-start), and each ECO's frozen check compares
+# its level with the release. Every step runs even after a level fails
+# (make -k); each step's exit status and time go to build/signoff/steps,
+# the summary names each level's verdict and the wall time, and the target
+# fails unless every step passed. Every level's hand-off views are written
+# from its extracted routes; a level named in SIGNOFF_HANDOFF_ESTIMATED gets
+# them from placement estimates instead (HANDOFF_ESTIMATED, flow/handoff.mk).
 SIGNOFF_STEPS := build/signoff/steps
 SIGNOFF_PARTITION_JOBS ?= 4
 SIGNOFF_HANDOFF_ESTIMATED ?=
@@ -194,7 +200,9 @@ define signoff_step
 endef
 
 .PHONY: floorplan-check signoff-steps signoff-layout-kvb_slice signoff-layout-kvb_centre signoff-layout-kvb_top \
-    signoff-run-kvb_slice signoff-run-kvb_centre signoff-run-kvb_top_clock_window signoff-handoff $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
+    signoff-functional-kvb_slice signoff-functional-kvb_centre signoff-functional-kvb_top \
+    signoff-run-kvb_slice_functional signoff-run-kvb_centre_functional signoff-run-kvb_top_functional \
+    signoff-handoff $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
 
 floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py
@@ -205,19 +213,25 @@ signoff-layout-kvb_centre: signoff-layout-kvb_slice
 	$(call signoff_step,layout-kvb_centre,$(MAKE) --no-print-directory -j1 BLOCK=kvb_centre THREADS=$(THREADS) gds views)
 signoff-layout-kvb_top: signoff-layout-kvb_slice signoff-layout-kvb_centre
 	$(call signoff_step,layout-kvb_top,$(MAKE) --no-print-directory -j1 BLOCK=kvb_top THREADS=$(THREADS) gds clock-window)
-signoff-run-kvb_slice: signoff-layout-kvb_slice
-	$(call signoff_step,signoff-kvb_slice,$(SIGNOFF) run -j $(SIGNOFF_PARTITION_JOBS) signoff/kvb_slice.toml)
-signoff-run-kvb_centre: signoff-layout-kvb_centre
-	$(call signoff_step,signoff-kvb_centre,$(SIGNOFF) run -j $(SIGNOFF_PARTITION_JOBS) signoff/kvb_centre.toml)
-signoff-run-kvb_top_clock_window: signoff-layout-kvb_top signoff-run-kvb_slice signoff-run-kvb_centre
-	$(call signoff_step,signoff-kvb_top_clock_window,$(SIGNOFF_RUN) signoff/kvb_top_clock_window.toml)
-signoff-handoff: signoff-layout-kvb_top
+signoff-functional-kvb_slice: signoff-layout-kvb_slice
+	$(call signoff_step,functional-kvb_slice,$(MAKE) --no-print-directory -j1 BLOCK=kvb_slice THREADS=$(THREADS) functional functional-equiv)
+signoff-functional-kvb_centre: signoff-layout-kvb_centre
+	$(call signoff_step,functional-kvb_centre,$(MAKE) --no-print-directory -j1 BLOCK=kvb_centre THREADS=$(THREADS) functional functional-equiv)
+signoff-functional-kvb_top: signoff-layout-kvb_top signoff-functional-kvb_slice signoff-functional-kvb_centre
+	$(call signoff_step,functional-kvb_top,$(MAKE) --no-print-directory -j1 BLOCK=kvb_top THREADS=$(THREADS) functional)
+signoff-run-kvb_slice_functional: signoff-functional-kvb_slice
+	$(call signoff_step,signoff-kvb_slice_functional,$(SIGNOFF) run -j $(SIGNOFF_PARTITION_JOBS) signoff/kvb_slice_functional.toml)
+signoff-run-kvb_centre_functional: signoff-functional-kvb_centre
+	$(call signoff_step,signoff-kvb_centre_functional,$(SIGNOFF) run -j $(SIGNOFF_PARTITION_JOBS) signoff/kvb_centre_functional.toml)
+signoff-run-kvb_top_functional: signoff-functional-kvb_top signoff-run-kvb_slice_functional signoff-run-kvb_centre_functional
+	$(call signoff_step,signoff-kvb_top_functional,$(SIGNOFF_RUN) signoff/kvb_top_functional.toml)
+signoff-handoff: signoff-functional-kvb_top
 	$(call signoff_step,handoff,$(MAKE) --no-print-directory -j1 THREADS=$(THREADS) handoff HANDOFF_ESTIMATED="$(SIGNOFF_HANDOFF_ESTIMATED)")
 # The project's own checks read sign-off's netlists and parasitics
-$(addprefix signoff-check-,$(SIGNOFF_CHECKS)): signoff-check-%: signoff-run-kvb_top_clock_window signoff-handoff
+$(addprefix signoff-check-,$(SIGNOFF_CHECKS)): signoff-check-%: signoff-run-kvb_top_functional signoff-handoff
 	$(call signoff_step,check-$*,$(MAKE) --no-print-directory -j1 THREADS=$(THREADS) $*)
 
-signoff-steps: signoff-run-kvb_top_clock_window signoff-handoff $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
+signoff-steps: signoff-run-kvb_top_functional signoff-handoff $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
 
 signoff:
 	@echo "signoff: every level to GDS, sign-off at every level, hand-off views and the project's own checks"

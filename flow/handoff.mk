@@ -1,10 +1,10 @@
 # Hand-off views for chip integration
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_SLICE_DB ?= build/kvb_slice/10_final.odb
-HANDOFF_CENTRE_DB ?= build/kvb_centre/10_final.odb
-# The top is handed off from its clock-window ECO
-HANDOFF_TOP_DB ?= build/kvb_top/11_clock_window.odb
+HANDOFF_SLICE_DB ?= build/functional/kvb_slice/11_functional.odb
+HANDOFF_CENTRE_DB ?= build/functional/kvb_centre/11_functional.odb
+# Every level is handed off from its functional ECO
+HANDOFF_TOP_DB ?= build/functional/kvb_top/12_functional.odb
 # Levels whose timing views are written from placement estimates, for a
 # layout that extraction refuses. They get no SPEF.
 HANDOFF_ESTIMATED ?=

@@ -12,10 +12,11 @@ import time
 from pathlib import Path
 
 LEVELS = ["kvb_slice", "kvb_centre", "kvb_top"]
-SIGNED = ["kvb_slice", "kvb_centre", "kvb_top_clock_window"]
+SIGNED = ["kvb_slice_functional", "kvb_centre_functional", "kvb_top_functional"]
 CHECKS = ["release-check", "released-top", "check-vt", "check-reset-x", "scan-shift", "flat-timing",
           "clock-relation", "floorplan-check"]
-STEPS = ([f"layout-{level}" for level in LEVELS] + [f"signoff-{name}" for name in SIGNED]
+STEPS = ([f"layout-{level}" for level in LEVELS] + [f"functional-{level}" for level in LEVELS]
+         + [f"signoff-{name}" for name in SIGNED]
          + ["handoff"] + [f"check-{check}" for check in CHECKS])
 
 
