@@ -527,8 +527,11 @@ Resets
 ------
 
 Both resets are active low, synchronous to their own clock and registered
-at entry, so the ready and valid outputs of a domain are low from the second
-rising edge of its clock after its reset is asserted. After ``rst_n`` is
+at entry. You must hold ``rst_n`` low for at least 5 ``clk`` cycles and
+``reg_rst_n`` for at least 4 ``reg_clk`` cycles. The ready outputs of a
+domain, and the AXI4-Lite valid outputs for ``reg_rst_n``, are low from the
+second rising edge of its clock at which its reset is sampled low, and
+``out_tvalid`` from the third. After ``rst_n`` is
 released, every ready output of the core stays low for 8 cycles, and after
 ``reg_rst_n`` is released, every AXI4-Lite ready stays low for 4 ``reg_clk``
 cycles. The release is the first rising edge at which the reset is sampled
@@ -543,8 +546,9 @@ responses and ``scan_out`` are at 0 or 1.
    * - reset asserted alone
      - what the ports show
    * - ``rst_n``
-     - ``kv_tready``, ``q_tready`` and ``desc_tready`` are low and
-       ``out_tvalid`` is low during the reset. A result cut by the reset is
+     - ``kv_tready``, ``q_tready`` and ``desc_tready`` are low from the
+       second edge of the reset and ``out_tvalid`` from the third, so a beat
+       can still pass on ``out_`` at the second edge. A result cut by the reset is
        not finished, and the next beat on ``out_`` is beat 0 of a new
        result. A transfer cut on ``kv_`` or ``q_`` is lost whole, and the
        block then drops beats of that stream, without an error bit, until a
@@ -560,8 +564,9 @@ responses and ``scan_out`` are at 0 or 1.
      - SCRATCH is cleared, every AXI4-Lite ready and valid output is low
        during the reset, and an access in progress is lost without a
        response. Your master must hold its valid outputs low while
-       ``reg_rst_n`` is asserted. A COMMAND write that was offered or in
-       progress when the reset was asserted acts once or not at all. The
+       ``reg_rst_n`` is asserted. A write that was offered but not accepted
+       when the reset was asserted never acts, and a COMMAND write accepted
+       at the reset's first edge acts as any write accepted there. The
        core keeps running and counting, and its counters, errors and STATUS
        are not affected.
 

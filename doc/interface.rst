@@ -635,7 +635,8 @@ the matching valid is low.
      - SCRATCH is cleared, every AXI4-Lite ready and valid output is low
        during the reset, and an access in progress is lost without a
        response. As with any AXI4 reset, the master must hold its valid
-       outputs low while ``reg_rst_n`` is asserted. A COMMAND write that was
-       offered or in progress when the reset was asserted acts once or not at
-       all, never twice. The core keeps running and counting, and its
+       outputs low while ``reg_rst_n`` is asserted. A write that was offered
+       but not accepted when the reset was asserted never acts. A COMMAND
+       write accepted at the first edge of the reset acts as any write
+       accepted at that edge, and its clear takes place. The core keeps running and counting, and its
        counters, errors and STATUS are not affected.

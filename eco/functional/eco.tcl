@@ -208,3 +208,9 @@ extract_routes [build_path $stage.spef]
 read_constraints $timing_sdc
 set_propagated_clock [all_clocks]
 report_stage_slack $stage
+
+# Stop on a pin over its slew or capacitance limit
+set file [open [report_path $stage.limits.rpt]]
+set limits [read $file]
+close $file
+if {[regexp -all {VIOLATED} $limits]} { fail "pins over their limits after the ECO, see [report_path $stage.limits.rpt]" }
