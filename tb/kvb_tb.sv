@@ -221,9 +221,16 @@ module kvb_tb;
   int blocks_sent = 0;
   int pairs_sent = 0;
 
+  // Offer fill beats only in every kv_stride-th cycle from the edge that records kv_stride_start.
+  int kv_stride = 1;
+  longint kv_stride_start = 0;
+  logic kv_gap;
+
+  assign kv_gap = kv_stride > 1 && (cycle - kv_stride_start) % kv_stride != 0;
+
   assign desc_tvalid = !mute && !desc_hold && desc_next < desc_limit;
   assign desc_tdata = desc_mem[desc_next];
-  assign kv_tvalid = !mute && !kv_hold && kv_next < kv_limit;
+  assign kv_tvalid = !mute && !kv_hold && !kv_gap && kv_next < kv_limit;
   assign kv_tdata = fill_mem[kv_next];
   assign kv_tuser = fill_first[kv_next];
   assign kv_tlast = fill_last[kv_next];
@@ -431,6 +438,15 @@ module kvb_tb;
     query_total += QUERY_BEATS;
   endtask
 
+  // Append a copy of expected result from, so that each request of a sweep has its own.
+  task automatic append_result(input int from);
+    if (result_total >= RESULT_MAX)
+      fail("too many results for the bench memory");
+    for (int j = 0; j < RESULT_BEATS; j++)
+      result_mem[result_total * RESULT_BEATS + j] = result_mem[from * RESULT_BEATS + j];
+    result_total++;
+  endtask
+
   // result checker
   logic out_ready_q = 1'b1;
   int ready_mode = 0;
@@ -461,10 +477,46 @@ module kvb_tb;
     return "no difference";
   endfunction
 
+  // Name dims 0-7 and 8-15 of a slice that came out exchanged, or a NaN of V that moved between them.
+  function automatic string exchanged_dims(input logic [255:0] got, input logic [255:0] want, input int beat);
+    if (got === {want[127:0], want[255:128]})
+      return $sformatf("dims %0d to %0d and %0d to %0d are exchanged", 16 * beat, 16 * beat + 7, 16 * beat + 8, 16 * beat + 15);
+    for (int d = 0; d < 16; d++)
+      if (want[16 * d +: 16] === 16'h7FC0 && got[16 * d +: 16] !== 16'h7FC0 && got[16 * (d ^ 8) +: 16] === 16'h7FC0)
+        return $sformatf("the NaN of V in dim %0d appears in dim %0d", 16 * beat + d, 16 * beat + (d ^ 8));
+    return "";
+  endfunction
+
+  // wrong results in a timing sweep
+  // A sweep counts its wrong results and names the first, instead of stopping at it.
+  bit count_wrong = 1'b0;
+  int wrong_results = 0;
+  int wrong_first = -1;
+  string wrong_message = "";
+  string result_label [RESULT_MAX];
+  bit result_wrong = 1'b0;
+  bit result_exchanged = 1'b0;
+  int wrong_exchanged = 0;
+
+  task automatic wrong_result(input int index, input string reason);
+    if (!count_wrong)
+      fail(reason);
+    if (result_wrong)
+      return;
+    result_wrong = 1'b1;
+    wrong_results++;
+    $display("wrong result %0d (%s): %s", index, result_label[index], reason);
+    if (wrong_first < 0) begin
+      wrong_first = index;
+      wrong_message = reason;
+    end
+  endtask
+
   always @(posedge clk) begin : result_check
     int branch;
     int index;
     logic [279:0] want;
+    string difference;
     if (!rst_n) begin
       out_beat <= 0;
     end else if (out_tvalid === 1'b1 && out_tready) begin
@@ -475,6 +527,8 @@ module kvb_tb;
         if (expect_head[branch] >= expect_tail[branch])
           fail($sformatf("unexpected result on branch %0d with tag %h", branch, out_tuser[18:3]));
         index = expect_list[branch][expect_head[branch]];
+        result_wrong = 1'b0;
+        result_exchanged = 1'b0;
         expect_head[branch] <= expect_head[branch] + 1;
         out_index <= index;
         out_user_q <= out_tuser;
@@ -487,12 +541,20 @@ module kvb_tb;
       if (out_tuser !== want[274:256])
         fail($sformatf("result %0d of branch %0d: out_tuser %h, expected %h (tag %h)",
                        expect_head[branch] - (out_beat == 0 ? 0 : 1), branch, out_tuser, want[274:256], want[274:259]));
-      if (out_tdata !== want[255:0])
-        fail($sformatf("result of branch %0d, tag %h, beat %0d: %s; got %h expected %h",
-                       branch, want[274:259], out_beat, first_difference(out_tdata, want[255:0]), out_tdata, want[255:0]));
+      if (out_tdata !== want[255:0]) begin
+        difference = exchanged_dims(out_tdata, want[255:0], out_beat);
+        if (difference == "")
+          difference = first_difference(out_tdata, want[255:0]);
+        else
+          result_exchanged = 1'b1;
+        wrong_result(index, $sformatf("result of branch %0d, tag %h, beat %0d: %s; got %h expected %h",
+                                      branch, want[274:259], out_beat, difference, out_tdata, want[255:0]));
+      end
       if (out_tlast !== (out_beat == RESULT_BEATS - 1))
         fail($sformatf("out_tlast is %b on beat %0d of a result", out_tlast, out_beat));
       if (out_beat == RESULT_BEATS - 1) begin
+        if (result_exchanged)
+          wrong_exchanged++;
         result_end[results_seen] <= cycle;
         branch_end[branch] <= cycle;
         results_seen <= results_seen + 1;
@@ -522,6 +584,7 @@ module kvb_tb;
   int core_low = 0;
   int core_high = 0;
   bit core_started = 1'b0;
+  longint release_cycle = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -536,6 +599,8 @@ module kvb_tb;
       end
     end else begin
       core_low <= 0;
+      if (core_high == 0)
+        release_cycle <= cycle;
       if (core_high < 1000000)
         core_high <= core_high + 1;
       if (core_started && core_high < CORE_READY_HOLD
@@ -2537,6 +2602,280 @@ module kvb_tb;
       core_reset_edges(episode, command_cycles[episode % 3]);
   endtask
 
+  // running max of a branch across two close pairs
+  // Case stalemax fills slots 12 and 13 under branch 6, then holds two variants of one sequence on branch 3:
+  // a one-block request on slot 12 in query set 0, then D1 (slot 14, first block, filled) and D2 (slot 13,
+  // last block, resident) in query set 1. In variant 0 the max of D2's token 0 lies between the earlier
+  // request's max and D1's max, in variant 1 between D1's max and the earlier request's higher max.
+  localparam int STALE_HOLD_STEP = 6;
+  localparam int STALE_DELAY_STEP = 2;
+
+  task automatic run_stale_max();
+    int desc_base;
+    int fill_base;
+    int query_base;
+    int result_base;
+    int requests;
+    load_case("stalemax");
+    if (case_descs != 8 || case_beats != 4 * BLOCK_BEATS || case_queries != 5 * QUERY_BEATS || case_results != 5)
+      fail("case stalemax must hold a filling request and two variants of three descriptors");
+    desc_base = desc_total - case_descs;
+    fill_base = fill_total - case_beats;
+    query_base = query_total - case_queries;
+    result_base = case_result_base;
+
+    // Fill slots 12 and 13
+    expect_results(result_base, 1);
+    send_to(desc_base + 2, fill_base + 2 * BLOCK_BEATS, query_base + QUERY_BEATS);
+    wait_done(10000, "stale_max, slots 12 and 13");
+
+    // The first two repetitions send the variants in place, and later ones send copies.
+    count_wrong = 1'b1;
+    requests = 0;
+    for (int hold = 0; hold <= 60; hold += STALE_HOLD_STEP)
+      for (int delay = 32; delay <= 68; delay += STALE_DELAY_STEP) begin
+        int repetition;
+        int variant;
+        int first_desc;
+        int first_fill;
+        int first_query;
+        int first_result;
+        int results_before;
+        string what;
+        repetition = requests / 2;
+        variant = repetition % 2;
+        what = $sformatf("variant %0d, V held %0d cycles, D2 offered %0d cycles after D1", variant, hold, delay);
+        first_desc = desc_base + 2 + 3 * variant;
+        first_fill = fill_base + (2 + variant) * BLOCK_BEATS;
+        first_query = query_base + (1 + 2 * variant) * QUERY_BEATS;
+        first_result = result_base + 1 + 2 * variant;
+        if (repetition >= 2) begin
+          int template_desc;
+          template_desc = first_desc;
+          first_desc = desc_total;
+          for (int i = 0; i < 3; i++)
+            append_desc(template_desc + i, -1);
+          append_block(first_fill);
+          first_fill = fill_total - BLOCK_BEATS;
+          append_query(first_query);
+          append_query(first_query + QUERY_BEATS);
+          first_query = query_total - 2 * QUERY_BEATS;
+          append_result(first_result);
+          append_result(first_result + 1);
+          first_result = result_total - 2;
+        end
+        result_label[first_result] = {what, ", one-block request"};
+        result_label[first_result + 1] = {what, ", two-block request"};
+        expect_results(first_result, 2);
+        results_before = results_seen;
+
+        // Run the one-block request to its result, then load the next query
+        send_to(first_desc + 1, first_fill, first_query + QUERY_BEATS);
+        wait_results(results_before + 1, 5000, what);
+        q_limit = first_query + 2 * QUERY_BEATS;
+        wait_index(2, q_limit, 5000, what);
+        wait_cycles(16);
+
+        // Send D1 and its K half at full rate, then D2 and the V half at their offsets
+        desc_limit = first_desc + 2;
+        kv_limit = first_fill + BLOCK_BEATS / 2;
+        wait_index(0, first_desc + 2, 5000, what);
+        fork
+          begin
+            wait_for_cycle(desc_seen[first_desc + 1] + delay);
+            desc_limit = first_desc + 3;
+          end
+          begin
+            wait_index(1, first_fill + BLOCK_BEATS / 2, 5000, what);
+            wait_cycles(hold);
+            kv_limit = first_fill + BLOCK_BEATS;
+          end
+        join
+        wait_done(5000, what);
+        requests += 2;
+      end
+    count_wrong = 1'b0;
+
+    $display("stale_max: %0d requests, %0d wrong", requests, wrong_results);
+    if (wrong_results > 0)
+      fail($sformatf("%0d of %0d requests wrong, the first with %s: %s",
+                     wrong_results, requests, result_label[wrong_first], wrong_message));
+  endtask
+
+  // P x V behind resident pairs while a slow fill writes V
+  // Case slowfill fills every slot, then holds four one-block requests in query set 0: slot 15 on branch 4,
+  // filled with a NaN of V in one dim of every slice, and slots 0, 1 and 2 on branches 0, 1 and 2, resident.
+  localparam int SLOW_FILL_STRIDE = 4;
+
+  task automatic run_pv_clock_stop();
+    int desc_base;
+    int fill_base;
+    int query_base;
+    int result_base;
+    int requests;
+    load_case("slowfill");
+    if (case_descs != 20 || case_beats != 17 * BLOCK_BEATS || case_queries != 20 * QUERY_BEATS || case_results != 20)
+      fail("case slowfill must hold 16 filling requests and four one-block requests");
+    desc_base = desc_total - case_descs;
+    fill_base = fill_total - case_beats;
+    query_base = query_total - case_queries;
+    result_base = case_result_base;
+
+    // Fill every slot
+    expect_results(result_base, 16);
+    send_to(desc_base + 16, fill_base + 16 * BLOCK_BEATS, query_base + 16 * QUERY_BEATS);
+    wait_done(20000, "pv_clock_stop, every slot");
+
+    // The first repetition sends the four requests in place, and later ones send copies.
+    count_wrong = 1'b1;
+    requests = 0;
+    for (int parity = 1; parity >= 0; parity--)
+      for (int offset = 28; offset <= 84; offset += 2) begin
+        int first_desc;
+        int first_fill;
+        int first_query;
+        int first_result;
+        longint start;
+        string start_kind;
+        string what;
+        start_kind = "an even";
+        if (parity == 1)
+          start_kind = "an odd";
+        what = $sformatf("slow fill started %s number of cycles after the release, resident blocks %0d cycles after it",
+                         start_kind, offset);
+        first_desc = desc_base + 16;
+        first_fill = fill_base + 16 * BLOCK_BEATS;
+        first_query = query_base + 16 * QUERY_BEATS;
+        first_result = result_base + 16;
+        if (requests > 0) begin
+          first_desc = desc_total;
+          first_query = query_total;
+          first_result = result_total;
+          for (int i = 0; i < 4; i++) begin
+            append_desc(desc_base + 16 + i, -1);
+            append_query(query_base + (16 + i) * QUERY_BEATS);
+            append_result(result_base + 16 + i);
+          end
+          append_block(first_fill);
+          first_fill = fill_total - BLOCK_BEATS;
+        end
+        for (int i = 0; i < 4; i++)
+          result_label[first_result + i] = $sformatf("%s, branch %0d", what, i == 0 ? 4 : i - 1);
+        expect_results(first_result, 4);
+
+        // Load the four queries
+        q_limit = first_query + 4 * QUERY_BEATS;
+        wait_index(2, q_limit, 5000, what);
+        wait_cycles(16);
+
+        // Offer the slow block's descriptor and fill at a start of the chosen parity, then the resident blocks
+        if ((cycle - release_cycle) % 2 != parity)
+          @(negedge clk);
+        start = cycle;
+        kv_stride = SLOW_FILL_STRIDE;
+        kv_stride_start = start;
+        desc_limit = first_desc + 1;
+        kv_limit = first_fill + BLOCK_BEATS;
+        wait_for_cycle(start + offset);
+        desc_limit = first_desc + 4;
+        wait_done(5000, what);
+        kv_stride = 1;
+        requests += 4;
+        $display("%s: slow block taken %0d cycles after the release, its last beat %0d cycles after the start",
+                 what, desc_seen[first_desc] - release_cycle, kv_seen[first_fill + BLOCK_BEATS - 1] - start);
+      end
+    count_wrong = 1'b0;
+
+    $display("pv_clock_stop: %0d requests, %0d wrong", requests, wrong_results);
+    if (wrong_results > 0)
+      fail($sformatf("%0d of %0d requests wrong, %0d of them with dims 0-7 and 8-15 of a slice exchanged or a NaN of V moved between them, the first with %s: %s",
+                     wrong_results, requests, wrong_exchanged, result_label[wrong_first], wrong_message));
+  endtask
+
+  // register reset across a write that had no handshake
+  // The port raises its readys for a SCRATCH write, and the reset comes before the next edge, at which the
+  // master drops its valids and puts a COMMAND write on the lines. No write is transferred, so the reset
+  // must leave BLOCKS and ERRORS as they were.
+  task automatic run_reg_reset_write();
+    logic [31:0] commands [3];
+    int wrong;
+    string first_message;
+    commands[0] = 32'h3;
+    commands[1] = 32'h1;
+    commands[2] = 32'h2;
+    wrong = 0;
+    first_message = "";
+
+    for (int repetition = 0; repetition < 3; repetition++) begin
+      logic [31:0] blocks_before;
+      logic [31:0] errors_before;
+      logic [31:0] blocks_after;
+      logic [31:0] errors_after;
+      logic [31:0] scratch;
+      string what;
+      string message;
+      what = $sformatf("register reset %0d, COMMAND 0x%0h on the lines", repetition, commands[repetition]);
+
+      // Count descriptors and set DESC_COUNT
+      push_malformed();
+      push_malformed();
+      send_all();
+      wait_index(0, desc_total, 1000, what);
+      wait_cycles(8);
+      reg_read(ADDR_BLOCKS, blocks_before);
+      reg_read(ADDR_ERRORS, errors_before);
+      if (blocks_before == 32'h0 || errors_before !== DESC_COUNT)
+        fail($sformatf("%s: BLOCKS %0d and ERRORS %h before the reset, expected a count and %h",
+                       what, blocks_before, errors_before, DESC_COUNT));
+      reg_write(ADDR_SCRATCH, 32'hC0DE_0000 | 32'(repetition), 4'hF);
+
+      // Offer a SCRATCH write for the next reg_clk edge, and see the readys rise after it
+      reg_edge();
+      axil_awvalid = 1'b1;
+      axil_awaddr = ADDR_SCRATCH;
+      axil_wvalid = 1'b1;
+      axil_wdata = 32'h1234_5678;
+      axil_wstrb = 4'hF;
+      axil_bready = 1'b0;
+      reg_edge();
+      if (axil_awready !== 1'b1 || axil_wready !== 1'b1)
+        fail($sformatf("%s: awready %b and wready %b after the edge that saw the write, so the reset would not cut it",
+                       what, axil_awready, axil_wready));
+
+      // Assert the register reset for the next edge, with the valids low and a COMMAND write on the lines
+      reg_rst_n = 1'b0;
+      axil_awvalid = 1'b0;
+      axil_wvalid = 1'b0;
+      axil_awaddr = ADDR_COMMAND;
+      axil_wdata = commands[repetition];
+      axil_wstrb = 4'hF;
+      repeat (6) reg_edge();
+      reg_rst_n = 1'b1;
+
+      // Read from the first cycle after the reset
+      reg_read_here(ADDR_BLOCKS, blocks_after, 1'b0);
+      reg_read(ADDR_ERRORS, errors_after);
+      reg_read(ADDR_SCRATCH, scratch);
+      message = "";
+      if (blocks_after !== blocks_before || errors_after !== errors_before)
+        message = $sformatf("%s: BLOCKS reads %0d and ERRORS %h, expected %0d and %h, with no write transferred",
+                            what, blocks_after, errors_after, blocks_before, errors_before);
+      else if (scratch !== 32'h0)
+        message = $sformatf("%s: SCRATCH reads %h after the register reset", what, scratch);
+      if (message != "") begin
+        $display("%s", message);
+        if (wrong == 0)
+          first_message = message;
+        wrong++;
+      end else begin
+        $display("%s: BLOCKS %0d and ERRORS %h kept, SCRATCH cleared", what, blocks_after, errors_after);
+      end
+    end
+
+    if (wrong > 0)
+      fail($sformatf("%0d of 3 register resets changed a register, the first: %s", wrong, first_message));
+  endtask
+
   // run selection
   initial begin
     if ($value$plusargs("test=%s", test_name))
@@ -2572,6 +2911,9 @@ module kvb_tb;
       "backpressure": run_backpressure();
       "infinite_scores": run_infinite_scores();
       "interface_edges": run_interface_edges();
+      "stale_max": run_stale_max();
+      "pv_clock_stop": run_pv_clock_stop();
+      "reg_reset_write": run_reg_reset_write();
       default: fail("unknown test");
     endcase
     $display("BENCH PASS");

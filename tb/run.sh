@@ -3,13 +3,15 @@
 set -uo pipefail
 
 usage() {
-    echo "usage: tb/run.sh [--simulator verilator|four-state] [--test NAME] [--out DIR]" >&2
+    echo "usage: tb/run.sh [--simulator verilator|four-state] [--test NAME]... [--rtl DIR] [--out DIR]" >&2
     exit 2
 }
 
 cd "$(dirname "$0")/.."
 simulators="verilator four-state"
-tests="workload latency_query_last latency_desc_last latency_fill_last trie partial backtoback malformed registers core_reset reg_reset backpressure infinite_scores interface_edges"
+tests="workload latency_query_last latency_desc_last latency_fill_last trie partial backtoback malformed registers core_reset reg_reset backpressure infinite_scores interface_edges stale_max pv_clock_stop reg_reset_write"
+rtl=rtl
+selected=""
 period="+period_ns=1.111"
 out=build/bench
 
@@ -26,7 +28,12 @@ while [ $# -gt 0 ]; do
         --test)
             [ $# -ge 2 ] || usage
             echo " $tests " | grep -q " $2 " || { echo "run.sh: no run named $2" >&2; exit 2; }
-            tests="$2"
+            selected="$selected $2"
+            shift 2
+            ;;
+        --rtl)
+            [ $# -ge 2 ] || usage
+            rtl="${2%/}"
             shift 2
             ;;
         --out)
@@ -40,10 +47,18 @@ while [ $# -gt 0 ]; do
     esac
 done
 
+[ -z "$selected" ] || tests="${selected# }"
+
 # Check that the file list names every RTL file.
 missing=0
-for file in $(find rtl/common rtl/models rtl/slice rtl/top -name '*.sv' | sort); do
-    if ! grep -qx "$file" tb/kvb_tb.f; then
+for folder in common models slice top; do
+    if [ ! -d "$rtl/$folder" ]; then
+        echo "run.sh: $rtl/$folder is not an RTL folder" >&2
+        exit 2
+    fi
+done
+for file in $(find "$rtl/common" "$rtl/models" "$rtl/slice" "$rtl/top" -name '*.sv' | sort); do
+    if ! grep -qx "rtl/${file#"$rtl"/}" tb/kvb_tb.f; then
         echo "run.sh: $file is not in tb/kvb_tb.f" >&2
         missing=1
     fi
@@ -51,6 +66,15 @@ done
 [ "$missing" -eq 0 ] || exit 1
 
 mkdir -p "$out"
+
+# Point the file list at another RTL folder
+list=tb/kvb_tb.f
+if [ "$rtl" != rtl ]; then
+    list="$out/kvb_tb.f"
+    sed "s#^rtl/#$rtl/#" tb/kvb_tb.f > "$list"
+fi
+echo "run.sh: RTL from $rtl/, logs in $out/"
+
 passed=0
 failed=0
 
@@ -75,7 +99,7 @@ for simulator in $simulators; do
         echo "verilator: building the bench (log $out/verilator/build.log)"
         if ! verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
                 -j 2 --top-module kvb_tb -o bench --Mdir "$out/verilator/obj" \
-                -f tb/kvb_tb.f > "$out/verilator/build.log" 2>&1; then
+                -f "$list" > "$out/verilator/build.log" 2>&1; then
             grep -m5 '%Error' "$out/verilator/build.log" >&2
             for name in $tests; do
                 failed=$((failed + 1))
@@ -91,7 +115,7 @@ for simulator in $simulators; do
         if [ "$simulator" = verilator ]; then
             "$out/verilator/obj/bench" +verilator+seed+1 "+test=$name" "$period" > "$log" 2>&1
         else
-            tools/sim -f tb/kvb_tb.f --top kvb_tb --seed 1 "+test=$name" "$period" > "$log" 2>&1
+            tools/sim -f "$list" --top kvb_tb --seed 1 "+test=$name" "$period" > "$log" 2>&1
         fi
         report "$simulator" "$name" $? "$log" $((SECONDS - start))
     done
