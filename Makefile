@@ -186,6 +186,7 @@ ci:
 # them from placement estimates instead (HANDOFF_ESTIMATED, flow/handoff.mk).
 SIGNOFF_STEPS := build/signoff/steps
 SIGNOFF_PARTITION_JOBS ?= 4
+SIGNOFF_PARTITION_RUN ?= $(SIGNOFF) run -j $(SIGNOFF_PARTITION_JOBS)
 SIGNOFF_HANDOFF_ESTIMATED ?=
 SIGNOFF_CHECKS := release-check released-top check-vt check-reset-x scan-shift flat-timing clock-relation floorplan-check
 
@@ -220,9 +221,9 @@ signoff-functional-kvb_centre: signoff-layout-kvb_centre
 signoff-functional-kvb_top: signoff-layout-kvb_top signoff-functional-kvb_slice signoff-functional-kvb_centre
 	$(call signoff_step,functional-kvb_top,$(MAKE) --no-print-directory -j1 BLOCK=kvb_top THREADS=$(THREADS) functional)
 signoff-run-kvb_slice_functional: signoff-functional-kvb_slice
-	$(call signoff_step,signoff-kvb_slice_functional,$(SIGNOFF) run -j $(SIGNOFF_PARTITION_JOBS) signoff/kvb_slice_functional.toml)
+	$(call signoff_step,signoff-kvb_slice_functional,$(SIGNOFF_PARTITION_RUN) signoff/kvb_slice_functional.toml)
 signoff-run-kvb_centre_functional: signoff-functional-kvb_centre
-	$(call signoff_step,signoff-kvb_centre_functional,$(SIGNOFF) run -j $(SIGNOFF_PARTITION_JOBS) signoff/kvb_centre_functional.toml)
+	$(call signoff_step,signoff-kvb_centre_functional,$(SIGNOFF_PARTITION_RUN) signoff/kvb_centre_functional.toml)
 signoff-run-kvb_top_functional: signoff-functional-kvb_top signoff-run-kvb_slice_functional signoff-run-kvb_centre_functional
 	$(call signoff_step,signoff-kvb_top_functional,$(SIGNOFF_RUN) signoff/kvb_top_functional.toml)
 signoff-handoff: signoff-functional-kvb_top

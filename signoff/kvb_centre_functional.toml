@@ -78,6 +78,26 @@ what = "unread_input"
 names = ["desc_data[35]", "desc_data[36]", "desc_data[37]", "desc_data[38]", "desc_data[39]", "desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "desc_data[46]", "desc_data[47]"]
 reason = "descriptor bits 47 to 35 are reserved and ignored, as at the top's desc_tdata port"
 
+# Runs outside the design's list
+# Sign-off's bench takes twelve runs from the design's list, so the runs for
+# the functional ECO's three faults and the two directed runs of the
+# testbench's own list come here.
+[[extra_bench]]
+top = "kvb_tb"
+files = ["build/functional/rtl/slice/kvb_end_unit.sv", "build/functional/rtl/slice/kvb_fp32_tree8.sv", "build/functional/rtl/slice/kvb_kv_bank.sv", "build/functional/rtl/slice/kvb_lane.sv", "build/functional/rtl/slice/kvb_pv_control.sv", "build/functional/rtl/slice/kvb_regfile.sv", "build/functional/rtl/slice/kvb_result_queue.sv", "build/functional/rtl/slice/kvb_score_control.sv", "build/functional/rtl/slice/kvb_score_unit.sv", "build/functional/rtl/slice/kvb_slice.sv", "build/functional/rtl/slice/kvb_slice_checker.sv", "build/functional/rtl/top/kvb_egress.sv", "build/functional/rtl/top/kvb_ingress.sv", "build/functional/rtl/top/kvb_regs.sv", "build/functional/rtl/top/kvb_reset_pipeline.sv", "build/functional/rtl/top/kvb_score_column.sv", "build/functional/rtl/top/kvb_top.sv", "tb/kvb_tb.sv"]
+plusargs = ["+test=stale_max", "+test=pv_clock_stop", "+test=reg_reset_write", "+test=infinite_scores", "+test=interface_edges"]
+
+# The level's fault put back
+# The copy of the RTL is made again from the functional ECO's patch without
+# this level's mend (the running max read without the pair buffer bypass).
+# The fault's run is outside the design's list, so it runs on its own, in
+# the four-state simulator.
+[[fault]]
+name = "stale_max"
+build = "make functional-rtl FUNCTIONAL_PATCH=eco/functional/faults/stale_max.patch"
+command = "bash tb/run.sh --simulator four-state --rtl build/functional/rtl --test stale_max --out build/fault_bench"
+says = "BENCH FAIL stale_max"
+
 # ECO size
 [[goal]]
 figure = "cells_added"

@@ -65,6 +65,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
 
+# Runs outside the design's list
+# Sign-off's bench takes twelve runs from the design's list, so the runs for
+# the functional ECO's three faults and the two directed runs of the
+# testbench's own list come here.
+[[extra_bench]]
+top = "kvb_tb"
+files = ["build/functional/rtl/common/kvb_gated_register.sv", "build/functional/rtl/top/kvb_centre.sv", "build/functional/rtl/top/kvb_egress.sv", "build/functional/rtl/top/kvb_event_delay.sv", "build/functional/rtl/top/kvb_ingress.sv", "build/functional/rtl/top/kvb_mask_arbiter.sv", "build/functional/rtl/top/kvb_query_stage.sv", "build/functional/rtl/top/kvb_regs.sv", "build/functional/rtl/top/kvb_reset_pipeline.sv", "build/functional/rtl/top/kvb_score_column.sv", "build/functional/rtl/top/kvb_score_scale.sv", "build/functional/rtl/top/kvb_softmax.sv", "build/functional/rtl/top/kvb_top.sv", "tb/kvb_tb.sv"]
+plusargs = ["+test=stale_max", "+test=pv_clock_stop", "+test=reg_reset_write", "+test=infinite_scores", "+test=interface_edges"]
+
+# The level's fault put back
+# The copy of the RTL is made again from the functional ECO's patch without
+# this level's mend (the P x V clock enable held by one flag). The fault's
+# run is outside the design's list, so it runs on its own, in the four-state
+# simulator.
+[[fault]]
+name = "pv_clock_stop"
+build = "make functional-rtl FUNCTIONAL_PATCH=eco/functional/faults/pv_clock_stop.patch"
+command = "bash tb/run.sh --simulator four-state --rtl build/functional/rtl --test pv_clock_stop --out build/fault_bench"
+says = "BENCH FAIL pv_clock_stop"
+
 # ECO size
 [[goal]]
 figure = "cells_added"

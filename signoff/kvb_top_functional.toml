@@ -123,6 +123,26 @@ what = "constant_output"
 names = ["axil_bresp*", "axil_rresp*"]
 reason = "the register port answers every access with OKAY"
 
+# Runs outside the design's list
+# Sign-off's bench takes twelve runs from the design's list, so the runs for
+# the functional ECO's three faults and the two directed runs of the
+# testbench's own list come here.
+[[extra_bench]]
+top = "kvb_tb"
+files = ["tb/kvb_tb.sv"]
+plusargs = ["+test=stale_max", "+test=pv_clock_stop", "+test=reg_reset_write", "+test=infinite_scores", "+test=interface_edges"]
+
+# The level's fault put back
+# The copy of the RTL is made again from the functional ECO's patch without
+# this level's mend (register writes without the handshake). The fault's run
+# is outside the design's list, so it runs on its own, in the four-state
+# simulator.
+[[fault]]
+name = "reg_reset_write"
+build = "make functional-rtl FUNCTIONAL_PATCH=eco/functional/faults/reg_reset_write.patch"
+command = "bash tb/run.sh --simulator four-state --rtl build/functional/rtl --test reg_reset_write --out build/fault_bench"
+says = "BENCH FAIL reg_reset_write"
+
 # ECO size
 [[goal]]
 figure = "cells_added"
