@@ -15,7 +15,7 @@ CHECKS_PYTHON ?= python3
 
 .PHONY: check-reset-x check-vt scan-shift flat-timing flat-timing-sessions clock-relation clock-relation-sessions
 
-RESET_NETLISTS ?= $(wildcard build/kvb_top/synth.v)
+RESET_NETLISTS ?= $(wildcard build/kvb_top/synth.v build/functional/kvb_top/synth.v)
 
 RESET_FUNCTIONAL_LIST ?= build/functional/rtl.f
 
@@ -78,6 +78,10 @@ FLAT_TOP_RUN ?= build/signoff/kvb_top_functional
 FLAT_SLICE_RUN ?= build/signoff/kvb_slice_functional
 FLAT_CENTRE_RUN ?= build/signoff/kvb_centre_functional
 FLAT_FUNC_SDC ?= constraints/kvb_top.func.sdc eco/clock_window/clock_window.sdc
+# The functional mode's port budgets are moved by the arrivals of the top's
+# sign-off reference registers (make BLOCK=kvb_top functional writes them);
+# an empty FLAT_REFERENCE_PREFIX reads the SDC's own references.
+FLAT_REFERENCE_PREFIX ?= build/functional/kvb_top/12_functional.reference
 FLAT_PARTITIONS = SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v CENTRE_NETLIST=$(FLAT_CENTRE_RUN)/layout/final.v \
     $(foreach corner,SS FF,SLICE_SPEF_$(corner)=$(FLAT_SLICE_RUN)/parasitics/$(corner).spef \
     CENTRE_SPEF_$(corner)=$(FLAT_CENTRE_RUN)/parasitics/$(corner).spef)
@@ -88,6 +92,7 @@ flat-timing:
 
 flat-timing-sessions:
 	FLAT_TIMER="$(PNR_RUN)" FLAT_JOBS=$(FLAT_JOBS) FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_FUNC_SDC="$(FLAT_FUNC_SDC)" \
+	    FLAT_REFERENCE_PREFIX="$(if $(filter 1,$(FLAT_ESTIMATE)),,$(FLAT_REFERENCE_PREFIX))" \
 	    $(if $(filter 1,$(FLAT_ESTIMATE)),,$(FLAT_PARTITIONS)) \
 	    bash scripts/flat_timing.sh $(if $(filter 1,$(FLAT_ESTIMATE)),--estimate) $(FLAT_ARGS)
 

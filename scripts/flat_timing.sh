@@ -71,6 +71,7 @@ echo "flat-timing: top database $database"
 echo "flat-timing: netlists $TOP_NETLIST, $SLICE_NETLIST and $CENTRE_NETLIST"
 echo "flat-timing: func constraints $func_sdc"
 echo "flat-timing: shift constraints $shift_sdc"
+[ -n "${FLAT_REFERENCE_PREFIX:-}" ] && echo "flat-timing: func port budgets moved by ${FLAT_REFERENCE_PREFIX}_CORNER.tcl"
 command -v ${timer%% *} > /dev/null || fail "timer ${timer%% *} not found"
 
 # Check every input before the first session starts
@@ -112,9 +113,14 @@ for corner in $corners; do
         rm -f "$log" "$out/$name.status"
         sdc="$func_sdc"
         [ "$mode" = shift ] && sdc="$shift_sdc"
+        references=""
+        if [ "$mode" = func ] && [ -n "${FLAT_REFERENCE_PREFIX:-}" ]; then
+            references="${FLAT_REFERENCE_PREFIX}_$corner.tcl"
+            [ -f "$references" ] || fail "port references $references not found"
+        fi
         echo "flat-timing: starting $corner $mode (log $log)"
         (
-            FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_SDC="$sdc" TOP_SPEF=${top_spefs[$corner]} SLICE_SPEF=${slice_spefs[$corner]} \
+            FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_SDC="$sdc" FLAT_REFERENCES="$references" TOP_SPEF=${top_spefs[$corner]} SLICE_SPEF=${slice_spefs[$corner]} \
                 CENTRE_SPEF=${centre_spefs[$corner]} $timer scripts/flat_timing.tcl > "$log" 2>&1
             echo $? > "$out/$name.status"
         ) &

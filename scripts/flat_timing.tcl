@@ -138,9 +138,23 @@ if {$extracted} {
 # Read the constraints
 # The routed clock tree is timed as built, so port budgets follow its mean arrival.
 set ::clock_tree_built $extracted
-foreach sdc $sdcs {
-  puts "flat-timing: $label reading $sdc"
-  read_sdc $sdc
+set references [setting FLAT_REFERENCES]
+if {$references ne ""} {
+  # Move the port budgets as sign-off reads them
+  # The layout tool reads a -reference_pin at the register's early arrival
+  # with a reconvergence credit, and the register nearest the flat design's
+  # mean lies in a partition, so the budgets are moved by the late and early
+  # arrivals of the top's sign-off reference register instead.
+  source flow/lib/timing.tcl
+  require_file $references "port references"
+  set moved [reference_constraints $references $sdcs $report_dir/${corner}_$mode.sdc]
+  puts "flat-timing: $label reading $sdcs with the port references of $references"
+  read_sdc $moved
+} else {
+  foreach sdc $sdcs {
+    puts "flat-timing: $label reading $sdc"
+    read_sdc $sdc
+  }
 }
 if {$extracted} { set_propagated_clock [all_clocks] }
 
