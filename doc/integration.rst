@@ -7,18 +7,19 @@ instances of the hardened slice partition ``kvb_slice`` in two rows, one
 instance of the hardened centre partition ``kvb_centre`` between the middle
 slice columns, and its own logic in the 11.9 um channels between them.
 
-**Release 1.2: the top closes the clk/reg_clk window.** Release 1.2 is
-release 1.1 with one timing ECO on its routed top: 46 hold cells on the
-crossings between ``core_clk`` and ``reg_clk``, so that ``reg_clk`` may
-reach its pin up to 60 ps before or after ``clk`` (see Clocks). The RTL,
-the constraints, the flow and the slice and centre layouts are those of
-release 1.1, and ``make signoff`` rebuilds release 1.1's routed top to the
-byte before the ECO starts from it. The top that you receive is the ECO's
-(``build/kvb_top/11_clock_window``), judged by its own configuration
-(``signoff/kvb_top_clock_window.toml``). In the release 1.2 run
-(``runs/signoff_run_5.rst``) it passes every sign-off check but DRC, which
-did not finish, so release 1.2 is not signed off yet. Every view below was
-written in that run.
+**Release 1.3: three RTL faults mended by a functional ECO of every
+level.** Release 1.3 mends a stale running max in the centre's softmax, a
+P x V clock stop that exchanged a slice's accumulators of dims 0-7 and 8-15,
+and a register write without a handshake at a register reset. The mends are
+an RTL patch (``eco/functional/rtl.patch``) that make applies to a copy of
+``rtl/``, and each level takes them as a functional ECO on its released
+database (``runs/functional_eco_1.rst``): the slice and the centre on
+release 1.1's, the top on release 1.2's clock window ECO, which lets
+``reg_clk`` reach its pin up to 60 ps before or after ``clk`` (see Clocks).
+The levels that you receive are the ECOs' (``build/functional/<level>/``),
+each judged by its own configuration (``signoff/<level>_functional.toml``).
+In the release 1.3 run (``runs/signoff_run_6.rst``, one ``make signoff``
+from a clean checkout of commit e3190f5) every level ends SIGNOFF PASS. Every view below was written in that run.
 
 Release 1.1 (commit 7149ab4) was the first with every level signed off, by
 one ``make signoff`` from a clean checkout of commit 1e89d7d
@@ -50,8 +51,8 @@ signoff`` runs it after the top's sign-off. No view is committed.
      - how it is made
    * - GDS
      - ``LEVEL.gds``
-     - copied from the flow's ``10_final.gds`` (the top's
-       ``11_clock_window.gds``), which for the top is already merged with
+     - copied from the functional ECO's ``11_functional.gds`` (the top's
+       ``12_functional.gds``), which for the top is already merged with
        the layouts of its partitions
    * - abstract
      - ``LEVEL.lef``
@@ -65,7 +66,8 @@ signoff`` runs it after the top's sign-off. No view is committed.
      - extracted in the same session as the timing model
    * - netlist
      - ``LEVEL.v``
-     - copied from the flow's ``10_final.v`` (the top's ``11_clock_window.v``)
+     - copied from the functional ECO's ``11_functional.v`` (the top's
+       ``12_functional.v``)
    * - constraints
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - copied from ``constraints/``; the top's ``kvb_top.func.sdc`` is
@@ -91,11 +93,12 @@ taken from beside it with the same stage name.
    * - variable
      - default
    * - ``HANDOFF_TOP_DB``
-     - ``build/kvb_top/11_clock_window.odb``, the clock window ECO
+     - ``build/functional/kvb_top/12_functional.odb``, the functional ECO
+       on the clock window ECO
    * - ``HANDOFF_SLICE_DB``
-     - ``build/kvb_slice/10_final.odb``
+     - ``build/functional/kvb_slice/11_functional.odb``
    * - ``HANDOFF_CENTRE_DB``
-     - ``build/kvb_centre/10_final.odb``
+     - ``build/functional/kvb_centre/11_functional.odb``
    * - ``HANDOFF_ESTIMATED``
      - empty, or the levels whose timing models are written from placement
        estimates, for a layout that extraction refuses. Such a level gets no
@@ -111,11 +114,11 @@ top run 75 32 ps faster than sign-off). The partitions keep the layout
 tool's extraction, with which they sign off. ``make signoff`` builds every
 level's views from its extraction (``SIGNOFF_HANDOFF_ESTIMATED`` is empty).
 
-The views of release 1.2 were built by ``make signoff`` from a clean
-checkout (``runs/signoff_run_5.rst``), from the ECO's database
-(``11_clock_window.odb``) on top run 83 and the final databases
-(``10_final.odb``) of slice run 18 and centre run 12, with the logs of their
-sessions and the top's extraction logs beside them in the manifest.
+The views of release 1.3 were built by ``make signoff`` from a clean
+checkout (``runs/signoff_run_6.rst``), from the functional ECOs' databases:
+``12_functional.odb`` on the clock window ECO on top run 83, and
+``11_functional.odb`` on slice run 18 and on centre run 12, with the logs of
+their sessions and the top's extraction logs beside them in the manifest.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +133,8 @@ sessions and the top's extraction logs beside them in the manifest.
      - parasitics of the models
      - checked by sign-off
    * - ``kvb_top``
-     - clock window ECO on top run 83, ``11_clock_window``
+     - functional ECO on the clock window ECO on top run 83,
+       ``12_functional``
      - 305 MB
      - 6.4 MB
      - 0.2 MB
@@ -139,7 +143,7 @@ sessions and the top's extraction logs beside them in the manifest.
      - extracted
      - no
    * - ``kvb_slice``
-     - slice run 18, ``10_final``
+     - functional ECO on slice run 18, ``11_functional``
      - 94 MB
      - 11.7 MB
      - 0.2 MB
@@ -148,7 +152,7 @@ sessions and the top's extraction logs beside them in the manifest.
      - extracted
      - the layout, and the views only as the top's macros
    * - ``kvb_centre``
-     - centre run 12, ``10_final``
+     - functional ECO on centre run 12, ``11_functional``
      - 50 MB
      - 4.8 MB
      - 0.5 MB
@@ -160,8 +164,8 @@ sessions and the top's extraction logs beside them in the manifest.
 The top's own models give these clock tree paths behind its clock pins (the
 first entry of each table, at a 0 ps clock transition). They were read from
 the models of release 1.1, written from the extracted routes of top run 83,
-and were not checked by sign-off. The ECO keeps the clock tree as it was
-(sign-off's frozen check), and the models of release 1.2 were not compared
+and were not checked by sign-off. The ECOs keep the clock tree as it was
+(sign-off's frozen check), and the models of release 1.3 were not compared
 with this table:
 
 .. list-table::
@@ -406,10 +410,10 @@ on that routed top, which adds 46 hold cells on the crossings and changes
 nothing else (runs/top_15_clock_window_eco.rst). ``make clock-relation``
 times the crossings of the ECO's top with ``reg_clk``'s source latency
 moved against ``clk``, one corner a session, and fails if any crossing
-misses setup or hold at either edge of the window. On the ECO's top
-(release 1.2) it passes:
+misses setup or hold at either edge of the window. On release 1.3's top,
+which carries that ECO, it passes:
 
-.. list-table:: Crossings at the window's edges, ECO top, ``make clock-relation``
+.. list-table:: Crossings at the window's edges, release 1.3 top, ``make clock-relation``
    :header-rows: 1
 
    * - corner, offset
@@ -418,29 +422,30 @@ misses setup or hold at either edge of the window. On the ECO's top
      - register to core setup (ps)
      - register to core hold (ps)
    * - SS, -60 ps
-     - 446.2
-     - 249.1
-     - 668.5
-     - 61.3
+     - 449.6
+     - 249.2
+     - 668.6
+     - 61.6
    * - SS, +60 ps
-     - 566.2
-     - 129.1
-     - 548.5
-     - 181.3
+     - 569.6
+     - 129.2
+     - 548.6
+     - 181.6
    * - FF, -60 ps
-     - 760.7
-     - 127.1
+     - 762.1
+     - 127.2
      - 902.1
-     - 6.2
+     - 6.3
    * - FF, +60 ps
-     - 880.7
-     - 7.1
+     - 882.1
+     - 7.2
      - 782.1
-     - 126.2
+     - 126.3
 
-Hold at FF still bounds the relation, now at 66 ps before and 67 ps after
-``clk``. At a window of 70 ps the check fails (register to core hold
--3.8 ps, core to register hold -2.9 ps at FF).
+Hold at FF still bounds the relation. On release 1.2's top it held at
+66 ps before and 67 ps after ``clk``, and at a window of 70 ps the check
+failed (register to core hold -3.8 ps, core to register hold -2.9 ps at
+FF).
 
 Inside the block ``core_clk`` runs on a trunk that the flow plans from the
 floorplan. From a root inverter under the ``clk`` port it reaches the clock
@@ -494,13 +499,13 @@ above uses the SS middles.
      - TT (ps)
      - FF (ps)
    * - ``kvb_slice_*.lib``
-     - slice run 18, ``10_final``, extracted
+     - functional ECO on slice run 18, ``11_functional``, extracted
      - ``clk``
      - 164 to 239 (202)
      - 122 to 178 (150)
      - 100 to 145 (122)
    * - ``kvb_centre_*.lib``
-     - centre run 12, ``10_final``, extracted
+     - functional ECO on centre run 12, ``11_functional``, extracted
      - ``clk``
      - 163 to 206 (184)
      - 125 to 156 (141)
@@ -907,12 +912,12 @@ What was not checked
   it hands over.
 * The width of the routing space in front of the pin bands is not set by
   the block and has not been checked.
-* Flat timing across the hierarchy passes in the release 1.2 run on the
-  ECO's top (setup +4.4 ps at SS, hold +6.2 ps at FF, the window in the
-  functional mode); it times the top with each level's netlist and
-  sign-off's extraction, one corner a session, and is not sign-off.
-* Sign-off's DRC has not run on the ECO's top. Every other sign-off check
-  passes on it (release 1.2 run).
+* Flat timing across the hierarchy passes on release 1.3's levels (setup
+  +4.3 ps at SS, hold +6.3 ps at FF, the window in the functional mode); it
+  times the top with each level's netlist and sign-off's extraction, one
+  corner a session, with the functional mode's port budgets moved by the
+  arrivals of the top's sign-off reference registers, and is not sign-off.
+* Sign-off's DRC of the top runs on 456 of its 2,278 windows.
 * Sign-off's equivalence check compares the top's netlist with its RTL only
   with ``scan_en`` at 0 and leaves out ``scan_out[4]`` to ``scan_out[6]``,
   whose chains are stitched after placement. Only the scan shift simulation

@@ -240,7 +240,10 @@ release 1.1 (``runs/signoff.csv``, sign-off's count at synthesis, run of
 commit 1e89d7d) a slice holds 48,413 cells, the centre 20,301 and the top's
 own logic 19,620, so the unit holds 8 x 48,413 + 20,301 + 19,620 = 427,225
 cells at synthesis. With its clock tree, repeaters and hold cells, the routed
-top holds 38,967 cells of its own (the Vt check's count, same run).
+top holds 38,967 cells of its own (the Vt check's count, same run). The
+patched RTL of release 1.3 synthesizes to 48,304, 20,454 and 19,784 cells
+(run of commit e3190f5); the layouts take its mends as ECOs and hold 7, 50
+and 50 cells more than release 1.1's, one removed in the slice.
 ``LANES`` stays at 8,
 because 4 misses the latency bound and 16 changes the memory plan (see
 Throughput), so the planned size is corrected rather than the design cut. The

@@ -776,3 +776,33 @@ given.
      - not measured
      - 0 router violations
      - +46 cells
+   * - slice functional ECO on slice run 18 (release 1.3)
+     - ``functional_eco_1.rst``
+     - 48,304 (patched RTL)
+     - 11_functional, sign-off
+     - not taken
+     - +10.0 by the flow; +4.6 in sign-off
+     - +11.7 ps at FF by the flow; +11.4 in sign-off
+     - not measured
+     - 0 router violations
+     - +7 cells, -1
+   * - centre functional ECO on centre run 12 (release 1.3)
+     - ``functional_eco_1.rst``
+     - 20,454 (patched RTL)
+     - 11_functional, sign-off
+     - not taken
+     - +26.0 by the flow (+3.1 with the first patch); +27.3 in sign-off
+     - +6.8 ps at FF by the flow; +8.8 in sign-off
+     - not measured
+     - 0 router violations
+     - +50 cells
+   * - top functional ECO on clock window ECO 4 (release 1.3)
+     - ``functional_eco_1.rst``
+     - 19,784 (patched RTL)
+     - 12_functional, sign-off
+     - not taken
+     - +4.3 by the flow at sign-off's port budgets; +4.7 in sign-off
+     - +6.3 ps at FF by the flow, window of 60 ps; +6.3 in sign-off
+     - not measured
+     - 0 router violations
+     - +4 cells (+50 on release 1.1's top)

@@ -171,6 +171,17 @@ functional-timing: $(FUNCTIONAL_DIR)/$(FUNCTIONAL_STAGE).odb
 	    CENTRE_DIR=$(FUNCTIONAL_CENTRE) TIMING_STAGE=$(FUNCTIONAL_STAGE) TIMING_SDC="$(FUNC_SDC) $(FUNCTIONAL_SDC)" \
 	    reference-timing
 
+# Picture of the ECO's layout
+.PHONY: functional-image
+functional-image: $(FUNCTIONAL_DIR)/images/$(FUNCTIONAL_STAGE).png
+
+$(FUNCTIONAL_DIR)/images/$(FUNCTIONAL_STAGE).png: $(FUNCTIONAL_DIR)/$(FUNCTIONAL_STAGE).def flow/picture.tcl
+	@mkdir -p $(@D) $(FUNCTIONAL_LOGS)
+	@echo "picture: $@"
+	@PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) BLOCK_LEFS="$(FUNCTIONAL_BLOCK_LEFS)" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	    > $(FUNCTIONAL_LOGS)/picture_$(FUNCTIONAL_STAGE).log 2>&1 || { tail -5 $(FUNCTIONAL_LOGS)/picture_$(FUNCTIONAL_STAGE).log; exit 1; }
+
 # Equivalence of a partition's ECO netlist with the patched RTL
 functional-equiv: $(FUNCTIONAL_DIR)/synth.v $(FUNCTIONAL_DIR)/$(FUNCTIONAL_STAGE).v
 	@$(MAKE) --no-print-directory BLOCK=$(BLOCK) RTL_DIR=$(FUNCTIONAL_RTL_DIR) BUILD_DIR=$(FUNCTIONAL_DIR) \
