@@ -89,10 +89,20 @@ The project's own checks
 - Hand-off: every view of the three levels from the functional ECOs'
   databases, with a manifest of every file.
 
+The checks again at 61ff5ec
+---------------------------
+
+After commit 61ff5ec the clean clone was brought to it and the project's
+eight checks were run again on the same build, each with ``make
+THREADS=8 <check>``: release-check, released-top, check-vt, check-reset-x
+(now with the functional top's netlist as well), scan-shift, flat-timing
+(setup +4.3 ps at SS, worst hold +5.2 ps), clock-relation and
+floorplan-check all pass.
+
 Not done in this run
 --------------------
 
 - ``signoff run --release`` on the three configurations.
 - The whole ``make signoff`` was not run again after commit d65ad58, which
   changes flat timing's port budgets and adds the functional top's netlist
-  to the four-state reset check (which passes on it in the work tree).
+  to the four-state reset check; the checks alone were run again (above).

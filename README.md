@@ -38,8 +38,8 @@ end SIGNOFF PASS (the top with DRC on 456 of its 2,278 windows), the
 layouts of releases 1.1 and 1.2 are rebuilt to the byte, and every project
 check passes but flat timing, which read -9.6 ps on `q_tready` from its own
 reading of the port reference; it reads the budgets as sign-off does since
-commit d65ad58 and passes on the same build (setup +4.3 ps at SS, hold
-+5.2 ps at FF). Release 1.3 was not run under `--release` (see "Open
+commit d65ad58, and at commit 61ff5ec all eight project checks pass on the
+same build (flat timing setup +4.3 ps at SS, hold +5.2 ps at FF). Release 1.3 was not run under `--release` (see "Open
 items").
 
 Release 1.2 (commit 7d3126b, runs/signoff_run_5.rst) added the clock window
@@ -153,7 +153,7 @@ ECO's top and through every chain of the partitions' ECO netlists (the
 longest 15,398 flops); no control output is unknown after reset in the
 four-state simulation, on the RTL, the patched RTL and the top's release
 synthesis netlist (0 of 2,600 samples, all seven scan outputs; the patched
-top's netlist, added to the check after the run, passes in the work tree); the SLVT share is
+top's netlist, added to the check after the run, passes on the same build at 61ff5ec); the SLVT share is
 8.18% of the top's 39,017 cells and 0% in the slice and the centre; the
 released-macro check finds only `fakeram_256x64` (32) and
 `fakeregfile_64x64` (24); `make released-top` finds release 1.1's routed
