@@ -50,8 +50,9 @@ window, and doc/integration.rst gives it as the integrator's requirement).
 Its own configuration, `signoff/kvb_top_clock_window.toml`, passed every
 sign-off check but DRC, which did not run, so release 1.2 was never signed
 off on its own; release 1.3's top carries the ECO and is signed off with it.
-`make BLOCK=kvb_top clock-window` still builds it, and its configuration
-runs at this commit.
+`make BLOCK=kvb_top clock-window` still builds it, as `make signoff` does
+on the way to release 1.3's top; its configuration is no longer run by
+`make signoff`, and CI validates it.
 
 Release 1.1 (commit 7149ab4, runs/signoff_run_4.rst) signed off
 `kvb_slice`, `kvb_centre` and the released top `kvb_top` under `make
