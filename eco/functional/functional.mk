@@ -185,6 +185,6 @@ $(FUNCTIONAL_DIR)/images/$(FUNCTIONAL_STAGE).png: $(FUNCTIONAL_DIR)/$(FUNCTIONAL
 # Equivalence of a partition's ECO netlist with the patched RTL
 functional-equiv: $(FUNCTIONAL_DIR)/synth.v $(FUNCTIONAL_DIR)/$(FUNCTIONAL_STAGE).v
 	@$(MAKE) --no-print-directory BLOCK=$(BLOCK) RTL_DIR=$(FUNCTIONAL_RTL_DIR) BUILD_DIR=$(FUNCTIONAL_DIR) \
-	    EQ_NETLIST=$(FUNCTIONAL_DIR)/$(FUNCTIONAL_STAGE).v eqcheck
+	    EQ_NETLIST=$(FUNCTIONAL_DIR)/$(FUNCTIONAL_STAGE).v equiv
 
 endif
