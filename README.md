@@ -101,7 +101,7 @@ on that copy (the functional ECO's configurations), validates the other
 sign-off configurations, runs the mutation check at the top, the slice flow through
 placement, the equivalence check of that netlist against the RTL, early
 sign-off at every level, the released-macro check and the floorplan and scan
-check. It took 14.2 minutes on 15 cores from a fresh clone with an empty HOME (commit e966b9e, 12 sign-off jobs), 21.0 minutes with 4 sign-off jobs beside a layout run (commit 372da1f), 30.5 minutes with 3 sign-off jobs beside two sign-off runs of the top (commit f4a0ff5), 38.1 minutes with 3 sign-off jobs beside the top's sign-off and two partitions' `--release` runs (commit 1e89d7d), 34.0 minutes with 6 sign-off jobs beside a sign-off run of the top (commit 44d1b92, release 1.2), and 42.4 minutes with 4 sign-off jobs beside the release 1.3 `make signoff` and a sign-off run of the top (commit e2b79b3).
+check. It took 14.2 minutes on 15 cores from a fresh clone with an empty HOME (commit e966b9e, 12 sign-off jobs), 21.0 minutes with 4 sign-off jobs beside a layout run (commit 372da1f), 30.5 minutes with 3 sign-off jobs beside two sign-off runs of the top (commit f4a0ff5), 38.1 minutes with 3 sign-off jobs beside the top's sign-off and two partitions' `--release` runs (commit 1e89d7d), 34.0 minutes with 6 sign-off jobs beside a sign-off run of the top (commit 44d1b92, release 1.2), 42.4 minutes with 4 sign-off jobs beside the release 1.3 `make signoff` and a sign-off run of the top (commit e2b79b3), and 24.0 minutes with 8 sign-off jobs beside the project's checks (commit 61ff5ec).
 
 | command | what it does |
 |---|---|
